@@ -32,7 +32,7 @@ SLICE_SDC := $(FLOW)/sdc/swz_slice_func.sdc $(FLOW)/sdc/swz_environment.sdc
 TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
-.PHONY: slice-cts slice-route slice-gds
+.PHONY: slice-cts slice-route slice-gds slice-abstract-early
 .PHONY: top-synth top-floorplan top-place top-ir ci-flow check-floorplan check-floorplan-cases
 
 # Slice
@@ -99,12 +99,20 @@ slice-gds: slice-route
 		bash $(FLOW)/scripts/stream_gds.sh 'fake.*' -- \
 		$(FLOW)/scripts/stream_gds.sh $(FLOW)/scripts/stream_gds.py $(SLICE_BUILD)/final.def
 
-# Slice abstract for the top: LEF, and Liberty at each corner in its own session
-slice-abstract: slice-place
+# Slice abstract for the top: LEF, and Liberty at each corner in its own
+# session, from the routed slice. The early views come from the placed slice
+# with ideal clocks, for the top's checks in CI.
+slice-abstract: slice-route
 	$(slice_env) $(STAGE) abstract $(SLICE_BUILD)/swz_slice_ff.lib \
-		bash $(FLOW)/scripts/abstract.sh -- \
-		$(SESSION) $(FLOW)/scripts/abstract.sh $(FLOW)/scripts/abstract.tcl $(SLICE_SDC) \
-		$(SLICE_BUILD)/7_dpl.odb
+		bash $(FLOW)/scripts/abstract.sh final -- \
+		$(SESSION) $(FLOW)/scripts/abstract.sh $(FLOW)/scripts/abstract.tcl $(FLOW)/config/route.tcl \
+		$(SLICE_SDC) $(SLICE_BUILD)/final.odb
+
+slice-abstract-early: slice-place
+	$(slice_env) $(STAGE) abstract_early $(SLICE_BUILD)/swz_slice_ff.lib \
+		bash $(FLOW)/scripts/abstract.sh 7_dpl -- \
+		$(SESSION) $(FLOW)/scripts/abstract.sh $(FLOW)/scripts/abstract.tcl $(FLOW)/config/route.tcl \
+		$(SLICE_SDC) $(SLICE_BUILD)/7_dpl.odb
 
 # Checks that CI runs: the slice through global placement, and the floorplan
 # and scan targets on its legalized placement

@@ -31,11 +31,14 @@ step() {
 step slice_flow make ci-flow THREADS=4
 
 # views of the placed slice, which the top's early run reads
-step slice_abstract make slice-abstract THREADS=4
+step slice_abstract make slice-abstract-early THREADS=4
 
 # function: lock, design and bench, with mutants
 step top_function signoff run signoff/swz_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_design signoff run signoff/swz_slice.toml --only lock,design --out "$out/slice_design"
+
+# line and branch coverage of the RTL by the bench runs
+step top_coverage signoff run signoff/swz_top.toml --only coverage --out "$out/top_coverage"
 
 # constraints and taps before routing
 step slice_early signoff run signoff/swz_slice.toml --early build/swz_slice/6_gpl.odb --out "$out/slice_early"

@@ -17,3 +17,6 @@ foreach vt {L R SL} {
 
 # Extraction rules for the timing report of the routed block
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Cut resistances in ohm for extraction, as the platform's setRC.tcl gives them
+set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}

@@ -1,17 +1,33 @@
-# Slice abstract for the top: the LEF from the placed database, and a
-# Liberty timing model at one corner per session
+# Slice abstract for the top: the LEF, and a Liberty timing model at one
+# corner per session
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl
+source $flow_dir/config/route.tcl
 
 # The SDC leaves the clock pin undriven for a timing view, because
-# write_timing_model would count the driver into every arc
+# write_timing_model would count the driver into every arc. The early views
+# come from the placed database with ideal clocks, for CI; the top's own
+# views come from the routed one.
 set ::timing_view 1
+set source $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
 read_timing_views $corner
-read_db $build_dir/7_dpl.odb
-read_constraints
-estimate_parasitics -placement
+read_db $build_dir/$source.odb
+if {$source eq "final"} {
+    set ::clock_tree_built 1
+    read_constraints
+
+    # Extraction needs the cut resistances on the tech layers, where the
+    # platform gives them only as set_layer_rc values (kohm in setRC.tcl)
+    foreach {cut ohms} $via_resistances {
+        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $extraction_rules
+} else {
+    read_constraints
+    estimate_parasitics -placement
+}
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

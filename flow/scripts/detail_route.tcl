@@ -31,8 +31,17 @@ check_supply_pins
 check_placement -verbose -report_file_name $report_dir/11_check_placement.txt
 save_checkpoint final
 
-# Timing of the routed block from its own extraction
+# Timing of the routed block from its own extraction. The SPEF is read back
+# for each corner, since the extractor annotates only the first.
+write_verilog $build_dir/final.v
+foreach {cut ohms} $via_resistances {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $build_dir/final.spef
+}
 report_clock_tree 11_drt
 set fh [open $report_dir/11_drt.txt w]
 puts $fh "detailed routing violations: $violations"

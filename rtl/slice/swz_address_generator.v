@@ -253,11 +253,12 @@ module swz_address_generator (
     reg s3_valid;
     reg [31:0] s3_product_sum;
     reg [31:0] s3_product_carry;
-    reg [18:0] s3_mip_pages;
+    reg [18:1] s3_mip_pages_upper;
     reg [3:0] s3_single_page_mips;
     reg [18:0] s3_tile_index;
     reg [15:0] s3_swizzled;
-    reg [15:0] s3_tail_offset;
+    reg [15:10] s3_tail_offset_upper;
+    reg [8:0] s3_tail_offset_lower;
     reg s3_range_error;
     reg [20:0] s3_tag_opcode;
     reg [31:0] s3_base_vpn;
@@ -274,17 +275,24 @@ module swz_address_generator (
     always @(posedge s3_clock) begin
         s3_product_sum <= product_sum;
         s3_product_carry <= product_carry;
-        s3_mip_pages <= mip_partial[15];
+        s3_mip_pages_upper <= mip_partial[15][18:1];
         s3_single_page_mips <= single_page_mips;
         s3_tile_index <= tile_index;
         s3_swizzled <= swizzled;
-        s3_tail_offset <= tail_offset;
+        s3_tail_offset_upper <= tail_offset[15:10];
+        s3_tail_offset_lower <= tail_offset[8:0];
         s3_range_error <= range_error;
         s3_tag_opcode <= s2_tag_opcode;
         s3_base_vpn <= s2_base_vpn;
     end
 
     // S4: page index and byte offset
+    // A counted mip has two pages or more, and no tail slot base has bit 9
+    // set, so those bits are not registered. Kept as flops behind the clock
+    // gate, they were loaded by one tie cell over a long wire.
+    wire [18:0] s3_mip_pages = {s3_mip_pages_upper, 1'b0};
+    wire [15:0] s3_tail_offset = {s3_tail_offset_upper, 1'b0, s3_tail_offset_lower};
+
     wire [31:0] page_index = s3_product_sum + s3_product_carry + {13'd0, s3_mip_pages} + {28'd0, s3_single_page_mips} + {13'd0, s3_tile_index};
     wire [15:0] byte_offset = s3_swizzled + s3_tail_offset;
 
