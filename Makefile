@@ -12,8 +12,10 @@ THREADS ?= 4
 all: test
 
 -include flow/flow.mk
+-include flow/check_rules.mk
 -include model/murphi/model.mk
 -include tb/sim.mk
+-include tests/coverage/coverage.mk
 
 # checks that CI runs at every landing
 test ci:

@@ -845,6 +845,72 @@ module swz_tb;
     fail("the AHB bridge still answers ERROR after the reset ended");
   endtask
 
+  // Pipelined word accesses, as an AHB-Lite master may issue them: each address
+  // phase is driven during the data phase of the access before it, so it is taken
+  // at the edge that completes that access. Every access must end with OKAY.
+  localparam int BURST_LIMIT = 16;
+  bit burst_write [0:BURST_LIMIT-1];
+  logic [11:0] burst_address [0:BURST_LIMIT-1];
+  logic [31:0] burst_wdata [0:BURST_LIMIT-1];
+  logic [31:0] burst_rdata [0:BURST_LIMIT-1];
+
+  task automatic ahb_burst(int count);
+    int on_bus;
+    int in_data;
+    int waits;
+    @(posedge hclk);
+    #(AHB_DRIVE_DELAY);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'b010;
+    ahb_haddr = burst_address[0];
+    ahb_hwrite = burst_write[0];
+    on_bus = 0;
+    in_data = -1;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (!ahb_hreadyout) begin
+        waits++;
+        if (waits > 400) begin
+          fail("pipelined AHB access did not complete in 400 hclk cycles");
+        end
+        continue;
+      end
+      waits = 0;
+
+      // Data phase of the access before ends here
+      if (in_data >= 0) begin
+        if (ahb_hresp) begin
+          fail($sformatf("pipelined AHB access %0d to %h gave ERROR", in_data, burst_address[in_data]));
+        end
+        burst_rdata[in_data] = ahb_hrdata;
+      end
+      if (on_bus == count) begin
+        break;
+      end
+
+      // Address phase on the bus is taken here
+      in_data = on_bus;
+      on_bus++;
+      #(AHB_DRIVE_DELAY);
+      ahb_hwdata = burst_wdata[in_data];
+      if (on_bus < count) begin
+        ahb_haddr = burst_address[on_bus];
+        ahb_hwrite = burst_write[on_bus];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+  endtask
+
+  function automatic void burst_entry(int index, bit write, logic [11:0] address, logic [31:0] data);
+    burst_write[index] = write;
+    burst_address[index] = address;
+    burst_wdata[index] = data;
+  endfunction
+
   // Register programming
   task automatic set_pt_base(logic [39:0] base);
     ahb_write(REG_PT_BASE_LO, {base[31:12], 12'h000});
@@ -1473,6 +1539,36 @@ module swz_tb;
     ahb_write(REG_PT_BASE_LO, 32'h0);
   endtask
 
+  // srst_n falls lead_ns before the hclk edge that takes an AHB address phase, so
+  // the bridge sees the reset before, at or after that edge. The access ends with
+  // OKAY or ERROR, a read with OKAY returns its register, and a write leaves the
+  // register at its reset value either way.
+  task automatic srst_before_address(real lead_ns, bit write);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    @(posedge hclk);
+    fork
+      begin
+        #(8 * HCLK_PERIOD - lead_ns);
+        pulse_srst();
+      end
+      begin
+        wait_hclk(7);
+        #(AHB_DRIVE_DELAY);
+        ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'hBEEF_0000, 3'b010, 1'b1, data, error, aborted);
+      end
+    join
+    if (aborted) begin
+      fail("an AHB access around srst_n alone was abandoned");
+    end
+    if (!write && !error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h with srst_n falling %0.1f ns before the address phase", data, lead_ns));
+    end
+    ahb_wait_ready(20);
+    ahb_expect(REG_PT_BASE_LO, 32'h0);
+  endtask
+
   task automatic test_reset_sclk();
     logic [31:0] data;
     bit error;
@@ -1527,6 +1623,12 @@ module swz_tb;
     // Accesses starting in each cycle of a reset, and the first cycle after it
     for (int offset = 0; offset < 4; offset++) begin
       ahb_during_srst(offset);
+    end
+
+    // srst_n falling in each half sclk cycle of the 16 ns before an address phase
+    for (int step = 0; step < 32; step++) begin
+      srst_before_address(16.0 - 0.5 * step, 1'b1);
+      srst_before_address(16.0 - 0.5 * step, 1'b0);
     end
 
     // Traffic with the reset values: page table at zero
@@ -2074,7 +2176,55 @@ module swz_tb;
     wait_drain(10000);
 
     descriptor_write_sweep();
+    pipelined_staging();
     page_table_moves();
+  endtask
+
+  // Staging, read-back and commit of descriptor 11 as one pipelined sequence. Each
+  // access is taken as the one before completes, while that one's acknowledge is
+  // still high, so the bridge must hold it until the acknowledge falls.
+  task automatic pipelined_staging();
+    descriptor_t d;
+    logic [45:0] word_a;
+    logic [45:0] word_b;
+    logic [31:0] expected [0:BURST_LIMIT-1];
+    d = texture(32'h0009_4000, 1, 9, 8, 1);
+    word_a = descriptor_word_a(d);
+    word_b = descriptor_word_b(d);
+    burst_entry(0, 1'b1, REG_DESC_A_LO, word_a[31:0]);
+    burst_entry(1, 1'b0, REG_DESC_A_LO, '0);
+    burst_entry(2, 1'b1, REG_DESC_A_HI, {18'd0, word_a[45:32]});
+    burst_entry(3, 1'b0, REG_DESC_A_HI, '0);
+    burst_entry(4, 1'b1, REG_DESC_B_LO, word_b[31:0]);
+    burst_entry(5, 1'b0, REG_DESC_B_LO, '0);
+    burst_entry(6, 1'b1, REG_DESC_B_HI, {18'd0, word_b[45:32]});
+    burst_entry(7, 1'b0, REG_DESC_B_HI, '0);
+    burst_entry(8, 1'b0, REG_ID, '0);
+    burst_entry(9, 1'b1, REG_DESC_COMMIT, 32'd11);
+    burst_entry(10, 1'b0, REG_CTRL, '0);
+    expected[1] = word_a[31:0];
+    expected[3] = {18'd0, word_a[45:32]};
+    expected[5] = word_b[31:0];
+    expected[7] = {18'd0, word_b[45:32]};
+    expected[8] = ID_VALUE;
+    expected[10] = ctrl_model;
+    reference.set_descriptor(11, word_a, word_b, cycle, NEVER);
+    ahb_burst(11);
+    reference.confirm_descriptor(11, cycle + EFFECT_MARGIN);
+    for (int i = 1; i <= 10; i++) begin
+      if (!burst_write[i] && burst_rdata[i] !== expected[i]) begin
+        fail($sformatf("pipelined read of %h gave %h, expected %h", burst_address[i], burst_rdata[i], expected[i]));
+      end
+    end
+
+    // Requests on the committed descriptor, compared by the model
+    wait_cycles(EFFECT_MARGIN);
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 6; i++) begin
+        void'(send(s, random_request(11)));
+      end
+    end
+    wait_drain(5000);
   endtask
 
   // Stall D: a request reads descriptor 10 in the cycle its commit is written. The commit

@@ -1,0 +1,463 @@
+# Manufacturability rules on the routed database CHECK_DB of level DESIGN:
+# clock trunk layers, cell padding and reserved tracks
+
+proc fail {message} {
+    puts "rules check: FAIL ($message)"
+    exit 1
+}
+
+if {![info exists ::env(DESIGN)] || $::env(DESIGN) ni {swz_slice swz_top}} {
+    fail "DESIGN must be swz_slice or swz_top"
+}
+if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+    fail "no database at [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : {CHECK_DB (unset)}}]"
+}
+set design $::env(DESIGN)
+source $::env(FLOW_DIR)/config/rules.tcl
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne $design} {
+    fail "$::env(CHECK_DB) does not hold $design"
+}
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+puts "rules check: $design, $::env(CHECK_DB)"
+
+# Violations of each rule, with the first few described
+set listed 20
+set violations {trunk 0 padding 0 track 0}
+set examples {}
+proc violation {rule text} {
+    dict incr ::violations $rule
+    if {[dict get $::violations $rule] <= $::listed} {
+        lappend ::examples "$rule: $text"
+    }
+}
+proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+proc box_text {x0 y0 x1 y1} {
+    return "([um $x0] [um $y0]) to ([um $x1] [um $y1]) um"
+}
+
+# Shapes of a via on one layer, placed at the via's origin
+proc via_boxes {via x y layer} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+
+# Clock trunk
+#
+# Each clock is traced from its port through every cell but a register, and
+# a traced net that drives no register pin is trunk. Register pins are the
+# LEF clock inputs of flops and latches and every input of an SRAM or block.
+# The kit's clock gates have a clock input too, but pass the clock on.
+set clock_gate_masters ICG*
+set trunk_bottom ""
+foreach name $clock_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        fail "no trunk layer $name"
+    }
+    if {$trunk_bottom eq "" || [$layer getRoutingLevel] < [$trunk_bottom getRoutingLevel]} {
+        set trunk_bottom $layer
+    }
+}
+set pending {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] eq "CLOCK"} {
+        lappend pending $net
+    }
+}
+if {[llength $pending] == 0} {
+    fail "no clock port"
+}
+set clock_ports [lmap net $pending {$net getName}]
+set traced {}
+set trunk_nets {}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $traced $net]} {
+        continue
+    }
+    dict set traced $net 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" &&
+                                  ![string match $clock_gate_masters [$master getName]])} {
+            set leaf 1
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    if {!$leaf} {
+        lappend trunk_nets $net
+    }
+}
+
+# Every wire segment below the trunk layers counts, except pin access. The
+# cell pins are on M1, and the router climbs from them to the trunk layers
+# with short jogs between offset track grids, within the pin's
+# global-routing cell. We allow lower wire wholly within one such cell's
+# width of a pin of the net. Vias are not wire.
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+    fail "no global-routing grid"
+}
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set reach [expr {max([lindex $grid_x 1] - [lindex $grid_x 0], [lindex $grid_y 1] - [lindex $grid_y 0])}]
+set below_segments 0
+set below_length 0
+set access_segments 0
+set counted_length 0
+set unruled 0
+foreach net $trunk_nets {
+    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne $clock_rule} {
+        incr unruled
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+        while {[$wire_paths getNextShape $wire_shape]} {
+            set shape [$wire_shape cget -shape]
+            if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= [$trunk_bottom getRoutingLevel]} {
+                continue
+            }
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            incr below_segments
+            set length [expr {max($x1 - $x0, $y1 - $y0)}]
+            incr below_length $length
+            set access 0
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 - $reach && $y0 >= $py0 - $reach && $x1 <= $px1 + $reach && $y1 <= $py1 + $reach} {
+                    set access 1
+                    break
+                }
+            }
+            if {$access} {
+                incr access_segments
+            } else {
+                incr counted_length $length
+                violation trunk "[$net getName] on [[$shape getTechLayer] getName], [um $length] um, [box_text $x0 $y0 $x1 $y1]"
+            }
+        }
+    }
+}
+set lines {}
+lappend lines "clock trunk on [join $clock_layers -]: [llength $trunk_nets] of the [dict size $traced] clock nets\
+traced from [join $clock_ports {, }]"
+lappend lines "  wire below [$trunk_bottom getName]: $below_segments segments, [um $below_length] um;\
+$access_segments within [um $reach] um of a pin (pin access)"
+lappend lines "  trunk nets without the flow's $clock_rule rule: $unruled"
+lappend lines "  violations: [dict get $violations trunk] segments, [um $counted_length] um"
+
+# Padding
+#
+# A padded cell is a standard cell with padding_min_pins or more signal
+# pins. The sites beside it must be inside a row and hold no cell but a
+# filler: fillers carry only the rails and implant layers, and fill every
+# free site once routing is done. Taps, tie cells and macros occupy.
+set signal_pins {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set count 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr count
+            }
+        }
+        dict set signal_pins $master $count
+    }
+}
+set row_spans {}
+set site_width 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set site_width [expr {max($site_width, [[$row getSite] getWidth])}]
+}
+if {$site_width == 0} {
+    fail "no rows"
+}
+set pad [expr {$padding_sites * $site_width}]
+set row_cells {}
+set macros {}
+set widest 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+        continue
+    }
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {[$master getType] eq "CORE_SPACER"}]]
+    set widest [expr {max($widest, [$box xMax] - [$box xMin])}]
+}
+set padded 0
+set filler_sites 0
+dict for {y cells} $row_cells {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $cells $index] x0 x1 inst filler
+        if {$filler || [dict get $signal_pins [$inst getMaster]] < $padding_min_pins} {
+            continue
+        }
+        incr padded
+        set height [[$inst getMaster] getHeight]
+        foreach {side low high step} [list left [expr {$x0 - $pad}] $x0 -1 right $x1 [expr {$x1 + $pad}] 1] {
+            set inside 0
+            if {[dict exists $row_spans $y]} {
+                foreach span [dict get $row_spans $y] {
+                    if {$low >= [lindex $span 0] && $high <= [lindex $span 1]} {
+                        set inside 1
+                    }
+                }
+            }
+            set blockers {}
+            if {!$inside} {
+                lappend blockers "no row site"
+            }
+            set fillers 0
+            for {set other [expr {$index + $step}]} {$other >= 0 && $other < $count} {incr other $step} {
+                lassign [lindex $cells $other] ox0 ox1 other_inst other_filler
+                if {$ox0 >= $high || $ox1 <= $low} {
+                    if {($step < 0 && $ox0 < $low - $widest) || ($step > 0 && $ox0 >= $high)} {
+                        break
+                    }
+                    continue
+                }
+                if {$other_filler} {
+                    incr fillers
+                } else {
+                    lappend blockers [$other_inst getName]
+                }
+            }
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1 name
+                if {$mx0 < $high && $mx1 > $low && $my0 < $y + $height && $my1 > $y} {
+                    lappend blockers $name
+                }
+            }
+            if {[llength $blockers] > 0} {
+                violation padding "[$inst getName] ([[$inst getMaster] getName]) $side side at\
+[box_text $low $y $high [expr {$y + $height}]]: [join $blockers {, }]"
+            } elseif {$fillers > 0} {
+                incr filler_sites
+            }
+        }
+    }
+}
+lappend lines "padding: $padded cells with $padding_min_pins or more signal pins, $padding_sites site each side"
+lappend lines "  padding sites held by a filler, which counts as free: $filler_sites"
+lappend lines "  violations: [dict get $violations padding]"
+
+# Reserved tracks
+#
+# A shape violates when a minimum-width wire along the reserved track would
+# be closer to it than the layer's spacing table allows for the wider of
+# the two and their parallel run. Signal wires and their vias, special
+# wires and vias, pins, instance pins and obstructions, and fill count. The
+# rules stage's blockages on the tracks are not shapes and are skipped.
+set layer [$tech findLayer $reserved_layer]
+if {$layer eq "NULL"} {
+    fail "no reserved layer $reserved_layer"
+}
+set grid [$block findTrackGrid $layer]
+if {$grid eq "NULL"} {
+    fail "no track grid on $reserved_layer"
+}
+set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+if {[llength $tracks] <= $reserved_phase || $reserved_every < 1} {
+    fail "no reserved tracks on $reserved_layer"
+}
+set width [$layer getWidth]
+set reserved {}
+for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserved_every} {
+    lappend reserved [lindex $tracks $index]
+}
+set die [$block getDieArea]
+
+# One shape against the sorted reserved tracks within its reach
+proc check_track_shape {kind owner x0 y0 x1 y1} {
+    global layer horizontal width reserved die
+    incr ::track_shapes
+    if {$horizontal} {
+        set low $y0
+        set high $y1
+        set run [expr {min($x1, [$die xMax]) - max($x0, [$die xMin])}]
+    } else {
+        set low $x0
+        set high $x1
+        set run [expr {min($y1, [$die yMax]) - max($y0, [$die yMin])}]
+    }
+    set space [$layer getSpacing [expr {max($width, min($x1 - $x0, $y1 - $y0))}] [expr {max($run, 0)}]]
+    set index [lsearch -sorted -integer -bisect $reserved [expr {$high + $space + $width / 2 - 1}]]
+    while {$index >= 0} {
+        set centre [lindex $reserved $index]
+        set gap [expr {max($low - ($centre + $width / 2), ($centre - $width / 2) - $high)}]
+        if {$gap >= $space} {
+            if {$centre + $width / 2 <= $low} {
+                break
+            }
+        } else {
+            violation track "$kind of $owner at [box_text $x0 $y0 $x1 $y1],\
+track at [um $centre] um, gap [um $gap] um, spacing [um $space] um"
+        }
+        incr index -1
+    }
+}
+
+set track_shapes 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire_paths begin $wire
+        while {[$wire_paths getNextPath $wire_path]} {
+            while {[$wire_paths getNextShape $wire_shape]} {
+                set shape [$wire_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    foreach box [via_boxes $via {*}[$shape getViaXY] $layer] {
+                        check_track_shape "via" [$net getName] {*}$box
+                    }
+                } elseif {[$shape getTechLayer] eq $layer} {
+                    check_track_shape "wire" [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                foreach via_box [via_boxes $via {*}[$box getViaXY] $layer] {
+                    check_track_shape "special via" [$net getName] {*}$via_box
+                }
+            } elseif {[$box getTechLayer] eq $layer} {
+                check_track_shape "special wire" [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+                check_track_shape "pin" [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+}
+foreach fill [$block getFills] {
+    if {[$fill getTechLayer] eq $layer} {
+        set box [$fill getRect]
+        check_track_shape "fill" fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Instance pins and obstructions, from each master's shapes on the layer
+set master_shapes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $master_shapes $master]} {
+        set boxes {}
+        set geometry {}
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend geometry {*}[$mpin getGeometry]
+            }
+        }
+        lappend geometry {*}[$master getObstructions]
+        foreach box $geometry {
+            if {[$box isVia]} {
+                lappend boxes {*}[via_boxes [$box getTechVia] {*}[$box getViaXY] $layer]
+            } elseif {[$box getTechLayer] eq $layer} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set master_shapes $master $boxes
+    }
+    set boxes [dict get $master_shapes $master]
+    if {[llength $boxes] == 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set master_width [$master getWidth]
+    set master_height [$master getHeight]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        switch [$inst getOrient] {
+            R0 {set placed [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]}
+            MX {set placed [list [expr {$x + $bx0}] [expr {$y + $master_height - $by1}] [expr {$x + $bx1}] [expr {$y + $master_height - $by0}]]}
+            MY {set placed [list [expr {$x + $master_width - $bx1}] [expr {$y + $by0}] [expr {$x + $master_width - $bx0}] [expr {$y + $by1}]]}
+            R180 {set placed [list [expr {$x + $master_width - $bx1}] [expr {$y + $master_height - $by1}] \
+                      [expr {$x + $master_width - $bx0}] [expr {$y + $master_height - $by0}]]}
+            default {fail "[$inst getName] has orientation [$inst getOrient], which the check does not place"}
+        }
+        check_track_shape "instance shape" [$inst getName] {*}$placed
+    }
+}
+lappend lines "reserved tracks: [llength $reserved] on $reserved_layer, every $reserved_every from index $reserved_phase;\
+$track_shapes shapes on the layer"
+lappend lines "  violations: [dict get $violations track]"
+
+# Report
+puts [join $lines "\n"]
+if {[llength $examples] > 0} {
+    puts "first violations:"
+    foreach line $examples {
+        puts "  $line"
+    }
+}
+set total [expr {[dict get $violations trunk] + [dict get $violations padding] + [dict get $violations track]}]
+set summary "trunk [dict get $violations trunk], padding [dict get $violations padding], reserved tracks [dict get $violations track]"
+if {$total > 0} {
+    fail $summary
+}
+puts "rules check: PASS ($summary)"
