@@ -15,6 +15,7 @@ all: test
 -include flow/check_rules.mk
 -include model/murphi/model.mk
 -include tb/sim.mk
+-include tests/gates/gates.mk
 -include tests/coverage/coverage.mk
 
 # checks that CI runs at every landing
