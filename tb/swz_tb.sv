@@ -1908,6 +1908,99 @@ module swz_tb;
     end
   endtask
 
+  // Six remapped pages per slice wait on held reads when invalidate-all comes. In the
+  // second round we hold six reads of other pages first, so the remapped pages sit on
+  // MSHRs 6 to 11, and we let those six go after the invalidate to free MSHRs 0 to 5.
+  // Every MSHR of a remapped page is stale then, so a miss after the invalidate must
+  // take a new MSHR and read the new entry while the old read is still held.
+  task automatic invalidate_busy_mshrs();
+    logic [95:0] targets [0:5];
+    logic [31:0] target_pages [0:5];
+    logic [95:0] fillers [0:5];
+    logic [31:0] filler_pages [0:5];
+    logic [23:0] old_ppn [0:5];
+    logic [23:0] new_ppn [0:5];
+    int reads_before [0:7][0:5];
+    logic [17:0] tag;
+
+    axi_latency_min = 2;
+    axi_latency_max = 20;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        targets[i] = make_request(0, 1, 0, 128 * i + 17, 128 * (2 * round) + 9);
+        target_pages[i] = request_vpn(targets[i]);
+        old_ppn[i] = 24'h0C_1000 + 24'h100 * round + i;
+        new_ppn[i] = 24'h0D_2000 + 24'h100 * round + i;
+        map_page(target_pages[i], 1, old_ppn[i], 0);
+        axi_hold[target_pages[i]] = 1;
+        fillers[i] = make_request(0, 1, 0, 128 * i + 3, 128 * (2 * round + 1) + 5);
+        filler_pages[i] = request_vpn(fillers[i]);
+        if (round == 1) begin
+          axi_hold[filler_pages[i]] = 1;
+        end
+        for (int s = 0; s < 8; s++) begin
+          reads_before[s][i] = ars(s, target_pages[i]);
+        end
+      end
+      wait_cycles(2);
+
+      // Back-to-back misses, one MSHR each
+      for (int s = 0; s < 8; s++) begin
+        if (round == 1) begin
+          for (int i = 0; i < 6; i++) begin
+            void'(send(s, fillers[i]));
+          end
+        end
+        for (int i = 0; i < 6; i++) begin
+          tag = send(s, targets[i]);
+          expect_result(s, tag, STATUS_TRANSLATED, old_ppn[i]);
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          wait_ars(s, target_pages[i], reads_before[s][i] + 1, 500);
+        end
+      end
+
+      // Remap, invalidate, free the fillers' MSHRs, miss again
+      for (int i = 0; i < 6; i++) begin
+        map_page(target_pages[i], 1, new_ppn[i], 0);
+      end
+      invalidate_all();
+      wait_cycles(EFFECT_MARGIN);
+      for (int i = 0; i < 6; i++) begin
+        axi_hold.delete(filler_pages[i]);
+      end
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          tag = send(s, targets[i]);
+          expect_result(s, tag, STATUS_TRANSLATED, new_ppn[i]);
+        end
+      end
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          wait_ars(s, target_pages[i], reads_before[s][i] + 2, 500);
+        end
+      end
+      axi_hold.delete();
+      wait_drain(5000);
+
+      // Only the new entries were cached
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          tag = send(s, targets[i]);
+          expect_result(s, tag, STATUS_TRANSLATED, new_ppn[i]);
+        end
+      end
+      wait_drain(5000);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 6; i++) begin
+          expect_ars(s, target_pages[i], reads_before[s][i] + 2);
+        end
+      end
+    end
+  endtask
+
   task automatic test_invalidate();
     logic [95:0] word;
     logic [31:0] page;
@@ -1971,6 +2064,9 @@ module swz_tb;
     for (int s = 0; s < 8; s++) begin
       expect_ars(s, page, 2);
     end
+
+    // Six or more MSHRs busy at the invalidate, on MSHRs 0 to 5 and then 6 to 11
+    invalidate_busy_mshrs();
 
     // Fourteen read errors in a row in every slice, then hits
     axi_latency_min = 2;
@@ -2340,6 +2436,26 @@ module swz_tb;
       index++;
       wait_drain(10000);
     end
+
+    // Mips below the tail that are narrower than a tile and several tiles high
+    for (int unsigned b = 0; b <= 4; b++) begin
+      tw = tile_width_log2(b);
+      th = tile_height_log2(b);
+      d = texture(32'h0030_0000 + 32'h100 * b, b, tw - 2, th + 4, 1);
+      commit_descriptor(8 + b, d);
+    end
+    wait_cycles(EFFECT_MARGIN);
+    for (int unsigned b = 0; b <= 4; b++) begin
+      d = reference.current_descriptor(8 + b);
+      tail_requests(8 + b, d, b);
+      for (int unsigned m = 0; m < d.tail_mip; m++) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(send(b, make_request(8 + b, 1, m, random_below(1 << mip_width_log2(d, m)),
+                                     random_below(1 << mip_height_log2(d, m)))));
+        end
+      end
+    end
+    wait_drain(10000);
 
     // Invalid descriptors and texel sizes
     d = texture(32'h0020_0000, 2, 6, 6, 0);
