@@ -16,6 +16,7 @@ all: test
 -include model/murphi/model.mk
 -include tb/sim.mk
 -include tests/gates/gates.mk
+-include scripts/checks/checks.mk
 -include tests/coverage/coverage.mk
 
 # checks that CI runs at every landing

@@ -1,0 +1,184 @@
+# Project checks of the targets that signoff does not measure, and the bad
+# inputs that each must reject. Every input can be pointed elsewhere on the
+# make command line; by default they are the final databases and signoff's
+# layout and parasitics of each level.
+
+CHECKS := scripts/checks
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_STA := sta -no_splash -threads $(THREADS) -exit
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Inputs
+CHECK_SLICE_DB ?= $(BUILD)/swz_slice/final.odb
+CHECK_SLICE_FLOORPLAN_DB ?= $(BUILD)/swz_slice/2_floorplan.odb
+CHECK_TOP_DB ?= $(BUILD)/swz_top/final.odb
+CHECK_SLICE_NETLIST ?= $(BUILD)/signoff/swz_slice/layout/final.v
+CHECK_TOP_NETLIST ?= $(BUILD)/signoff/swz_top/layout/final.v
+# Folders with SS.spef, TT.spef and FF.spef. The top's may be "none" before
+# it is routed: its wires then count as zero and the flat checks fail.
+CHECK_SLICE_PARASITICS ?= $(BUILD)/signoff/swz_slice/parasitics
+CHECK_TOP_PARASITICS ?= $(BUILD)/signoff/swz_top/parasitics
+# Placed top, for a netlist before signoff has laid it out (check-top-netlist)
+CHECK_TOP_PLACED_DB ?= $(BUILD)/swz_top/7_dpl.odb
+
+CHECK_CORNERS ?= SS TT FF
+CHECK_TIMING_CORNERS ?= SS FF
+CHECK_MODES ?= func shift
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+
+# Targets. The instance counts and the outline are given as about a figure,
+# with no tolerance, so we hold the total count within 10% (each level's own
+# count is an estimate and only shown), the aspect within 20% of 2:1 (a
+# 490 x 269 um outline is 1.8), and the starting utilization within one point.
+LIMIT_SLICE_INSTANCES := 22000
+LIMIT_TOP_INSTANCES := 15000
+LIMIT_TOTAL_INSTANCES := 190000
+LIMIT_TOTAL_TOLERANCE_PCT := 10
+LIMIT_SLVT_PCT := 35
+LIMIT_UTILIZATION_PCT := 52
+LIMIT_UTILIZATION_TOLERANCE_PCT := 1
+LIMIT_ASPECT := 2.0
+LIMIT_ASPECT_TOLERANCE_PCT := 20
+LIMIT_CHANNEL_UM := 12
+LIMIT_HIT_LATENCY_CYCLES := 13
+LIMIT_INSERTION_PS := 600
+LIMIT_TRUNK_PS := 300
+LIMIT_SLICE_TREE_PS := 250
+
+.PHONY: check-targets check-targets-cases check-top-netlist
+.PHONY: check-sizes check-sizes-case check-latency check-latency-cases
+.PHONY: check-clock check-clock-slice check-clock-top check-clock-cases
+.PHONY: check-flat-timing check-flat-timing-case
+
+check-targets: check-sizes check-latency check-clock check-flat-timing
+check-targets-cases: check-sizes-case check-latency-cases check-clock-cases check-flat-timing-case
+
+# Runs a check on a bad input, which it must reject with the expected FAIL line:
+# $(call expect_failure,check,case,FAIL text,command)
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@log=$(CHECKS_BUILD)/cases/$(notdir $(2)).log; \
+	if $(4) > $$log 2>&1; then \
+		echo "$(1) passed $(2), which it must reject, see $$log"; exit 1; \
+	elif ! grep -q "$(3)" $$log; then \
+		echo "$(1) failed on $(2) without '$(3)', see $$log"; exit 1; \
+	else \
+		echo "$(1) rejected $(2), as it must: $$(grep -m1 '$(3)' $$log)"; \
+	fi
+endef
+
+# Instance counts, SLVT share, utilization, outline and channels
+size_env = SLICE_DB=$(CHECK_SLICE_DB) SLICE_FLOORPLAN_DB=$(CHECK_SLICE_FLOORPLAN_DB) \
+	BLOCK_MASTER=swz_slice BLOCK_COUNT=8 \
+	SLICE_INSTANCES=$(LIMIT_SLICE_INSTANCES) TOP_INSTANCES=$(LIMIT_TOP_INSTANCES) \
+	TOTAL_INSTANCES=$(LIMIT_TOTAL_INSTANCES) TOTAL_TOLERANCE_PCT=$(LIMIT_TOTAL_TOLERANCE_PCT) \
+	SLVT_LIMIT_PCT=$(LIMIT_SLVT_PCT) UTILIZATION_PCT=$(LIMIT_UTILIZATION_PCT) \
+	UTILIZATION_TOLERANCE_PCT=$(LIMIT_UTILIZATION_TOLERANCE_PCT) ASPECT=$(LIMIT_ASPECT) \
+	ASPECT_TOLERANCE_PCT=$(LIMIT_ASPECT_TOLERANCE_PCT) CHANNEL_LIMIT_UM=$(LIMIT_CHANNEL_UM)
+
+check-sizes:
+	$(size_env) TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl
+
+check-sizes-case:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	TOP_DB=$(CHECK_TOP_DB) OUTPUT_DB=$(CHECKS_BUILD)/cases/top_wide_channel.odb \
+		$(CHECK_OPENROAD) tests/cases/top_wide_channel/move_slice.tcl
+	$(call expect_failure,size check,tests/cases/top_wide_channel,FAIL: widest channel,\
+		$(size_env) TOP_DB=$(CHECKS_BUILD)/cases/top_wide_channel.odb $(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl)
+
+# Hit latency from the bench's latency run on the RTL
+check-latency:
+	@mkdir -p $(CHECKS_BUILD)/bench
+	rm -f $(CHECKS_BUILD)/bench/latency.log
+	-BENCH_OUT=$(CHECKS_BUILD)/bench sh tb/run.sh latency
+	python3 $(CHECKS)/hit_latency.py $(CHECKS_BUILD)/bench/latency.log --limit $(LIMIT_HIT_LATENCY_CYCLES)
+
+check-latency-cases:
+	$(call expect_failure,hit latency check,tests/cases/hit_latency_over_limit,FAIL: hit latency 14,\
+		python3 $(CHECKS)/hit_latency.py tests/cases/hit_latency_over_limit/latency.log --limit $(LIMIT_HIT_LATENCY_CYCLES))
+	$(call expect_failure,hit latency check,tests/cases/hit_latency_missing_figure,FAIL: expected one FIGURE,\
+		python3 $(CHECKS)/hit_latency.py tests/cases/hit_latency_missing_figure/latency.log --limit $(LIMIT_HIT_LATENCY_CYCLES))
+
+# Netlist of the placed top, to run the flat checks before signoff has laid
+# the top out (with CHECK_TOP_NETLIST=$(CHECKS_BUILD)/swz_top_placed.v and
+# CHECK_TOP_PARASITICS=none)
+check-top-netlist:
+	@mkdir -p $(CHECKS_BUILD)
+	NETLIST_DB=$(CHECK_TOP_PLACED_DB) NETLIST_OUT=$(CHECKS_BUILD)/swz_top_placed.v \
+		$(CHECK_OPENROAD) $(CHECKS)/write_netlist.tcl
+
+# Flat sessions. Each corner's top and slice parasitics are first joined at
+# the slice pins (stitch_spef.py).
+slice_flat_env = FLAT_DESIGN=swz_slice FLAT_NETLISTS=$(CHECK_SLICE_NETLIST) FLAT_CLOCK=sclk \
+	FLAT_LIBERTY_DIR=$(CHECKS_BUILD)/liberty
+top_flat_env = FLAT_DESIGN=swz_top FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" \
+	FLAT_BLOCKS="$(SLICE_INSTANCES)" BLOCK_CLOCK_PIN=sclk FLAT_CLOCK=sclk FLAT_LIBERTY_DIR=$(CHECKS_BUILD)/liberty
+stitch = python3 $(CHECKS)/stitch_spef.py --block $(CHECK_SLICE_PARASITICS)/$$corner.spef \
+	$(if $(filter none,$(CHECK_TOP_PARASITICS)),,--top $(CHECK_TOP_PARASITICS)/$$corner.spef) \
+	--instances $(SLICE_INSTANCES) --out $(CHECKS_BUILD)/parasitics/$$corner
+# Runs one flat session, keeps its log and leaves out the kit's Liberty warnings
+flat_session = $(CHECK_STA) $(1) 2>&1 | tee $(2) | grep -v '^Warning 1212'; [ $${PIPESTATUS[0]} -eq 0 ]
+
+check-clock: check-clock-slice check-clock-top
+
+check-clock-slice:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@failed=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+		echo "== swz_slice $$corner $$mode"; \
+		$(slice_flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/sdc/swz_slice_$$mode.sdc \
+		FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/$$corner.spef INSERTION_LIMIT_PS=$(LIMIT_SLICE_TREE_PS) \
+		$(call flat_session,$(CHECKS)/clock_insertion.tcl,$(CHECKS_BUILD)/clock/swz_slice_$${corner}_$$mode.log) \
+		|| failed=1; \
+	done; done; exit $$failed
+
+check-clock-top:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@failed=0; for corner in $(CHECK_CORNERS); do \
+		$(stitch) || { failed=1; continue; }; \
+		for mode in $(CHECK_MODES); do \
+		echo "== swz_top $$corner $$mode"; \
+		$(top_flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/sdc/swz_top_$$mode.sdc \
+		FLAT_PARASITICS=$(CHECKS_BUILD)/parasitics/$$corner INSERTION_LIMIT_PS=$(LIMIT_INSERTION_PS) \
+		TRUNK_LIMIT_PS=$(LIMIT_TRUNK_PS) BLOCK_TREE_LIMIT_PS=$(LIMIT_SLICE_TREE_PS) \
+		$(call flat_session,$(CHECKS)/clock_insertion.tcl,$(CHECKS_BUILD)/clock/swz_top_$${corner}_$$mode.log) \
+		|| failed=1; \
+	done; done; exit $$failed
+
+# A chain of buffers between the slice's clock pin and its tree, and a
+# clock-path slew limit that the tree cannot meet
+check-clock-cases:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	python3 tests/cases/insert_buffers.py $(CHECK_SLICE_NETLIST) $(CHECKS_BUILD)/cases/clock_entry_delay.v \
+		--net sclk --side loads --count 30
+	$(call expect_failure,clock check,tests/cases/clock_entry_delay,over the insertion limit,\
+		$(slice_flat_env) FLAT_NETLISTS=$(CHECKS_BUILD)/cases/clock_entry_delay.v FLAT_CORNER=SS FLAT_MODE=func \
+		FLAT_SDC=flow/sdc/swz_slice_func.sdc FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/SS.spef \
+		INSERTION_LIMIT_PS=$(LIMIT_SLICE_TREE_PS) $(CHECK_STA) $(CHECKS)/clock_insertion.tcl)
+	$(call expect_failure,clock check,tests/cases/clock_slew_limit,over the clock-path slew limit,\
+		$(slice_flat_env) FLAT_CORNER=SS FLAT_MODE=func \
+		FLAT_SDC="flow/sdc/swz_slice_func.sdc tests/cases/clock_slew_limit/clock_slew.sdc" \
+		FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/SS.spef INSERTION_LIMIT_PS=$(LIMIT_SLICE_TREE_PS) \
+		$(CHECK_STA) $(CHECKS)/clock_insertion.tcl)
+
+# Setup and hold of the whole block, flat, with the paths across slice pins apart
+check-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/timing
+	@failed=0; for corner in $(CHECK_TIMING_CORNERS); do \
+		$(stitch) || { failed=1; continue; }; \
+		for mode in $(CHECK_MODES); do \
+		echo "== swz_top $$corner $$mode"; \
+		$(top_flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/sdc/swz_top_$$mode.sdc \
+		FLAT_PARASITICS=$(CHECKS_BUILD)/parasitics/$$corner FLAT_REPORT_DIR=$(CHECKS_BUILD)/timing \
+		$(call flat_session,$(CHECKS)/flat_timing.tcl,$(CHECKS_BUILD)/timing/swz_top_$${corner}_$$mode.log) \
+		|| failed=1; \
+	done; done; exit $$failed
+
+# Forty buffers between the slice's out_valid driver and its pin
+check-flat-timing-case:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	python3 tests/cases/insert_buffers.py $(CHECK_SLICE_NETLIST) $(CHECKS_BUILD)/cases/slow_slice_output.v \
+		--net out_valid --side driver --count 40
+	$(call expect_failure,flat timing check,tests/cases/slow_slice_output,FAIL: setup WNS,\
+		$(slice_flat_env) FLAT_NETLISTS=$(CHECKS_BUILD)/cases/slow_slice_output.v FLAT_CORNER=SS FLAT_MODE=func \
+		FLAT_SDC=flow/sdc/swz_slice_func.sdc FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/SS.spef \
+		FLAT_REPORT_DIR=$(CHECKS_BUILD)/cases/slow_slice_output $(CHECK_STA) $(CHECKS)/flat_timing.tcl)
