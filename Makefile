@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF ?= signoff
 THREADS ?= 4
 
-.PHONY: all test ci sim model signoff-function signoff-early clean
+.PHONY: all test ci sim model signoff signoff-function signoff-early clean
 
 all: test
 
@@ -22,6 +22,10 @@ all: test
 # checks that CI runs at every landing
 test ci:
 	bash scripts/ci_checks.sh
+
+# every level from RTL to GDS, the sign-off command and our own checks
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 signoff-function:
 	$(SIGNOFF) run signoff/swz_top.toml --only lock,design,bench --out $(BUILD)/signoff/function

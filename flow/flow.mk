@@ -80,7 +80,8 @@ slice-cts: slice-place
 		$(SLICE_BUILD)/8_scan_stitch.odb
 	@cat $(SLICE_BUILD)/reports/9_cts.clock.txt
 
-# Global and detailed routing; final.odb and final.def are what sign-off reads
+# Global and detailed routing, then a timing ECO on the routed database;
+# final.odb and final.def are what sign-off reads
 slice-route: slice-cts
 	$(slice_env) $(STAGE) 10_grt $(SLICE_BUILD)/10_grt.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/global_route.tcl 10_grt -- \
@@ -92,6 +93,12 @@ slice-route: slice-cts
 		$(SESSION) $(FLOW)/scripts/detail_route.tcl $(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/10_grt.odb
 	@cat $(SLICE_BUILD)/reports/11_drt.txt $(SLICE_BUILD)/reports/11_drt.clock.txt
+	$(slice_env) $(STAGE) 12_eco $(SLICE_BUILD)/reports/12_eco.txt \
+		bash $(FLOW)/scripts/eco.sh -- \
+		$(SESSION) $(FLOW)/scripts/eco.sh $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/eco.tcl \
+		$(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl \
+		$(SLICE_SDC) $(SLICE_BUILD)/11_drt.odb
+	@cat $(SLICE_BUILD)/reports/12_eco.txt $(SLICE_BUILD)/reports/12_eco.clock.txt
 
 # The SRAM macros have no GDS in the kit, so their cells stay empty
 slice-gds: slice-route

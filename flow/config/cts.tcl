@@ -4,17 +4,18 @@
 # repaired at the slow one, hold at both
 set timing_corners {slow SS fast FF}
 
-# Buffers in the flops' Vt; the root drives the M5 and M6 trunk from the pin
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Clock buffers and gates in SLVT: in LVT the routed slice tree took 200 to
+# 271 ps at SS, over the slice's 250 ps. The root drives the trunk from the pin.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
 # Clock gates are sized up before the tree, since the ICGx1 that synthesis
 # maps to adds about 40 ps and a slow edge at the head of every gated branch
-set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 
 # Each SRAM gets its own buffer beside its clock pins, fed from the input net
 # of the nearest ungated leaf buffer, so the pins' 25 fF each load no leaf
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
 # Leaf clusters: small enough that the clock-pin slew stays near 60 ps at
 # the typical corner

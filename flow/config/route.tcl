@@ -7,6 +7,14 @@ set layer_adjustments {M2 0.50 M3 0.40 M4 0.30 M5 0.20 M6 0.20}
 # Detailed routing passes before it stops with what remains
 set detail_route_iterations 64
 
+# The clock trunk is routed before the other nets, with M2 to M4 open only
+# within a window around each of its pins, about half a global-routing cell,
+# and a strip between two pins whose windows overlap. A few passes are
+# enough, since the full run repairs what remains.
+set trunk_window 0.27
+set trunk_window_strip 0.036
+set trunk_route_iterations 3
+
 # Filler cells once routing is done, in each Vt, since the placer fills a gap
 # only with the implant of its neighbours. No decap cells: their M1 can break
 # spacing to wires that are already routed.

@@ -19,10 +19,31 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Macro pins are M4 bars across the macro; M5 straps cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-    -halo [list $macro_halo_pdn $macro_halo_pdn $macro_halo_pdn $macro_halo_pdn]
-add_pdn_connect -grid macros -layers {M4 M5}
+# Macro pins are M4 bars across the macro. Each macro gets dense M5 straps
+# of its own, clear of its pin edge: with only the core's straps, a 6 um wide
+# SRAM had one VDD strap and dropped 3.2% in signoff's IR check.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set width [expr {[$box getDX] / double([[ord::get_db_block] getDefUnits])}]
+    set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+    set span [expr {$width - $macro_pin_clearance - $macro_strap_clearance}]
+    set straps [expr {int(floor(($span - $macro_strap_width) / $macro_strap_pitch)) + 1}]
+    if {$pins_west} {
+        set offset [expr {$macro_halo_pdn + $macro_pin_clearance}]
+    } else {
+        set offset [expr {$macro_halo_pdn + $macro_strap_clearance}]
+    }
+    define_pdn_grid -name macro_$name -voltage_domains CORE -macro -instances $name \
+        -halo [list $macro_halo_pdn $macro_halo_pdn $macro_halo_pdn $macro_halo_pdn]
+    add_pdn_stripe -grid macro_$name -layer M5 -width $macro_strap_width \
+        -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $offset \
+        -number_of_straps $straps -starts_with POWER
+    add_pdn_connect -grid macro_$name -layers {M4 M5}
+}
 
 pdngen
 
