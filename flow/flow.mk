@@ -33,7 +33,7 @@ TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
 .PHONY: slice-cts slice-route slice-gds slice-abstract-early
-.PHONY: top-synth top-floorplan top-place top-ir ci-flow check-floorplan check-floorplan-cases
+.PHONY: top-synth top-floorplan top-place top-ir top-sources ci-flow check-floorplan check-floorplan-cases
 
 # Slice
 slice-synth:
@@ -158,6 +158,13 @@ top-place: top-floorplan
 		$(OPENROAD_STAGE) $(FLOW)/scripts/detail_place.tcl 7_dpl -- \
 		$(SESSION) $(FLOW)/scripts/detail_place.tcl $(FLOW)/config/place.tcl $(TOP_SDC) \
 		$(TOP_BUILD)/6_gpl.odb
+
+# signoff's IR sources: points on the M9 straps under each bump, committed
+# as signoff/swz_top.sources.toml and compared with this build by signoff
+top-sources: top-floorplan
+	$(top_env) SOURCES_FILE=$(TOP_BUILD)/bump_sources.toml $(STAGE) sources $(TOP_BUILD)/bump_sources.toml \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/bump_sources.tcl -- \
+		$(SESSION) $(FLOW)/scripts/bump_sources.tcl $(TOP_BUILD)/3_pdn.odb
 
 # IR drop from the bumps on the first top placement, and global-route
 # congestion in the spine

@@ -39,7 +39,7 @@ step slice_signoff signoff run signoff/swz_slice.toml
 step slice_rules make slice-rules THREADS="$threads"
 
 # Top to GDS and its sign-off run
-step top_flow make top-gds THREADS="$threads"
+step top_flow make top-gds top-sources THREADS="$threads"
 step top_signoff signoff run signoff/swz_top.toml
 step top_rules make top-rules THREADS="$threads"
 

@@ -1,4 +1,4 @@
-include = "signoff/swz_top.limits.toml"
+include = ["signoff/swz_top.limits.toml", "signoff/swz_top.sources.toml"]
 design = "designs/swz_top.json"
 
 [files]
@@ -103,3 +103,8 @@ name = "swz_slice"
 lef = "build/swz_slice/swz_slice.lef"
 gds = "build/swz_slice/final.gds"
 lib = { slow = "build/swz_slice/swz_slice_ss.lib", typical = "build/swz_slice/swz_slice_tt.lib", fast = "build/swz_slice/swz_slice_ff.lib" }
+
+# IR sources across each bump, generated from the top's power grid
+[[rebuilt]]
+committed = "signoff/swz_top.sources.toml"
+built = "build/swz_top/bump_sources.toml"
