@@ -3,6 +3,9 @@
 
 FLOW := flow
 THREADS ?= 4
+
+# The top runs at a thread count of its own, also fixed, so that its runs repeat
+TOP_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 SLICE_BUILD := $(BUILD)/swz_slice
@@ -25,7 +28,7 @@ SYNTH_SCRIPTS := $(FLOW)/yosys/synth.tcl $(FLOW)/yosys/abc_delay.script \
 
 slice_env = DESIGN=swz_slice BUILD_DIR=$(SLICE_BUILD) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 	SDC_FILE=$(FLOW)/sdc/swz_slice_func.sdc
-top_env = DESIGN=swz_top BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+top_env = DESIGN=swz_top BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(FLOW) THREADS=$(TOP_THREADS) \
 	SDC_FILE=$(FLOW)/sdc/swz_top_func.sdc SLICE_DIR=$(SLICE_BUILD) \
 	BLOCK_LEFS=$(SLICE_BUILD)/swz_slice.lef
 SLICE_SDC := $(FLOW)/sdc/swz_slice_func.sdc $(FLOW)/sdc/swz_environment.sdc
@@ -34,6 +37,7 @@ TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
 .PHONY: slice-cts slice-route slice-gds slice-abstract-early
 .PHONY: top-synth top-floorplan top-place top-ir top-sources ci-flow check-floorplan check-floorplan-cases
+.PHONY: top-cts top-route top-gds
 
 # Slice
 slice-synth:
@@ -165,6 +169,60 @@ top-sources: top-floorplan
 	$(top_env) SOURCES_FILE=$(TOP_BUILD)/bump_sources.toml $(STAGE) sources $(TOP_BUILD)/bump_sources.toml \
 		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/bump_sources.tcl -- \
 		$(SESSION) $(FLOW)/scripts/bump_sources.tcl $(TOP_BUILD)/3_pdn.odb
+
+# Scan chains of the top's own flops, clock trees of both clocks and repair
+# at both corners
+TOP_TIMING := $(SLICE_BUILD)/swz_slice_ss.lib $(SLICE_BUILD)/swz_slice_ff.lib
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_BUILD)/swz_slice.lef
+
+top-cts: top-place
+	$(top_env) $(STAGE) 8_scan_stitch $(TOP_BUILD)/8_scan_stitch.odb \
+		$(OPENROAD_STAGE) $(FLOW)/scripts/scan_stitch.tcl 8_scan_stitch -- \
+		$(SESSION) $(FLOW)/scripts/scan_stitch.tcl $(FLOW)/config/scan.tcl \
+		$(TOP_SDC) $(TOP_BUILD)/7_dpl.odb
+	$(top_env) $(STAGE) 9_cts $(TOP_BUILD)/9_cts.odb \
+		$(OPENROAD_STAGE) $(FLOW)/scripts/top_clock_tree.tcl 9_cts -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_clock_tree.tcl \
+		$(FLOW)/config/top_cts.tcl $(TOP_SDC) $(TOP_TIMING) $(TOP_BUILD)/8_scan_stitch.odb
+	@cat $(TOP_BUILD)/reports/9_cts.clock.txt
+
+# Global and detailed routing of the top; final.odb and final.def are
+# written before any extraction
+top-route: top-cts
+	$(top_env) $(STAGE) 10_grt $(TOP_BUILD)/10_grt.odb \
+		$(OPENROAD_STAGE) $(FLOW)/scripts/top_global_route.tcl 10_grt -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_global_route.tcl \
+		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(TOP_SDC) $(TOP_TIMING) \
+		$(TOP_BUILD)/9_cts.odb
+	@cat $(TOP_BUILD)/reports/10_grt.txt $(TOP_BUILD)/reports/10_grt.clock.txt
+	$(top_env) $(STAGE) 11_drt $(TOP_BUILD)/final.odb \
+		$(OPENROAD_STAGE) $(FLOW)/scripts/top_detail_route.tcl final -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_detail_route.tcl \
+		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(TOP_SDC) $(TOP_TIMING) \
+		$(TOP_BUILD)/10_grt.odb
+	@cat $(TOP_BUILD)/reports/11_drt.txt
+	$(top_env) $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/top_sta.tcl -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.tcl \
+		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(TOP_SDC) $(TOP_TIMING) \
+		$(TOP_BUILD)/final.odb
+	@cat $(TOP_BUILD)/reports/12_sta.txt
+
+# The slices' layout comes from their own GDS; the SRAMs inside them have no
+# GDS in the kit, so their cells stay empty. The picture leaves out M7 to
+# M9, whose supply lines cover the whole top.
+top-gds: top-route
+	$(top_env) BLOCK_GDS=$(SLICE_BUILD)/final.gds $(STAGE) gds $(TOP_BUILD)/final.gds \
+		bash $(FLOW)/scripts/stream_gds.sh 'fake.*' -- \
+		$(FLOW)/scripts/stream_gds.sh $(FLOW)/scripts/stream_gds.py $(TOP_BUILD)/final.def \
+		$(SLICE_BUILD)/final.gds
+	$(top_env) $(STAGE) image $(TOP_BUILD)/top_routed.png \
+		klayout -zz -r $(FLOW)/scripts/layout_image.py -rd def=$(abspath $(TOP_BUILD)/final.def) \
+		-rd lefs="$(abspath $(TOP_LEFS))" -rd layers="M2 M4 M5 M6" \
+		-rd png=$(abspath $(TOP_BUILD)/top_routed.png) -- \
+		$(FLOW)/scripts/layout_image.py $(TOP_BUILD)/final.def
 
 # IR drop from the bumps on the first top placement, and global-route
 # congestion in the spine

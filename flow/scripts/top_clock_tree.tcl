@@ -1,0 +1,259 @@
+# Top clock trees of sclk and hclk. The slices' clock pins hang on the sclk
+# tree at the depth where their own latency brings their registers level
+# with the top's. Then setup and hold repair at both corners.
+
+source $::env(FLOW_DIR)/scripts/top_session.tcl
+source $flow_dir/config/top_cts.tcl
+
+read_top_corner_views
+read_db $build_dir/8_scan_stitch.odb
+read_constraints
+apply_rules
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Slice clock pins leave the clock net while the tree is built. Left on it,
+# they went with the clock gates onto the tree builder's macro tree, and
+# came at 293 to 350 ps at SS, over their 300 ps budget.
+set clock_port [get_full_name [get_property [get_clocks sclk] sources]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm $slice_clock_pin]
+        if {[$iterm getNet] ne $clock_net} {
+            utl::error FLW 82 "[$inst getName]/$slice_clock_pin is not on the $clock_port net"
+        }
+        $iterm disconnect
+        lappend slice_pins $iterm
+    }
+}
+puts "slice clock pins off the tree: [llength $slice_pins]"
+
+# Clock gates sized up
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter \
+    -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+    -apply_ndr none -repair_clock_nets
+
+# Registers far from their leaf buffer move to a buffer of their own at
+# their centre, fed from the same net
+set reach [expr {$leaf_reach * $dbu}]
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+set split 0
+foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            lappend far $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] [$net getName]_far_buffer]
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+puts "leaf nets split for far registers: $split"
+detailed_placement
+
+# Nets of the ungated sclk tree: from the port through buffers only
+proc ungated_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets {*}[ungated_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend pins $iterm
+        } elseif {[regexp {^(BUF|ICG)} $master]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pins {*}[registers_below [$output getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Late arrival at SS of an instance pin
+proc arrival {iterm} {
+    set arrivals [clock_arrivals [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {![dict exists $arrivals slow]} {
+        utl::error FLW 83 "no clock arrival at [[$iterm getInst] getName]"
+    }
+    return [dict get $arrivals slow]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Tree nets that can feed a slice's buffer: arrival at their driver and its place
+proc feed_candidates {nets} {
+    set candidates {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list $net [arrival $driver] $x $y]
+    }
+    return $candidates
+}
+
+# The candidate whose arrival, plus a buffer of the given delay and the wire
+# to (x, y), lands nearest the target
+proc best_feed {candidates x y target buffer_delay} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set best {}
+    set best_cost 0
+    foreach candidate $candidates {
+        lassign $candidate net arrival node_x node_y
+        set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+        set predicted [expr {$arrival + $buffer_delay + $::feed_wire_delay * $distance}]
+        set cost [expr {abs($predicted - $target) + $::feed_distance_weight * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $net $predicted $cost]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Each slice clock pin gets a buffer of its own beside it, fed from the tree
+# net whose arrival at SS plus the buffer and its wire lands nearest the
+# target: the mean arrival at the top's registers less the slice's own
+# latency, the mean of its view's clock tree arcs.
+set tree [ungated_nets $clock_net]
+set mean [mean_arrival [registers_below $clock_net]]
+lassign [slice_latency slow] inside_min inside_max
+set balanced [expr {$mean - ($inside_min + $inside_max) / 2.0}]
+set target [expr {min($balanced, $slice_pin_budget - $slice_pin_margin)}]
+puts [format "sclk registers: mean late arrival at SS %.1f ps; slice clock pins balanced at %.1f ps, target %.1f ps" \
+    $mean $balanced $target]
+set candidates [feed_candidates $tree]
+foreach iterm $slice_pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    lassign [best_feed $candidates $x $y $target $slice_buffer_delay] feed predicted
+    set name [$inst getName]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slice_clock_buffer] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # The buffer sits in the spine, just off the slice's pin edge
+    set box [$inst getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    if {$y <= [$box yMin] + $dbu} {
+        set buffer_y [expr {[$box yMin] - round(1.5 * $height)}]
+    } else {
+        set buffer_y [expr {[$box yMax] + round(0.5 * $height)}]
+    }
+    $buffer setLocation [expr {$x - $width / 2}] $buffer_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: buffer on %s, predicted %.1f ps" [$inst getName] [$feed getName] $predicted]
+}
+detailed_placement
+
+# Trunk rule on every clock net that drives no register or slice
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && ([regexp {^(SDF|DFF)} [$master getName]] || [$master isBlock])} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        $net setNonDefaultRule [$block findNonDefaultRule $clock_rule]
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_top_clock_tree 9_cts_before_repair
+
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $max_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/9_check_placement.txt
+check_macros
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_top_clock_tree 9_cts
+save_checkpoint 9_cts

@@ -1,0 +1,72 @@
+# Top stages from the clock tree on: both corners with the slices' views
+
+source $::env(FLOW_DIR)/scripts/session.tcl
+
+# Cells at SS and FF, and the slice's timing view of each corner. The top
+# holds no SRAM of its own, so the macro views are not read.
+proc read_top_corner_views {} {
+    source $::platform_dir/liberty_suppressions.tcl
+    define_corners {*}[dict keys $::timing_corners]
+    dict for {corner kit_corner} $::timing_corners {
+        set slice_lib $::env(SLICE_DIR)/swz_slice_[string tolower $kit_corner].lib
+        foreach lib [concat [kit_libs $kit_corner $::place_vts] [list $slice_lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Slice clock pins on a clock's net
+proc slice_clock_pins {} {
+    set pins {}
+    foreach inst [get_cells -filter "ref_name == $::slice_master"] {
+        lappend pins [get_pins [get_full_name $inst]/$::clock_pin]
+    }
+    return $pins
+}
+
+# The shared clock report of the top's registers, then the slices' clock
+# pins, and the registers inside them from the views' clock tree arcs
+proc report_top_clock_tree {stage} {
+    report_clock_tree $stage
+    set lines {}
+    foreach corner [dict keys $::timing_corners] {
+        set times {}
+        foreach pin [slice_clock_pins] {
+            set arrivals [clock_arrivals $pin]
+            if {![dict exists $arrivals $corner]} {
+                utl::error FLW 80 "no clock arrival at [get_full_name $pin]"
+            }
+            lappend times [dict get $arrivals $corner]
+        }
+        set inside [slice_latency $corner]
+        lappend lines [format "%-5s insertion delay slice clock pins %d: min %.1f max %.1f ps (budget %s ps at SS)" \
+            $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            $::slice_pin_budget]
+        lappend lines [format "%-5s insertion delay slice registers, pin plus the view's %.1f to %.1f ps: min %.1f max %.1f ps" \
+            $corner {*}$inside [expr {[tcl::mathfunc::min {*}$times] + [lindex $inside 0]}] \
+            [expr {[tcl::mathfunc::max {*}$times] + [lindex $inside 1]}]]
+    }
+    set fh [open $::report_dir/$stage.clock.txt a]
+    puts $fh [join $lines "\n"]
+    close $fh
+    puts [join $lines "\n"]
+}
+
+# Rising-edge clock latency inside the slice by its view at one corner: the
+# min_clock_tree_path and max_clock_tree_path arcs of its clock pin
+proc slice_latency {corner} {
+    set kit_corner [dict get $::timing_corners $corner]
+    set fh [open $::env(SLICE_DIR)/swz_slice_[string tolower $kit_corner].lib]
+    set text [read $fh]
+    close $fh
+    set found {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] \
+            {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            utl::error FLW 81 "the slice view at $kit_corner has no ${kind}_clock_tree_path arc"
+        }
+        lappend found $value
+    }
+    return $found
+}
