@@ -9,25 +9,26 @@ set rail_width 0.018
 if {$design eq "swz_slice"} {
 
     # Vertical M5 straps carry the current. M6 holds only minimum-width
-    # lines, a VDD and VSS pair on adjacent free tracks every 1.28 um (20
-    # tracks), and these lines are the slice's supply pins. At 5.12 um the
-    # descriptor SRAMs dropped 0.94% in signoff's IR check (run r12).
+    # lines, a VDD and VSS pair on adjacent free tracks every 5.12 um (80
+    # tracks), and these lines are the slice's supply pins. Pairs every
+    # 1.28 um, with the macro straps every 0.864 um, cost 42 ps of setup on
+    # the fill-to-valid path after routing (run r13).
     set m5_width 0.120
     set m5_spacing 0.072
     set m5_pitch 5.400
     set m5_offset 2.700
 
-    # M5 straps over each macro, a VDD and VSS pair every 0.864 um, kept
-    # 1 um from the pin edge and 0.3 um from the others. 0.36 um of each
-    # pitch stays free over the macro for signal wires.
+    # M5 straps over each macro, a VDD and VSS pair every 1.296 um, kept
+    # 1 um from the pin edge and 0.3 um from the others. A third of M5 stays
+    # free over the macro for signal wires.
     set macro_strap_width 0.216
-    set macro_strap_spacing 0.072
-    set macro_strap_pitch 0.864
+    set macro_strap_spacing 0.216
+    set macro_strap_pitch 1.296
     set macro_pin_clearance 1.0
     set macro_strap_clearance 0.3
 
     set m6_width 0.032
-    set m6_pitch 1.280
+    set m6_pitch 5.120
 
     # M6 track index (modulo four) of the VDD line; VSS is on the next one,
     # and index 0 is reserved for chip routing

@@ -49,3 +49,7 @@ set slice_pin_margin 10
 set setup_margin 0.0
 set hold_margin 12.0
 set max_buffer_percent 20
+
+# Hold buffers are capped: the uncapped repair added about 8,250, most on
+# paths that cross a slice, and they overflowed the channels at global route
+set hold_buffer_percent 5

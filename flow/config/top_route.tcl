@@ -7,8 +7,11 @@
 # the reserved tracks and the supply landings.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# Detailed routing passes before it stops with what remains
-set detail_route_iterations 64
+# The first full pass goes to GDS with what global and detailed routing
+# leave: global routing stops after this many congestion iterations, and
+# detailed routing after this many passes
+set congestion_iterations 30
+set detail_route_iterations 20
 
 # Filler cells once routing is done, in each Vt, as in the slice
 set fill_cells {}

@@ -22,6 +22,16 @@ for cell in layout.each_cell():
 for path in gds.split():
     layout.read(path)
 
+# A hardened block's GDS holds the kit's cells too: those already read are
+# skipped, and only the block's own cell, left empty as a ghost, is filled
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in blocks.split():
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.is_empty():
+            cell.ghost_cell = True
+    layout.read(path, block_options)
+
 final = pya.Layout()
 final.dbu = layout.dbu
 final.create_cell(design).copy_tree(top)

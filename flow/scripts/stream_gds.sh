@@ -23,7 +23,11 @@ sed -e "s|<lef-files>.*</lef-files>|$entries|" \
     -e "s|<base-path>.*</base-path>|<base-path>$platform/KLayout</base-path>|" \
     "$platform/KLayout/asap7.lyt" > "$tech"
 
-gds=$(realpath "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds ${BLOCK_GDS:-})
+gds=$(realpath "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds)
+blocks=""
+if [ -n "${BLOCK_GDS:-}" ]; then
+    blocks=$(realpath "$BLOCK_GDS")
+fi
 klayout -zz -r "$FLOW_DIR/scripts/stream_gds.py" \
     -rd tech="$tech" -rd def="$(realpath "$BUILD_DIR/final.def")" -rd design="$DESIGN" \
-    -rd gds="$gds" -rd allow_empty="$allow_empty" -rd out="$BUILD_DIR/final.gds"
+    -rd gds="$gds" -rd blocks="$blocks" -rd allow_empty="$allow_empty" -rd out="$BUILD_DIR/final.gds"

@@ -246,7 +246,7 @@ report_top_clock_tree 9_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent $max_buffer_percent
+    -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/9_check_placement.txt

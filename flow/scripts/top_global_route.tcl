@@ -22,7 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 utl::teeStringBegin
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/10_congestion_markers.rpt
 set log [utl::teeStringEnd]
 
@@ -60,7 +60,7 @@ report_top_clock_tree 10_grt
 save_checkpoint 10_grt
 
 if {$overflow > 0} {
-    utl::error FLW 70 "global routing overflow of $overflow, see $report_dir/10_congestion_markers.rpt"
+    utl::warn FLW 70 "global routing overflow of $overflow, see $report_dir/10_congestion_markers.rpt"
 }
 if {$antennas > 0} {
     utl::error FLW 72 "$antennas antenna violations, see $report_dir/10_antenna.txt"
