@@ -92,7 +92,9 @@ by ``make model``.
      - medium
      - 0.6% for the slice and 2.4% for the top, bumps at a pitch of at most
        40 um with a source across each bump.
-     - signoff ir at both levels, IR run on the first top floorplan
+     - signoff ir at both levels (slice: r10, r12 and the release run),
+       IR run on the first top floorplan (r03, r06), bump sources from
+       ``make top-sources``
    * - R10
      - A 50 um spine with a fault port from every slice has about 1,200
        wires at the centre cut against about 1,150 usable tracks on M4 and
@@ -109,7 +111,10 @@ by ``make model``.
      - Slice straps on M5, and on M6 only minimum-width lines on free
        tracks. The rules check tests spacing to reserved tracks, not only
        overlap.
-     - rules check on every routed database
+     - rules check on every routed database (``make slice-rules``,
+       ``make top-rules``), seen to fail on a strap of 40 nm beside a
+       reserved track and on wires on and near one
+       (``make check-rules-cases``)
    * - R12
      - A 128 by 16 texture at 128 bits per texel is 32 KB, smaller than a
        tile, but twice a tile's width, so if it is packed into the mip tail

@@ -92,7 +92,51 @@ records beside this file give the reports and what followed.
      - 97.6 x 84.3 um die, 22,915 instances before fill, 60.6%
      - 1c5bc55
 
+   * - r10
+     - swz_slice, constant bits out, port buffers
+     - detailed route, GDS, full signoff
+     - +29.7
+     - 0
+     - +4.0 ps at FF
+     - 0
+     - 0 router violations; signoff drc pass
+     - 97.6 x 84.3 um die, 60.7%
+     - 6b08276
+   * - r11
+     - swz_slice, SLVT clock tree
+     - detailed route
+     - +14.6
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0 router violations
+     - 60.3%
+     - c4222d3 (cts.tcl as committed there, in a copy of the build)
+   * - r12
+     - swz_slice, SLVT tree, M5 straps over macros
+     - detailed route, GDS, full signoff, ECO trial
+     - -0.4 (ECO trial +10.8)
+     - -0.4
+     - +1.5 ps at FF (ECO trial +6.2)
+     - 0
+     - 0 router violations; signoff drc pass
+     - 60.4%
+     - c4222d3 (power.tcl at r12's pitch)
+   * - r13
+     - swz_slice, dense M6 supply lines, trunk routed first
+     - detailed route; ECO crashed
+     - -42.2
+     - -2,140
+     - +4.9 ps at FF
+     - 0
+     - 0 router violations
+     - 60.3%
+     - c4222d3
+
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
 under rotating lanes (r04); Mutant survivors (r05); Top IR drop and the M7
-landing pitch (r06); Rules stage on a bad input (r07, no table row); First routed slice (r08); Routed slice under signoff's layout and timing checks (r09, no table row).
+landing pitch (r06); Rules stage on a bad input (r07, no table row); First routed slice (r08); Routed slice under signoff's layout and timing checks (r09, no table row);
+Routed slice under the full sign-off run (r10); Slice clock tree in SLVT, M5
+straps over the macros (r11, r12); Slice with dense M6 supply lines, and the
+trunk routed first (r13).
