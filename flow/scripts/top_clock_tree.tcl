@@ -245,8 +245,12 @@ estimate_parasitics -placement
 report_top_clock_tree 9_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent $hold_buffer_percent
+# At the cap the repair stops with RSZ-0060 and keeps the buffers it placed;
+# the hold misses that remain are left for the reports
+if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent} message]} {
+    utl::warn FLW 74 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/9_check_placement.txt
