@@ -10,8 +10,8 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The first full pass goes to GDS with what global and detailed routing
 # leave: global routing stops after this many congestion iterations, and
 # detailed routing after this many passes
-set congestion_iterations 20
-set detail_route_iterations 10
+set congestion_iterations 2
+set detail_route_iterations 3
 
 # Filler cells once routing is done, in each Vt, as in the slice
 set fill_cells {}

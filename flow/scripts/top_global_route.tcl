@@ -21,6 +21,15 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The trunk's double-spacing rule comes off for this pass: with it, the
+# router kept dropping it net by net and starting its congestion iterations
+# again, over ten rounds in 40 minutes
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/10_congestion_markers.rpt
