@@ -2,32 +2,57 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/slice_routed.png" width="320" alt="swz_slice after detailed routing"> <img src="runs/img/top_floorplan.png" width="420" alt="swz_top floorplan">
+<img src="runs/img/slice_routed.png" width="320" alt="swz_slice after detailed routing"> <img src="runs/img/top_routed.png" width="480" alt="swz_top after detailed routing">
 
-The slice after detailed routing (way SRAMs in the south corners, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top floorplan (slices in two rows facing the spine).
+The slice after detailed routing (way SRAMs in the south corners with their own M5 straps, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top after its first detailed routing, M2 to M6 (slices in two rows facing the spine).
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through detailed placement are in at both levels. The slice is also routed to GDS; under signoff's layout and timing checks it passes slack (setup +4.9 ps, hold +3.4 ps), routing and placement, and fails electrical on two slew pins and four unbuffered ports, which stand in `signoff/pending`. The top's clock tree and routing, the rules check on routed databases and the full `signoff run` are not done yet. RTL is not frozen.
+**Status: not signed off.** Both levels are routed to GDS. The slice has been through the whole sign-off command and is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top is not judged yet, since `signoff run` on it was started at the end of the session and had not finished at landing. Its first full pass was taken to GDS as routing left it, with setup and hold misses, global-route overflow and router violations that the flow's reports show (runs/r15). The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| sclk | 1.0 GHz at SS with OCV | placed WNS +5.0 ps slice, +2.9 ps top, TNS 0 (ideal clocks) | r02, r03 at 9a6f2ee |
-| Hold at FF | met | routed slice +3.4 ps by signoff's slack check (the flow's own report reads -30.4 ps at FF); top not run | r09, r08 |
-| Throughput, all-hit lane-permutation window | 512 GB/s | 512.0 GB/s | bench `workload` at b6ef4d4 |
-| Random lanes | about 62% of peak (specification) | 317.0 GB/s (61.9%) | bench `random_lanes` at b6ef4d4 |
-| Hit latency port to port | at most 13 cycles | 12 cycles; back to 12 after a cold miss and a lane conflict | bench `latency` at b6ef4d4 |
-| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 19,664 slice (MISS_SLOTS 12), 33,767 top, 191,079 in all | r02, r03 |
-| Slice starting utilization | 52% | 51.9% at floorplan, 56.3% placed | r02 |
-| Top outline, channels | about 2:1, channels at most 12 um | 448.4 x 254.1 um (1.76:1), channels 11.23 um, spine 60.1 um | r03 |
-| SLVT share | at most 35% per level | 0.5% slice, 0.4% top (placed) | r02, r03 |
-| Static IR drop | 0.6% slice, 2.4% top | top 2.43% VDD, 2.31% VSS (estimate; 4.87% on the first floorplan); slice not run | r06, r03 |
-| Spine congestion | no overflow | 0 overflow at global route | r03 |
-| Clock insertion | at most 600 ps (250 ps slice share) | slice 143 to 207 ps at SS after routing; top not run | r08 |
-| Manufacturability rules check | zero violations on every routed database | not run on the routed slice yet; the placement-time reserved-track guard passes and was seen failing on a bad input | r07 |
-| Mutants | 85% of 30, 70% of 20 control | passed, no survivor | r05 |
+Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4addf8d (runs/excerpts/swz_slice_signoff.txt) and our own checks on it (runs/excerpts/swz_slice_own_checks.txt); top figures from the flow's reports of the routed top (reports/12_sta.txt, 10_grt.txt, 11_drt.txt; runs/r15) and `make check-sizes`, since the top's signoff run had not finished at landing.
 
-The runs named here are recorded under `runs/`. The top's IR figure rests on default activity and a lumped model of each slice, and the SRAM timing views are typical-only, so those figures are estimates.
+| Target | Required | swz_slice | swz_top | Run |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | OPEN (ir) | not finished at landing | release runs of this session |
+| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -228.0 ps SS (TNS -54.1 ns), +161.0 ps FF (flow) | signoff slack |
+| Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -143.4 ps SS, -97.8 ps FF (TNS -25.1 ns at FF; flow) | signoff slack |
+| Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | not read | signoff slack |
+| Router violations, DRC | none | 0, deck clean | 1,210 router violations after 3 passes; overflow 82,286 at global route; deck not run | signoff routing, drc |
+| Antenna | none | not applicable (the kit has no antenna rules) | flow check 0; the kit has no antenna rules | signoff antenna |
+| Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | not run on the routed top (2.43% VDD on the first floorplan, r06, an estimate) | signoff ir |
+| Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | not run | signoff power |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 266 to 302 ps, top flops 158 to 610 ps at SS (global-route estimate; flat check not run) | `make check-clock` |
+| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 41,474 (31,970 cells, 9,504 taps); 225,778 in all, 18.8% over 190,000 (miss) | `make check-sizes`, flow reports |
+| SLVT share | at most 35% per level | 3.9% of logic cells | 2.5% of cells | flow reports |
+| Utilization, outline | slice 52% at start; top about 2:1, channels at most 12 um | 51.9% at floorplan, 60.0% routed | 448.4 x 254.1 um (1.76:1), channels 11.23 um | r02, r03 |
+| Throughput | 512 GB/s all-hit window | 512.0 GB/s (bench `workload`) | | signoff bench |
+| Random lanes | about 62% of peak | 316.2 GB/s (61.8%) | | signoff bench |
+| Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches over the RTL | | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | slice 86.7%, top 96.7%; control 100% | | signoff mutants |
+| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | started, not finished at landing | `make slice-rules`, `make top-rules` |
+| Scan | every chain shifts | 4 chains of 731 | 8 top chains stitched (779 or 780 on sclk, 102 on hclk); shift run on the final top not run | `make gates` |
+| Control outputs after reset | never unknown | 4 of 4 known | not run on the final top (21 of 21 on a stitched placed top) | `make gates` |
+
+The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
+
+## Misses and weaknesses
+
+- **Top not closed.** Setup -228 ps at SS, hold -143 ps at SS and -98 ps at FF, 82,286 global-route overflow and 1,210 router violations on the first pass (runs/r15). Over the slices only M7 is open and two thirds of it is reserved or supply, so the channels overflow; the port registers are clocked far from the slices' mean arrival.
+- **Top signoff not finished.** `signoff run signoff/swz_top.toml` was started on the routed top at the end of the session; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, the top rules check to its end, or IR and power at the top.
+- **Slice IR drop** 0.94% VDD and 0.90% VSS against 0.6% (pending). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
+- **Rules check, slice:** 14 clock-trunk segments (5.9 um) below M5; routing the trunk first took it from 71.
+- **Instance count:** 225,778 in all against about 190,000; the top is 41,474 against about 15,000.
+- **Insertion at the top:** slice pins to 302 ps against the 300 ps trunk share, top flops to 610 ps against 600 ps, at the global-route estimate.
+- **Mutants:** four slice mutants survive and are argued unreachable (runs/r11_r12); one top mutant (a tail-offset bit that is always 0) is equivalent. The two SBY proofs behind the arguments were run on copies of the RTL in a build folder and are not committed.
+- **Top views:** the top's clock tree stage ran on the slice views of r12, and only its later stages on the final slice views.
+- **Hold margin in the slice** is +2.3 ps at FF, under the 4 to 6 ps that flat timing is said to cost.
+- Known from the first session: ahb_hreadyout is low in reset and for three cycles after; the flow's shift-mode STA leaves gated flops unclocked; the SDC finds the bridge's held flops by flat names.
+
+## RTL freeze
+
+The RTL under `rtl/` and the design descriptions are frozen at commit 6b08276, recorded in runs/r14. A later change must name the report, review finding or failing test that calls for it.
 
 ## Required tools
 
@@ -40,13 +65,17 @@ The runs named here are recorded under `runs/`. The top's IR figure rests on def
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (`scripts/ci_checks.sh`) |
-| `make slice-place`, `make top-place` | the flow through detailed placement, each stage a checkpoint under `build/` |
-| `make slice-gds` | the slice on to scan stitching, clock tree, routing, fill and GDS |
-| `make top-ir` | IR drop from the bumps and spine congestion on the first top placement |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then our own checks (`scripts/signoff.sh`) |
+| `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, fill and GDS, and its views for the top |
+| `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, and signoff's IR sources under the bumps |
+| `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
+| `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
+| `make check-targets`, `make check-targets-cases` | instance counts, SLVT share, utilization, outline and channels, hit latency, flat insertion delay and clock slew, flat timing, and their bad inputs |
+| `make coverage` | signoff's line and branch coverage of the RTL |
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's views; `signoff run --only lock,design,bench,mutants` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist. It took 9 min 39 s on a clean clone of 7f8a638.
 
 ## Layout of the repository
 
