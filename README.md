@@ -31,7 +31,7 @@ Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4add
 | Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches over the RTL | | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | slice 86.7%, top 96.7%; control 100% | | signoff mutants |
-| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | started, not finished at landing | `make slice-rules`, `make top-rules` |
+| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | 238 trunk segments below M6 (the trunk rule was lifted for this pass); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan | every chain shifts | 4 chains of 731 | 8 top chains stitched (779 or 780 on sclk, 102 on hclk); shift run on the final top not run | `make gates` |
 | Control outputs after reset | never unknown | 4 of 4 known | not run on the final top (21 of 21 on a stitched placed top) | `make gates` |
 
@@ -40,7 +40,8 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 ## Misses and weaknesses
 
 - **Top not closed.** Setup -228 ps at SS, hold -143 ps at SS and -98 ps at FF, 82,286 global-route overflow and 1,210 router violations on the first pass (runs/r15). Over the slices only M7 is open and two thirds of it is reserved or supply, so the channels overflow; the port registers are clocked far from the slices' mean arrival.
-- **Top signoff not finished.** `signoff run signoff/swz_top.toml` was started on the routed top at the end of the session; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, the top rules check to its end, or IR and power at the top.
+- **Top structure:** signoff's structure check (in the run without drc, build/lead_so/top_fast) fails on 115 constant outputs (AXI address low bits, unused L2 data bits and more) and 266 unread inputs (AHB address low bits, AXI read data bits) that are not listed under [[allow]] with a reason.
+- **Top signoff not finished.** `signoff run signoff/swz_top.toml` was started on the routed top at the end of the session; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
 - **Slice IR drop** 0.94% VDD and 0.90% VSS against 0.6% (pending). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
 - **Rules check, slice:** 14 clock-trunk segments (5.9 um) below M5; routing the trunk first took it from 71.
 - **Instance count:** 225,778 in all against about 190,000; the top is 41,474 against about 15,000.
