@@ -4,13 +4,16 @@
 # repaired at the slow one, hold at both
 set timing_corners {slow SS fast FF}
 
-# Buffers in the flops' Vt; the root drives the trunk from the north pin
-# down the central channel
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Buffers and gates in SLVT, as in the slice; the root drives the trunk from
+# the north pin down the central channel. In LVT the sclk registers came at
+# 430 to 600 ps at SS (mean 520) before repair, 60 to 140 ps after the
+# slices' registers (385 to 458); in SLVT at 400 to 525 (mean 465), on the
+# same placement (run r16).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
 # Clock gates sized up before the tree, as in the slice
-set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 
 # Leaf clusters, as in the slice. The clock gates form the tree builder's
 # macro tree; at its default of 4 gates within 195 um their inputs spread
@@ -24,11 +27,11 @@ set gate_cluster_diameter 50
 # own group: some gated leaves span the north port row and the spine, with
 # clock-pin slews up to 226 ps at SS
 set leaf_reach 40
-set far_sink_buffer BUFx8_ASAP7_75t_L
+set far_sink_buffer BUFx8_ASAP7_75t_SL
 
 # Slice clock pin, and the buffer that drives it from the tree
 set slice_clock_pin sclk
-set slice_clock_buffer BUFx12f_ASAP7_75t_L
+set slice_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # Choice of the tree net that feeds a slice's buffer: a first estimate of
 # the buffer's delay and of the wire per um at SS, with a small weight on
@@ -51,5 +54,7 @@ set hold_margin 12.0
 set max_buffer_percent 20
 
 # Hold buffers are capped: the uncapped repair added about 8,250, most on
-# paths that cross a slice, and they overflowed the channels at global route
-set hold_buffer_percent 5
+# paths that cross a slice, when the top's registers came 60 to 140 ps after
+# the slices' (run r15). With the trees level, a cap of 10% is left for the
+# scan paths between clock groups.
+set hold_buffer_percent 10

@@ -2,16 +2,21 @@
 
 # Global routing capacity held back on each signal layer for pin access and
 # the detailed router's detours. The slice's heavier M2 to M4 settings leave
-# too few tracks in the 11 um channels, which carry every wire that has to
-# pass a slice: the global router sees no open M7 track over a slice between
-# the reserved tracks and the supply landings.
+# too few tracks in the 11 um channels beside the slices.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# The first full pass goes to GDS with what global and detailed routing
-# leave: global routing stops after this many congestion iterations, and
-# detailed routing after this many passes
-set congestion_iterations 2
-set detail_route_iterations 3
+# Congestion iterations of global routing (a stage fails on any overflow
+# left), and detailed routing passes before it stops with what remains.
+# With the reserved M7 tracks set aside while it plans, global routing
+# ended without overflow after 8 iterations in 1.6 minutes (run r16).
+set congestion_iterations 30
+set detail_route_iterations 64
+
+# The clock trunk is routed before the other nets, with M2 to M5 open only
+# within a window around each of its pins, as in the slice
+set trunk_window 0.27
+set trunk_window_strip 0.036
+set trunk_route_iterations 3
 
 # Filler cells once routing is done, in each Vt, as in the slice
 set fill_cells {}

@@ -1,11 +1,12 @@
 # Top global routing on M2 to M7 with the clock trunks on M6 and M7, the
-# antenna check, congestion, and timing with the routes' parasitics. One
-# route takes about 30 minutes here, so no repair and second route follow
-# it as in the slice; the repair at both corners is the clock tree stage's.
+# antenna check, congestion, timing with the routes' parasitics, and the
+# clock trunk routed in detail ahead of the other nets. The repair at both
+# corners is the clock tree stage's.
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
+source $flow_dir/scripts/trunk_route.tcl
 
 set ::clock_tree_built 1
 read_top_corner_views
@@ -13,22 +14,45 @@ read_db $build_dir/9_cts.odb
 read_constraints
 apply_rules
 
-# Clock nets stay on the trunk layers; the reserved M7 tracks are
-# obstructions from the rules stage, so they stay blocked here
+# Clock nets stay on the trunk layers
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The trunk's double-spacing rule comes off for this pass: with it, the
-# router kept dropping it net by net and starting its congestion iterations
-# again, over ten rounds in 40 minutes
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+# The trunk nets are those that the clock tree stage gave the trunk rule.
+# The rule's double spacing comes off: with it, the router kept dropping it
+# net by net and starting its congestion iterations again, over ten rounds
+# in 40 minutes (run r15), and again with open M7 tracks (run r16).
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        if {[$rule getName] eq $clock_rule} {
+            lappend trunk_nets $net
+        }
         $net setNonDefaultRule NULL
     }
 }
+
+# The reserved M7 tracks come off while the router plans. It counts a
+# minimum-width obstruction as blocking the tracks beside it too, so with
+# them and the supply lines it saw 406,231 M7 track crossings where a third
+# of the tracks (about 990,000) are free, and no usable M7 over the slices:
+# every wire across a slice then overflowed (run r15). Without them it sees
+# 858,523, under the free third. The obstructions are put back, as they
+# were, before any wire is drawn.
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserved_layer} {
+        lappend reserved_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+puts "reserved $reserved_layer tracks set aside for global routing: [llength $reserved_boxes]"
 
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
@@ -64,12 +88,20 @@ puts $fh "overflow $overflow"
 puts $fh "antenna violations $antennas"
 close $fh
 
+foreach box $reserved_boxes {
+    odb::dbObstruction_create $block {*}$box
+}
+
 estimate_parasitics -global_routing
 report_top_clock_tree 10_grt
+
+route_trunk_in_detail $trunk_nets $signal_bottom_layer [lindex $clock_layers 0] \
+    $trunk_window $trunk_window_strip $trunk_route_iterations $report_dir/10_drc_trunk.rpt
+
 save_checkpoint 10_grt
 
 if {$overflow > 0} {
-    utl::warn FLW 70 "global routing overflow of $overflow, see $report_dir/10_congestion_markers.rpt"
+    utl::error FLW 70 "global routing overflow of $overflow, see $report_dir/10_congestion_markers.rpt"
 }
 if {$antennas > 0} {
     utl::error FLW 72 "$antennas antenna violations, see $report_dir/10_antenna.txt"
