@@ -132,6 +132,26 @@ records beside this file give the reports and what followed.
      - 0 router violations
      - 60.3%
      - c4222d3
+   * - r15
+     - swz_top, first full pass (flow reports, routed and extracted)
+     - detailed route (3 passes), GDS
+     - -228.0
+     - -54,123
+     - -143.4 ps at SS, -97.8 ps at FF
+     - 82,286
+     - 1,210 router violations
+     - 63.2%, 448.4 x 254.1 um
+     - d57ae18
+   * - r16
+     - swz_top, reserved M7 set aside at global routing, trunk first, SLVT tree (flow reports)
+     - detailed route, GDS
+     - -247.0
+     - -49,298
+     - -52.0 ps at SS, -58.8 ps at FF
+     - 0
+     - 0 router violations
+     - 63.3%, 448.4 x 254.1 um
+     - d197b72
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -139,4 +159,6 @@ under rotating lanes (r04); Mutant survivors (r05); Top IR drop and the M7
 landing pitch (r06); Rules stage on a bad input (r07, no table row); First routed slice (r08); Routed slice under signoff's layout and timing checks (r09, no table row);
 Routed slice under the full sign-off run (r10); Slice clock tree in SLVT, M5
 straps over the macros (r11, r12); Slice with dense M6 supply lines, and the
-trunk routed first (r13).
+trunk routed first (r13); RTL freeze (r14, no table row); Top, first full
+pass to GDS (r15); Top, second full pass: open M7 at global routing, trunk
+first, SLVT tree (r16).

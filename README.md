@@ -6,32 +6,32 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The slice after detailed routing (way SRAMs in the south corners with their own M5 straps, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top after its first detailed routing, M2 to M6 (slices in two rows facing the spine).
 
-**Status: not signed off.** Both levels are routed to GDS. The slice has been through the whole sign-off command and is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top is not judged yet, since `signoff run` on it was started at the end of the session and had not finished at landing. Its first full pass was taken to GDS as routing left it, with setup and hold misses, global-route overflow and router violations that the flow's reports show (runs/r15). The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
+**Status: not signed off.** Both levels are routed to GDS. The slice has been through the whole sign-off command and is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top has no full signoff verdict yet. Its second full pass (runs/r16) routes without global-route overflow and with 0 router violations, but misses setup at SS by 247 ps and hold by 52 to 59 ps; a partial `signoff run` (no drc, lvs or function checks) was run on it at landing (runs/excerpts/swz_top_r16_signoff_partial.txt). The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
 
 ## Targets and results
 
-Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4addf8d (runs/excerpts/swz_slice_signoff.txt) and our own checks on it (runs/excerpts/swz_slice_own_checks.txt); top figures from the flow's reports of the routed top (reports/12_sta.txt, 10_grt.txt, 11_drt.txt; runs/r15) and `make check-sizes`, since the top's signoff run had not finished at landing.
+Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4addf8d (runs/excerpts/swz_slice_signoff.txt) and our own checks on it (runs/excerpts/swz_slice_own_checks.txt); top figures from the flow's reports of the routed top of d197b72 (reports/12_sta.txt, 10_grt.txt, 11_drt.txt; runs/r16, runs/excerpts/swz_top_r16_flow.txt), since no full signoff run of the top has finished.
 
 | Target | Required | swz_slice | swz_top | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN (ir) | not finished at landing | release runs of this session |
-| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -228.0 ps SS (TNS -54.1 ns), +161.0 ps FF (flow) | signoff slack |
-| Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -143.4 ps SS, -97.8 ps FF (TNS -25.1 ns at FF; flow) | signoff slack |
+| Verdict | SIGNOFF PASS | OPEN (ir) | no full run; partial run at landing | release runs of this session |
+| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -247.0 ps SS (TNS -49.3 ns), +62.0 ps FF (flow) | signoff slack |
+| Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -52.0 ps SS, -58.8 ps FF (TNS -12.9 ns at FF; flow) | signoff slack |
 | Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | not read | signoff slack |
-| Router violations, DRC | none | 0, deck clean | 1,210 router violations after 3 passes; overflow 82,286 at global route; deck not run | signoff routing, drc |
+| Router violations, DRC | none | 0, deck clean | 0 router violations; overflow 0 at global route; deck not run | signoff routing, drc |
 | Antenna | none | not applicable (the kit has no antenna rules) | flow check 0; the kit has no antenna rules | signoff antenna |
 | Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | not run on the routed top (2.43% VDD on the first floorplan, r06, an estimate) | signoff ir |
 | Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | not run | signoff power |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 266 to 302 ps, top flops 158 to 610 ps at SS (global-route estimate; flat check not run) | `make check-clock` |
-| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 41,474 (31,970 cells, 9,504 taps); 225,778 in all, 18.8% over 190,000 (miss) | `make check-sizes`, flow reports |
-| SLVT share | at most 35% per level | 3.9% of logic cells | 2.5% of cells | flow reports |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 252.5 to 284.7 ps, top flops 127.5 to 553.7 ps at SS (flow, routed and extracted; flat check not run) | `make check-clock` |
+| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 43,928 before fill (34,415 logic cells; flow report); about 228,200 in all, 20% over 190,000 (miss) | `make check-sizes`, flow reports |
+| SLVT share | at most 35% per level | 3.9% of logic cells | 5.6% of logic cells | flow reports |
 | Utilization, outline | slice 52% at start; top about 2:1, channels at most 12 um | 51.9% at floorplan, 60.0% routed | 448.4 x 254.1 um (1.76:1), channels 11.23 um | r02, r03 |
 | Throughput | 512 GB/s all-hit window | 512.0 GB/s (bench `workload`) | | signoff bench |
 | Random lanes | about 62% of peak | 316.2 GB/s (61.8%) | | signoff bench |
 | Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches over the RTL | | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | slice 86.7%, top 96.7%; control 100% | | signoff mutants |
-| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | 238 trunk segments below M6 (the trunk rule was lifted for this pass); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | 71 trunk segments (40.7 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan | every chain shifts | 4 chains of 731 | 8 top chains stitched (779 or 780 on sclk, 102 on hclk); shift run on the final top not run | `make gates` |
 | Control outputs after reset | never unknown | 4 of 4 known | not run on the final top (21 of 21 on a stitched placed top) | `make gates` |
 
@@ -39,15 +39,15 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 
 ## Misses and weaknesses
 
-- **Top not closed.** Setup -228 ps at SS, hold -143 ps at SS and -98 ps at FF, 82,286 global-route overflow and 1,210 router violations on the first pass (runs/r15). Over the slices only M7 is open and two thirds of it is reserved or supply, so the channels overflow; the port registers are clocked far from the slices' mean arrival.
-- **Top structure:** signoff's structure check (in the run without drc, build/lead_so/top_fast) fails on 115 constant outputs (AXI address low bits, unused L2 data bits and more) and 266 unread inputs (AHB address low bits, AXI read data bits) that are not listed under [[allow]] with a reason.
-- **Top signoff not finished.** `signoff run signoff/swz_top.toml` was started on the routed top at the end of the session; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
+- **Top not closed.** Setup -247 ps at SS (TNS -49.3 ns), hold -52 ps at SS and -59 ps at FF after routing (runs/r16). Setup is lost on long top wires that only global routing shows (-21 ps at the tree stage, -307 ps at global routing); the top has no repair after global routing yet, which the slice has. The hold repair stopped at its 10% cap.
+- **Top trunk:** 71 clock-trunk segments (40.7 um) below M6 after routing the trunk first (238 in r15). The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
+- **Top signoff not run in full.** Only a partial run (no drc, lvs, function, mutants or coverage groups) was made on the r16 top; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
+- **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; it is to switch at the slice's next rerun, kept as is so that the signed-off slice stays valid.
 - **Slice IR drop** 0.94% VDD and 0.90% VSS against 0.6% (pending). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
 - **Rules check, slice:** 14 clock-trunk segments (5.9 um) below M5; routing the trunk first took it from 71.
-- **Instance count:** 225,778 in all against about 190,000; the top is 41,474 against about 15,000.
-- **Insertion at the top:** slice pins to 302 ps against the 300 ps trunk share, top flops to 610 ps against 600 ps, at the global-route estimate.
+- **Instance count:** about 228,200 in all against about 190,000; the top is 43,928 against about 15,000.
+- **Insertion at the top:** slice pins to 284.7 ps (300 ps share) and top flops to 553.7 ps (600 ps) at SS in the flow's report of r16; the flat check across both levels was not run on it.
 - **Mutants:** four slice mutants survive and are argued unreachable (runs/r11_r12); one top mutant (a tail-offset bit that is always 0) is equivalent. The two SBY proofs behind the arguments were run on copies of the RTL in a build folder and are not committed.
-- **Top views:** the top's clock tree stage ran on the slice views of r12, and only its later stages on the final slice views.
 - **Hold margin in the slice** is +2.3 ps at FF, under the 4 to 6 ps that flat timing is said to cost.
 - Known from the first session: ahb_hreadyout is low in reset and for three cycles after; the flow's shift-mode STA leaves gated flops unclocked; the SDC finds the bridge's held flops by flat names.
 
