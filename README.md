@@ -20,8 +20,8 @@ Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4add
 | Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | not read | signoff slack |
 | Router violations, DRC | none | 0, deck clean | 0 router violations; overflow 0 at global route; deck not run | signoff routing, drc |
 | Antenna | none | not applicable (the kit has no antenna rules) | flow check 0; the kit has no antenna rules | signoff antenna |
-| Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | not run on the routed top (2.43% VDD on the first floorplan, r06, an estimate) | signoff ir |
-| Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | not run | signoff power |
+| Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | 3.14% VDD, 2.69% VSS at slices 3 and 4 (miss; partial signoff run of r16) | signoff ir |
+| Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | power check passes (partial run of r16); its figure was not read at landing | signoff power |
 | Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 252.5 to 284.7 ps, top flops 127.5 to 553.7 ps at SS (flow, routed and extracted; flat check not run) | `make check-clock` |
 | Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 43,928 before fill (34,415 logic cells; flow report); about 228,200 in all, 20% over 190,000 (miss) | `make check-sizes`, flow reports |
 | SLVT share | at most 35% per level | 3.9% of logic cells | 5.6% of logic cells | flow reports |
@@ -40,6 +40,7 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 ## Misses and weaknesses
 
 - **Top not closed.** Setup -247 ps at SS (TNS -49.3 ns), hold -52 ps at SS and -59 ps at FF after routing (runs/r16). Setup is lost on long top wires that only global routing shows (-21 ps at the tree stage, -307 ps at global routing); the top has no repair after global routing yet, which the slice has. The hold repair stopped at its 10% cap.
+- **Top slew and IR (partial signoff run of r16):** 1,273 pins over the 320 ps slew limit at SS; the worst (1.89 ns) are the 116 constant output ports' buffers, all fed from one tie cell in the spine, so each needs a tie cell of its own beside it. Static IR 3.14% VDD and 2.69% VSS against 2.4%, worst at slices 3 and 4.
 - **Top trunk:** 71 clock-trunk segments (40.7 um) below M6 after routing the trunk first (238 in r15). The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
 - **Top signoff not run in full.** Only a partial run (no drc, lvs, function, mutants or coverage groups) was made on the r16 top; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
 - **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; it is to switch at the slice's next rerun, kept as is so that the signed-off slice stays valid.
