@@ -41,6 +41,7 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 
 - **Top not closed.** Setup -247 ps at SS (TNS -49.3 ns), hold -52 ps at SS and -59 ps at FF after routing (runs/r16). Setup is lost on long top wires that only global routing shows (-21 ps at the tree stage, -307 ps at global routing); the top has no repair after global routing yet, which the slice has. The hold repair stopped at its 10% cap.
 - **Top slew and IR (partial signoff run of r16):** 1,273 pins over the 320 ps slew limit at SS; the worst (1.89 ns) are the 116 constant output ports' buffers, all fed from one tie cell in the spine, so each needs a tie cell of its own beside it. Static IR 3.14% VDD and 2.69% VSS against 2.4%, worst at slices 3 and 4.
+- **Top clocks (partial signoff run of r16):** port-register skew 88 ps at SS against 50 ps (469 of 1,854 port registers over); clock-pin slew 189 ps at TT against 60 ps on 3 pins, worst slice_req_data[153]_reg.
 - **Top trunk:** 71 clock-trunk segments (40.7 um) below M6 after routing the trunk first (238 in r15). The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
 - **Top signoff not run in full.** Only a partial run (no drc, lvs, function, mutants or coverage groups) was made on the r16 top; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
 - **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; it is to switch at the slice's next rerun, kept as is so that the signed-off slice stays valid.
