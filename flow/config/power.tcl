@@ -46,9 +46,14 @@ if {$design eq "swz_slice"} {
     set m9_offsets {-6.0 -2.0 2.0 6.0}
     set m89_cut_pitch 0.400
 
-    # M8 straps across the die, VDD and VSS alternating 2.5 um apart
-    set m8_width 1.600
-    set m8_pitch 5.0
+    # M8 straps across the die, VDD and VSS alternating 1.25 um apart. Each
+    # slice's current comes in at the middle of its M6 supply pins in the IR
+    # analysis, and from there runs along the M7 lines to the nearest M8
+    # strap: 1.6 um straps every 2.5 um gave 3.14% at slice 3 (run r16),
+    # where 0.8 um straps every 1.25 um halve that M7 run with the same M8
+    # metal.
+    set m8_width 0.800
+    set m8_pitch 2.5
     set m78_cut_pitch 0.200
 
     # M7 holds only minimum-width lines on free tracks, as M6 does in the
@@ -61,6 +66,11 @@ if {$design eq "swz_slice"} {
     set m7_width 0.032
     set m7_pitch 0.384
     set m7_power_phase 1
+
+    # Over the middle of each slice, where its supply pins take their
+    # current in, the two signal tracks of each six hold a second VDD and
+    # VSS pair too, within this distance of the slice's centre line
+    set m7_dense_half_width 3.0
 
     # The top's own rows: M1/M2 rails, M5 straps and M6 lines as in the slice
     set m5_width 0.120

@@ -1,5 +1,10 @@
 # Top clock tree settings
 
+# Tie cells are spread one per load before the tree, no closer than this
+# to their load; a bare input port gets this buffer
+set tie_separation 1.0
+set port_buffer BUFx2_ASAP7_75t_L
+
 # Corners from the clock tree on, each with its kit corner: setup is
 # repaired at the slow one, hold at both
 set timing_corners {slow SS fast FF}
@@ -58,3 +63,15 @@ set max_buffer_percent 20
 # the slices' (run r15). With the trees level, a cap of 10% is left for the
 # scan paths between clock groups.
 set hold_buffer_percent 10
+
+# Leaf trimming (flow/scripts/clock_trim.tcl): a leaf whose registers come
+# more than the window before the median gets one delay buffer for each
+# step of the buffer's delay; a later leaf buffer of the ungated tree moves
+# to a feed chosen with the wire figures above. Rounds at the tree stage,
+# with placement parasitics, and one after the first global routing.
+set trim_window 15.0
+set trim_buffer BUFx4_ASAP7_75t_SL
+set trim_buffer_delay 15.0
+set trim_move_distance 60.0
+set trim_rounds_cts 3
+set trim_rounds_grt 1

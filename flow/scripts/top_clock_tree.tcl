@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
+source $flow_dir/scripts/clock_trim.tcl
 
 read_top_corner_views
 read_db $build_dir/8_scan_stitch.odb
@@ -30,6 +31,59 @@ foreach inst [$block getInsts] {
     }
 }
 puts "slice clock pins off the tree: [llength $slice_pins]"
+
+# Each load of a tie cell gets a tie cell of its own beside it. One tie
+# cell in the spine fed all 116 constant output ports' buffers, at a slew
+# of 1.89 ns at SS (run r16).
+foreach {cell port} [concat $tie_low $tie_high] {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
+# An input port that still meets logic with no buffer between, as a scan
+# input stitched straight to its chain's first register can, gets a buffer
+# of its own at the port
+set clock_ports {}
+foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bare_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" \
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] input_[string map {[ _ ] _} $name]_buffer]
+    set inner [odb::dbNet_create $block [$net getName]_buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 2 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr bare_inputs
+    puts "input $name buffered"
+}
+puts "input ports buffered here: $bare_inputs"
+detailed_placement
 
 # Clock gates sized up
 foreach inst [$block getInsts] {
@@ -242,6 +296,9 @@ foreach net [$block getNets] {
 
 detailed_placement
 estimate_parasitics -placement
+
+# Leaves trimmed to the median register arrival (flow/scripts/clock_trim.tcl)
+trim_clock_leaves sclk -placement 9_cts $trim_rounds_cts
 report_top_clock_tree 9_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent

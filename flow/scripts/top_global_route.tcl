@@ -1,12 +1,13 @@
-# Top global routing on M2 to M7 with the clock trunks on M6 and M7, the
-# antenna check, congestion, timing with the routes' parasitics, and the
-# clock trunk routed in detail ahead of the other nets. The repair at both
-# corners is the clock tree stage's.
+# Top global routing on M2 to M7 with the clock trunks on M6 and M7, repair
+# at both corners with the routes' parasitics and a second routing, the
+# antenna check, congestion, and the clock trunk routed in detail ahead of
+# the other nets.
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/scripts/trunk_route.tcl
+source $flow_dir/scripts/clock_trim.tcl
 
 set ::clock_tree_built 1
 read_top_corner_views
@@ -54,6 +55,33 @@ foreach obstruction [$block getObstructions] {
 }
 puts "reserved $reserved_layer tracks set aside for global routing: [llength $reserved_boxes]"
 
+# First routing, for the wires' parasitics. Setup at the top was lost on
+# long wires that only global routing shows: -21 ps at SS after the clock
+# tree stage, -307 ps after global routing (run r16).
+global_route -allow_congestion -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+report_top_clock_tree 10_grt_before_repair
+
+# Leaves trimmed again with the routes' parasitics: in run r16 the routes
+# took the latest registers from 541.8 to 553.7 ps at SS and a leaf to a
+# clock-pin slew of 189 ps at TT
+trim_clock_leaves sclk -global_routing 10_grt $trim_rounds_grt
+
+# Repair with the routes' parasitics, as in the slice; the hold repair stops
+# at its cap (RSZ-0060) and keeps what it placed
+repair_design -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent} message]} {
+    utl::warn FLW 75 "hold repair after global routing stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/10_check_placement.txt
+global_connect
+check_supply_pins
+
+# Second routing, from scratch, on the repaired placement
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/10_congestion_markers.rpt

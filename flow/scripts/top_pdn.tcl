@@ -33,11 +33,16 @@ proc um {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# Slice outlines with their halo, which the top's own M6 lines avoid
+# Slice outlines with their halo, which the top's own M6 lines avoid, and
+# the strip over each slice's centre line where M7 lines are doubled
 set keepouts {}
+set dense_strips {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend dense_strips [list [expr {$centre - [um $m7_dense_half_width]}] \
+            [expr {$centre + [um $m7_dense_half_width]}]]
         set halo [um $macro_halo]
         lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -171,11 +176,26 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
         incr first
     }
     set step [expr {round($m7_pitch * $dbu / $m7_track_pitch)}]
+    set dense_lines 0
     for {set track [expr {$first + $shift}]} {$m7_track_offset + $track * $m7_track_pitch + $half < [$core xMax]} {incr track $step} {
         set x [expr {$m7_track_offset + $track * $m7_track_pitch}]
         set line [list [expr {$x - $half}] [$core yMin] [expr {$x + $half}] [$core yMax]]
         odb::dbSBox_create $swire $m7 {*}$line STRIPE
         lappend m7_lines $line
+
+        # Second line of the net on the signal track half a pitch on,
+        # within a dense strip
+        set x [expr {$x + $step / 2 * $m7_track_pitch}]
+        foreach strip $dense_strips {
+            lassign $strip x0 x1
+            if {$x >= $x0 && $x <= $x1 && $x + $half < [$core xMax]} {
+                set line [list [expr {$x - $half}] [$core yMin] [expr {$x + $half}] [$core yMax]]
+                odb::dbSBox_create $swire $m7 {*}$line STRIPE
+                lappend m7_lines $line
+                incr dense_lines
+                break
+            }
+        }
     }
     set landings [drop_vias $swire [$tech findVia VIA67] $m6_shapes $m7_lines 1.0]
 
@@ -228,7 +248,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
         puts $fh [format "%.3f, %.3f, %.3f, %s" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $bump_size $voltage]
     }
     close $fh
-    lappend report "$net_name: [llength $lines] M6 lines, [llength $m7_lines] M7 lines with $landings landing vias,\
+    lappend report "$net_name: [llength $lines] M6 lines, [llength $m7_lines] M7 lines ($dense_lines of them in the dense strips) with $landings landing vias,\
 [llength $m8_straps] M8 straps with $m78 vias, [llength $m9_straps] M9 straps with $m89 vias, [llength $bumps] bumps"
 }
 

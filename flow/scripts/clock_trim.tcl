@@ -1,0 +1,235 @@
+# Leaf trimming of the top's sclk tree: each leaf driver (a buffer or clock
+# gate whose net reaches register clock pins) is compared with the median
+# arrival at SS over all sclk register clock pins. A leaf that comes early
+# gets delay buffers in front of its clock input; a late leaf buffer of the
+# ungated tree moves to the tree net that brings it nearest the median.
+# Sizing the late leaf buffers up instead made them later still, by up to
+# 66 ps, since the delay is in the wire that feeds them. The tree builder
+# leaves register arrivals at 306 to 547 ps at SS (mean 469), against the
+# 5% of the period that registers on port paths may stray from their mean.
+
+# Register clock pins on a net, as STA pins
+proc trim_register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc trim_arrival {pin corner} {
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals $corner]} {
+        utl::error FLW 84 "no clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [dict get $arrivals $corner]
+}
+
+# Leaf nets of a clock: clock nets with register clock pins below the
+# clock's source, as {net driver pins}
+proc trim_leaves {clock} {
+    set leaves {}
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set pins [trim_register_pins $net]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set clocks [get_property [lindex $pins 0] clocks]
+        if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne $clock} {
+            continue
+        }
+        lappend leaves [list $net $driver $pins]
+    }
+    return $leaves
+}
+
+proc trim_median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# The clock input of a leaf driver: A of a buffer, CLK of a clock gate
+proc trim_clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    utl::error FLW 85 "leaf driver [$inst getName] has no clock input"
+}
+
+# Nets from a net down through buffers only
+proc trim_ungated_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets {*}[trim_ungated_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+# The net at the top of a leaf buffer's subtree: up through buffers to the
+# clock port's net or a clock gate's output
+proc trim_root_net {inst} {
+    set net [[trim_clock_input $inst] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc trim_subtree_candidates {root} {
+    if {[dict exists $::trim_candidates $root]} {
+        return [dict get $::trim_candidates $root]
+    }
+    set candidates {}
+    foreach net [trim_ungated_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        # Buffers placed in this round have no arrival yet and are left out
+        set arrivals [clock_arrivals [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        if {![dict exists $arrivals slow]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found node_x node_y
+        lappend candidates [list $net [dict get $arrivals slow] $node_x $node_y]
+    }
+    dict set ::trim_candidates $root $candidates
+    return $candidates
+}
+
+# One round: returns the number of leaves changed
+proc trim_round {clock prefix} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set db [ord::get_db]
+    set leaves [trim_leaves $clock]
+    set all {}
+    set leaf_means {}
+    foreach leaf $leaves {
+        lassign $leaf net driver pins
+        set times {}
+        foreach pin $pins {
+            lappend times [trim_arrival $pin slow]
+        }
+        lappend all {*}$times
+        lappend leaf_means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set target [trim_median $all]
+    set padded 0
+    set moved 0
+    set late 0
+    set dbu [$block getDefUnits]
+
+    # Candidate feeds of each subtree (below the clock port or a clock
+    # gate, through buffers), with the arrival at each net's driver
+    set ::trim_candidates {}
+    foreach leaf $leaves mean $leaf_means {
+        lassign $leaf net driver pins
+        set inst [$driver getInst]
+        if {$mean < $target - $::trim_window} {
+            # Delay buffers in a chain in front of the driver's clock input
+            set count [expr {int(($target - $mean) / $::trim_buffer_delay)}]
+            if {$count < 1} {
+                continue
+            }
+            set input [trim_clock_input $inst]
+            set feed [$input getNet]
+            lassign [$input getAvgXY] found x y
+            $input disconnect
+            set previous $feed
+            for {set i 0} {$i < $count} {incr i} {
+                set name ${prefix}_[incr ::trim_serial]
+                set buffer [odb::dbInst_create $block [$db findMaster $::trim_buffer] ${name}_buffer]
+                set next [odb::dbNet_create $block $name]
+                $next setSigType CLOCK
+                [$buffer findITerm A] connect $previous
+                [$buffer findITerm Y] connect $next
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set previous $next
+            }
+            $input connect $previous
+            incr padded
+        } elseif {$mean > $target + $::trim_window && [string match BUF* [[$inst getMaster] getName]]} {
+            # A late leaf buffer moves to the net of its own subtree whose
+            # arrival, plus the wire to it, lands its registers nearest the
+            # median, within the move distance
+            set candidates [trim_subtree_candidates [trim_root_net $inst]]
+            set input [trim_clock_input $inst]
+            set feed [$input getNet]
+            set input_arrival [trim_arrival [get_pins [$inst getName]/[[$input getMTerm] getName]] slow]
+            set below [expr {$mean - $input_arrival}]
+            lassign [$input getAvgXY] found x y
+            set below_nets [trim_ungated_nets [[$inst getFirstOutput] getNet]]
+            set best ""
+            set best_cost [expr {abs($mean - $target)}]
+            foreach candidate $candidates {
+                lassign $candidate net arrival node_x node_y
+                if {$net eq $feed || $net in $below_nets} {
+                    continue
+                }
+                set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+                if {$distance > $::trim_move_distance} {
+                    continue
+                }
+                set predicted [expr {$arrival + $::feed_wire_delay * $distance + $below}]
+                set cost [expr {abs($predicted - $target) + $::feed_distance_weight * $distance}]
+                if {$cost < $best_cost - $::trim_window} {
+                    set best $net
+                    set best_cost $cost
+                }
+            }
+            if {$best ne ""} {
+                $input disconnect
+                $input connect $best
+                incr moved
+            } else {
+                incr late
+            }
+        } elseif {$mean > $target + $::trim_window} {
+            incr late
+        }
+    }
+    puts [format "clock trim %s: %d leaves of %s, median register arrival %.1f ps at SS; %d padded, %d moved, %d late left" \
+        $prefix [llength $leaves] $clock $target $padded $moved $late]
+    return [expr {$padded + $moved}]
+}
+
+# Rounds until nothing changes, re-timing with the given parasitics. The
+# new buffers are named from the stage's prefix.
+proc trim_clock_leaves {clock parasitics stage rounds} {
+    set ::trim_serial 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set changed [trim_round $clock ${stage}_trim_$round]
+        detailed_placement
+        estimate_parasitics $parasitics
+        if {$changed == 0} {
+            break
+        }
+    }
+}
