@@ -68,10 +68,11 @@ set hold_buffer_percent 10
 # more than the window before the median gets one delay buffer for each
 # step of the buffer's delay; a later leaf buffer of the ungated tree moves
 # to a feed chosen with the wire figures above. Rounds at the tree stage,
-# with placement parasitics, and one after the first global routing.
+# with placement parasitics. A round after the first global routing left
+# the repair with nets whose routes were gone (EST-0104), even after a
+# second routing (run r17), so it is not made.
 set trim_window 15.0
 set trim_buffer BUFx4_ASAP7_75t_SL
 set trim_buffer_delay 15.0
 set trim_move_distance 60.0
 set trim_rounds_cts 3
-set trim_rounds_grt 1

@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/scripts/trunk_route.tcl
-source $flow_dir/scripts/clock_trim.tcl
 
 set ::clock_tree_built 1
 read_top_corner_views
@@ -61,11 +60,6 @@ puts "reserved $reserved_layer tracks set aside for global routing: [llength $re
 global_route -allow_congestion -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 report_top_clock_tree 10_grt_before_repair
-
-# Leaves trimmed again with the routes' parasitics: in run r16 the routes
-# took the latest registers from 541.8 to 553.7 ps at SS and a leaf to a
-# clock-pin slew of 189 ps at TT
-trim_clock_leaves sclk -global_routing 10_grt $trim_rounds_grt
 
 # Repair with the routes' parasitics, as in the slice; the hold repair stops
 # at its cap (RSZ-0060) and keeps what it placed
