@@ -221,11 +221,12 @@ proc trim_round {clock prefix} {
 }
 
 # Rounds until nothing changes, re-timing with the given parasitics. The
-# new buffers are named from the stage's prefix.
+# new buffers and nets are named clock_STAGE_trim_ROUND_N: a name that
+# starts with the stage's digit is no Verilog identifier (run r17).
 proc trim_clock_leaves {clock parasitics stage rounds} {
     set ::trim_serial 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set changed [trim_round $clock ${stage}_trim_$round]
+        set changed [trim_round $clock clock_${stage}_trim_$round]
         detailed_placement
         estimate_parasitics $parasitics
         if {$changed == 0} {
