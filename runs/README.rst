@@ -152,6 +152,16 @@ records beside this file give the reports and what followed.
      - 0 router violations
      - 63.3%, 448.4 x 254.1 um
      - d197b72
+   * - r17
+     - swz_top, denser grid over the slices, clock leaf trim, repair after global routing (signoff run in full: FAIL on drc, slack, clocks, electrical)
+     - detailed route, GDS, signoff
+     - -124.8
+     - -8,260
+     - -7.8 ps at SS, -22.8 ps at FF (signoff)
+     - 0
+     - 0 router violations
+     - 63.5%, 448.4 x 254.6 um
+     - 76b5cdc, 5d9f7ba, c95e599
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -161,4 +171,5 @@ Routed slice under the full sign-off run (r10); Slice clock tree in SLVT, M5
 straps over the macros (r11, r12); Slice with dense M6 supply lines, and the
 trunk routed first (r13); RTL freeze (r14, no table row); Top, first full
 pass to GDS (r15); Top, second full pass: open M7 at global routing, trunk
-first, SLVT tree (r16).
+first, SLVT tree (r16); Top, third full pass: denser grid over the slices,
+clock leaf trim, repair after global routing (r17).

@@ -128,3 +128,27 @@ What remains
   should be given after the trim.
 - The clock-pin slew of 132.7 ps (u_crossbar.u_lane_0.u_port.in_data[57])
   is over the kit's 60 ps at TT.
+
+Sign-off run
+------------
+
+``signoff run signoff/swz_top.toml -j 12 --record`` on this run's top
+(runs/excerpts/swz_top_r17_signoff.txt, figures in runs/signoff.csv):
+SIGNOFF FAIL, 25 checks passed.
+
+- Passed among them: ir (1.78% VDD, 12.4 mV; 1.70% VSS; 3.14% and 2.69%
+  in the partial run of r16), structure (the 115 constant outputs' tie
+  cells), routing, lvs (traced to pins, the kit has no LVS deck), power
+  (309.2 mW), bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+  sdc, constrained, exceptions, and clocks except slew: port-register skew
+  41.8 ps against 50 ps (88 ps in r16).
+- Failed: slack (setup -124.8 ps at SS; hold -7.8, -11.4 and -22.8 ps in
+  func at SS, TT and FF; shift hold -63.8 ps at SS on srst_n), clocks
+  (clock-pin slew 125.6 ps at TT on 14 pins), electrical (292 slew pins at
+  SS, worst 542 ps; one pin at 23.2 fF against 23.04 fF), drc (M4.W.3,
+  4,534 markers in 234 of 1,170 sampled windows, on the slice's
+  via4_5_216_96_2_1 pads over its SRAMs).
+- Open: levels, on the slice's open verdict.
+
+The top's misses were written into signoff/pending after this run; the
+recorded verdict is the run's own, before them.

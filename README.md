@@ -6,49 +6,51 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The slice after detailed routing (way SRAMs in the south corners with their own M5 straps, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top after its first detailed routing, M2 to M6 (slices in two rows facing the spine).
 
-**Status: not signed off.** Both levels are routed to GDS. The slice has been through the whole sign-off command and is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top has no full signoff verdict yet. Its second full pass (runs/r16) routes without global-route overflow and with 0 router violations, but misses setup at SS by 247 ps and hold by 52 to 59 ps; a partial `signoff run` (no drc, lvs or function checks) was run on it at landing (runs/excerpts/swz_top_r16_signoff_partial.txt). The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
+**Status: not signed off.** Both levels are routed to GDS and have been through the whole sign-off command. The slice is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top is SIGNOFF FAIL (runs/r17, runs/excerpts/swz_top_r17_signoff.txt): 25 checks pass, among them IR (1.78%), port-register skew (41.8 ps) and routing; it fails slack (setup -124.8 ps at SS, hold -7.8 to -22.8 ps), clock-pin slew at TT (125.6 ps against 60 ps), electrical (292 slew pins at SS) and DRC (M4.W.3 on the slice's macro-strap vias), and levels is open on the slice's open verdict. Those misses were written into `signoff/pending` after that run. The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
 
 ## Targets and results
 
-Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4addf8d (runs/excerpts/swz_slice_signoff.txt) and our own checks on it (runs/excerpts/swz_slice_own_checks.txt); top figures from the flow's reports of the routed top of d197b72 (reports/12_sta.txt, 10_grt.txt, 11_drt.txt; runs/r16, runs/excerpts/swz_top_r16_flow.txt), since no full signoff run of the top has finished.
+Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4addf8d (runs/excerpts/swz_slice_signoff.txt) and our own checks on it (runs/excerpts/swz_slice_own_checks.txt); top figures from `signoff run signoff/swz_top.toml --record` on the routed top of r17 (76b5cdc, 5d9f7ba, renamed by runs/r17_rename_trim.tcl; runs/excerpts/swz_top_r17_signoff.txt), the flow's reports of that run (runs/excerpts/swz_top_r17_flow.txt) and our own checks on it (runs/excerpts/swz_top_r17_own_checks.txt).
 
 | Target | Required | swz_slice | swz_top | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | OPEN (ir) | no full run; partial run at landing | release runs of this session |
-| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -247.0 ps SS (TNS -49.3 ns), +62.0 ps FF (flow) | signoff slack |
-| Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -52.0 ps SS, -58.8 ps FF (TNS -12.9 ns at FF; flow) | signoff slack |
-| Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | not read | signoff slack |
-| Router violations, DRC | none | 0, deck clean | 0 router violations; overflow 0 at global route; deck not run | signoff routing, drc |
-| Antenna | none | not applicable (the kit has no antenna rules) | flow check 0; the kit has no antenna rules | signoff antenna |
-| Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | 3.14% VDD, 2.69% VSS at slices 3 and 4 (miss; partial signoff run of r16) | signoff ir |
-| Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | power check passes (partial run of r16); its figure was not read at landing | signoff power |
+| Verdict | SIGNOFF PASS | OPEN (ir) | FAIL: drc, slack, clocks, electrical; levels open | r10 to r13; r17 |
+| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -124.8 ps SS (284 endpoints, 7.33 ns in all); TT and FF pass (flow: +105.1 ps FF) | signoff slack |
+| Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -7.8 ps SS, -11.4 ps TT, -22.8 ps FF (243 endpoints, 1.27 ns in all) | signoff slack |
+| Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | setup passes; hold -63.8 ps SS (srst_n to the reset synchronizer), -47.2 ps FF | signoff slack |
+| Router violations, DRC | none | 0, deck clean | 0 router violations, overflow 0; deck: 4,534 M4.W.3 markers on the slice's macro-strap vias in 234 sampled windows | signoff routing, drc |
+| Antenna | none | not applicable (the kit has no antenna rules) | not applicable; flow check 0 | signoff antenna |
+| Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | 1.78% VDD (12.4 mV), 1.70% VSS (passes) | signoff ir |
+| Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | 309.2 mW (each slice at its own 37.04 mW) | signoff power |
 | Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 252.5 to 284.7 ps, top flops 127.5 to 553.7 ps at SS (flow, routed and extracted; flat check not run) | `make check-clock` |
-| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 43,928 before fill (34,415 logic cells; flow report); about 228,200 in all, 20% over 190,000 (miss) | `make check-sizes`, flow reports |
-| SLVT share | at most 35% per level | 3.9% of logic cells | 5.6% of logic cells | flow reports |
-| Utilization, outline | slice 52% at start; top about 2:1, channels at most 12 um | 51.9% at floorplan, 60.0% routed | 448.4 x 254.1 um (1.76:1), channels 11.23 um | r02, r03 |
+| Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 45,118 (35,614 cells, 9,504 taps); 229,422 in all, +20.7% on 190,000 (miss) | `make check-sizes` |
+| SLVT share | at most 35% per level | 3.9% of logic cells | 8.0% of logic cells | `make check-sizes` |
+| Utilization, outline | slice 52% at start; top about 2:1, channels at most 12 um | 51.9% at floorplan, 60.0% routed | 448.4 x 254.6 um (1.76:1), channels 11.23 um | `make check-sizes` |
 | Throughput | 512 GB/s all-hit window | 512.0 GB/s (bench `workload`) | | signoff bench |
 | Random lanes | about 62% of peak | 316.2 GB/s (61.8%) | | signoff bench |
 | Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches over the RTL | | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | slice 86.7%, top 96.7%; control 100% | | signoff mutants |
-| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | 71 trunk segments (40.7 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
-| Scan | every chain shifts | 4 chains of 731 | 8 top chains stitched (779 or 780 on sclk, 102 on hclk); shift run on the final top not run | `make gates` |
-| Control outputs after reset | never unknown | 4 of 4 known | not run on the final top (21 of 21 on a stitched placed top) | `make gates` |
+| Rules check | zero trunk, padding and reserved-track violations | 14 trunk segments (5.9 um) below M5; padding 0; tracks 0 | 184 trunk segments (113.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Scan | every chain shifts | 4 chains of 731 | 40 chains shift through the final top and its slices, lengths as stitched | `make gates` |
+| Control outputs after reset | never unknown | 4 of 4 known | 21 of 21 known on the final top | `make gates` |
 
 The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
 ## Misses and weaknesses
 
-- **Top not closed.** Setup -247 ps at SS (TNS -49.3 ns), hold -52 ps at SS and -59 ps at FF after routing (runs/r16). Setup is lost on long top wires that only global routing shows (-21 ps at the tree stage, -307 ps at global routing); the top has no repair after global routing yet, which the slice has. The hold repair stopped at its 10% cap.
-- **Top slew and IR (partial signoff run of r16):** 1,273 pins over the 320 ps slew limit at SS; the worst (1.89 ns) are the 116 constant output ports' buffers, all fed from one tie cell in the spine, so each needs a tie cell of its own beside it. Static IR 3.14% VDD and 2.69% VSS against 2.4%, worst at slices 3 and 4.
-- **Top clocks (partial signoff run of r16):** port-register skew 88 ps at SS against 50 ps (469 of 1,854 port registers over); clock-pin slew 189 ps at TT against 60 ps on 3 pins, worst slice_req_data[153]_reg.
-- **Top trunk:** 71 clock-trunk segments (40.7 um) below M6 after routing the trunk first (238 in r15). The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
-- **Top signoff not run in full.** Only a partial run (no drc, lvs, function, mutants or coverage groups) was made on the r16 top; no verdict is claimed. Flat timing and the flat insertion check across both levels were not run on the final top, nor the gate simulations, or IR and power at the top.
+- **Top not closed (runs/r17).** Setup -124.8 ps at SS (284 endpoints), on the crossbar lanes' input registers and u_fill_return.half_table: long top wires (a 55-load net of 96 ps wire on the worst path) and 71 ps of skew between launch and capture leaves that the routes bring back after the tree stage's trim. Hold -7.8 ps (SS) to -22.8 ps (FF) in func, and -63.8 ps at SS in shift on srst_n into the sclk reset synchronizer. The next step is a timing ECO stage on the routed top, as the slice has; none was run at the top.
+- **Top slew and capacitance:** 292 pins over the 320 ps limit at SS (worst 542 ps), one pin at 23.2 fF against 23.04 fF; the repair after global routing ran before the second routing.
+- **Top clock-pin slew:** 125.6 ps at TT against the kit's 60 ps on 14 of 5,568 pins (u_crossbar.u_lane_0.u_port.in_data[57]_reg), registers on the tree stage's split leaves.
+- **DRC M4.W.3:** 4,534 markers in 234 of 1,170 sampled windows of the top, on the 96 nm tall M4 pads of the slice's M5-to-macro-pin vias (via4_5_216_96_2_1 over the SRAMs). The slice's own drc run did not flag them. The slice's grid vias must change, then both levels run again.
+- **Top trunk:** 184 clock-trunk segments (113.1 um) below M6 (71 in r16). The clock trim's 454 chain nets drive only buffers, so the check counts them as trunk nets, but the flow gives the trunk rule before the trim, so they are neither given it nor routed first. The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
+- **Top's renamed databases:** r17's trim named its cells and nets 9_cts_trim_R_N, no Verilog identifier; runs/r17_rename_trim.tcl renamed them in the routed databases before extraction, GDS and signoff, and flow/scripts/clock_trim.tcl now gives the new names itself. The flow has not been run again from the clock tree with that change.
+- **Levels:** the top's levels check is open because the slice's own verdict is open (its IR row).
 - **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; it is to switch at the slice's next rerun, kept as is so that the signed-off slice stays valid.
 - **Slice IR drop** 0.94% VDD and 0.90% VSS against 0.6% (pending). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
 - **Rules check, slice:** 14 clock-trunk segments (5.9 um) below M5; routing the trunk first took it from 71.
-- **Instance count:** about 228,200 in all against about 190,000; the top is 43,928 against about 15,000.
-- **Insertion at the top:** slice pins to 284.7 ps (300 ps share) and top flops to 553.7 ps (600 ps) at SS in the flow's report of r16; the flat check across both levels was not run on it.
+- **Instance count:** 229,422 in all against about 190,000 (+20.7%); the top is 45,118 (35,614 cells, 9,504 taps) against about 15,000.
+- **Top IR is measured with each slice as one load** fed in at the middle of its M6 supply pins; the grid over the slices' centre lines was made denser for that (runs/r17), and the drop inside a slice is checked only at the slice's own level.
 - **Mutants:** four slice mutants survive and are argued unreachable (runs/r11_r12); one top mutant (a tail-offset bit that is always 0) is equivalent. The two SBY proofs behind the arguments were run on copies of the RTL in a build folder and are not committed.
 - **Hold margin in the slice** is +2.3 ps at FF, under the 4 to 6 ps that flat timing is said to cost.
 - Known from the first session: ahb_hreadyout is low in reset and for three cycles after; the flow's shift-mode STA leaves gated flops unclocked; the SDC finds the bridge's held flops by flat names.
