@@ -17,12 +17,13 @@ Slice figures are from `signoff run signoff/swz_slice.toml` on the slice of 4add
 | Verdict | SIGNOFF PASS | OPEN (ir) | FAIL: drc, slack, clocks, electrical; levels open | r10 to r13; r17 |
 | Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -124.8 ps SS (284 endpoints, 7.33 ns in all); TT and FF pass (flow: +105.1 ps FF) | signoff slack |
 | Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | -7.8 ps SS, -11.4 ps TT, -22.8 ps FF (243 endpoints, 1.27 ns in all) | signoff slack |
+| Flat timing across both levels | met at SS and FF | | setup -135.7 ps at SS in func (scan_in[12] into u_slice3's chain; 298 endpoints), passes at FF; hold -3.2 ps SS and -16.7 ps FF in func, -59.1 ps SS and -41.2 ps FF in shift; paths across slice pins meet hold (+15.4 ps at FF) | `make check-flat-timing` |
 | Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | setup passes; hold -63.8 ps SS (srst_n to the reset synchronizer), -47.2 ps FF | signoff slack |
 | Router violations, DRC | none | 0, deck clean | 0 router violations, overflow 0; deck: 4,534 M4.W.3 markers on the slice's macro-strap vias in 234 sampled windows | signoff routing, drc |
 | Antenna | none | not applicable (the kit has no antenna rules) | not applicable; flow check 0 | signoff antenna |
 | Static IR drop | 0.6% slice, 2.4% top | 0.94% VDD, 0.90% VSS (miss) | 1.78% VDD (12.4 mV), 1.70% VSS (passes) | signoff ir |
 | Power, workload | reported | 37.0 mW (32.8 mW of it the locked SRAM figures) | 309.2 mW (each slice at its own 37.04 mW) | signoff power |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | slice pins 252.5 to 284.7 ps, top flops 127.5 to 553.7 ps at SS (flow, routed and extracted; flat check not run) | `make check-clock` |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | 175 to 236 ps at SS, pin to any flop or SRAM | flat, at SS: slice pins 268.4 to 286.2 ps, slice trees 150.9 to 212.7 ps, top registers 394.0 to 498.3 ps, every sink within 600 ps; passes at SS, TT, FF in both modes | `make check-clock` |
 | Placed instances | about 22,000 per slice, 15,000 top, 190,000 in all | 23,038 (21,770 cells, 1,263 taps, 5 SRAMs) | 45,118 (35,614 cells, 9,504 taps); 229,422 in all, +20.7% on 190,000 (miss) | `make check-sizes` |
 | SLVT share | at most 35% per level | 3.9% of logic cells | 8.0% of logic cells | `make check-sizes` |
 | Utilization, outline | slice 52% at start; top about 2:1, channels at most 12 um | 51.9% at floorplan, 60.0% routed | 448.4 x 254.6 um (1.76:1), channels 11.23 um | `make check-sizes` |
@@ -45,6 +46,7 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 - **DRC M4.W.3:** 4,534 markers in 234 of 1,170 sampled windows of the top, on the 96 nm tall M4 pads of the slice's M5-to-macro-pin vias (via4_5_216_96_2_1 over the SRAMs). The slice's own drc run did not flag them. The slice's grid vias must change, then both levels run again.
 - **Top trunk:** 184 clock-trunk segments (113.1 um) below M6 (71 in r16). The clock trim's 454 chain nets drive only buffers, so the check counts them as trunk nets, but the flow gives the trunk rule before the trim, so they are neither given it nor routed first. The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
 - **Top's renamed databases:** r17's trim named its cells and nets 9_cts_trim_R_N, no Verilog identifier; runs/r17_rename_trim.tcl renamed them in the routed databases before extraction, GDS and signoff, and flow/scripts/clock_trim.tcl now gives the new names itself. The flow has not been run again from the clock tree with that change.
+- **Flat timing (our own check, runs/excerpts/swz_top_r17_own_checks.txt):** setup -135.7 ps at SS in func, the worst from scan_in[12] into u_slice3's scan chain (6 endpoints across slice pins), which signoff's timing on the slice's view does not show as its worst; hold misses as signoff's (srst_n into the reset synchronizer in shift, req4_data to u_request4 at FF).
 - **Levels:** the top's levels check is open because the slice's own verdict is open (its IR row).
 - **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; it is to switch at the slice's next rerun, kept as is so that the signed-off slice stays valid.
 - **Slice IR drop** 0.94% VDD and 0.90% VSS against 0.6% (pending). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
