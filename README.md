@@ -4,7 +4,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 <img src="runs/img/slice_routed.png" width="320" alt="swz_slice after detailed routing"> <img src="runs/img/top_routed.png" width="480" alt="swz_top after detailed routing">
 
-The slice after detailed routing (way SRAMs in the south corners with their own M5 straps, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top after its first detailed routing, M2 to M6 (slices in two rows facing the spine).
+The slice after detailed routing (way SRAMs in the south corners with their own M5 straps, replay queue between them, descriptor SRAMs under the input registers, pins on the north edge) and the top after detailed routing in run r17, M2, M4, M5 and M6 (slices in two rows facing the spine).
 
 **Status: not signed off.** Both levels are routed to GDS and have been through the whole sign-off command. The slice is SIGNOFF OPEN: every check passes but the IR drop (0.94% against 0.6%), which stands in `signoff/pending`. The top is SIGNOFF FAIL (runs/r17, runs/excerpts/swz_top_r17_signoff.txt): 25 checks pass, among them IR (1.78%), port-register skew (41.8 ps) and routing; it fails slack (setup -124.8 ps at SS, hold -7.8 to -22.8 ps), clock-pin slew at TT (125.6 ps against 60 ps), electrical (292 slew pins at SS) and DRC (M4.W.3 on the slice's macro-strap vias), and levels is open on the slice's open verdict. Those misses were written into `signoff/pending` after that run. The RTL is frozen at 6b08276 (runs/r14). The misses are listed below.
 
@@ -82,7 +82,7 @@ The RTL under `rtl/` and the design descriptions are frozen at commit 6b08276, r
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist. It took 9 min 39 s on a clean clone of 7f8a638.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist. It took about 10 minutes (9 min 53 s) on a clean clone of cf24218 with an empty HOME.
 
 ## Layout of the repository
 
