@@ -47,6 +47,92 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 pdngen
 
+# The kit's rule M4.W.3 forbids an M4 shape whose vertical width is an even
+# multiple of 24 nm. pdngen's macro vias take the height of the macro's M4
+# pin, 96 nm, for their M4 pad, and the macros' own layout is empty, so the
+# top's drc run counted 4,534 such pads (run r17). Each such via gets a
+# variant with its M4 pad 24 nm shorter, inside the pin; a cut that the
+# shorter pad would not enclose by 11 nm goes, and a via left without a cut
+# gets one row of the old cuts' width on the pad's centre line. The macro's
+# M4 is obstruction all round its pin, so a taller pad is no choice.
+proc odd_m4_pads {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set m4 [$tech findLayer M4]
+    set v4 [$tech findLayer V4]
+    set unit 24
+    set enclosure 11
+    set variants {}
+    foreach via [$block getVias] {
+        set pad ""
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m4} {
+                set pad $box
+            }
+        }
+        if {$pad eq ""} {
+            continue
+        }
+        set height [expr {[$pad yMax] - [$pad yMin]}]
+        if {$height % (2 * $unit) != 0} {
+            continue
+        }
+        set low [expr {[$pad yMin] + $unit / 2}]
+        set high [expr {[$pad yMax] - $unit / 2}]
+        set variant [odb::dbVia_create $block "[$via getName]_odd_m4"]
+        set kept 0
+        set cut_left ""
+        set cut_right ""
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq $m4} {
+                odb::dbBox_create $variant $m4 [$box xMin] $low [$box xMax] $high
+            } elseif {$layer eq $v4} {
+                set cut_left [expr {$cut_left eq "" ? [$box xMin] : min($cut_left, [$box xMin])}]
+                set cut_right [expr {$cut_right eq "" ? [$box xMax] : max($cut_right, [$box xMax])}]
+                if {[$box yMin] >= $low + $enclosure && [$box yMax] <= $high - $enclosure} {
+                    odb::dbBox_create $variant $v4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    incr kept
+                }
+            } else {
+                odb::dbBox_create $variant $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        if {$kept == 0} {
+            set middle [expr {($low + $high) / 2}]
+            odb::dbBox_create $variant $v4 $cut_left [expr {$middle - $unit / 2}] \
+                $cut_right [expr {$middle + $unit / 2}]
+        }
+        dict set variants [$via getName] $variant
+    }
+    set swapped 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || ![dict exists $variants [$via getName]]} {
+                    continue
+                }
+                set bbox [$via getBBox]
+                set x [expr {[$box xMin] - [$bbox xMin]}]
+                set y [expr {[$box yMin] - [$bbox yMin]}]
+                set shape [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire [dict get $variants [$via getName]] $x $y $shape
+                incr swapped
+            }
+        }
+    }
+    puts "M4 pads made odd: [dict size $variants] vias, $swapped placed"
+}
+odd_m4_pads
+
 # M6 supply lines, drawn by script: pdngen finds no legal via between a
 # 0.12 um M5 strap and a 0.032 um M6 line, though the fixed VIA56 fits both.
 # Lines sit on track centres 0.016 + 0.064 k um, VDD on index 1 modulo four,
