@@ -98,8 +98,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
     -apply_ndr none -repair_clock_nets
 
-# Registers far from their leaf buffer move to a buffer of their own at
-# their centre, fed from the same net
+# Registers far from their leaf buffer move to a buffer of their own, fed
+# from the same net. They go in groups, each within half the reach of its
+# first register, with the buffer at the group's centre: one buffer at the
+# centre of all of a leaf's far registers drove wires over 40 x 99 um, with
+# clock-pin slews of 125.6 ps at TT against the kit's 60 (run r17).
 set reach [expr {$leaf_reach * $dbu}]
 set clock_nets {}
 foreach net [$block getNets] {
@@ -108,42 +111,66 @@ foreach net [$block getNets] {
     }
 }
 set split 0
+set far_groups 0
 foreach net $clock_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-            lappend far $iterm
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            continue
+        }
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y members
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2} {
+                lset groups $index [list $seed_x $seed_y [concat $members [list $iterm]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    if {[llength $groups] == 0} {
+        continue
+    }
+    set index 0
+    foreach group $groups {
+        set members [lindex $group 2]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
             incr sum_x $x
             incr sum_y $y
         }
+        set name [$net getName]_far$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] ${name}_buffer]
+        set far_net [odb::dbNet_create $block $name]
+        $far_net setSigType CLOCK
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr far_groups
     }
-    if {[llength $far] == 0} {
-        continue
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] [$net getName]_far_buffer]
-    set far_net [odb::dbNet_create $block [$net getName]_far]
-    $far_net setSigType CLOCK
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $far_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $far_net
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
     incr split
 }
+puts "far register groups: $far_groups"
 puts "leaf nets split for far registers: $split"
 detailed_placement
 
@@ -276,8 +303,14 @@ foreach iterm $slice_pins {
     puts [format "%s: buffer on %s, predicted %.1f ps" [$inst getName] [$feed getName] $predicted]
 }
 detailed_placement
+estimate_parasitics -placement
 
-# Trunk rule on every clock net that drives no register or slice
+# Leaves trimmed to the median register arrival (flow/scripts/clock_trim.tcl)
+trim_clock_leaves sclk -placement 9_cts $trim_rounds_cts
+
+# Trunk rule on every clock net that drives no register or slice, given
+# after the trim so that its chain nets have it too: given before, 184
+# trunk segments (113.1 um) lay below M6 in the rules check (run r17)
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -294,11 +327,6 @@ foreach net [$block getNets] {
     }
 }
 
-detailed_placement
-estimate_parasitics -placement
-
-# Leaves trimmed to the median register arrival (flow/scripts/clock_trim.tcl)
-trim_clock_leaves sclk -placement 9_cts $trim_rounds_cts
 report_top_clock_tree 9_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
