@@ -1,0 +1,231 @@
+# Timing ECO on the routed top, in two sessions (flow/scripts/top_eco.sh)
+# on the routed database's own extraction:
+#   shift  hold repair in the scan shift mode, whose reset and scan inputs
+#          the flow's functional SDC leaves out of hold: srst_n into the sclk
+#          reset synchronizer missed hold by 63.8 ps at SS in signoff's shift
+#          mode (run r17). The database is saved as it stands.
+#   func   setup repair by sizing and hold repair in the functional mode;
+#          new and resized cells of both passes are legalized, the nets on
+#          them routed again, and the top filled.
+# Both passes read the extraction of the routed database, in which the few
+# nets that the shift pass split have no parasitics.
+
+source $::env(FLOW_DIR)/scripts/top_session.tcl
+source $flow_dir/config/top_cts.tcl
+source $flow_dir/config/top_route.tcl
+source $flow_dir/config/eco.tcl
+
+set pass $::env(ECO_PASS)
+set ::clock_tree_built 1
+read_top_corner_views
+if {$pass eq "shift"} {
+    read_db $build_dir/11_drt.odb
+} elseif {$pass eq "func"} {
+    read_db $build_dir/12_eco_shift.odb
+} else {
+    utl::error FLW 100 "ECO_PASS must be shift or func, not $pass"
+}
+read_constraints
+apply_rules
+set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
+    -clock [join $clock_layers -]
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $build_dir/12_eco_before.spef
+}
+
+set block [ord::get_db_block]
+
+proc slack_line {label} {
+    set parts [list $label]
+    foreach corner [dict keys $::timing_corners] {
+        set scene [sta::find_scene $corner]
+        lappend parts [format "%s setup %.1f ps hold %.1f ps" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+    return [join $parts "; "]
+}
+
+if {$pass eq "shift"} {
+    # Cells as routed: master and location, for the func pass
+    set fh [open $build_dir/12_eco_cells.txt w]
+    foreach inst [$block getInsts] {
+        puts $fh [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $fh
+
+    set lines [list [slack_line "shift before"]]
+    if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+        -max_buffer_percent $max_buffer_percent} message]} {
+        utl::warn FLW 101 "shift hold repair stopped: $message"
+    }
+    lappend lines [slack_line "shift after"]
+    set fh [open $report_dir/12_eco_shift.txt w]
+    puts $fh [join $lines "\n"]
+    close $fh
+    puts [join $lines "\n"]
+    write_db $build_dir/12_eco_shift.odb
+    exit 0
+}
+
+set before {}
+set fh [open $build_dir/12_eco_cells.txt]
+foreach line [split [string trim [read $fh]] "\n"] {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+}
+close $fh
+
+set lines [list [slack_line "func before"]]
+report_top_clock_tree 12_eco_before
+
+# Incremental global routing follows every net that the repair touches. The
+# reserved tracks come off while the router plans, as at global routing
+# (flow/scripts/top_global_route.tcl), and go back before any wire is drawn.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserved_layer} {
+        lappend reserved_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+global_route -start_incremental
+
+# The shift pass's cells joined their nets before this session: each of
+# their pins is joined again, so that the router takes those nets up too
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
+# The repair reads the extracted SPEF, in which a net that the repair makes
+# has no parasitics (EST-0027). In a trial on run r17's routed top,
+# repair_design put a repeater beside its driver that looked fine and drove
+# 45.7 fF once routed, and setup went from -38.4 ps before routing to
+# -117.5 ps after it. With the global routes' parasitics instead, the
+# routed database's guides miss pins (RSZ-0074), even after a fresh global
+# routing. So setup is repaired by sizing, threshold swaps and pin swaps
+# only, which keep every net and its extracted wire, and slew is left to
+# the stages before; hold buffers sit beside their loads.
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
+    -skip_buffering -skip_gate_cloning
+if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -max_buffer_percent $max_buffer_percent} message]} {
+    utl::warn FLW 102 "func hold repair stopped: $message"
+}
+lappend lines [slack_line "func after, before routing"]
+
+# Only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/12_check_placement.txt
+puts "ECO: [llength $changed] new or resized cells"
+
+# Wires of every net on a changed or moved cell are routed again
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $nets] nets rerouted"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/12_congestion_markers.rpt
+foreach box $reserved_boxes {
+    odb::dbObstruction_create $block {*}$box
+}
+
+# Detailed routing; a net in a violation that remains loses its wires and
+# is routed again, up to twice: the trial on run r17 ended with one M2
+# spacing violation beside a slice
+proc drc_report {path} {
+    set violations 0
+    set nets {}
+    if {[file exists $path]} {
+        set fh [open $path]
+        set text [read $fh]
+        close $fh
+        set violations [regexp -all -line {^\s*violation type:} $text]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            dict set nets $name 1
+        }
+    }
+    return [list $violations [dict keys $nets]]
+}
+detailed_route -output_drc $report_dir/12_drc.rpt \
+    -droute_end_iter $detail_route_iterations -verbose 1
+lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+    set cleared 0
+    foreach name $violation_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    lappend lines "detailed routing round $round: $violations violations, wires of $cleared nets cleared"
+    if {$cleared == 0} {
+        break
+    }
+    detailed_route -output_drc $report_dir/12_drc.rpt \
+        -droute_end_iter $detail_route_iterations -verbose 1
+    lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
+}
+write_db $build_dir/12_eco_routed.odb
+
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $report_dir/12_check_placement_filled.txt
+save_checkpoint final
+
+set fh [open $report_dir/12_eco.txt w]
+puts $fh [join $lines "\n"]
+puts $fh "ECO: [llength $changed] new or resized cells, [dict size $nets] nets rerouted"
+puts $fh "detailed routing violations: $violations"
+puts $fh [design_size]
+close $fh
+
+if {$violations > 0} {
+    utl::warn FLW 103 "$violations detailed routing violations after the ECO, see $report_dir/12_drc.rpt"
+}
