@@ -162,6 +162,16 @@ records beside this file give the reports and what followed.
      - 0 router violations
      - 63.5%, 448.4 x 254.6 um
      - 76b5cdc, 5d9f7ba, c95e599
+   * - r18
+     - swz_slice grid vias with odd M4 pads; swz_top far leaves in groups, trunk rule after the trim, timing ECO on the routed top (signoff run in full: OPEN on slack, electrical, levels)
+     - detailed route, timing ECO, GDS, signoff
+     - -43.5
+     - -2,914
+     - +17.4 ps at SS, -8.6 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean
+     - 63.5%, 448.4 x 254.6 um
+     - 075547b, a190051, a37cd32
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -172,4 +182,6 @@ straps over the macros (r11, r12); Slice with dense M6 supply lines, and the
 trunk routed first (r13); RTL freeze (r14, no table row); Top, first full
 pass to GDS (r15); Top, second full pass: open M7 at global routing, trunk
 first, SLVT tree (r16); Top, third full pass: denser grid over the slices,
-clock leaf trim, repair after global routing (r17).
+clock leaf trim, repair after global routing (r17); Top, fourth full pass:
+odd M4 pads in the slice, grouped far leaves, timing ECO on the routed top
+(r18).

@@ -130,3 +130,49 @@ What remains
   detailed routing, as flow/scripts/trunk_route.tcl holds the other nets
   while it routes the trunk; this was not run.
 - Slew: the ECO repairs none, so slew misses from before stand.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/swz_slice.toml -j 4 --record`` on the slice of this
+run (runs/excerpts/swz_slice_signoff.txt): SIGNOFF OPEN, 26 checks passed,
+drc among them; open: ir, 0.95% VDD (6.65 mV) and 0.91% VSS against 0.6%
+(0.94% and 0.90% in r13: the macro-pin vias have one cut row now).
+
+``signoff run signoff/swz_top.toml -j 12 --record`` on the routed top
+(runs/excerpts/swz_top_r18_signoff_first.txt): SIGNOFF FAIL, 25 checks
+passed; drc, clocks and electrical failed only on pending rows of r17 under
+which nothing failed any more (M4.W.3, clock-pin slew, one capacitance
+pin). Those rows came out and the slack, hold and slew rows took this run's
+figures; the run was then made again, ``signoff run signoff/swz_top.toml
+-j 10 --record`` (runs/excerpts/swz_top_r18_signoff.txt): SIGNOFF OPEN, 27 checks passed; open: slack, electrical, levels.
+
+- Passed: drc (deck clean in its sampled windows, 0 wires or cells missing
+  from the GDS), clocks (clock-pin slew 48.1 ps at TT against 60 ps,
+  port-register skew 41.3 ps at SS against 50 ps), ir (1.78% VDD, 12.4 mV;
+  1.70% VSS), routing, lvs (traced to pins), power (309.3 mW), bench,
+  coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained,
+  exceptions, corners, parasitics.
+- Open under signoff/pending: slack (setup -43.5 ps at SS in func, 156
+  endpoints, by 2.70 ns in all; TT +67.9 ps, FF +115.1 ps; hold +17.4 ps
+  SS, +4.9 ps TT, -8.6 ps FF in func and shift on req6_data into
+  u_request6, 173 endpoints; shift hold +2.9 ps at TT on srst_n into the
+  sclk reset synchronizer, -63.8 ps at SS in r17), electrical (293 slew
+  pins at SS, worst 534 ps; 98 at TT, 94 at FF; no capacitance pin over).
+- Open: levels, on the slice's open verdict.
+
+Own checks
+----------
+
+On signoff's netlists and parasitics of the first top run and of the
+slice's run (runs/excerpts/swz_top_r18_own_checks.txt): flat insertion
+passes at SS, TT and FF in both modes (at SS: slice clock pins 267.2 to
+289.8 ps, slice trees 150.9 to 212.5 ps, top registers 396.1 to 495.7 ps);
+flat setup -97.4 ps at SS in func, worst on u_slice0's core_reset register
+into u_registers.u_fault_queue.record_vpn[27], across the slice's pins,
+which the top's run on the slice's timing view does not show as its worst;
+flat hold -3.7 ps at FF on req6_data into u_request6; shift passes at SS.
+Placed instances 229,931 in all (+21.0%, miss), top 45,627, SLVT 8.7% at
+the top. Gate-level runs: 40 chains shift, 21 of 21 control outputs known
+after reset. Rules check: top trunk 580 segments below M6 after the ECO,
+slice 14, padding and reserved tracks 0 at both levels.
