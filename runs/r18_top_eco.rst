@@ -170,7 +170,7 @@ passes at SS, TT and FF in both modes (at SS: slice clock pins 267.2 to
 289.8 ps, slice trees 150.9 to 212.5 ps, top registers 396.1 to 495.7 ps);
 flat setup -97.4 ps at SS in func, worst on u_slice0's core_reset register
 into u_registers.u_fault_queue.record_vpn[27], across the slice's pins,
-which the top's run on the slice's timing view does not show as its worst;
+which the top's run on the slice's timing view does not show as its worst (why was not read);
 flat hold -3.7 ps at FF on req6_data into u_request6; shift passes at SS.
 Placed instances 229,931 in all (+21.0%, miss), top 45,627, SLVT 8.7% at
 the top. Gate-level runs: 40 chains shift, 21 of 21 control outputs known

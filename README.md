@@ -43,7 +43,7 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 - **Top setup and hold (runs/r18).** Setup -43.5 ps at SS (156 endpoints, 2.70 ns in all; -124.8 ps in r17), from u_crossbar.u_x1_4 into the crossbar lanes' input registers, after the timing ECO's sizing; the ECO's own reading left a clock gate's enable (u_request5.u_main_gate, whose clock comes early) at -38.5 ps, and its hold buffers lengthened other paths after its setup repair. Hold -8.6 ps at FF in func and shift (173 endpoints) on req6_data into u_request6, where the flow's extraction read -0.4 ps. Shift hold on srst_n passes since the ECO's shift-mode repair.
 - **Top slew:** 293 pins over the 320 ps limit at SS (worst 534 ps), 98 at TT, 94 at FF. The repair after global routing runs before the second routing, and the timing ECO repairs no slew: on the extraction, repair_design put a repeater beside its driver that drove 45.7 fF once routed (trial on r17, runs/r18).
 - **Top trunk:** 580 clock-trunk segments (956.1 um) below M6 after the timing ECO, 197 (99.0 um) before it: the ECO's detailed routing routes trunk nets again on any layer. Holding them as special nets through it, as the trunk-first routing holds the other nets, is the next change and was not run. The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
-- **Flat timing (our own check, runs/excerpts/swz_top_r18_own_checks.txt):** setup -97.4 ps at SS in func on u_slice0's core_reset register into u_registers.u_fault_queue.record_vpn[27], a path across the slice's pins that the top's signoff run, on the slice's timing view, does not show as its worst (-43.5 ps elsewhere): the view reads that output faster than the flat netlist does. Hold -3.7 ps at FF on req6_data into u_request6, as signoff's (-8.6 ps).
+- **Flat timing (our own check, runs/excerpts/swz_top_r18_own_checks.txt):** setup -97.4 ps at SS in func on u_slice0's core_reset register into u_registers.u_fault_queue.record_vpn[27], a path across the slice's pins that the top's signoff run, on the slice's timing view, does not show as its worst (-43.5 ps elsewhere); why the view and the flat netlist differ on it was not read this session. Hold -3.7 ps at FF on req6_data into u_request6, as signoff's (-8.6 ps).
 - **Levels:** the top's levels check is open because the slice's own verdict is open (its IR row).
 - **Duplicated code:** the slice's global routing stage still holds its own copy of the trunk-first routing that the top now takes from flow/scripts/trunk_route.tcl; the slice's rerun in r18 (from its grid stage) kept that copy, so that only the grid vias changed.
 - **Slice IR drop** 0.95% VDD and 0.91% VSS against 0.6% (pending; 0.94% before the macro-pin vias lost a cut row to M4.W.3 in r18). Denser M6 supply lines met it only at 42 ps of setup on the fill-to-valid path (r13); registering the fill's set index would make room.
