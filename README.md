@@ -15,7 +15,7 @@ Slice figures are from `signoff run signoff/swz_slice.toml -j 4 --record` on the
 | Target | Required | swz_slice | swz_top | Run |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | OPEN (ir) | OPEN: slack, electrical (slew), levels; 27 checks pass | r18 |
-| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +187.4 ps TT, +250.8 ps FF | -43.5 ps SS (156 endpoints, 2.70 ns in all), +67.9 ps TT, +115.1 ps FF | signoff slack |
+| Setup WNS, func | 0 or better at SS | +8.4 ps SS, +264.5 ps TT, +305.5 ps FF | -43.5 ps SS (156 endpoints, 2.70 ns in all), +67.9 ps TT, +115.1 ps FF | signoff slack |
 | Hold WNS, func | 0 or better at FF | +31.0 ps SS, +17.6 ps TT, +2.3 ps FF | +17.4 ps SS, +4.9 ps TT, -8.6 ps FF (173 endpoints, 0.50 ns in all; req6_data into u_request6) | signoff slack |
 | Flat timing across both levels | met at SS and FF | | setup -97.4 ps at SS in func (u_slice0/core_reset_reg into u_registers.u_fault_queue, across slice pins; 161 endpoints, 4 of them across slice pins), passes in shift and at FF; hold -3.7 ps at FF in func and shift (req6_data into u_request6, 31 endpoints), passes at SS; paths across slice pins meet hold (+22.8 ps at FF) | `make check-flat-timing` |
 | Setup and hold, shift (100 MHz) | met | setup +4,945 ps SS, hold +2.3 ps FF | setup +165.6 ps SS; hold +17.4 ps SS, +2.9 ps TT (srst_n into the reset synchronizer), -8.6 ps FF (the func miss) | signoff slack |
