@@ -122,8 +122,9 @@ Excerpts: runs/excerpts/swz_top_r18_flow.txt.
 What remains
 ------------
 
-- Setup at SS, -43.5 ps: the clock gate enable above, and paths that the
-  hold buffers lengthened after the setup repair (TNS -2.9 ns).
+- Setup at SS, -43.5 ps (TNS -2.9 ns) on the crossbar lanes' input
+  registers, where the ECO's own reading after its repairs was -38.5 ps on
+  the clock gate enable above; the difference was not read.
 - The rules check's trunk count rose in the ECO from 197 to 580 segments
   below M6: its detailed routing also routed clock trunk nets again, on any
   layer. The trunk nets should be held as special nets through the ECO's

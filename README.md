@@ -40,7 +40,7 @@ The SRAM timing views are typical-only, so paths through the SRAMs are estimates
 
 ## Misses and weaknesses
 
-- **Top setup and hold (runs/r18).** Setup -43.5 ps at SS (156 endpoints, 2.70 ns in all; -124.8 ps in r17), from u_crossbar.u_x1_4 into the crossbar lanes' input registers, after the timing ECO's sizing; the ECO's own reading left a clock gate's enable (u_request5.u_main_gate, whose clock comes early) at -38.5 ps, and its hold buffers lengthened other paths after its setup repair. Hold -8.6 ps at FF in func and shift (173 endpoints) on req6_data into u_request6, where the flow's extraction read -0.4 ps. Shift hold on srst_n passes since the ECO's shift-mode repair.
+- **Top setup and hold (runs/r18).** Setup -43.5 ps at SS (156 endpoints, 2.70 ns in all; -124.8 ps in r17), from u_crossbar.u_x1_4 into the crossbar lanes' input registers, after the timing ECO's sizing; the ECO's own reading after its repairs was -38.5 ps, on a clock gate's enable (u_request5.u_main_gate), and why the routed result reads 5 ps worse elsewhere was not read. Hold -8.6 ps at FF in func and shift (173 endpoints) on req6_data into u_request6, where the flow's extraction read -0.4 ps. Shift hold on srst_n passes since the ECO's shift-mode repair.
 - **Top slew:** 293 pins over the 320 ps limit at SS (worst 534 ps), 98 at TT, 94 at FF. The repair after global routing runs before the second routing, and the timing ECO repairs no slew: on the extraction, repair_design put a repeater beside its driver that drove 45.7 fF once routed (trial on r17, runs/r18).
 - **Top trunk:** 580 clock-trunk segments (956.1 um) below M6 after the timing ECO, 197 (99.0 um) before it: the ECO's detailed routing routes trunk nets again on any layer. Holding them as special nets through it, as the trunk-first routing holds the other nets, is the next change and was not run. The top's trunk nets carry no double-spacing rule: with it, global routing does not converge (runs/r16).
 - **Flat timing (our own check, runs/excerpts/swz_top_r18_own_checks.txt):** setup -97.4 ps at SS in func on u_slice0's core_reset register into u_registers.u_fault_queue.record_vpn[27], a path across the slice's pins that the top's signoff run, on the slice's timing view, does not show as its worst (-43.5 ps elsewhere); why the view and the flat netlist differ on it was not read this session. Hold -3.7 ps at FF on req6_data into u_request6, as signoff's (-8.6 ps).
