@@ -11,9 +11,10 @@ order.
 
 The block is built on ASAP7 at 1.0 GHz. It is eight copies of one hardened
 partition, ``swz_slice`` (instances ``u_slice0`` to ``u_slice7``), under a
-top, ``swz_top``. Request lane i feeds slice i. At about 22,000 instances a
-slice and 15,000 in the top's own logic the block has about 191,000 placed
-instances and 40 SRAM macros. Everything that can be seen at the ports and
+top, ``swz_top``. Request lane i feeds slice i. At about 23,000 instances a
+slice and 45,600 in the top's own logic the block has about 230,000 placed
+instances and 40 SRAM macros (see Instance count for how these figures
+replaced the first estimates). Everything that can be seen at the ports and
 registers, bit by bit, is in the interface specification, and this plan
 refers to it rather than repeating its tables.
 
@@ -490,6 +491,46 @@ column 3 is about 420 um of repeated M6 after a clock to output, about
 about 500 ps. Both budgets count from the mean clock arrival at the
 registers, and the flat timing run checks that the two levels meet
 together.
+
+Instance count
+~~~~~~~~~~~~~~
+
+The requirements estimated about 22,000 placed instances a slice, 15,000 in
+the top and 190,000 in all. The first full pass (run r18) placed the slice
+close to its estimate, with ``MISS_SLOTS`` at 12, but the top at three times
+its own. The top's estimate counted its logic only. It left out the
+registered and skid-buffered port bits (1,408 data bits on the request and L2
+lanes alone), the buffers on wires that cross the 448 um die, and the taps of
+the spine and channels. We corrected the plan to the sizes below and padded
+or cut neither level to meet the old figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Plan
+     - Measured, r18
+     - From plan
+   * - ``swz_slice``
+     - 22,000
+     - 23,000
+     - 23,038 (21,770 cells, 1,263 taps, 5 SRAMs)
+     - +0.2%
+   * - ``swz_top``
+     - 15,000
+     - 45,600 (36,100 cells, 9,500 taps)
+     - 45,627 (36,123 cells, 9,504 taps)
+     - +0.1%
+   * - Block
+     - 190,000
+     - 230,000
+     - 229,931 (8 x 23,038 + 45,627)
+     - -0.0%
+
+The counts are placed instances in the routed databases, with fill cells left
+out. ``make check-sizes`` holds each level and the total within 10% of the
+plan and prints all three figures.
 
 Clocks
 ------

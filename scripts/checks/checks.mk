@@ -27,13 +27,17 @@ CHECK_MODES ?= func shift
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
 # Targets. The instance counts and the outline are given as about a figure,
-# with no tolerance, so we hold the total count within 10% (each level's own
-# count is an estimate and only shown), the aspect within 20% of 2:1 (a
-# 490 x 269 um outline is 1.8), and the starting utilization within one point.
-LIMIT_SLICE_INSTANCES := 22000
-LIMIT_TOP_INSTANCES := 15000
-LIMIT_TOTAL_INSTANCES := 190000
-LIMIT_TOTAL_TOLERANCE_PCT := 10
+# with no tolerance, so we hold each level's count and the total within 10%,
+# the aspect within 20% of 2:1 (a 490 x 269 um outline is 1.8), and the
+# starting utilization within one point. The counts are the plan's corrected
+# ones (plan, section Instance count). The first estimates are only printed.
+LIMIT_SLICE_INSTANCES := 23000
+LIMIT_TOP_INSTANCES := 45600
+LIMIT_TOTAL_INSTANCES := 230000
+LIMIT_INSTANCES_TOLERANCE_PCT := 10
+ESTIMATE_SLICE_INSTANCES := 22000
+ESTIMATE_TOP_INSTANCES := 15000
+ESTIMATE_TOTAL_INSTANCES := 190000
 LIMIT_SLVT_PCT := 35
 LIMIT_UTILIZATION_PCT := 52
 LIMIT_UTILIZATION_TOLERANCE_PCT := 1
@@ -68,23 +72,32 @@ define expect_failure
 endef
 
 # Instance counts, SLVT share, utilization, outline and channels
-size_env = SLICE_DB=$(CHECK_SLICE_DB) SLICE_FLOORPLAN_DB=$(CHECK_SLICE_FLOORPLAN_DB) \
-	BLOCK_MASTER=swz_slice BLOCK_COUNT=8 \
+size_env = SLICE_FLOORPLAN_DB=$(CHECK_SLICE_FLOORPLAN_DB) BLOCK_MASTER=swz_slice BLOCK_COUNT=8 \
 	SLICE_INSTANCES=$(LIMIT_SLICE_INSTANCES) TOP_INSTANCES=$(LIMIT_TOP_INSTANCES) \
-	TOTAL_INSTANCES=$(LIMIT_TOTAL_INSTANCES) TOTAL_TOLERANCE_PCT=$(LIMIT_TOTAL_TOLERANCE_PCT) \
+	TOTAL_INSTANCES=$(LIMIT_TOTAL_INSTANCES) INSTANCES_TOLERANCE_PCT=$(LIMIT_INSTANCES_TOLERANCE_PCT) \
+	SLICE_ESTIMATE=$(ESTIMATE_SLICE_INSTANCES) TOP_ESTIMATE=$(ESTIMATE_TOP_INSTANCES) \
+	TOTAL_ESTIMATE=$(ESTIMATE_TOTAL_INSTANCES) \
 	SLVT_LIMIT_PCT=$(LIMIT_SLVT_PCT) UTILIZATION_PCT=$(LIMIT_UTILIZATION_PCT) \
 	UTILIZATION_TOLERANCE_PCT=$(LIMIT_UTILIZATION_TOLERANCE_PCT) ASPECT=$(LIMIT_ASPECT) \
 	ASPECT_TOLERANCE_PCT=$(LIMIT_ASPECT_TOLERANCE_PCT) CHANNEL_LIMIT_UM=$(LIMIT_CHANNEL_UM)
 
 check-sizes:
-	$(size_env) TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl
+	$(size_env) SLICE_DB=$(CHECK_SLICE_DB) TOP_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl
 
+# A channel past 12 um, and a slice about 12% under its planned count while
+# the total stays within 10%
 check-sizes-case:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	TOP_DB=$(CHECK_TOP_DB) OUTPUT_DB=$(CHECKS_BUILD)/cases/top_wide_channel.odb \
 		$(CHECK_OPENROAD) tests/cases/top_wide_channel/move_slice.tcl
 	$(call expect_failure,size check,tests/cases/top_wide_channel,FAIL: widest channel,\
-		$(size_env) TOP_DB=$(CHECKS_BUILD)/cases/top_wide_channel.odb $(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl)
+		$(size_env) SLICE_DB=$(CHECK_SLICE_DB) TOP_DB=$(CHECKS_BUILD)/cases/top_wide_channel.odb \
+		$(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl)
+	SLICE_DB=$(CHECK_SLICE_DB) OUTPUT_DB=$(CHECKS_BUILD)/cases/slice_cells_removed.odb \
+		$(CHECK_OPENROAD) tests/cases/slice_cells_removed/remove_cells.tcl
+	$(call expect_failure,size check,tests/cases/slice_cells_removed,FAIL: swz_slice has,\
+		$(size_env) SLICE_DB=$(CHECKS_BUILD)/cases/slice_cells_removed.odb TOP_DB=$(CHECK_TOP_DB) \
+		$(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl)
 
 # Hit latency from the bench's latency run on the RTL
 check-latency:

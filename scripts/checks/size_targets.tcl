@@ -7,6 +7,14 @@ proc require {name} {
     return [string trim $::env($name)]
 }
 
+proc require_number {name} {
+    set value [require $name]
+    if {![string is double -strict $value] || $value <= 0} {
+        fail "$name is $value, not a positive number"
+    }
+    return $value
+}
+
 proc fail {message} {
     puts "FAIL: $message"
     exit 1
@@ -72,17 +80,20 @@ set slice_db [require SLICE_DB]
 set slice_floorplan_db [require SLICE_FLOORPLAN_DB]
 set top_db [require TOP_DB]
 set block_master [require BLOCK_MASTER]
-set block_count [require BLOCK_COUNT]
-set slice_estimate [require SLICE_INSTANCES]
-set top_estimate [require TOP_INSTANCES]
-set total_target [require TOTAL_INSTANCES]
-set total_tolerance [require TOTAL_TOLERANCE_PCT]
-set slvt_limit [require SLVT_LIMIT_PCT]
-set utilization_target [require UTILIZATION_PCT]
-set utilization_tolerance [require UTILIZATION_TOLERANCE_PCT]
-set aspect_target [require ASPECT]
-set aspect_tolerance [require ASPECT_TOLERANCE_PCT]
-set channel_limit [require CHANNEL_LIMIT_UM]
+set block_count [require_number BLOCK_COUNT]
+set slice_plan [require_number SLICE_INSTANCES]
+set top_plan [require_number TOP_INSTANCES]
+set total_plan [require_number TOTAL_INSTANCES]
+set instances_tolerance [require_number INSTANCES_TOLERANCE_PCT]
+set slice_estimate [require_number SLICE_ESTIMATE]
+set top_estimate [require_number TOP_ESTIMATE]
+set total_estimate [require_number TOTAL_ESTIMATE]
+set slvt_limit [require_number SLVT_LIMIT_PCT]
+set utilization_target [require_number UTILIZATION_PCT]
+set utilization_tolerance [require_number UTILIZATION_TOLERANCE_PCT]
+set aspect_target [require_number ASPECT]
+set aspect_tolerance [require_number ASPECT_TOLERANCE_PCT]
+set channel_limit [require_number CHANNEL_LIMIT_UM]
 set problems {}
 
 set slice [open_block $slice_db]
@@ -112,16 +123,19 @@ if {[dict get $top_counts blocks] != $block_count} {
 set slice_placed [dict get $slice_counts placed]
 set top_placed [dict get $top_counts placed]
 set total [expr {$block_count * $slice_placed + $top_placed}]
-set deviation [expr {100.0 * ($total - $total_target) / $total_target}]
-puts [format "total      %d x %d + %d = %d, target %d within %s%%: %+.1f%%" \
-    $block_count $slice_placed $top_placed $total $total_target $total_tolerance $deviation]
-if {abs($deviation) > $total_tolerance} {
-    lappend problems [format "%d placed instances in all, %+.1f%% from %d" $total $deviation $total_target]
+
+# Each level and the total against the plan, with the first estimate shown
+foreach {level estimate plan placed} [list [$slice getName] $slice_estimate $slice_plan $slice_placed \
+        [$top getName] $top_estimate $top_plan $top_placed total $total_estimate $total_plan $total] {
+    set deviation [expr {100.0 * ($placed - $plan) / $plan}]
+    puts [format "instances  %-10s estimate %6d, plan %6d, measured %6d, %+.1f%% from plan, tolerance %s%%" \
+        $level $estimate $plan $placed $deviation $instances_tolerance]
+    if {abs($deviation) > $instances_tolerance} {
+        lappend problems [format "%s has %d placed instances, %+.1f%% from the plan of %d" \
+            $level $placed $deviation $plan]
+    }
 }
-# The levels' own figures are estimates in the requirements, so they are shown and not held
-puts [format "estimates  slice %+.1f%% from %d, top %+.1f%% from %d (shown, not held)" \
-    [expr {100.0 * ($slice_placed - $slice_estimate) / $slice_estimate}] $slice_estimate \
-    [expr {100.0 * ($top_placed - $top_estimate) / $top_estimate}] $top_estimate]
+puts [format "instances  total is %d x %d + %d" $block_count $slice_placed $top_placed]
 
 # SLVT share of the standard cells of each level, taps and fill left out
 foreach {level counts} [list [$slice getName] $slice_counts [$top getName] $top_counts] {
