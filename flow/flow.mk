@@ -89,17 +89,18 @@ slice-cts: slice-place
 slice-route: slice-cts
 	$(slice_env) $(STAGE) 10_grt $(SLICE_BUILD)/10_grt.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/global_route.tcl 10_grt -- \
-		$(SESSION) $(FLOW)/scripts/global_route.tcl $(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl \
+		$(SESSION) $(FLOW)/scripts/global_route.tcl $(FLOW)/scripts/trunk_route.tcl \
+		$(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/9_cts.odb
 	@cat $(SLICE_BUILD)/reports/10_grt.txt $(SLICE_BUILD)/reports/10_grt.clock.txt
 	$(slice_env) $(STAGE) 11_drt $(SLICE_BUILD)/final.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/detail_route.tcl final -- \
-		$(SESSION) $(FLOW)/scripts/detail_route.tcl $(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl \
+		$(SESSION) $(FLOW)/scripts/detail_route.tcl $(FLOW)/scripts/trunk_route.tcl $(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/10_grt.odb
 	@cat $(SLICE_BUILD)/reports/11_drt.txt $(SLICE_BUILD)/reports/11_drt.clock.txt
 	$(slice_env) $(STAGE) 12_eco $(SLICE_BUILD)/reports/12_eco.txt \
 		bash $(FLOW)/scripts/eco.sh -- \
-		$(SESSION) $(FLOW)/scripts/eco.sh $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/eco.tcl \
+		$(SESSION) $(FLOW)/scripts/eco.sh $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/trunk_route.tcl \
 		$(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/11_drt.odb
 	@cat $(SLICE_BUILD)/reports/12_eco.txt $(SLICE_BUILD)/reports/12_eco.clock.txt

@@ -24,6 +24,22 @@ if {$source eq "final"} {
         [[ord::get_db_tech] findLayer $cut] setResistance $ohms
     }
     extract_parasitics -ext_model_file $extraction_rules
+
+    # The extraction reaches the timer only through a SPEF. Without this
+    # round trip every arc was written with no wire load (run r19).
+    set spef $build_dir/${design}_abstract_[string tolower $corner].spef
+    write_spef $spef
+    read_spef $spef
+    utl::teeStringBegin
+    report_parasitic_annotation
+    set annotation [utl::teeStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        utl::error FLW 110 "no parasitic annotation count in the report"
+    }
+    set drivers [llength [get_nets *]]
+    if {$unannotated > 0.02 * $drivers} {
+        utl::error FLW 111 "$unannotated of $drivers drivers have no parasitics"
+    }
 } else {
     read_constraints
     estimate_parasitics -placement

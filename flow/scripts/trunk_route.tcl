@@ -9,11 +9,6 @@
 # It must run in the session that global-routed the nets, since the router
 # keeps its view of the nets within one session.
 #
-# The top's global routing stage uses this procedure. The slice's global
-# routing stage holds the same steps inline (written before this file), and
-# is to source this file at its next rerun; it is kept as it is so that the
-# routed slice, its views and its signoff run stay valid.
-#
 # trunk_nets: dbNet objects; window and strip in um; drc_report: file name
 
 proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip iterations drc_report} {
@@ -151,5 +146,45 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
         set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
         $restored setIsJumper $jumper
         $restored setIsConnectedToTerm $connected
+    }
+}
+
+# Trunk nets held through later routing. The detailed router reroutes any
+# net near a violation and puts a trunk back on whatever layer is free, so
+# every later detailed_route runs with the trunk nets made special, which it
+# treats as fixed shapes. The names are kept in a file by the global routing
+# stage, since the top drops the trunk rule there. A trunk net whose wire
+# an ECO destroyed is left free, so that it is routed again.
+proc write_trunk_names {trunk_nets file} {
+    set fh [open $file w]
+    foreach net $trunk_nets {
+        puts $fh [$net getName]
+    }
+    close $fh
+}
+
+proc hold_trunk_nets {file} {
+    set block [ord::get_db_block]
+    set fh [open $file]
+    set names [split [string trim [read $fh]] "\n"]
+    close $fh
+    set held {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 112 "trunk net $name from $file is not in the design"
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            $net setSpecial
+            lappend held $net
+        }
+    }
+    puts "trunk nets held: [llength $held]"
+    return $held
+}
+
+proc release_trunk_nets {held} {
+    foreach net $held {
+        $net clearSpecial
     }
 }

@@ -374,13 +374,24 @@ module swz_slice #(
         end
     end
 
+    // Port gate
+    // The valid and ready outputs are gated by a flop of their own, so that
+    // the slice-wide reset tree stays off their paths to the top. It holds
+    // the complement of the internal reset, which also keeps synthesis from
+    // merging the two flops.
+    reg ports_enabled;
+
+    always @(posedge sclk) begin
+        ports_enabled <= srst_n;
+    end
+
     // Outputs
-    // Valid and ready outputs fall with the internal reset flop itself, a
-    // cycle before their own flops are cleared.
-    assign req_ready = ready & ~core_reset;
-    assign out_valid = out_valid_q & ~core_reset;
-    assign miss_valid = miss_valid_q & ~core_reset;
-    assign flt_valid = fault_valid & ~core_reset;
+    // Valid and ready outputs fall with the port gate flop, a cycle before
+    // their own flops are cleared.
+    assign req_ready = ready & ports_enabled;
+    assign out_valid = out_valid_q & ports_enabled;
+    assign miss_valid = miss_valid_q & ports_enabled;
+    assign flt_valid = fault_valid & ports_enabled;
     assign flt_vpn = fault_vpn;
     assign flt_error = fault_error;
     assign scan_out = 4'd0;
