@@ -4,6 +4,7 @@
 # wires and reads within a picosecond of the flow
 set eco_setup_margin 5.0
 
-# A flat run of the block inside the top reads hold 4 to 6 ps worse than
-# the block alone
-set eco_hold_margin 6.0
+# Hold margin at FF. A flat run of the slice inside the top reads hold 4 to
+# 6 ps worse than the slice alone, and the top's setup sizing after its hold
+# passes can take a few picoseconds more.
+set eco_hold_margin 10.0

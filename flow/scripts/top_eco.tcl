@@ -1,37 +1,40 @@
-# Timing ECO on the routed top, in two sessions (flow/scripts/top_eco.sh)
-# on the routed database's own extraction:
-#   shift  hold repair in the scan shift mode, whose reset and scan inputs
-#          the flow's functional SDC leaves out of hold: srst_n into the sclk
-#          reset synchronizer missed hold by 63.8 ps at SS in signoff's shift
-#          mode (run r17). The database is saved as it stands.
-#   func   setup repair by sizing and hold repair in the functional mode;
-#          new and resized cells of both passes are legalized, the nets on
-#          them routed again, and the top filled.
-# Both passes read the extraction of the routed database, in which the few
-# nets that the shift pass split have no parasitics.
+# Timing ECO on the routed top, in sessions of one corner each
+# (flow/scripts/top_eco.sh), on the routed database's own extraction:
+#   hold   hold repair, first in the scan shift mode at SS and FF, whose
+#          reset and scan inputs the functional SDC leaves out of hold
+#          (srst_n missed hold by 63.8 ps at SS in signoff's shift mode in
+#          run r17), then in the functional mode at FF. The database is
+#          saved as it stands.
+#   func   setup repair by sizing at SS; new and resized cells of every
+#          pass are legalized, the nets on them routed again, and the top
+#          filled.
+# Each session loads one corner, as signoff does: the port budgets'
+# reference register (at_mean_arrival) is chosen for every corner loaded
+# at once, and with SS and FF together hold at FF on req6_data read -0.4 ps
+# in the flow against -8.6 ps in signoff (run r18). The passes read the
+# extraction of the routed database, in which the few nets that an earlier
+# pass split have no parasitics.
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/config/eco.tcl
+source $flow_dir/scripts/trunk_route.tcl
 
 set pass $::env(ECO_PASS)
+if {$pass ni {hold func}} {
+    utl::error FLW 100 "ECO_PASS must be hold or func, not $pass"
+}
+set corner $::env(ECO_CORNER)
+set timing_corners [dict create [dict get {SS slow TT typical FF fast} $corner] $corner]
 set ::clock_tree_built 1
 read_top_corner_views
-if {$pass eq "shift"} {
-    read_db $build_dir/11_drt.odb
-} elseif {$pass eq "func"} {
-    read_db $build_dir/12_eco_shift.odb
-} else {
-    utl::error FLW 100 "ECO_PASS must be shift or func, not $pass"
-}
+read_db $build_dir/$::env(ECO_INPUT).odb
 read_constraints
 apply_rules
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
-foreach corner [dict keys $timing_corners] {
-    read_spef -corner $corner $build_dir/12_eco_before.spef
-}
+read_spef $build_dir/12_eco_before.spef
 
 set block [ord::get_db_block]
 
@@ -46,25 +49,28 @@ proc slack_line {label} {
     return [join $parts "; "]
 }
 
-if {$pass eq "shift"} {
+if {$pass eq "hold"} {
     # Cells as routed: master and location, for the func pass
-    set fh [open $build_dir/12_eco_cells.txt w]
-    foreach inst [$block getInsts] {
-        puts $fh [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {$::env(ECO_INPUT) eq "11_drt"} {
+        set fh [open $build_dir/12_eco_cells.txt w]
+        foreach inst [$block getInsts] {
+            puts $fh [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+        close $fh
     }
-    close $fh
 
-    set lines [list [slack_line "shift before"]]
+    set label "$::env(ECO_MODE) $corner"
+    set lines [list [slack_line "$label before"]]
     if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $max_buffer_percent} message]} {
-        utl::warn FLW 101 "shift hold repair stopped: $message"
+        utl::warn FLW 101 "$label hold repair stopped: $message"
     }
-    lappend lines [slack_line "shift after"]
-    set fh [open $report_dir/12_eco_shift.txt w]
+    lappend lines [slack_line "$label after"]
+    set fh [open $report_dir/12_eco_hold_$::env(ECO_MODE)_[string tolower $corner].txt w]
     puts $fh [join $lines "\n"]
     close $fh
     puts [join $lines "\n"]
-    write_db $build_dir/12_eco_shift.odb
+    write_db $build_dir/$::env(ECO_OUTPUT).odb
     exit 0
 }
 
@@ -94,7 +100,7 @@ foreach obstruction [$block getObstructions] {
 }
 global_route -start_incremental
 
-# The shift pass's cells joined their nets before this session: each of
+# The hold passes' cells joined their nets before this session: each of
 # their pins is joined again, so that the router takes those nets up too
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
@@ -120,10 +126,6 @@ foreach inst [$block getInsts] {
 # the stages before; hold buffers sit beside their loads.
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
     -skip_buffering -skip_gate_cloning
-if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -max_buffer_percent $max_buffer_percent} message]} {
-    utl::warn FLW 102 "func hold repair stopped: $message"
-}
 lappend lines [slack_line "func after, before routing"]
 
 # Only new and resized cells move
@@ -191,6 +193,7 @@ proc drc_report {path} {
     }
     return [list $violations [dict keys $nets]]
 }
+set held [hold_trunk_nets $build_dir/10_trunk_nets.txt]
 detailed_route -output_drc $report_dir/12_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
 lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
@@ -211,6 +214,7 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
         -droute_end_iter $detail_route_iterations -verbose 1
     lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
 }
+release_trunk_nets $held
 write_db $build_dir/12_eco_routed.odb
 
 filler_placement $fill_cells

@@ -174,17 +174,33 @@ proc hold_trunk_nets {file} {
         if {$net eq "NULL"} {
             utl::error FLW 112 "trunk net $name from $file is not in the design"
         }
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net setSpecial
-            lappend held $net
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
         }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+        $net setSpecial
+        lappend held [list $net $guides]
     }
     puts "trunk nets held: [llength $held]"
     return $held
 }
 
 proc release_trunk_nets {held} {
-    foreach net $held {
+    foreach item $held {
+        lassign $item net guides
         $net clearSpecial
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+            set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $connected
+        }
     }
 }

@@ -1,0 +1,163 @@
+# Boundary figures of the hand-off read-back, for the run on the database and
+# the runs on the views; works in openroad and sta
+
+# Runs a command and stops on any warning or error that matches none of the
+# allowed patterns
+proc checked {allowed args} {
+    if {[info commands utl::teeStringBegin] ne ""} {
+        utl::teeStringBegin
+        set failed [catch {uplevel 1 $args} message]
+        set log [utl::teeStringEnd]
+    } else {
+        sta::redirect_string_begin
+        set failed [catch {uplevel 1 $args} message]
+        set log [sta::redirect_string_end]
+        puts -nonewline $log
+    }
+    if {$failed} {
+        error "[lindex $args 0]: $message"
+    }
+    set problems {}
+    foreach line [split $log "\n"] {
+        if {![regexp -nocase {^\[?(warning|error)} $line]} {
+            continue
+        }
+        set known 0
+        foreach pattern $allowed {
+            if {[regexp $pattern $line]} {
+                set known 1
+            }
+        }
+        if {!$known} {
+            lappend problems $line
+        }
+    }
+    if {[llength $problems] > 0} {
+        error "[lindex $args 0] gave [llength $problems] warnings, first: [lindex $problems 0]"
+    }
+    return $log
+}
+
+# Port groups by interface: the name up to its first underscore, without
+# the lane digit of the request and L2 lanes (req3_data, l25_valid)
+proc port_group {name} {
+    regsub {\[.*$} $name {} base
+    set first [lindex [split $base _] 0]
+    regsub {^(req|l2)[0-7]$} $first {\1} first
+    return $first
+}
+
+proc worst_slack {side args} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return none
+    }
+    return [format %.2f $worst]
+}
+
+# Worst setup and hold slack per clock, and from each input group and to
+# each output group, in ps
+proc boundary_figures {} {
+    set figures {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        dict set figures "setup to clock $name" [worst_slack max -to $clock]
+        dict set figures "hold to clock $name" [worst_slack min -to $clock]
+    }
+    set groups {}
+    foreach port [all_inputs -no_clocks] {
+        dict lappend groups "from [port_group [get_name $port]]" $port
+    }
+    foreach port [all_outputs] {
+        dict lappend groups "to [port_group [get_name $port]]" $port
+    }
+    foreach key [lsort [dict keys $groups]] {
+        set ports [dict get $groups $key]
+        set direction [lindex $key 0]
+        dict set figures "setup $key" [worst_slack max -$direction $ports]
+        dict set figures "hold $key" [worst_slack min -$direction $ports]
+    }
+    return $figures
+}
+
+proc write_figures {figures file} {
+    set fh [open $file w]
+    dict for {key value} $figures {
+        puts $fh "$key\t$value"
+    }
+    close $fh
+}
+
+# Table of both runs' figures; returns the number of figures that differ by
+# more than the tolerance (ps) or exist in one run only
+proc compare_figures {reference_file figures tolerance report} {
+    set fh [open $reference_file]
+    set reference {}
+    foreach line [split [string trim [read $fh]] "\n"] {
+        lassign [split $line "\t"] key value
+        dict set reference $key $value
+    }
+    close $fh
+
+    set lines [list [format "%-32s %12s %12s %9s" figure reference view difference]]
+    set failures 0
+    foreach key [lsort -unique [concat [dict keys $reference] [dict keys $figures]]] {
+        set expected missing
+        set seen missing
+        if {[dict exists $reference $key]} {
+            set expected [dict get $reference $key]
+        }
+        if {[dict exists $figures $key]} {
+            set seen [dict get $figures $key]
+        }
+        set difference ""
+        set verdict ok
+        if {[string is double -strict $expected] && [string is double -strict $seen]} {
+            set difference [format %.2f [expr {$seen - $expected}]]
+            if {abs($difference) > $tolerance} {
+                set verdict FAIL
+            }
+        } elseif {$expected ne $seen || $expected eq "missing"} {
+            set verdict FAIL
+        }
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
+        lappend lines [format "%-32s %12s %12s %9s %s" $key $expected $seen $difference $verdict]
+    }
+    lappend lines "tolerance $tolerance ps, [dict size $figures] figures, $failures outside it"
+    set fh [open $report w]
+    puts $fh [join $lines "\n"]
+    close $fh
+    puts [join $lines "\n"]
+    return $failures
+}
+
+# Port constraints of a hand-off SDC for its timing view: budgets counted
+# from the clock pin, since the view has no internal register to refer to,
+# and no derate, since write_timing_model leaves derates out of its arcs.
+# Exceptions on internal objects go too.
+proc write_boundary_constraints {source target} {
+    set fh [open $source]
+    set text [read $fh]
+    close $fh
+    regsub -all {\\\n\s*} $text { } text
+    set kept {}
+    foreach line [split $text "\n"] {
+        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+        if {[regexp {^\s*(#|$)} $line] || [regexp {^(current_design|set_timing_derate)\s} $line]
+            || [regexp {get_(pins|cells|nets)} $line]} {
+            continue
+        }
+        lappend kept $line
+    }
+    set fh [open $target w]
+    puts $fh [join $kept "\n"]
+    close $fh
+}
