@@ -70,9 +70,12 @@ set hold_buffer_percent 10
 # to a feed chosen with the wire figures above. Rounds at the tree stage,
 # with placement parasitics. A round after the first global routing left
 # the repair with nets whose routes were gone (EST-0104), even after a
-# second routing (run r17), so it is not made.
+# second routing (run r17), so it is not made. Three rounds left the leaves
+# unsettled in run r18 (58 still padded in the third), and a lane port
+# register whose input path failed setup came 44 ps before the register
+# that launched it, so the rounds go on to six.
 set trim_window 15.0
 set trim_buffer BUFx4_ASAP7_75t_SL
 set trim_buffer_delay 15.0
 set trim_move_distance 60.0
-set trim_rounds_cts 3
+set trim_rounds_cts 6

@@ -5,6 +5,12 @@
 # too few tracks in the 11 um channels beside the slices.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
+# Slew and capacitance margins (percent of the limits) for the repair on
+# the first routes' parasitics. Repaired to the limits there, 293 pins were
+# over 320 ps at SS once routed and extracted, up to 534 ps (run r18).
+set slew_margin 40
+set cap_margin 20
+
 # Congestion iterations of global routing (a stage fails on any overflow
 # left), and detailed routing passes before it stops with what remains.
 # With the reserved M7 tracks set aside while it plans, global routing

@@ -63,7 +63,7 @@ report_top_clock_tree 10_grt_before_repair
 
 # Repair with the routes' parasitics, as in the slice; the hold repair stops
 # at its cap (RSZ-0060) and keeps what it placed
-repair_design -max_utilization 80
+repair_design -max_utilization 80 -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
