@@ -4,7 +4,6 @@
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/cts.tcl
 source $flow_dir/config/route.tcl
-source $flow_dir/scripts/trunk_route.tcl
 
 set ::clock_tree_built 1
 read_corner_views
@@ -13,10 +12,8 @@ read_constraints
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
 
-set held [hold_trunk_nets $build_dir/10_trunk_nets.txt]
 detailed_route -output_drc $report_dir/11_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
-release_trunk_nets $held
 
 set violations 0
 if {[file exists $report_dir/11_drc.rpt]} {

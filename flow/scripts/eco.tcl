@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/cts.tcl
 source $flow_dir/config/route.tcl
 source $flow_dir/config/eco.tcl
-source $flow_dir/scripts/trunk_route.tcl
 
 set ::clock_tree_built 1
 read_corner_views
@@ -75,10 +74,8 @@ dict for {name net} $nets {
 }
 puts "ECO: [dict size $nets] nets rerouted"
 global_route -end_incremental
-set held [hold_trunk_nets $build_dir/10_trunk_nets.txt]
 detailed_route -output_drc $report_dir/12_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
-release_trunk_nets $held
 
 set violations 0
 if {[file exists $report_dir/12_drc.rpt]} {

@@ -19,7 +19,6 @@ source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/config/eco.tcl
-source $flow_dir/scripts/trunk_route.tcl
 
 set pass $::env(ECO_PASS)
 if {$pass ni {hold func}} {
@@ -193,7 +192,6 @@ proc drc_report {path} {
     }
     return [list $violations [dict keys $nets]]
 }
-set held [hold_trunk_nets $build_dir/10_trunk_nets.txt]
 detailed_route -output_drc $report_dir/12_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
 lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
@@ -214,7 +212,6 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
         -droute_end_iter $detail_route_iterations -verbose 1
     lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
 }
-release_trunk_nets $held
 write_db $build_dir/12_eco_routed.odb
 
 filler_placement $fill_cells

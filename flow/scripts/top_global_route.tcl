@@ -119,7 +119,6 @@ report_top_clock_tree 10_grt
 
 route_trunk_in_detail $trunk_nets $signal_bottom_layer [lindex $clock_layers 0] \
     $trunk_window $trunk_window_strip $trunk_route_iterations $report_dir/10_drc_trunk.rpt
-write_trunk_names $trunk_nets $build_dir/10_trunk_nets.txt
 
 save_checkpoint 10_grt
 
