@@ -1,194 +1,519 @@
 Melilla-SWZ integration notes
 =============================
 
-``swz_top`` is delivered as one hard block of about 490 by 269 um on ASAP7.
-Requests enter on the north edge, the L2 lanes and the AXI page-table master
-leave on the south edge with AXI at the centre, and the AHB register port,
-the interrupt, the resets, ``hclk`` and the test ports are on the west edge.
-The ``sclk`` pin is at the centre of the north edge. Every port is registered
-inside the block. The ports, words and registers are defined in the
-interface specification, and the floorplan and clocking in the plan.
+``swz_top`` is delivered to the chip as one hard block of 448.416 by
+254.610 um on ASAP7, with eight copies of the hardened slice ``swz_slice``
+inside it. Requests enter on the north edge. The L2 lanes and the AXI
+page-table master leave on the south edge, with AXI at the centre. The AHB
+register port, the interrupt, ``hclk``, both resets and the test ports are
+on the west edge, and the east edge has no pins. The ``sclk`` pin sits at
+the centre of the north edge. Every port is registered inside the block.
+The ports, words and registers are defined in the interface specification,
+and the floorplan and clocking in the plan. These notes give what the chip
+needs around them. Pin positions and grid counts were read from the routed
+database of run r18.
 
-Clocks and resets
------------------
+Pins
+----
+
+All 1,801 pins are signal pins on the die edge, 0.192 um apart within each
+group. Pins on the north and south edges are M5 rectangles of 0.024 by
+0.192 um, and pins on the west edge are M4 rectangles of 0.192 by 0.024 um.
+Within a group the
+pins follow their names in dictionary order, so a bus runs from bit 0 at
+the west (or south) end to its top bit, and the scalar pins of a lane
+follow its data bits. The positions below are pin centres in the block's
+coordinates, with the origin at the south-west corner of the die.
+
+Request lanes c and c + 4 sit above column c, since they feed the two
+slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
+
+.. list-table:: North edge, M5, west to east (x in um)
+   :header-rows: 1
+
+   * - Group
+     - First pin
+     - Last pin
+     - Pins
+     - Order
+   * - column 0
+     - 42.204
+     - 79.644
+     - 196
+     - ``req0_data[0]`` to ``req0_data[95]``, ``req0_ready``,
+       ``req0_valid``, then lane 4 in the same order
+   * - column 1
+     - 151.068
+     - 188.508
+     - 196
+     - lane 1, then lane 5
+   * - centre
+     - 224.220
+     -
+     - 1
+     - ``sclk``
+   * - column 2
+     - 259.932
+     - 297.372
+     - 196
+     - lane 2, then lane 6
+   * - column 3
+     - 368.796
+     - 406.236
+     - 196
+     - lane 3, then lane 7
+
+.. list-table:: South edge, M5, west to east (x in um)
+   :header-rows: 1
+
+   * - Group
+     - First pin
+     - Last pin
+     - Pins
+     - Order
+   * - column 0
+     - 45.276
+     - 76.572
+     - 164
+     - ``l20_data[0]`` to ``l20_data[79]``, ``l20_ready``, ``l20_valid``,
+       then lane 1 in the same order
+   * - column 1
+     - 154.140
+     - 185.436
+     - 164
+     - lane 2, then lane 3
+   * - centre
+     - 206.268
+     - 242.172
+     - 188
+     - ``axi_araddr[0..39]``, ``axi_arid[0..6]``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_rdata[0..127]``, ``axi_rid[0..6]``,
+       ``axi_rready``, ``axi_rresp[0..1]``, ``axi_rvalid``
+   * - column 2
+     - 263.004
+     - 294.300
+     - 164
+     - lane 4, then lane 5
+   * - column 3
+     - 371.868
+     - 403.164
+     - 164
+     - lane 6, then lane 7
+
+.. list-table:: West edge, M4, south to north (y in um)
+   :header-rows: 1
+
+   * - Group
+     - First pin
+     - Last pin
+     - Pins
+     - Order
+   * - clock and resets
+     - 100.860
+     - 101.244
+     - 3
+     - ``hclk``, ``hrst_n``, ``srst_n``
+   * - AHB
+     - 102.204
+     - 118.524
+     - 86
+     - ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwdata``, ``ahb_hwrite``
+   * - interrupt
+     - 119.484
+     -
+     - 1
+     - ``irq``
+   * - test
+     - 120.444
+     - 135.996
+     - 82
+     - ``scan_en``, ``scan_mode``, ``scan_in[0..39]``, ``scan_out[0..39]``
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
+     - Pin
+     - Period
+     - Period in shift mode
      - Reaches
    * - ``sclk``
-     - 1.0 GHz, 100 MHz in shift mode
+     - north edge, x = 224.220 um, M5
+     - 1.0 ns
+     - 10 ns
      - everything except the AHB half of the bridge and ``irq``
    * - ``hclk``
-     - 500 MHz, 100 MHz in shift mode, asynchronous to ``sclk``
+     - west edge, y = 100.860 um, M4
+     - 2.0 ns, asynchronous to ``sclk``
+     - 10 ns
      - the AHB half of the bridge and the ``irq`` flop
 
-The insertion delay from the ``sclk`` pin to any register or SRAM in the
-block is at most 600 ps at the slow corner. The chip should balance the L2
-and texture units against it. The timing arcs of the block's Liberty view
-include it.
+The insertion delay of ``sclk``, from the pin to any flop or SRAM clock pin
+in the block, is at most 600 ps at the slow corner, so that the chip can
+balance the L2 and texture units against it. It is split as 300 ps from the
+pin to each slice's clock pin, 250 ps inside a slice and 50 ps of margin.
+We measure it with our own check (``make check-clock``) on the flat block,
+from signoff's netlists and parasitics. In run r18 it gave:
+
+.. list-table:: Insertion delay of ``sclk`` (run r18, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Pin to any flop or SRAM
+     - Pin to the slices' clock pins
+     - Pin to the top's own registers
+   * - SS, 0.63 V, 100 C
+     - 396.1 to 499.3
+     - 267.2 to 289.8
+     - 396.1 to 495.7
+   * - TT, 0.70 V, 25 C
+     - 305.5 to 390.4
+     - 205.1 to 228.4
+     - 305.5 to 381.7
+   * - FF, 0.77 V, 0 C
+     - 257.6 to 333.7
+     - 173.4 to 196.9
+     - 257.6 to 330.3
+
+The figures are the same in functional and shift mode, and the latest sink
+at every corner is the replay queue SRAM of ``u_slice6``. Signoff measured
+the skew between the port registers at 41.3 ps at SS (limit 50 ps, run
+r18). The check covers ``sclk`` only, and the insertion delay of ``hclk``
+has not been reported.
+
+Port timing
+-----------
+
+Each budget below is the part of the cycle that the chip may use outside
+the block, counted from the mean clock arrival at the block's port
+registers at every corner. The minimum external delay on every port is
+zero. In shift mode every port gets 4,000 ps on its own clock.
+
+.. list-table:: External delays by mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, func
+     - Output, func
+     - Input and output, shift
+   * - ``req*``
+     - sclk
+     - 550
+     - 550
+     - 4,000
+   * - ``l2*``
+     - sclk
+     - 400
+     - 400
+     - 4,000
+   * - ``axi_*``
+     - sclk
+     - 400
+     - 400
+     - 4,000
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - sclk
+     - 400
+     - 400
+     - 4,000
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - hclk
+     - 900
+     - 900
+     - 4,000
+   * - ``ahb_*``
+     - hclk
+     - 900
+     - 900
+     - 4,000
+   * - ``irq``
+     - hclk
+     -
+     - 900
+     - 4,000
+   * - ``srst_n``, ``hrst_n``
+     - own clock
+     - asynchronous, see Resets
+     -
+     - 4,000
+   * - ``scan_en``, ``scan_mode``
+     - sclk
+     - held low
+     -
+     - 4,000 (held high)
+
+The scan data pins carry nothing while ``scan_en`` is low. They get the
+south ports' 400 ps anyway, so that a chip which shares them with other
+signals can still time them. The block is timed with every input driven by
+a ``BUFx2_ASAP7_75t_R``, the two clocks by a ``BUFx4_ASAP7_75t_R``, and
+5 fF on every output. A stronger driver or a lighter load is safe. ``irq``
+is a level from an ``hclk`` flop, and the chip may synchronize it to any
+clock. The constraints are ``flow/sdc/swz_top_func.sdc`` and
+``flow/sdc/swz_top_shift.sdc`` with ``flow/sdc/swz_environment.sdc``.
+
+Resets
+------
 
 Both resets are active low and asynchronous at the pins. Inside the block
 each is synchronized to its own clock for assertion and for release, so the
-chip needs no reset synchronizer of its own for this block. Both clocks must
-run while either reset is low. The minimum low times, from the interface
-specification, section Clocks and resets, are:
+chip needs no reset synchronizer of its own for this block. In functional
+mode the wire from each reset pin to its synchronizer is bounded to 1 ns
+and has no hold check. Both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
+     - Domain
      - Minimum low time
    * - ``srst_n``
+     - ``sclk``, the slices, the AXI master
      - 16 ``sclk`` cycles and 6 ``hclk`` cycles
    * - ``hrst_n``
+     - ``hclk``, the AHB half of the bridge and ``irq``
      - 6 ``hclk`` cycles
 
-``srst_n`` is also the ARESETn of the AXI master, so a reset of the ``sclk``
-domain leaves no page-table read in flight. The interconnect on that port
-must be reset with it. What a reset of one domain alone does to the other is
-stated in the same section of the interface specification.
-
-Port timing
------------
-
-The external delays below are the share of the cycle that the chip may use
-outside the block. They count from the mean clock arrival at the block's
-port registers, at every corner. The minimum external delay on every port is
-zero, and the block meets hold with it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Edge
-     - Input delay (ps)
-     - Output delay (ps)
-   * - ``req*``
-     - sclk
-     - north
-     - 550
-     - 550
-   * - ``l2*``
-     - sclk
-     - south
-     - 400
-     - 400
-   * - ``axi_*``
-     - sclk
-     - south, centre
-     - 400
-     - 400
-   * - ``ahb_*``
-     - hclk
-     - west
-     - 900
-     - 900
-   * - ``irq``
-     - hclk
-     - west
-     -
-     - 900
-   * - every port in shift mode
-     - both
-     -
-     - 4,000
-     - 4,000
-
-The block is timed with every input driven by a ``BUFx2_ASAP7_75t_R``, the
-two clocks by a ``BUFx4_ASAP7_75t_R``, and 5 fF on every output. A stronger
-driver or a lighter load is safe. ``irq`` is a level from an ``hclk`` flop,
-and the chip may synchronize it to any clock.
-
-Hand-off views
---------------
-
-``make views`` builds every view of both levels from a clean checkout under
-``build/views/swz_slice/`` and ``build/views/swz_top/``. The chip needs only
-the top's views. The slice's views are there for flat analysis.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Files
-   * - layout
-     - GDS of the routed block
-   * - abstract
-     - LEF with pins, supply pins on M9, and obstructions that leave the
-       reserved tracks open
-   * - timing
-     - Liberty for SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
-   * - netlist
-     - Verilog of the final netlist, scan chains included
-   * - parasitics
-     - SPEF for each corner
-   * - constraints
-     - SDC for ``func`` and for ``shift``
-
-Figures that rest on the kit's SRAM models are estimates, because those
-models have a typical view only.
-
-Routing over the block
-----------------------
-
-The block routes its signals on M1 to M7 and keeps two sets of tracks clear
-for the chip:
-
-* every fourth M6 track over each slice, on the same track set in both slice
-  orientations
-* every third M7 track across the whole top
-
-A reserved track is clear in the sense that a minimum-width wire on it meets
-spacing to every shape of the block. The LEF leaves these tracks open and
-obstructs the rest of M1 to M7. The chip may route on these tracks but must
-not drop vias from them into the block.
+Either reset may be applied alone, or both together, and the testbench
+applies each alone and both at once at exactly these lengths. Inside a
+domain the order is fixed. On assertion the port reset forces every valid
+and ready output of the domain low first, and the logic behind the ports,
+the slices included, is reset a cycle later. On release the logic behind
+the ports leaves reset first and the ports a cycle after it, so no port
+completes a handshake while anything behind it is in reset. ``srst_n`` is
+also the ARESETn of the AXI master, so a reset of the ``sclk`` domain
+leaves no page-table read in flight, and the interconnect on that port must
+be reset with it. While the ``sclk`` domain is in reset the bridge answers
+every AHB access with ERROR. What a reset of one domain alone does to the
+other, cycle by cycle, is stated in the interface specification, section
+Clocks and resets.
 
 Power
 -----
 
-M8 and M9 carry only power. The block's grid runs M8 and M9 and expects a
-bump site for each of VDD and VSS at a pitch of at most 40 um, or a chip grid
-that feeds its M9 supply pins at that pitch. The static IR limit of 3% per
-rail covers the block from those feed points down, split as 2.4% for the
-top's grid and 0.6% for each slice. Any drop above the feed points is the
-chip's. For IR analysis the SRAMs count 5 mW for each ``fakeram_256x64``,
-3 mW for each ``fakeregfile_64x64`` and 1.5 mW for each ``fakeram_32x46``,
-and the plan estimates the whole block at about 240 mW.
+The routed block has no supply pins. Its grid runs from the M1 and M2 rails
+up to M8 and M9, which carry only power, and it is fed from bump sites, one
+of each net every 40 um in both directions. The IR figures assume exactly
+these sites, with the current entering across each bump's width, so the
+chip's bumps or grid must feed the block's M9 straps at these sites. Any
+drop above them is the chip's.
+
+.. list-table:: Bump sites (run r18, um)
+   :header-rows: 1
+
+   * - Net
+     - Columns at x
+     - Rows at y
+     - Sites
+   * - VDD
+     - 10, 50, 90 and every 40 to 410
+     - 20, 60, 100, 140, 180, 220
+     - 66
+   * - VSS
+     - 30, 70, 110 and every 40 to 430
+     - 20, 60, 100, 140, 180, 220
+     - 66
+
+Each site is 16 um wide. Under each bump column lie four M9 straps of
+1.6 um, and the IR analysis places its sources on them, 16 points to a bump
+(``signoff/swz_top.sources.toml``, written by ``make top-sources``). The
+rest of the grid is:
+
+.. list-table:: Top grid (run r18)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - VDD
+     - VSS
+   * - M9
+     - 1.6 um straps, four under each bump column
+     - 44
+     - 44
+   * - M8
+     - 0.8 um straps across the die, VDD and VSS alternating 1.25 um apart
+     - 101
+     - 100
+   * - M7
+     - minimum-width lines on free tracks, a VDD and VSS pair every six
+       tracks, doubled within 3 um of each slice's centre line
+     - 1,224
+     - 1,226
+   * - M6
+     - minimum-width lines in the top's own rows, every 5.12 um
+     - 185
+     - 185
+
+The M7 lines land on each slice's supply pins, which are 15 VDD and 16 VSS
+minimum-width M6 lines across the slice, 5.12 um apart for each net. The
+slice carries its current from there on M5 straps.
+
+The static IR limit is 3% of 0.70 V per rail. The drops of the two levels
+add, so the limit is shared as 1.0% inside a slice and 2.0% in the top's
+grid. The top's analysis counts each slice as one load, fed in at the
+middle of its M6 supply pins, and the drop inside a slice is measured only
+in the slice's own analysis.
+
+.. list-table:: Static IR drop at 0.70 V (run r18)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - ``swz_slice``
+     - 1.0% (7.0 mV)
+     - 0.95% (6.65 mV)
+     - 0.91% (6.36 mV)
+   * - ``swz_top``, slices as loads
+     - 2.0% (14.0 mV)
+     - 1.78% (12.4 mV)
+     - 1.70%
+   * - sum
+     - 3%
+     - 2.73%
+     - 2.61%
+
+The slice's figure was measured in run r18 against its former share of
+0.6%, and it lies inside the present 1.0%. Its worst point is at the
+descriptor SRAMs. For IR the SRAMs count 5 mW for each
+``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and 1.5 mW for each
+``fakeram_32x46``. The block draws 309.3 mW in the testbench's workload
+(signoff, run r18), in which each slice counts with the 37.04 mW of its own
+run.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7. The slices route on M1 to M6.
+Two sets of tracks are kept clear for the chip. A track is clear when a
+minimum-width wire on it meets spacing to every shape of the block, and the
+rules check tests that on every routed database.
+
+.. list-table:: Tracks kept for chip routing
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Where
+     - Positions (um)
+   * - M7, vertical
+     - every third track, 2,336 in all
+     - across the whole block
+     - x = 0.016 + 0.192 n
+   * - M6, horizontal
+     - every fourth track
+     - over each slice
+     - y = 0.016 + 0.256 n, inside the slice outlines
+
+The M6 set is the same in both slice orientations, because the slice's
+height is 0.032 um past a multiple of 0.256 um. On M7 the block's supply
+lines take another third of the tracks and its signals the last third, so
+the chip should expect no free M7 track besides the reserved ones. The
+chip may route on the reserved tracks but must not drop vias from them into
+the block.
+
+Clock trunks are kept on M6 and M7 in the top and on M5 and M6 in the
+slices. The rules check of run r18 found no wire on a reserved track at
+either level, but it found clock trunk wire below the trunk layers in both
+(see Status).
 
 Scan
 ----
 
-The block has full scan with 40 chains, which never mix clocks.
+The block has full scan with 40 chains, and no chain mixes clocks. Every
+flop is a scan flop except the synchronizer stages. The chains invert the
+data at every flop, since the kit's scan flops have only an inverted
+output, so a pattern leaves a chain inverted when the chain's length is
+odd.
 
-.. list-table::
+.. list-table:: Scan chains (stitch reports of run r18)
    :header-rows: 1
 
-   * - Port
-     - Width
-     - Use
-   * - ``scan_en``
-     - 1
-     - shift enable, and the test enable of every clock gate
-   * - ``scan_mode``
-     - 1
-     - test mode, bypasses the reset synchronizers
-   * - ``scan_in``, ``scan_out``
-     - 40
-     - bits 4i to 4i + 3 for slice i, bits 32 to 38 for the top's ``sclk``
-       chains, bit 39 for the top's ``hclk`` chain
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops each
+   * - 4i to 4i + 3
+     - the four chains of slice i
+     - sclk
+     - 731
+   * - 32 to 38
+     - the top's own
+     - sclk
+     - 779 or 780
+   * - 39
+     - the top's own
+     - hclk
+     - 102
 
-In shift mode both clocks run at 100 MHz with 4 ns external delays on every
-port. With ``scan_mode`` high the reset pins drive the internal resets
-directly, so the tester controls both resets without a synchronizer delay.
-The longest chain is estimated at about 760 flops.
+In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
+100 MHz. ``scan_en`` is also the test enable of every clock gate. With
+``scan_mode`` high the reset pins drive the internal resets directly, so
+the tester controls both resets without the synchronizer delay, and the
+ports and ``irq`` go quiet two edges earlier than in functional mode. The
+longest chain takes 7.8 us to load. Only shift is a timed test mode. A
+capture cycle, with ``scan_en`` low and ``scan_mode`` high, has no timing
+mode of its own. In run r18 all 40 chains shifted in a gate-level
+simulation of the final netlists.
+
+Hand-off views
+--------------
+
+.. To be filled in with make handoff: the views under build/handoff/<level>/
+   (GDS, LEF, Liberty SS, TT and FF for func and shift, netlists with and
+   without supply pins, SPEF per corner, SDC per mode, rules-check reports
+   and the manifest), and how to rebuild them.
+
+What rests on estimates
+-----------------------
+
+The kit's SRAM models have a typical timing view only (218 ps clock to
+output, 50 ps setup). The slice's constraints give their delays a 10%
+derate both ways and their setup checks 10% more at every corner, so every
+path through an SRAM is an estimate at SS and FF. Paths from the block's
+ports end at port registers and do not pass through an SRAM.
+
+The top's IR figure treats each slice as one lumped load at the middle of
+its supply pins, and the slice's figure is measured separately and added.
+A drop that depends on where inside a slice the current flows, seen from
+the top's grid, is therefore not measured.
+
+The top's sign-off timing uses the slice's Liberty view and not the flat
+netlist. Our flat check of the same database reads worse on paths across
+the slice's pins (see Status).
+
+The kit has no antenna rules and no LVS deck. The sign-off layout check
+traced the GDS's metal to the cells' pins without extracting devices, and
+the DRC deck ran on sampled windows of the die, which were clean in run
+r18.
 
 Status
 ------
 
-The design is not yet signed off. The README's table holds the measured
+The block is not yet signed off. The README's table holds the measured
 results against the targets, and each target that is not yet met stands in
-``signoff/pending`` with its figure.
+``signoff/pending`` with its figure. These open items of run r18 matter to
+the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run r18)
+   * - hold at FF, with zero external delay
+     - -8.6 ps in signoff (173 endpoints in func and shift), worst from the
+       input ``req6_data[61]`` into ``u_request6``
+   * - setup at SS
+     - -43.5 ps in signoff, inside the crossbar, and -97.4 ps in our flat
+       check, from the reset register of ``u_slice0`` across its pins
+   * - slew at SS
+     - 293 pins over 320 ps, worst 534 ps
+   * - clock trunk below the trunk layers
+     - 580 segments (956.1 um) in the top, 14 segments (5.9 um) in the
+       slice

@@ -174,10 +174,6 @@ top-sources: top-floorplan
 # Scan chains of the top's own flops, clock trees of both clocks and repair
 # at both corners
 TOP_TIMING := $(SLICE_BUILD)/swz_slice_ss.lib $(SLICE_BUILD)/swz_slice_ff.lib
-TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_BUILD)/swz_slice.lef
-
 top-cts: top-place
 	$(top_env) $(STAGE) 8_scan_stitch $(TOP_BUILD)/8_scan_stitch.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/scan_stitch.tcl 8_scan_stitch -- \
@@ -222,18 +218,17 @@ top-route: top-cts
 	@cat $(TOP_BUILD)/reports/12_sta.txt
 
 # The slices' layout comes from their own GDS; the SRAMs inside them have no
-# GDS in the kit, so their cells stay empty. The picture leaves out M7 to
-# M9, whose supply lines cover the whole top.
+# GDS in the kit, so the picture draws their outlines from the kit's LEF.
 top-gds: top-route
 	$(top_env) BLOCK_GDS=$(SLICE_BUILD)/final.gds $(STAGE) gds $(TOP_BUILD)/final.gds \
 		bash $(FLOW)/scripts/stream_gds.sh 'fake.*' -- \
 		$(FLOW)/scripts/stream_gds.sh $(FLOW)/scripts/stream_gds.py $(TOP_BUILD)/final.def \
 		$(SLICE_BUILD)/final.gds
-	$(top_env) $(STAGE) image $(TOP_BUILD)/top_routed.png \
-		klayout -zz -r $(FLOW)/scripts/layout_image.py -rd def=$(abspath $(TOP_BUILD)/final.def) \
-		-rd lefs="$(abspath $(TOP_LEFS))" -rd layers="M2 M4 M5 M6" \
-		-rd png=$(abspath $(TOP_BUILD)/top_routed.png) -- \
-		$(FLOW)/scripts/layout_image.py $(TOP_BUILD)/final.def
+	$(top_env) $(STAGE) picture $(TOP_BUILD)/top_layout.png \
+		klayout -zz -r $(FLOW)/scripts/top_picture.py -rd gds=$(abspath $(TOP_BUILD)/final.gds) \
+		-rd png=$(abspath $(TOP_BUILD)/top_layout.png) \
+		-rd spine_png=$(abspath $(TOP_BUILD)/top_layout_spine.png) -- \
+		$(FLOW)/scripts/top_picture.py $(TOP_BUILD)/final.gds
 
 # IR drop from the bumps on the first top placement, and global-route
 # congestion in the spine
