@@ -13,6 +13,8 @@ all: test
 
 -include flow/flow.mk
 -include flow/check_rules.mk
+-include flow/handoff.mk
+-include tests/formal/formal.mk
 -include model/murphi/model.mk
 -include tb/sim.mk
 -include tests/gates/gates.mk

@@ -296,7 +296,9 @@ Clocks and resets.
 Power
 -----
 
-The routed block has no supply pins. Its grid runs from the M1 and M2 rails
+The routed database has no supply pins of its own; the hand-off abstract
+marks the M9 straps as ``VDD`` and ``VSS`` pins (see Hand-off views). The
+grid runs from the M1 and M2 rails
 up to M8 and M9, which carry only power, and it is fed from bump sites, one
 of each net every 40 um in both directions. The IR figures assume exactly
 these sites, with the current entering across each bump's width, so the
@@ -465,10 +467,161 @@ simulation of the final netlists.
 Hand-off views
 --------------
 
-.. To be filled in with make handoff: the views under build/handoff/<level>/
-   (GDS, LEF, Liberty SS, TT and FF for func and shift, netlists with and
-   without supply pins, SPEF per corner, SDC per mode, rules-check reports
-   and the manifest), and how to rebuild them.
+``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/swz_slice`` and ``build/handoff/swz_top``,
+reads each view back, and lists every file in ``build/handoff/MANIFEST.tsv``.
+The views are built and never committed. In the table, ``LEVEL`` is
+``swz_slice`` or ``swz_top``, ``MODE`` is ``func`` or ``shift``, and
+``CORNER`` is ``ss``, ``tt`` or ``ff``.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``LEVEL.gds``
+     - The flow's ``final.gds``. The top's GDS holds the layout of its
+       eight slices. The kit has no GDS of its SRAMs, so their three cells
+       are empty.
+   * - abstract
+     - ``LEVEL.lef``
+     - Every pin, ``VDD`` and ``VSS``, and obstructions over each layer
+       that the block uses (``write_abstract_lef -bloat_occupied_layers``).
+       The slice's supply pins are its M6 lines. The top's database has no
+       supply pins, so its abstract marks its M9 straps as ``VDD`` and
+       ``VSS``, 45 straps each, under the bump columns given in Power.
+   * - timing
+     - ``LEVEL_MODE_CORNER.lib``
+     - A timing model (``write_timing_model``) of each mode at each corner,
+       each written in an OpenROAD session of its own, on the level's SPEF,
+       and with no driving cell on any port. Supply pins are ``pg_pin``
+       groups. The top's models contain the slice's hand-off model of the
+       same mode and corner.
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Without and with supply pins. Taps and fillers have no signal pin and
+       no timing view, so both netlists leave them out, and the GDS holds
+       them. The top's netlist instantiates ``swz_slice`` eight times.
+   * - parasitics
+     - ``LEVEL_CORNER.spef``
+     - OpenROAD extraction of the final database with the platform's rules
+       (``rcx_patterns.rules``) and the cut resistances of its
+       ``setRC.tcl``. The rules hold one process corner, so the three files
+       are one extraction with one checksum. Apart from its header, the
+       SPEF is the same as the one that signoff extracts.
+   * - constraints
+     - ``LEVEL_MODE.sdc``
+     - The mode's SDC under ``flow/sdc`` as the timer reads it on the
+       routed block at SS (``write_sdc``), in ps and fF. It holds the
+       clocks, uncertainty, case analysis, derates, loads, port budgets and
+       exceptions, and no ``set_driving_cell``. Each port budget counts from
+       the clock pin of one register of the block (``-reference_pin``), the
+       one nearest the mean clock arrival, so this SDC applies to the
+       netlist and not to the timing model.
+   * - rules check
+     - ``LEVEL_rules_check.txt``
+     - The report of ``make slice-rules`` or ``make top-rules``. It is
+       taken only if it names this level's database and is not older than
+       it.
+
+The manifest gives each file's size and SHA-256, the commit of the checkout
+that built it (with ``+changes`` when the work tree differs from it), and
+the flow's file that it comes from (``final.odb``, ``final.gds`` or the
+rules report) with that file's SHA-256.
+
+Rebuilding
+~~~~~~~~~~
+
+``make handoff`` first builds both levels to GDS. With ``HANDOFF_NO_DEPS=1``
+it takes the final databases and rules reports as they stand, and the rules
+check itself is never run by this target. Every step is a stage that is
+skipped while its inputs are unchanged, and its log is under
+``build/handoff/run/LEVEL/logs``. On the databases of run r18,
+``make handoff HANDOFF_NO_DEPS=1 -j4 THREADS=1`` took 5 minutes, and a
+second run with nothing changed took 7 s.
+
+.. code-block:: sh
+
+   make handoff HANDOFF_NO_DEPS=1 -j4 THREADS=1
+   make handoff-cases
+
+``make handoff-cases`` makes bad copies of the slice's views (a LEF cut
+short, a SPEF left out, a SPEF without one net and a timing model cut
+short), and each must be rejected by the read-back.
+
+Read-back
+~~~~~~~~~
+
+Each view is read back once, and the target fails on a view that is
+missing, cannot be read or gives a warning that is not expected. The timing
+figures are worst setup and hold slack per clock, from each group of input
+ports and to each group of output ports (``req``, ``l2``, ``axi`` and so on),
+at SS in each mode. The reference figures come from OpenROAD timing the
+final database with the same SPEF and SDC. The reports are in
+``build/handoff/readback``.
+
+.. list-table:: Read-back of each level
+   :header-rows: 1
+
+   * - Views
+     - Read by
+     - Held to
+     - Tolerance
+   * - LEF and GDS
+     - KLayout
+     - LEF pins equal to the ports of the netlist with supplies, ``VDD``,
+       ``VSS`` and obstructions present, and the GDS with one top cell of
+       the LEF's outline. In the top's GDS, eight ``swz_slice`` instances
+       and a slice cell equal to the slice's own GDS.
+     - exact
+   * - netlist, SS SPEF, SDC
+     - OpenSTA, the netlist on its own
+     - The reference figures, and the count of drivers left without
+       parasitics. The TT and FF SPEF annotate the same nets as SS.
+     - 0.01 ps
+   * - netlist, SS SPEF, SDC
+     - OpenSTA, inside a wrapper
+     - The reference figures.
+     - 25 ps
+   * - SS timing model
+     - OpenSTA, inside a wrapper
+     - Reference figures taken with the SDC's port constraints only, that is
+       without the reference pins, the derates and the exceptions on inner
+       objects. Input setup and hold, and output setup, are compared.
+     - 1 ps
+   * - TT and FF timing models
+     - OpenSTA
+     - The level's cell with every port of the netlist.
+     - exact
+   * - netlist with supplies
+     - OpenSTA
+     - Every instance on ``VDD`` and ``VSS``, except the SRAMs, whose kit
+       timing views have no supply pins.
+     - exact
+
+In a wrapper, OpenSTA attaches a port net's parasitics to the block's pin
+and not to the wrapper's port, so the port nets are timed without their
+wire. On run r18 this moved one group by up to 21 ps (setup from the top's
+``scan_in`` ports in functional mode), hence the 25 ps. The timing models
+matched within 0.9 ps, and the netlist on its own matched exactly.
+
+Three limits of the timing models matter to the chip. They hold only the
+late clock-to-output delay, so hold at the block's outputs must be timed on
+the netlist and SPEF (on run r18 the models read hold at the output groups 8 ps
+to 197 ps too optimistic, the worst on the slice's ``out_*`` ports in shift
+mode). The bound on
+``srst_n`` and ``hrst_n`` in functional mode ignores clock latency, which
+the model's arcs, taken from its clock pin, cannot express, so the chip
+must keep those two exceptions from the hand-off SDC. The models are made
+with a sharp edge at every input pin, and the chip adds its own driver.
+
+Timed with these views at SS in functional mode, the top of run r18 reads
+-92.4 ps of setup on the path from ``u_slice0``'s reset register into
+``u_registers.u_fault_queue``, close to our flat check (-97.4 ps). Signoff's
+run of r18 used the slice's older timing view, which lacked wire loads,
+and read -43.5 ps inside the crossbar instead.
 
 What rests on estimates
 -----------------------

@@ -37,6 +37,10 @@ step slice_abstract make slice-abstract-early THREADS=4
 step top_function signoff run signoff/swz_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_design signoff run signoff/swz_slice.toml --only lock,design --out "$out/slice_design"
 
+# proofs behind the slice mutants that the bench cannot kill, and the
+# mutated copies that each must fail
+step mutant_proofs make mutant-proofs
+
 # line and branch coverage of the RTL by the bench runs
 step top_coverage signoff run signoff/swz_top.toml --only coverage --out "$out/top_coverage"
 

@@ -43,11 +43,15 @@ step top_flow make top-gds top-sources THREADS="$threads"
 step top_signoff signoff run signoff/swz_top.toml
 step top_rules make top-rules THREADS="$threads"
 
+# Hand-off views of both levels, each read back
+step handoff make handoff THREADS="$threads"
+
 # Own checks on the final databases and signoff's layouts
 step gates make gates THREADS="$threads"
-step targets make check-targets THREADS="$threads"
+step targets make -k check-targets THREADS="$threads"
 step targets_cases make check-targets-cases THREADS="$threads"
 step rules_cases make check-rules-cases THREADS="$threads"
+step proofs make mutant-proofs
 
 echo
 printf '%s\n' "${results[@]}"

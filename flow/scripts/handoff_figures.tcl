@@ -1,5 +1,4 @@
-# Boundary figures of the hand-off read-back, for the run on the database and
-# the runs on the views; works in openroad and sta
+# Boundary figures of the hand-off read-back, in openroad and in sta
 
 # Runs a command and stops on any warning or error that matches none of the
 # allowed patterns
@@ -86,6 +85,16 @@ proc boundary_figures {} {
     return $figures
 }
 
+# Drivers whose nets the parasitics leave out, wholly or in part
+proc annotation_figures {} {
+    set log [checked {} report_parasitic_annotation]
+    if {![regexp {Found (\d+) unannotated drivers} $log -> whole]
+        || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+        error "report_parasitic_annotation gave no counts: $log"
+    }
+    return [dict create "unannotated drivers" $whole "partially unannotated drivers" $partial]
+}
+
 proc write_figures {figures file} {
     set fh [open $file w]
     dict for {key value} $figures {
@@ -95,8 +104,9 @@ proc write_figures {figures file} {
 }
 
 # Table of both runs' figures; returns the number of figures that differ by
-# more than the tolerance (ps) or exist in one run only
-proc compare_figures {reference_file figures tolerance report} {
+# more than the tolerance or exist in one run only. A figure that matches a
+# pattern of excluded is shown with the reason and not compared.
+proc compare_figures {reference_file figures tolerance excluded report} {
     set fh [open $reference_file]
     set reference {}
     foreach line [split [string trim [read $fh]] "\n"] {
@@ -107,6 +117,7 @@ proc compare_figures {reference_file figures tolerance report} {
 
     set lines [list [format "%-32s %12s %12s %9s" figure reference view difference]]
     set failures 0
+    set compared 0
     foreach key [lsort -unique [concat [dict keys $reference] [dict keys $figures]]] {
         set expected missing
         set seen missing
@@ -117,21 +128,31 @@ proc compare_figures {reference_file figures tolerance report} {
             set seen [dict get $figures $key]
         }
         set difference ""
-        set verdict ok
         if {[string is double -strict $expected] && [string is double -strict $seen]} {
             set difference [format %.2f [expr {$seen - $expected}]]
-            if {abs($difference) > $tolerance} {
+        }
+        set verdict ok
+        dict for {pattern reason} $excluded {
+            if {[regexp $pattern $key]} {
+                set verdict "not compared: $reason"
+            }
+        }
+        if {$verdict eq "ok"} {
+            incr compared
+            if {$difference ne ""} {
+                if {abs($difference) > $tolerance} {
+                    set verdict FAIL
+                }
+            } elseif {$expected ne $seen || $expected eq "missing"} {
                 set verdict FAIL
             }
-        } elseif {$expected ne $seen || $expected eq "missing"} {
-            set verdict FAIL
         }
         if {$verdict eq "FAIL"} {
             incr failures
         }
         lappend lines [format "%-32s %12s %12s %9s %s" $key $expected $seen $difference $verdict]
     }
-    lappend lines "tolerance $tolerance ps, [dict size $figures] figures, $failures outside it"
+    lappend lines "tolerance $tolerance, $compared figures compared, $failures outside it"
     set fh [open $report w]
     puts $fh [join $lines "\n"]
     close $fh

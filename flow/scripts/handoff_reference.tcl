@@ -1,5 +1,4 @@
-# Boundary figures of one level at SS from its final database, against which
-# the read-back of its views is compared
+# Boundary figures of one level's final database, for the read-back
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/scripts/handoff_figures.tcl
@@ -29,4 +28,5 @@ if {$constraints eq "boundary"} {
 checked {} read_sdc $sdc
 checked {} read_spef $views/${design}_ss.spef
 
-write_figures [boundary_figures] $readback/${design}_${mode}_${constraints}_reference.txt
+write_figures [dict merge [boundary_figures] [annotation_figures]] \
+    $readback/${design}_${mode}_${constraints}_reference.txt

@@ -1,0 +1,70 @@
+#!/bin/bash
+# Bad copies of the slice's hand-off views, which the read-back must reject
+# Usage: handoff_cases.sh HANDOFF CASES
+set -uo pipefail
+
+handoff=$1
+cases=$2
+accepted=0
+
+# A case's views are hard links to the good ones, and the file under test is
+# replaced, never written through its link
+prepare() {
+    rm -rf "${cases:?}/$1"
+    mkdir -p "$cases/$1"
+    cp -rl "$handoff/swz_slice" "$cases/$1/swz_slice"
+    cp -r "$handoff/readback" "$cases/$1/readback"
+}
+
+expect_rejected() {
+    local name=$1
+    shift
+    if "$@" > "$cases/$name.log" 2>&1; then
+        echo "handoff read-back accepted $name"
+        accepted=$((accepted + 1))
+    else
+        echo "handoff read-back rejected $name, as it must:"
+        grep -E '^(FAIL|Error|ERROR)' "$cases/$name.log" | head -n 3 | sed 's/^/    /'
+    fi
+}
+
+readback() {
+    DESIGN=swz_slice HANDOFF_DIR=$cases/$1/swz_slice SLICE_DIR=$cases/$1/swz_slice \
+        READBACK_DIR=$cases/$1/readback HANDOFF_MODE=func HANDOFF_VIEW=$2 \
+        sta -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/handoff_readback.tcl"
+}
+
+lef=lef_cut_short
+prepare $lef
+file=$cases/$lef/swz_slice/swz_slice.lef
+rm "$file"
+head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice.lef") / 2)) "$handoff/swz_slice/swz_slice.lef" > "$file"
+expect_rejected $lef klayout -b -r "$FLOW_DIR/scripts/handoff_layout.py" -rd design=swz_slice \
+    -rd views="$cases/$lef/swz_slice" -rd block= -rd block_views= -rd report="$cases/$lef/readback/layout.txt"
+
+spef=spef_left_out
+prepare $spef
+rm "$cases/$spef/swz_slice/swz_slice_tt.spef"
+expect_rejected $spef readback $spef netlist
+
+# The first net that the SPEF annotates goes, which leaves the file readable
+net=spef_without_a_net
+prepare $net
+file=$cases/$net/swz_slice/swz_slice_ss.spef
+rm "$file"
+awk 'skip == 0 && /^\*D_NET/ { skip = 1 } skip == 1 { if (/^\*END/) skip = 2; next } { print }' \
+    "$handoff/swz_slice/swz_slice_ss.spef" > "$file"
+expect_rejected $net readback $net netlist
+
+liberty=liberty_cut_short
+prepare $liberty
+file=$cases/$liberty/swz_slice/swz_slice_func_ss.lib
+rm "$file"
+head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice_func_ss.lib") / 2)) \
+    "$handoff/swz_slice/swz_slice_func_ss.lib" > "$file"
+expect_rejected $liberty readback $liberty liberty
+
+if [ "$accepted" -gt 0 ]; then
+    echo "handoff read-back accepted $accepted bad cases"
+    exit 1
+fi

@@ -1,0 +1,31 @@
+# Supply pins of the top for its hand-off views
+
+# The top is fed from bumps on its M9 straps, and its database has no supply
+# terminals. VDD and VSS get pins on those straps in the session that writes
+# the views, so that the abstract, the netlist with supplies and the timing
+# view carry them; the database on disk stays as it is.
+proc add_supply_pins {} {
+    set block [ord::get_db_block]
+    if {[$block findBTerm $::power_net] ne "NULL"} {
+        return
+    }
+    set m9 [[ord::get_db_tech] findLayer M9]
+    foreach net_name [list $::power_net $::ground_net] {
+        set net [$block findNet $net_name]
+        set term [odb::dbBTerm_create $net $net_name]
+        $term setSigType [$net getSigType]
+        $term setIoType INOUT
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                    set pin [odb::dbBPin_create $term]
+                    odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    $pin setPlacementStatus FIRM
+                }
+            }
+        }
+        if {[llength [$term getBPins]] == 0} {
+            utl::error FLW 100 "$net_name has no M9 strap for a supply pin"
+        }
+    }
+}

@@ -1,0 +1,72 @@
+# Hand-off timing model of one level in one mode and corner, and its SDC
+
+source $::env(FLOW_DIR)/scripts/session.tcl
+source $flow_dir/config/power.tcl
+source $flow_dir/scripts/handoff_supply.tcl
+
+set out $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set suffix [string tolower $::env(HANDOFF_CORNER)]
+set corner [string toupper $suffix]
+
+# Views at this corner
+# The top takes the slice's hand-off view of the same mode, since case
+# analysis on scan_en changes the slice's arcs.
+source $platform_dir/liberty_suppressions.tcl
+set libs [concat [kit_libs $corner $place_vts] $macro_libs]
+if {$design eq "swz_top"} {
+    lappend libs $::env(SLICE_DIR)/swz_slice_${mode}_$suffix.lib
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+add_supply_pins
+read_spef $out/${design}_$suffix.spef
+
+# Constraints without driving cells
+# write_timing_model counts a port's driving cell into every arc from that
+# port, so the SDC's set_driving_cell is made a no-op in this session. The
+# hand-off SDC then has none either.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints
+
+# The SDC comes after the parasitics so that its port budgets refer to the
+# routed clock tree. OpenSTA keeps the reduced parasitics that it made with
+# the SDC's output loads, and write_timing_model would count those loads
+# twice, so the SPEF is read again.
+read_spef $out/${design}_$suffix.spef
+
+set library $out/${design}_${mode}_$suffix.lib
+write_timing_model -library_name ${design}_${mode}_$suffix -cell_name $design $library
+
+# Supply pins
+# write_timing_model gives the supply terminals as plain inputs. They are
+# made pg_pins on the library's nominal voltage, as in the kit's views.
+set fh [open $library]
+set text [read $fh]
+close $fh
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    utl::error FLW 101 "$library has no nominal voltage"
+}
+set maps ""
+foreach {net type volts} [list $power_net primary_power $voltage $ground_net primary_ground 0] {
+    set pin "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set pg_pin "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
+    if {[regsub $pin $text $pg_pin text] != 1} {
+        utl::error FLW 102 "$library has no supply pin $net"
+    }
+    append maps "  voltage_map ($net, $volts);\n"
+}
+if {[regsub {library \([^)]*\) \{\n} $text "&$maps" text] != 1} {
+    utl::error FLW 103 "$library has no library group"
+}
+set fh [open $library w]
+puts -nonewline $fh $text
+close $fh
+
+if {$corner eq "SS"} {
+    write_sdc -no_timestamp $out/${design}_$mode.sdc
+}
