@@ -20,10 +20,15 @@ CHECK_SLICE_PARASITICS ?= $(BUILD)/signoff/swz_slice/parasitics
 CHECK_TOP_PARASITICS ?= $(BUILD)/signoff/swz_top/parasitics
 # Placed top, for a netlist before signoff has laid it out (check-top-netlist)
 CHECK_TOP_PLACED_DB ?= $(BUILD)/swz_top/7_dpl.odb
+# Folder with the slice's timing views swz_slice_ss.lib, swz_slice_tt.lib and
+# swz_slice_ff.lib, which signoff times the top on
+CHECK_SLICE_VIEWS ?= $(BUILD)/swz_slice
 
 CHECK_CORNERS ?= SS TT FF
 CHECK_TIMING_CORNERS ?= SS FF
 CHECK_MODES ?= func shift
+CHECK_BOUNDARY_CORNERS ?= SS FF
+CHECK_BOUNDARY_MODES ?= func shift
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
 # Targets. The instance counts and the outline are given as about a figure,
@@ -48,14 +53,20 @@ LIMIT_HIT_LATENCY_CYCLES := 13
 LIMIT_INSERTION_PS := 600
 LIMIT_TRUNK_PS := 300
 LIMIT_SLICE_TREE_PS := 250
+# Slack across a slice pin on the views against flat. In r18, with views
+# written with their wire loads, setup from the slice outputs agreed within
+# 6.6 ps at SS and 5.3 ps at FF, so 10 ps passes a faithful arc and catches
+# one without its wires (141 ps early in r18's first views).
+LIMIT_BOUNDARY_TOLERANCE_PS := 10
 
 .PHONY: check-targets check-targets-cases check-top-netlist
 .PHONY: check-sizes check-sizes-case check-latency check-latency-cases
 .PHONY: check-clock check-clock-slice check-clock-top check-clock-cases
-.PHONY: check-flat-timing check-flat-timing-case
+.PHONY: check-flat-timing check-flat-timing-case check-boundary check-boundary-case
 
-check-targets: check-sizes check-latency check-clock check-flat-timing
-check-targets-cases: check-sizes-case check-latency-cases check-clock-cases check-flat-timing-case
+check-targets: check-sizes check-latency check-clock check-flat-timing check-boundary
+check-targets-cases: check-sizes-case check-latency-cases check-clock-cases check-flat-timing-case \
+	check-boundary-case
 
 # Runs a check on a bad input, which it must reject with the expected FAIL line:
 # $(call expect_failure,check,case,FAIL text,command)
@@ -195,3 +206,45 @@ check-flat-timing-case:
 		$(slice_flat_env) FLAT_NETLISTS=$(CHECKS_BUILD)/cases/slow_slice_output.v FLAT_CORNER=SS FLAT_MODE=func \
 		FLAT_SDC=flow/sdc/swz_slice_func.sdc FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/SS.spef \
 		FLAT_REPORT_DIR=$(CHECKS_BUILD)/cases/slow_slice_output $(CHECK_STA) $(CHECKS)/flat_timing.tcl)
+
+# Slack of every path across a slice pin, from the top timed on the slice
+# views as signoff times it, against flat
+top_view_env = VIEW_DESIGN=swz_top VIEW_NETLIST=$(CHECK_TOP_NETLIST) VIEW_BLOCKS="$(SLICE_INSTANCES)" \
+	BLOCK_CLOCK_PIN=sclk VIEW_LIBERTY_DIR=$(CHECKS_BUILD)/liberty
+# $(call boundary_sessions,corner,mode,slice view,slack and log base)
+define boundary_sessions
+	rm -f $(4).views.txt $(4).flat.txt; \
+	{ $(top_view_env) BOUNDARY_SESSION=view BOUNDARY_SLACKS=$(4).views.txt VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+		VIEW_SDC=flow/sdc/swz_top_$(2).sdc VIEW_BLOCK_LIBERTY=$(3) VIEW_PARASITICS=$(CHECK_TOP_PARASITICS)/$(1).spef \
+		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(4).views.log); } && \
+	{ $(top_flat_env) BOUNDARY_SESSION=flat BOUNDARY_SLACKS=$(4).flat.txt FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+		FLAT_SDC=flow/sdc/swz_top_$(2).sdc FLAT_PARASITICS=$(CHECKS_BUILD)/parasitics/$(1) \
+		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(4).flat.log); }
+endef
+
+check-boundary:
+	@mkdir -p $(CHECKS_BUILD)/boundary
+	@failed=0; for corner in $(CHECK_BOUNDARY_CORNERS); do \
+		$(stitch) || { failed=1; continue; }; \
+		for mode in $(CHECK_BOUNDARY_MODES); do \
+		echo "== swz_top $$corner $$mode"; \
+		base=$(CHECKS_BUILD)/boundary/$${corner}_$$mode; \
+		view=$(CHECK_SLICE_VIEWS)/swz_slice_$$(echo $$corner | tr A-Z a-z).lib; \
+		{ $(call boundary_sessions,$$corner,$$mode,$$view,$$base); } || { failed=1; continue; }; \
+		tclsh $(CHECKS)/boundary_compare.tcl "$$corner $$mode" $$base.views.txt $$base.flat.txt \
+			$(LIMIT_BOUNDARY_TOLERANCE_PS) | tee $$base.compare.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; done; exit $$failed
+
+# The view's flt_valid arc 141 ps early, as r18's view had it for want of wire loads
+boundary_case = $(CHECKS_BUILD)/cases/boundary_early_arc
+check-boundary-case:
+	@mkdir -p $(boundary_case)
+	tclsh tests/cases/boundary_early_arc/edit_arc.tcl $(CHECK_SLICE_VIEWS)/swz_slice_ss.lib \
+		$(boundary_case)/swz_slice_ss.lib flt_valid -141
+	python3 $(CHECKS)/stitch_spef.py --block $(CHECK_SLICE_PARASITICS)/SS.spef --top $(CHECK_TOP_PARASITICS)/SS.spef \
+		--instances $(SLICE_INSTANCES) --out $(CHECKS_BUILD)/parasitics/SS
+	$(call expect_failure,boundary check,tests/cases/boundary_early_arc,FAIL: SS func setup: .* at u_registers.u_fault_queue,\
+		{ { $(call boundary_sessions,SS,func,$(boundary_case)/swz_slice_ss.lib,$(boundary_case)/SS_func); } && \
+		tclsh $(CHECKS)/boundary_compare.tcl "SS func" $(boundary_case)/SS_func.views.txt \
+		$(boundary_case)/SS_func.flat.txt $(LIMIT_BOUNDARY_TOLERANCE_PS); })

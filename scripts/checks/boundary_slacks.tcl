@@ -1,0 +1,112 @@
+# Worst setup and hold slack of every endpoint reached across a block pin, in a flat or a block-view session
+
+set session [expr {[info exists ::env(BOUNDARY_SESSION)] ? $::env(BOUNDARY_SESSION) : ""}]
+if {$session eq "flat"} {
+    source [file join [file dirname [info script]] flat_design.tcl]
+} elseif {$session eq "view"} {
+    source [file join [file dirname [info script]] view_design.tcl]
+} else {
+    puts "FAIL: BOUNDARY_SESSION is '$session', neither flat nor view"
+    exit 1
+}
+
+set output [require BOUNDARY_SLACKS]
+set block_clock_pin [require BLOCK_CLOCK_PIN]
+set path_cap [expr {[optional BOUNDARY_PATH_CAP] eq "" ? 200000 : [optional BOUNDARY_PATH_CAP]}]
+if {$blocks eq ""} {
+    fail "no block instances named"
+}
+foreach problem $parasitic_problems {
+    fail $problem
+}
+sta::worst_slack_cmd max
+puts "timing updated ([elapsed])"
+
+# Data pins of the blocks
+set crossing_pins {}
+set block_pin_names {}
+foreach block $blocks {
+    foreach pin [get_pins $block/*] {
+        set name [get_full_name $pin]
+        if {$name ne "$block/$block_clock_pin"} {
+            lappend crossing_pins $pin
+            dict set block_pin_names $name 1
+        }
+    }
+}
+if {$crossing_pins eq ""} {
+    fail "the blocks have no data pins"
+}
+
+# An endpoint inside a block only exists flat. On a view the same paths end
+# at the block pin, with the pin's setup or hold check standing for the
+# registers behind it, so a flat path is filed under the pin where it last
+# entered the block. Path points are leaf pins, and the block's net at that
+# entry carries the port's name.
+proc endpoint_key {end} {
+    set name [get_full_name [get_property $end endpoint]]
+    if {[dict exists $::block_pin_names $name]} {
+        return $name
+    }
+    set block ""
+    foreach candidate $::blocks {
+        if {[string match $candidate/* $name]} {
+            set block $candidate
+        }
+    }
+    if {$block eq ""} {
+        return $name
+    }
+    set points [get_property $end points]
+    for {set i [expr {[llength $points] - 1}]} {$i > 0} {incr i -1} {
+        set previous [get_full_name [get_property [lindex $points [expr {$i - 1}]] pin]]
+        if {![string match $block/* $previous]} {
+            set entry [get_property [lindex $points $i] pin]
+            set net [get_nets -quiet -of_objects $entry]
+            if {$net ne "" && [dict exists $::block_pin_names [get_full_name $net]]} {
+                return [get_full_name $net]
+            }
+            fail "path to $name enters $block at [get_full_name $entry], on no net named after a block pin"
+        }
+    }
+    fail "path to $name does not enter $block"
+}
+
+# With one path per endpoint the search can give an endpoint's clock path
+# and leave out a set_max_delay path that is worse, so we ask for three and
+# keep the worst. A path found is read at once, since the next search frees it.
+set slacks {}
+foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -through $crossing_pins -endpoint_path_count 3 \
+        -group_path_count $path_cap -sort_by_slack]
+    if {[llength $ends] >= $path_cap} {
+        fail "the $side search stopped at $path_cap paths, so some endpoints were not read"
+    }
+    if {$ends eq ""} {
+        fail "no $side paths cross a block pin"
+    }
+    foreach end $ends {
+        set key [endpoint_key $end]
+        set slack [get_property $end slack]
+        if {![dict exists $slacks $key $side] || $slack < [dict get $slacks $key $side]} {
+            dict set slacks $key $side $slack
+        }
+    }
+    puts "$side: [llength $ends] paths across block pins ([elapsed])"
+}
+
+# Endpoint, setup and hold slack in ps, "-" for no path
+set handle [open $output w]
+foreach key [lsort [dict keys $slacks]] {
+    set line $key
+    foreach side {max min} {
+        if {[dict exists $slacks $key $side]} {
+            append line [format " %.2f" [dict get $slacks $key $side]]
+        } else {
+            append line " -"
+        }
+    }
+    puts $handle $line
+}
+close $handle
+puts "[dict size $slacks] endpoints written to $output ([elapsed])"
