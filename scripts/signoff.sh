@@ -35,12 +35,12 @@ verdict() {
 # Slice to GDS and its views, then its sign-off run, which the top's levels
 # check reads from build/signoff/swz_slice
 step slice_flow make slice-gds slice-abstract THREADS="$threads"
-step slice_signoff signoff run signoff/swz_slice.toml
+step slice_signoff signoff run signoff/swz_slice.toml --record
 step slice_rules make slice-rules THREADS="$threads"
 
 # Top to GDS and its sign-off run
 step top_flow make top-gds top-sources THREADS="$threads"
-step top_signoff signoff run signoff/swz_top.toml
+step top_signoff signoff run signoff/swz_top.toml --record
 step top_rules make top-rules THREADS="$threads"
 
 # Hand-off views of both levels, each read back

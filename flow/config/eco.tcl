@@ -8,3 +8,6 @@ set eco_setup_margin 5.0
 # 6 ps worse than the slice alone, and the top's setup sizing after its hold
 # passes can take a few picoseconds more.
 set eco_hold_margin 10.0
+
+# Slew margin of the routed slice's sizing, in percent of the limit
+set eco_slew_margin 10.0
