@@ -178,7 +178,7 @@ foreach box $reserved_boxes {
 # Detailed routing; a net in a violation that remains loses its wires and
 # is routed again, up to twice: the trial on run r17 ended with one M2
 # spacing violation beside a slice
-proc drc_report {path} {
+proc routing_violations {path} {
     set violations 0
     set nets {}
     if {[file exists $path]} {
@@ -192,9 +192,17 @@ proc drc_report {path} {
     }
     return [list $violations [dict keys $nets]]
 }
-detailed_route -output_drc $report_dir/12_drc.rpt \
-    -droute_end_iter $detail_route_iterations -verbose 1
-lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
+# The routing is kept before anything else runs: in a trial on r18's top
+# the session stopped right after 52 minutes of routing, on an error
+# (can't read "report_dirt") whose source was not found, and lost it
+if {[catch {detailed_route -output_drc $report_dir/12_drc.rpt \
+    -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+    puts $::errorInfo
+    utl::warn FLW 105 "detailed routing ended with an error: $message"
+}
+write_db $build_dir/12_eco_first_route.odb
+if {[catch {
+lassign [routing_violations $report_dir/12_drc.rpt] violations violation_nets
 for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     set cleared 0
     foreach name $violation_nets {
@@ -210,7 +218,12 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
     }
     detailed_route -output_drc $report_dir/12_drc.rpt \
         -droute_end_iter $detail_route_iterations -verbose 1
-    lassign [drc_report $report_dir/12_drc.rpt] violations violation_nets
+    lassign [routing_violations $report_dir/12_drc.rpt] violations violation_nets
+}
+} message]} {
+    puts $::errorInfo
+    utl::warn FLW 104 "rerouting of violation nets stopped: $message"
+    set violations [lindex [routing_violations $report_dir/12_drc.rpt] 0]
 }
 write_db $build_dir/12_eco_routed.odb
 
