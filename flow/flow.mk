@@ -100,7 +100,7 @@ slice-route: slice-cts
 	@cat $(SLICE_BUILD)/reports/11_drt.txt $(SLICE_BUILD)/reports/11_drt.clock.txt
 	$(slice_env) $(STAGE) 12_eco $(SLICE_BUILD)/reports/12_eco.txt \
 		bash $(FLOW)/scripts/eco.sh -- \
-		$(SESSION) $(FLOW)/scripts/eco.sh $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/eco.tcl \
+		$(SESSION) $(FLOW)/scripts/eco.sh $(FLOW)/scripts/extract.tcl $(FLOW)/scripts/eco.tcl $(FLOW)/scripts/eco_slew.tcl \
 		$(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/11_drt.odb
 	@cat $(SLICE_BUILD)/reports/12_eco.txt $(SLICE_BUILD)/reports/12_eco.clock.txt
@@ -205,7 +205,7 @@ top-route: top-cts
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_eco $(TOP_BUILD)/reports/12_eco.txt \
 		bash $(FLOW)/scripts/top_eco.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_eco.sh $(FLOW)/scripts/extract.tcl \
-		$(FLOW)/scripts/top_eco.tcl $(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
+		$(FLOW)/scripts/top_eco.tcl $(FLOW)/scripts/eco_slew.tcl $(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
 		$(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl $(TOP_SDC) $(FLOW)/sdc/swz_top_shift.sdc \
 		$(TOP_TIMING) $(TOP_BUILD)/11_drt.odb
 	@cat $(TOP_BUILD)/reports/12_eco_hold_*.txt $(TOP_BUILD)/reports/12_eco.txt

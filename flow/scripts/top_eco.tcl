@@ -19,6 +19,7 @@ source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/config/eco.tcl
+source $flow_dir/scripts/eco_slew.tcl
 
 set pass $::env(ECO_PASS)
 if {$pass ni {hold func}} {
@@ -121,10 +122,11 @@ foreach inst [$block getInsts] {
 # -117.5 ps after it. With the global routes' parasitics instead, the
 # routed database's guides miss pins (RSZ-0074), even after a fresh global
 # routing. So setup is repaired by sizing, threshold swaps and pin swaps
-# only, which keep every net and its extracted wire, and slew is left to
-# the stages before; hold buffers sit beside their loads.
+# only, which keep every net and its extracted wire, and slew by sizing the
+# drivers; hold buffers sit beside their loads.
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
     -skip_buffering -skip_gate_cloning
+size_slew_drivers $eco_slew_margin
 lappend lines [slack_line "func after, before routing"]
 
 # Only new and resized cells move
