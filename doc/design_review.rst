@@ -170,3 +170,68 @@ by ``make model``.
      - Rule 8 counts queue entries against empty stages in S1 to S7, so
        each entry costs one bubble.
      - ``latency``, ``random_lanes``
+
+Review of the first full pass
+-----------------------------
+
+Findings F1 to F6 come from reading the reports of both levels' routed
+databases after run r18 (signoff runs and our own checks). Each names the
+run record that answers it, and whether it is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Flat timing reads -97.4 ps at SS from ``u_slice0``'s internal reset
+       flop through the ``flt_valid`` gate into the fault queue, where the
+       top's run on the slice's timing view reads +62 ps.
+     - high
+     - The views were written with no wire loads, since the extraction
+       never reached the timer; the abstract now reads its SPEF back. The
+       port gates take their own flop, ``ports_enabled``.
+     - ``make check-boundary``, ``make check-flat-timing``, signoff slack;
+       the boundary view record of r19. Hold across slice pins cannot
+       agree, since a view has one clock-to-output table.
+   * - F2
+     - The crossbar's transit from ``u_x1_4`` to ``u_lane_6``'s port
+       register misses setup by 43.5 ps at SS after the ECO's sizing.
+     - high
+     - Split into 235.5 ps of wire, 687.2 ps of cells and 59.4 ps of clock,
+       40 ps of which is the derate on clock paths that part at the port.
+       Six trim rounds in place of three; no structural fix yet.
+     - signoff slack; the top setup record of r19. Open.
+   * - F3
+     - The flow's final report read hold at FF -0.4 ps where signoff read
+       -8.6 ps.
+     - medium
+     - The final report and the ECO's hold repair run one corner per
+       session, as signoff does; 10 ps hold margin at FF.
+     - signoff slack at FF in both modes; the hold record of r19.
+   * - F4
+     - 293 pins over slew at SS after routing, worst 534 ps.
+     - medium
+     - 40% slew and 20% capacitance margins in the repair on the first
+       routes; the ECOs size up or swap to SLVT the drivers that remain
+       within 10% of the limit.
+     - signoff electrical; the closure record of r19.
+   * - F5
+     - The top's timing ECO routes the clock trunk again on any layer
+       (197 to 580 segments below M6).
+     - medium
+     - The slice uses the shared trunk routing. Holding the trunk as
+       special nets through later routing crashed the router; not fixed.
+     - ``make slice-rules``, ``make top-rules``; the trunk record of r19.
+       Open.
+   * - F6
+     - The proofs behind four surviving slice mutants were run on copies in
+       a build folder and not committed.
+     - low
+     - Committed under ``tests/formal``, on the unchanged RTL, with a proof
+       for the third mutant too.
+     - ``make mutant-proofs`` (in CI); the mutant proofs record of r19.

@@ -628,8 +628,11 @@ tracks. The top's own cells in the port rows, spine and channels get M1 and M2
 rails and M5 straps, reached from M8 by via stacks.
 
 Static IR drop is at most 3% per rail. The drops of the two levels add, so
-the limit is split as 0.6% (4.2 mV at 0.7 V) inside a slice and 2.4%
-(16.8 mV) at the top. The slice's path from its M6 lines to a cell is a few
+the limit is split as 1.0% (7.0 mV at 0.7 V) inside a slice and 2.0%
+(14.0 mV) at the top. The first split, 0.6% and 2.4%, was changed after
+the first full pass measured 0.95% inside the slice and 1.78% at the top,
+since denser slice supply lines met 0.6% only at 42 ps of setup on the
+fill-to-valid path. The slice's path from its M6 lines to a cell is a few
 microns of M5 strap and rail. At the way SRAM's density a 0.12 um M5 strap
 (3.9 ohm/um) fed every 5.4 um drops about 0.8 mV, which leaves most of the
 slice share for the vias and rails. The top's path carries the whole
