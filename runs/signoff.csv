@@ -11,18 +11,18 @@ swz_slice,bench_random_read_errors,50
 swz_slice,bench_random_translated,5762
 swz_slice,bench_stall_e_words_per_32,31
 swz_slice,bench_throughput_gbps,512
-swz_slice,cell_area_um2,2877.63
+swz_slice,cell_area_um2,2882.35
 swz_slice,core_area_um2,7759.01
 swz_slice,die_area_um2,8251.08
 swz_slice,excepted_endpoints,0
 swz_slice,exceptions,2
-swz_slice,hold_slack_ns,0.002322
+swz_slice,hold_slack_ns,0.003069
 swz_slice,period_ns,1
-swz_slice,power_mw,37.0387
-swz_slice,setup_slack_ns,0.008437
-swz_slice,synth_cells,17840
-swz_slice,timed_endpoints,12660
-swz_slice,wire_length_um,124048
+swz_slice,power_mw,37.0829
+swz_slice,setup_slack_ns,0.006674
+swz_slice,synth_cells,17825
+swz_slice,timed_endpoints,12664
+swz_slice,wire_length_um,128299
 swz_top,bench_cycles,2000
 swz_top,bench_hit_latency_cycles,12
 swz_top,bench_latency_recovery_cold_cycles,173
