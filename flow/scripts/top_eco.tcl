@@ -1,19 +1,20 @@
-# Timing ECO on the routed top, in sessions of one corner each
-# (flow/scripts/top_eco.sh), on the routed database's own extraction:
-#   hold   hold repair, first in the scan shift mode at SS and FF, whose
-#          reset and scan inputs the functional SDC leaves out of hold
-#          (srst_n missed hold by 63.8 ps at SS in signoff's shift mode in
-#          run r17), then in the functional mode at FF. The database is
-#          saved as it stands.
-#   func   setup repair by sizing at SS; new and resized cells of every
-#          pass are legalized, the nets on them routed again, and the top
-#          filled.
-# Each session loads one corner, as signoff does: the port budgets'
-# reference register (at_mean_arrival) is chosen for every corner loaded
-# at once, and with SS and FF together hold at FF on req6_data read -0.4 ps
-# in the flow against -8.6 ps in signoff (run r18). The passes read the
-# extraction of the routed database, in which the few nets that an earlier
-# pass split have no parasitics.
+# Timing ECO on the routed top, in two sessions (flow/scripts/top_eco.sh)
+# on the routed database's own extraction, each with SS and FF loaded:
+#   hold   hold repair in the scan shift mode, whose reset and scan inputs
+#          the functional SDC leaves out of hold (srst_n missed hold by
+#          63.8 ps at SS in signoff's shift mode in run r17)
+#   func   setup repair by sizing, slew repair by sizing and hold repair in
+#          the functional mode; new and resized cells of both passes are
+#          legalized, the nets on them routed again, and the top filled.
+# Hold passes of one corner each, at FF alone, put hold buffers on paths
+# that miss setup at SS, since the repair then sees no setup miss: in run
+# r19 three of them (93 ps at SS) sat between req5_valid and its clock
+# gate, and setup at SS went from +3.8 ps before routing to -86.6 ps after
+# it. With both corners loaded, the port budgets' reference register
+# (at_mean_arrival) is chosen for both at once, and hold at FF read 8 ps
+# better here than in signoff (run r18), which the 10 ps hold margin
+# covers. The passes read the extraction of the routed database, in which
+# the few nets that the shift pass split have no parasitics.
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
@@ -25,8 +26,6 @@ set pass $::env(ECO_PASS)
 if {$pass ni {hold func}} {
     utl::error FLW 100 "ECO_PASS must be hold or func, not $pass"
 }
-set corner $::env(ECO_CORNER)
-set timing_corners [dict create [dict get {SS slow TT typical FF fast} $corner] $corner]
 set ::clock_tree_built 1
 read_top_corner_views
 read_db $build_dir/$::env(ECO_INPUT).odb
@@ -34,7 +33,9 @@ read_constraints
 apply_rules
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
-read_spef $build_dir/12_eco_before.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $build_dir/12_eco_before.spef
+}
 
 set block [ord::get_db_block]
 
@@ -59,14 +60,14 @@ if {$pass eq "hold"} {
         close $fh
     }
 
-    set label "$::env(ECO_MODE) $corner"
+    set label $::env(ECO_MODE)
     set lines [list [slack_line "$label before"]]
     if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $max_buffer_percent} message]} {
         utl::warn FLW 101 "$label hold repair stopped: $message"
     }
     lappend lines [slack_line "$label after"]
-    set fh [open $report_dir/12_eco_hold_$::env(ECO_MODE)_[string tolower $corner].txt w]
+    set fh [open $report_dir/12_eco_hold_$::env(ECO_MODE).txt w]
     puts $fh [join $lines "\n"]
     close $fh
     puts [join $lines "\n"]
@@ -127,6 +128,10 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
     -skip_buffering -skip_gate_cloning
 size_slew_drivers $eco_slew_margin
+if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -max_buffer_percent $max_buffer_percent} message]} {
+    utl::warn FLW 102 "func hold repair stopped: $message"
+}
 lappend lines [slack_line "func after, before routing"]
 
 # Only new and resized cells move
