@@ -172,6 +172,26 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean
      - 63.5%, 448.4 x 254.6 um
      - 075547b, a190051, a37cd32
+   * - r19
+     - swz_slice from RTL in an empty build folder: views with wire loads, port-gate flop, shared trunk routing, slew sizing in the ECO (signoff: PASS)
+     - detailed route, ECO, GDS, signoff
+     - +6.7
+     - 0
+     - +3.1 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean
+     - 23,039 instances, 97.6 x 84.5 um
+     - d1939ea, a664c46, c680282
+   * - r19
+     - swz_top on the new slice views: six trim rounds, slew margins at global routing, one-corner final report; ECO with hold at FF alone (first) and with both corners (second) (signoff on the second: FAIL on slack, clocks, a stale pending row)
+     - detailed route, ECO, GDS, signoff
+     - -86.4
+     - -2,265
+     - passes (signoff)
+     - 0
+     - 0 router violations, deck clean
+     - 48,125 instances, 448.4 x 254.6 um
+     - d6a6a9d, e5ea95d
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -184,4 +204,7 @@ pass to GDS (r15); Top, second full pass: open M7 at global routing, trunk
 first, SLVT tree (r16); Top, third full pass: denser grid over the slices,
 clock leaf trim, repair after global routing (r17); Top, fourth full pass:
 odd M4 pads in the slice, grouped far leaves, timing ECO on the routed top
-(r18).
+(r18); Closure pass r19: both levels from an empty build folder (r19), with
+its records on the slice view against flat timing, top setup, hold
+correlation, the trunk below its layers, the instance count and the mutant
+proofs.

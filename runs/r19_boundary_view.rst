@@ -74,5 +74,27 @@ arcs, later in sta) and 0 ps on the setup and hold checks. The top on the
 corrected SS view has 158 failing endpoints and -92.4 ps WNS, against 156
 and -43.5 ps on r18's view.
 
-The figures of this run's rebuilt slice and top, and the comparison of
-every endpoint across slice pins, are in the closure record of run r19.
+In run r19 the rebuilt slice's views were written this way. Flat timing of
+r19 reads -26.1 ps at SS on the worst path across slice pins (scan_in[28]
+into ``u_slice7``), and the ``flt_valid`` path is gone. The boundary check
+(``make check-boundary``, tolerance 10 ps) compares all 3,293 endpoints
+reached across slice pins:
+
+.. list-table:: run r19, func (shift gives the same)
+   :header-rows: 1
+
+   * - Corner
+     - worst setup difference
+     - worst hold difference
+   * - SS
+     - +89.2 ps at ``u_slice4/req_data[45]``
+     - +67.6 ps at ``u_registers.u_fault_queue.record_valid_reg/D``
+   * - FF
+     - +62.9 ps at ``u_slice7/scan_in[0]``
+     - +30.0 ps at ``req1_ready_reg/D``
+
+Setup out of the slices agrees within the tolerance. Setup into them
+differs by what the pin's slew does to the view's setup check, which is a
+single value, and hold differs because each output pin has one clock to
+output table, the late one. So the check fails, and hold across slice pins
+is judged by flat timing alone.

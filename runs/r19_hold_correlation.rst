@@ -24,12 +24,15 @@ Fix
 - The final timing report (``flow/scripts/top_sta.sh`` and
   ``top_sta.tcl``) extracts once and then times each mode at SS, TT and FF,
   one session each, as signoff does.
-- The ECO (``flow/scripts/top_eco.sh``) runs its hold repair in sessions of
-  one corner: the shift mode at SS, then at FF, then the functional mode at
-  FF, and only then the setup sizing at SS with the rerouting. The hold
-  margin is 10 ps at FF (6 ps before), which covers the 4 to 6 ps that a
-  slice reads worse inside the top than alone and what the setup sizing
-  after the hold passes can take back.
+- The ECO (``flow/scripts/top_eco.sh``) first ran its hold repair in
+  sessions of one corner (the shift mode at SS, then at FF, then the
+  functional mode at FF) and only then the setup sizing at SS. That failed
+  on the r19 top: at FF alone the repair sees no setup miss, and it put
+  three hold buffers (93 ps at SS) between ``req5_valid`` and its clock
+  gate; setup at SS went from +3.8 ps before routing to -86.6 ps after
+  it. The ECO is back to two sessions with SS and FF loaded (e5ea95d), with
+  the hold margin at 10 ps (6 ps in r18), which covers the 8 ps by which
+  hold at FF read better in such a session than in signoff in r18.
 
 Before and after, on r18's routed top
 -------------------------------------
@@ -89,5 +92,9 @@ nets took 52 minutes at four threads and left 7 spacing violations on M2
 and M4 beside the slices' edges; the session then stopped on a Tcl error
 (can't read "report_dirt") whose source we did not find, before the
 violation nets were routed again. The ECO now keeps its first routing and
-catches an error after it. The figures of the r19 top are in its closure
-record.
+catches an error after it. On the r19 top with the second ECO, signoff reads hold
+passing at every corner in both modes, and the flow's report reads +15.8 ps
+at SS, +10.6 ps at TT and +3.2 ps at FF in func, and -3.4 ps at FF in shift
+(the gated registers that the flow leaves untimed there). Our flat timing
+reads -2.9 ps at FF on ``req6_data`` inputs, where signoff passes. The
+hold row of ``signoff/pending`` is taken out after this run.

@@ -85,10 +85,25 @@ What this run changes, and what it does not
 - The ECO's setup sizing now runs with SS alone loaded (see the hold
   record of r19).
 
+Result in r19
+-------------
+
+With the corrected slice views, the slew margins and the six trim rounds,
+the top read -7.5 ps at the tree stage, -99.6 ps after global routing
+(-109.7 in r18) and -75.2 ps before the ECO (-115.5). The ECO's sizing
+reached +3.0 ps before routing, and the routed top read -68.1 ps in the
+flow (the same transit, ``u_x1_4.entry_valid[0]`` into
+``u_lane_6.u_port.in_data[34]``) and -86.4 ps in signoff, on
+``req5_valid`` into ``u_request5.u_main_gate``'s enable, a port path that
+starts at the mean clock arrival (462 ps) and ends at a clock gate that the
+gate tree clocks at 285 ps. Why 71 ps were lost between the ECO's reading
+and the routed extraction, against 5 ps in r18, was not read.
+
 Left open, with the next steps that the figures point at: the transit
 needs either a register in the spine (hit latency 12 to 13 cycles, an
 architecture change with its own review), or a clock structure in which
 the gate tree and the register tree share most of their path, so that the
-derates cancel; a repair on the second routes would also stop the 42 ps
-loss between repair and routing. The figures of the r19 top are in the
-closure record of run r19.
+derates cancel; the request ports' clock gates need their clock later or
+their enable registered; and a repair on the second routes would stop the
+loss between repair and routing. This class has had one attempt (the trim
+rounds) and stays in ``signoff/pending``.

@@ -49,5 +49,7 @@ The trunk segments below their layers remain a miss at both levels. The
 way left open, and not tried, is to hold the trunk as special wires in a
 scratch session read from the DEF, route the changed nets there and splice
 their wiring back; the sign-off command's notes on closing report that the
-same holding from the database crashes, as ours did. The figures of this
-run are in the closure record of run r19.
+same holding from the database crashes, as ours did. In run r19 the rules
+check found 9 trunk segments (3.2 um) below M5 on the slice and 541 below
+M6 on the top, with padding and reserved tracks clean at both. This class
+has had one attempt and stays open.
