@@ -16,7 +16,7 @@ Slice figures: `signoff run signoff/swz_slice.toml --record -j 4` on the slice o
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS | FAIL: slack, clocks (and a stale pending row); OPEN: electrical; levels passes | signoff |
 | Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +302.2 FF | -86.4 ps SS (135 endpoints, 2.27 ns in all), +22.5 TT, +73.4 FF | signoff slack |
-| Hold WNS, func and shift | 0 or better | +25.6 ps SS, +13.9 TT, +3.1 FF | passes at every corner and mode | signoff slack |
+| Hold WNS, func and shift | 0 or better | +25.6 ps SS, +13.9 TT, +3.1 FF | +15.8 ps SS, +9.4 TT, +4.5 FF, the same in shift | signoff slack |
 | Flat timing across both levels | met at SS and FF | | setup -68.1 ps at SS in func (72 endpoints; crossbar into lane 6), -26.1 ps on the worst path across slice pins (scan_in[28] into u_slice7); hold -2.9 ps at FF (19 endpoints, req6_data into u_request6); passes at SS in shift | `make check-flat-timing` |
 | Slice view against flat, paths across slice pins | within 10 ps | | setup out of the slices within 10 ps; setup into them off by up to 89.2 ps where the pin's slew is high; hold off by up to 67.6 ps (one clock-to-output table per pin) | `make check-boundary` (fails) |
 | Router violations, DRC | none | 0, deck clean | 0, deck clean | signoff routing, drc |
@@ -82,7 +82,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist. It took about 11 minutes (10 min 52 s) on a clean clone of 74a1aed with an empty HOME.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; and `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. It took about 11 minutes (11 min 19 s) on a clean clone of a8509ae with an empty HOME, with the mutant proofs (`make mutant-proofs`) among its nine steps.
 
 ## Layout of the repository
 
