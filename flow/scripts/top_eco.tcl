@@ -9,7 +9,8 @@
 #          63.8 ps at SS in signoff's shift mode in run r17); it runs after
 #          func, whose sizing had broken shift hold at FF by 3.5 ps on
 #          req6_ready_reg in a trial on run r19's routed top
-#   route  new and resized cells legalized, the nets on them routed again;
+#   route  new and resized cells legalized, their nets given guides, and
+#          the top routed again in detail from its guides;
 #          the last round fills the top.
 # The second round starts from the first one's routed database. In run r19
 # one round read setup +3.0 ps at SS before its routing and the routed top
@@ -182,12 +183,14 @@ foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
 }
-global_route -start_incremental
-
-# Cells that the repair passes made or gave another outline joined their
-# nets before this session: each of their pins is joined again, so that
-# the router takes those nets up
+# The router follows the database only from its start, and a net that
+# the repair made before this session, and whose pins stay in their
+# routing cells, got no route in run r21 (40 nets open after round 2).
+# So every pin of a cell that the repair passes made or gave another
+# outline, and every pin of a net with neither wire nor guide, leaves its
+# net before the router starts and joins it again after.
 set db [ord::get_db]
+set rejoin {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -199,11 +202,29 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            $iterm disconnect
-            $iterm connect $net
+            dict set rejoin $iterm $net
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        foreach iterm [$net getITerms] {
+            dict set rejoin $iterm $net
+        }
+    }
+}
+dict for {iterm net} $rejoin {
+    $iterm disconnect
+}
+global_route -start_incremental
+dict for {iterm net} $rejoin {
+    $iterm connect $net
+}
+puts "ECO: [dict size $rejoin] pins joined again for the router"
 
 # Only new cells and cells of another outline move. A threshold swap keeps
 # its place and its wires.
@@ -269,61 +290,68 @@ foreach box $reserved_boxes {
     odb::dbObstruction_create $block {*}$box
 }
 
-# Detailed routing; a net in a violation that remains loses its wires and
-# is routed again, up to twice: the trial on run r17 ended with one M2
-# spacing violation beside a slice
-# Passes over the violations' nets stop sooner than the first routing:
-# in run r21 each ran on for over half an hour on one violation
-set eco_reroute_iterations 8
-proc routing_violations {path} {
-    set violations 0
-    set nets {}
-    if {[file exists $path]} {
-        set fh [open $path]
-        set text [read $fh]
-        close $fh
-        set violations [regexp -all -line {^\s*violation type:} $text]
-        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-            dict set nets $name 1
+# A route that the stage's detailed routing would take: the router routes
+# every net again from its guides, not only those that the ECO touched (in
+# run r21 its first pass took as long as the routing stage's and drew the
+# whole top's 704 mm of wire).
+#
+# The M3 track 27 nm outside a slice's west edge, and the M2 track 17 nm
+# above its top edge, cannot take a via: its pad comes within the spacing of
+# the slice's obstruction. In run r21 the ECO's routing put
+# u_crossbar.u_lane_3.granted_word[22] on that M3 track beside u_slice6 and
+# left its M2 pads there through 64 iterations and two passes over the net.
+# While the ECO routes, a strip of eco_slice_strip (um) on M2 and M3 along
+# each slice's west, south and north edges keeps wires off those tracks;
+# the tracks beyond them (63 nm and 53 nm out) stay open. The east edges'
+# nearest outside track, 45 nm out, already keeps its spacing.
+set eco_slice_strip 0.010
+set strip_width [expr {round($eco_slice_strip * [$block getDefUnits])}]
+set strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach layer_name {M2 M3} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        foreach area [list \
+            [list [expr {$x0 - $strip_width}] $y0 $x0 $y1] \
+            [list $x0 [expr {$y0 - $strip_width}] $x1 $y0] \
+            [list $x0 $y1 $x1 [expr {$y1 + $strip_width}]]] {
+            lappend strips [odb::dbObstruction_create $block $layer {*}$area]
         }
     }
-    return [list $violations [dict keys $nets]]
 }
+puts "ECO: [llength $strips] strips beside the slices while routing"
+
 # The routing is kept before anything else runs. OpenROAD reads its script
 # as the session goes, so a script edited during a run goes on from the
 # same offset in the new text: a trial on r18's top stopped after 52
 # minutes of routing on "can't read report_dirt", and one on r19's on
-# 'invalid command name "}"'.
+# 'invalid command name "}"'. Violations that remain are reported, not
+# chased: in run r21, passes that cleared the violations' nets and routed
+# again (each a whole routing) went from 1 to 3 violations in round 1 and
+# from 3 to 13 in round 2, and rerouted a clock net.
+file delete -force $report_dir/12_drc.rpt
 if {[catch {detailed_route -output_drc $report_dir/12_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1} message]} {
     puts $::errorInfo
-    utl::warn FLW 105 "detailed routing ended with an error: $message"
+    write_db $build_dir/12_eco_route_error.odb
+    utl::error FLW 105 "detailed routing stopped: $message; the database is in 12_eco_route_error.odb"
 }
-write_db $build_dir/12_eco_first_route.odb
-if {[catch {
-lassign [routing_violations $report_dir/12_drc.rpt] violations violation_nets
-for {set pass_index 1} {$pass_index <= 2 && $violations > 0} {incr pass_index} {
-    set cleared 0
-    foreach name $violation_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    lappend lines "ECO round $round, detailed routing pass $pass_index: $violations violations, wires of $cleared nets cleared"
-    if {$cleared == 0} {
-        break
-    }
-    detailed_route -output_drc $report_dir/12_drc.rpt \
-        -droute_end_iter $eco_reroute_iterations -verbose 1
-    lassign [routing_violations $report_dir/12_drc.rpt] violations violation_nets
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
 }
-} message]} {
-    puts $::errorInfo
-    utl::warn FLW 104 "rerouting of violation nets stopped: $message"
-    set violations [lindex [routing_violations $report_dir/12_drc.rpt] 0]
+if {![file exists $report_dir/12_drc.rpt]} {
+    utl::error FLW 107 "detailed routing wrote no violation report"
 }
+set fh [open $report_dir/12_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+close $fh
 write_db $build_dir/$::env(ECO_OUTPUT).odb
 lappend lines "ECO round $round: [llength $changed] new or resized cells, [dict size $nets] nets rerouted, $violations detailed routing violations"
 report_round $lines
