@@ -1,5 +1,5 @@
 # Timing ECO on the routed top (flow/scripts/top_eco.sh), in rounds of
-# three sessions, each with SS and FF loaded and the extraction of the
+# four sessions, each with SS and FF loaded and the extraction of the
 # round's routed input:
 #   func   setup repair by sizing, slew repair by sizing and by splitting
 #          long nets, clock-pin slew by sizing leaf drivers, and hold
@@ -9,6 +9,8 @@
 #          63.8 ps at SS in signoff's shift mode in run r17); it runs after
 #          func, whose sizing had broken shift hold at FF by 3.5 ps on
 #          req6_ready_reg in a trial on run r19's routed top
+#   setup  setup repair by sizing in a fresh session, which reads the new
+#          buffers' nets as the routed top does
 #   route  new and resized cells legalized, their nets given guides, and
 #          the top routed again in detail from its guides;
 #          the last round fills the top.
@@ -32,8 +34,8 @@ set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_befor
 set cells_file $build_dir/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "12_eco_cells.txt"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set last_round [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : 1}]
-if {$pass ni {hold func route}} {
-    utl::error FLW 100 "ECO_PASS must be hold, func or route, not $pass"
+if {$pass ni {hold func setup route}} {
+    utl::error FLW 100 "ECO_PASS must be hold, func, setup or route, not $pass"
 }
 set ::clock_tree_built 1
 read_top_corner_views
@@ -76,6 +78,27 @@ proc report_round {lines} {
     puts [join $lines "\n"]
 }
 
+# Setup pass, a fresh session after the hold passes. Within the func pass the
+# repair reads its own estimate for each net that it changes; read afresh,
+# the extraction's wire stays on the driver's side of a new buffer. In run
+# r21's round 1, the func pass read its hold buffers on req3_valid's path to
+# u_request3's clock gate at +5.1 ps or more, a fresh session and the routed
+# top at -15.8 ps. Sizing only, as in the func pass.
+if {$pass eq "setup"} {
+    # The router follows the swaps, as in the func pass
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set lines [list [slack_line "setup round $round before"]]
+    repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    lappend lines [slack_line "setup round $round after, before routing"]
+    report_round $lines
+    write_db $build_dir/$::env(ECO_OUTPUT).odb
+    exit 0
+}
+
 if {$pass eq "hold"} {
     set lines [list [slack_line "shift round $round before"]]
     if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
@@ -108,13 +131,17 @@ if {$pass eq "func"} {
     # 45.7 fF once routed, and setup went from -38.4 ps before routing to
     # -117.5 ps after it. With the global routes' parasitics instead, the
     # routed database's guides miss pins (RSZ-0074), even after a fresh global
-    # routing. So setup is repaired by sizing, threshold swaps and pin swaps
-    # only, which keep every net and its extracted wire, and slew by sizing the
+    # routing. So setup is repaired by sizing and threshold swaps only, which
+    # keep every net and its extracted wire, and slew by sizing the
     # drivers (leaf clock buffers too); a net whose slew that leaves over the
     # margin gets a buffer halfway along its route, whose wires the next
-    # round's extraction reads. Hold buffers sit beside their loads.
+    # round's extraction reads. Hold buffers sit beside their loads. No pin
+    # swaps: the extraction names the pin, so a swapped pin leaves the net's
+    # wire. In run r21's round 1, _24072_'s swapped input read no wire (20.9
+    # ps in the routed top), and the lanes' port registers read +5 ps before
+    # routing and -15 ps after it.
     repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
-        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     size_slew_drivers $eco_slew_margin
     size_clock_leaf_drivers $eco_clock_slew_limit $eco_clock_buffers
     # Two more microns than the halo leave the buffer's pins room: one at
