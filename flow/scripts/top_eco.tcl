@@ -363,12 +363,40 @@ puts "ECO: [llength $strips] strips beside the slices while routing"
 # chased: in run r21, passes that cleared the violations' nets and routed
 # again (each a whole routing) went from 1 to 3 violations in round 1 and
 # from 3 to 13 in round 2, and rerouted a clock net.
-file delete -force $report_dir/12_drc.rpt
-if {[catch {detailed_route -output_drc $report_dir/12_drc.rpt \
-    -droute_end_iter $detail_route_iterations -verbose 1} message]} {
-    puts $::errorInfo
-    write_db $build_dir/12_eco_route_error.odb
-    utl::error FLW 105 "detailed routing stopped: $message; the database is in 12_eco_route_error.odb"
+#
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch (u_crossbar.u_x1_0.entry1[41]_reg/SI in a
+# trial on run r21's routed top). That pin's net loses its wires and the
+# routing starts again, up to eco_access_retries times.
+set eco_access_retries 4
+for {set attempt 0} {1} {incr attempt} {
+    file delete -force $report_dir/12_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/12_drc.rpt \
+        -droute_end_iter $detail_route_iterations -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $eco_access_retries} {
+        puts $::errorInfo
+        write_db $build_dir/12_eco_route_error.odb
+        utl::error FLW 105 "detailed routing stopped: $message; the database is in 12_eco_route_error.odb"
+    }
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 108 "no pin $pin for DRT-1231"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend lines "ECO round $round: routing stopped on $pin (DRT-1231), [$net getName] cleared"
+    }
 }
 foreach strip $strips {
     odb::dbObstruction_destroy $strip
