@@ -164,11 +164,8 @@ proc guide_distances {boxes centres origin} {
 }
 
 # Each net with a sink still within the margin (percent) of its slew limit
-# gets a buffer at its split point. The buffer takes the sinks that lie
-# nearer to it than to the driver, the slow sink always; the driver keeps
-# the others and the buffer's input. In run r21 the buffer took every sink
-# of u_request4's scan enable, so the long wire moved behind it and the
-# sinks' slew went from 289 to 548.7 ps. Returns the count.
+# gets a buffer at its split point: the driver keeps a short net to the
+# buffer, and the buffer drives the sinks on the old net. Returns the count.
 proc split_slew_nets {margin buffer_cell halo} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -225,30 +222,17 @@ proc split_slew_nets {margin buffer_cell halo} {
             incr ::eco_split_serial
         }
         set name eco_slew_$::eco_split_serial
-        lassign $point px py
-        set far [list $sink]
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver || $iterm eq $sink || [$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
-                lappend far $iterm
-            }
-        }
         set buffer [odb::dbInst_create $block $master ${name}_buffer]
         set feed [odb::dbNet_create $block $name]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $feed
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $feed
-        }
+        $driver disconnect
+        $driver connect $feed
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
         $buffer setLocation {*}$point
         $buffer setPlacementStatus PLACED
         dict set done [$net getName] 1
-        puts [format "ECO: %s split at (%.1f, %.1f) um for %s at %.1f ps, %d sinks behind the buffer" \
-            [$net getName] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] $pin $slew [llength $far]]
+        puts [format "ECO: %s split at (%.1f, %.1f) um for %s at %.1f ps" [$net getName] \
+            [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $pin $slew]
     }
     puts "ECO: [dict size $done] nets split for slew, $unsplit with no place on their route"
     return [dict size $done]
