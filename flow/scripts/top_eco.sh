@@ -1,7 +1,8 @@
 #!/bin/bash
 # Top timing ECO (flow/scripts/top_eco.tcl): two rounds, each of a func
-# repair, a shift hold repair, a setup repair in a fresh session and a
-# routing session, on the extraction of the round's routed input
+# repair, a shift hold repair, two setup repairs in fresh sessions (the
+# first with func hold repair) and a routing session, on the extraction of
+# the round's routed input
 set -euo pipefail
 
 rm -f "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
@@ -17,7 +18,9 @@ for round in 1 2; do
         openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
     ECO_PASS=hold ECO_INPUT=12_eco_func_$round ECO_OUTPUT=12_eco_shift_$round SDC_FILE=$SHIFT_SDC_FILE \
         openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
-    ECO_PASS=setup ECO_INPUT=12_eco_shift_$round ECO_OUTPUT=12_eco_setup_$round \
+    ECO_PASS=setup ECO_STEP=fix ECO_INPUT=12_eco_shift_$round ECO_OUTPUT=12_eco_fix_$round \
+        openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
+    ECO_PASS=setup ECO_STEP=check ECO_INPUT=12_eco_fix_$round ECO_OUTPUT=12_eco_setup_$round \
         openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
     if [ "$last" = 1 ]; then
         ECO_PASS=route ECO_INPUT=12_eco_setup_$round ECO_OUTPUT=12_eco_routed \

@@ -1,5 +1,5 @@
 # Timing ECO on the routed top (flow/scripts/top_eco.sh), in rounds of
-# four sessions, each with SS and FF loaded and the extraction of the
+# five sessions, each with SS and FF loaded and the extraction of the
 # round's routed input:
 #   func   setup repair by sizing, slew repair by sizing and by splitting
 #          long nets, clock-pin slew by sizing leaf drivers, and hold
@@ -9,8 +9,9 @@
 #          63.8 ps at SS in signoff's shift mode in run r17); it runs after
 #          func, whose sizing had broken shift hold at FF by 3.5 ps on
 #          req6_ready_reg in a trial on run r19's routed top
-#   setup  setup repair by sizing in a fresh session, which reads the new
-#          buffers' nets as the routed top does
+#   setup  twice, in fresh sessions, which read the new buffers' nets as
+#          the routed top does: setup by sizing and func hold repair, then
+#          setup by sizing again
 #   route  new and resized cells legalized, their nets given guides, and
 #          the top routed again in detail from its guides;
 #          the last round fills the top.
@@ -78,22 +79,36 @@ proc report_round {lines} {
     puts [join $lines "\n"]
 }
 
-# Setup pass, a fresh session after the hold passes. Within the func pass the
+# Setup passes, fresh sessions after the hold passes. Within a session the
 # repair reads its own estimate for each net that it changes; read afresh,
-# the extraction's wire stays on the driver's side of a new buffer. In run
-# r21's round 1, the func pass read its hold buffers on req3_valid's path to
-# u_request3's clock gate at +5.1 ps or more, a fresh session and the routed
-# top at -15.8 ps. Sizing only, as in the func pass.
+# the extraction's wire stays on the driver's side of a new buffer, and
+# that reading is the one the routed top bears out. In run r21's round 1 the
+# func pass read its hold buffers on req3_valid's path to u_request3's clock
+# gate at +5.1 ps or more, a fresh session and the routed top at -15.8 ps.
+# In a trial on r21's routed top, the func pass read hold at FF at +10.0 ps
+# after its repair, a fresh session -8.7 ps and the routed top -7.7 ps, on
+# the fault queue's scan inputs. So the first setup pass sizes for setup and
+# repairs func hold, and the second, again fresh, sizes for setup only.
 if {$pass eq "setup"} {
+    set step $::env(ECO_STEP)
     # The router follows the swaps, as in the func pass
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
-    set lines [list [slack_line "setup round $round before"]]
+    set lines [list [slack_line "setup $step round $round before"]]
     repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-    lappend lines [slack_line "setup round $round after, before routing"]
+    if {$step eq "fix"} {
+        lappend lines [slack_line "setup $step round $round after sizing"]
+        if {[catch {repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
+            -max_buffer_percent $max_buffer_percent} message]} {
+            utl::warn FLW 109 "hold repair of the setup pass stopped: $message"
+        }
+        lappend lines [slack_line "setup $step round $round after hold repair"]
+    } else {
+        lappend lines [slack_line "setup $step round $round after, before routing"]
+    }
     report_round $lines
     write_db $build_dir/$::env(ECO_OUTPUT).odb
     exit 0
