@@ -30,6 +30,13 @@ source $flow_dir/config/eco.tcl
 source $flow_dir/scripts/eco_slew.tcl
 source $flow_dir/scripts/top_eco_repairs.tcl
 
+# Setup margin at SS of the top's sizing passes. The top's routing after an
+# ECO routes every net again, and in a trial on r21's routed top the worst
+# endpoint went from +5.1 ps in a fresh session before routing to -15.9 ps
+# after it (u_crossbar.u_lane_2's port registers); the slice's margin
+# (eco_setup_margin) is for a routing that keeps its wires.
+set eco_top_setup_margin 20.0
+
 set pass $::env(ECO_PASS)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_before.spef"}]
 set cells_file $build_dir/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "12_eco_cells.txt"}]
@@ -97,7 +104,7 @@ if {$pass eq "setup"} {
     }
     global_route -start_incremental
     set lines [list [slack_line "setup $step round $round before"]]
-    repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
+    repair_timing -setup -setup_margin $eco_top_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     if {$step eq "fix"} {
         lappend lines [slack_line "setup $step round $round after sizing"]
@@ -155,7 +162,7 @@ if {$pass eq "func"} {
     # wire. In run r21's round 1, _24072_'s swapped input read no wire (20.9
     # ps in the routed top), and the lanes' port registers read +5 ps before
     # routing and -15 ps after it.
-    repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
+    repair_timing -setup -setup_margin $eco_top_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     size_slew_drivers $eco_slew_margin
     size_clock_leaf_drivers $eco_clock_slew_limit $eco_clock_buffers
