@@ -11,7 +11,7 @@
 #          req6_ready_reg in a trial on run r19's routed top
 #   setup  twice, in fresh sessions, which read the new buffers' nets as
 #          the routed top does: setup by sizing and func hold repair, then
-#          setup by sizing again
+#          setup by sizing again with SS alone and the hold buffers fixed
 #   route  new and resized cells legalized, their nets given guides, and
 #          the top routed again in detail from its guides;
 #          the last round fills the top.
@@ -46,6 +46,15 @@ if {$pass ni {hold func setup route}} {
     utl::error FLW 100 "ECO_PASS must be hold, func, setup or route, not $pass"
 }
 set ::clock_tree_built 1
+
+# The last setup pass loads SS alone, as signoff times it. With SS and FF in
+# one session, the SDC's port budgets take as reference the register nearest
+# the mean at both corners, not at SS: in a trial on r21's routed top,
+# request 3's gate enable read +34.0 ps in such a session and -3.0 ps in the
+# routed top's timing at SS alone.
+if {$pass eq "setup" && $::env(ECO_STEP) eq "check"} {
+    set timing_corners [dict create slow [dict get $timing_corners slow]]
+}
 read_top_corner_views
 read_db $build_dir/$::env(ECO_INPUT).odb
 read_constraints
@@ -104,6 +113,10 @@ if {$pass eq "setup"} {
     }
     global_route -start_incremental
     set lines [list [slack_line "setup $step round $round before"]]
+    # Without FF loaded, a faster hold buffer would go unchecked
+    if {$step eq "check"} {
+        set_dont_touch [get_cells -quiet hold*]
+    }
     repair_timing -setup -setup_margin $eco_top_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     if {$step eq "fix"} {
