@@ -127,6 +127,7 @@ if {$pass eq "setup"} {
         }
         lappend lines [slack_line "setup $step round $round after hold repair"]
     } else {
+        unset_dont_touch [get_cells -quiet hold*]
         lappend lines [slack_line "setup $step round $round after, before routing"]
     }
     report_round $lines
