@@ -158,9 +158,10 @@ in the block, is at most 600 ps at the slow corner, so that the chip can
 balance the L2 and texture units against it. It is split as 300 ps from the
 pin to each slice's clock pin, 250 ps inside a slice and 50 ps of margin.
 We measure it with our own check (``make check-clock``) on the flat block,
-from signoff's netlists and parasitics. In run r18 it gave:
+from the flow's netlist and extraction of the top and signoff's netlist
+and parasitics of the slice. In run r22 it gave:
 
-.. list-table:: Insertion delay of ``sclk`` (run r18, ps)
+.. list-table:: Insertion delay of ``sclk`` (run r22, ps)
    :header-rows: 1
 
    * - Corner
@@ -168,23 +169,24 @@ from signoff's netlists and parasitics. In run r18 it gave:
      - Pin to the slices' clock pins
      - Pin to the top's own registers
    * - SS, 0.63 V, 100 C
-     - 396.1 to 499.3
-     - 267.2 to 289.8
-     - 396.1 to 495.7
+     - 399.4 to 512.0
+     - 251.5 to 285.1
+     - 403.3 to 512.0
    * - TT, 0.70 V, 25 C
-     - 305.5 to 390.4
-     - 205.1 to 228.4
-     - 305.5 to 381.7
+     - 306.3 to 397.4
+     - 192.0 to 223.6
+     - 311.7 to 397.4
    * - FF, 0.77 V, 0 C
-     - 257.6 to 333.7
-     - 173.4 to 196.9
-     - 257.6 to 330.3
+     - 259.0 to 344.6
+     - 162.5 to 193.2
+     - 262.0 to 344.6
 
-The figures are the same in functional and shift mode, and the latest sink
-at every corner is the replay queue SRAM of ``u_slice6``. Signoff measured
-the skew between the port registers at 41.3 ps at SS (limit 50 ps, run
-r18). The check covers ``sclk`` only, and the insertion delay of ``hclk``
-has not been reported.
+The figures are the same in functional and shift mode. The latest sink is
+a register of the top, ``u_miss_arbiter.g_hold[7].vpn[15]_reg`` at SS and
+``u_crossbar.u_lane_2.u_port.in_data[3]_reg`` at TT and FF. Signoff
+measured the skew between the port registers at 39.6 ps at SS (limit
+50 ps, run r22). The check covers ``sclk`` only, and the insertion delay of
+``hclk`` has not been reported.
 
 Port timing
 -----------
@@ -361,7 +363,7 @@ grid. The top's analysis counts each slice as one load, fed in at the
 middle of its M6 supply pins, and the drop inside a slice is measured only
 in the slice's own analysis.
 
-.. list-table:: Static IR drop at 0.70 V (run r18)
+.. list-table:: Static IR drop at 0.70 V (run r22)
    :header-rows: 1
 
    * - Level
@@ -381,12 +383,10 @@ in the slice's own analysis.
      - 2.73%
      - 2.61%
 
-The slice's figure was measured in run r18 against its former share of
-0.6%, and it lies inside the present 1.0%. Its worst point is at the
-descriptor SRAMs. For IR the SRAMs count 5 mW for each
+The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count 5 mW for each
 ``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and 1.5 mW for each
-``fakeram_32x46``. The block draws 309.3 mW in the testbench's workload
-(signoff, run r18), in which each slice counts with the 37.04 mW of its own
+``fakeram_32x46``. The block draws 309.5 mW in the testbench's workload
+(signoff, run r22), in which each slice counts with the 37.08 mW of its own
 run.
 
 Routing over the block
@@ -421,7 +421,7 @@ chip may route on the reserved tracks but must not drop vias from them into
 the block.
 
 Clock trunks are kept on M6 and M7 in the top and on M5 and M6 in the
-slices. The rules check of run r18 found no wire on a reserved track at
+slices. The rules check of run r22 found no wire on a reserved track at
 either level, but it found clock trunk wire below the trunk layers in both
 (see Status).
 
@@ -434,7 +434,7 @@ data at every flop, since the kit's scan flops have only an inverted
 output, so a pattern leaves a chain inverted when the chain's length is
 odd.
 
-.. list-table:: Scan chains (stitch reports of run r18)
+.. list-table:: Scan chains (stitch reports of run r22)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -444,7 +444,7 @@ odd.
    * - 4i to 4i + 3
      - the four chains of slice i
      - sclk
-     - 731
+     - 731 or 732
    * - 32 to 38
      - the top's own
      - sclk
@@ -461,7 +461,7 @@ the tester controls both resets without the synchronizer delay, and the
 ports and ``irq`` go quiet two edges earlier than in functional mode. The
 longest chain takes 7.8 us to load. Only shift is a timed test mode. A
 capture cycle, with ``scan_en`` low and ``scan_mode`` high, has no timing
-mode of its own. In run r18 all 40 chains shifted in a gate-level
+mode of its own. In run r22 all 40 chains shifted in a gate-level
 simulation of the final netlists.
 
 Hand-off views
@@ -617,11 +617,13 @@ the model's arcs, taken from its clock pin, cannot express, so the chip
 must keep those two exceptions from the hand-off SDC. The models are made
 with a sharp edge at every input pin, and the chip adds its own driver.
 
-Timed with these views at SS in functional mode, the top of run r18 reads
--92.4 ps of setup on the path from ``u_slice0``'s reset register into
-``u_registers.u_fault_queue``, close to our flat check (-97.4 ps). Signoff's
-run of r18 used the slice's older timing view, which lacked wire loads,
-and read -43.5 ps inside the crossbar instead.
+The slice's timing views are more optimistic than flat timing at its pins.
+In run r22 our boundary check found 1,707 setup endpoints at SS that differ
+by more than 10 ps, up to 78.8 ps at ``u_slice3/fill_error``, because the
+views' input checks are single values that ignore the pin's slew and each
+output has one clock-to-output table. Flat timing across both levels met
+setup (+9.7 ps at SS) and hold (+3.8 ps at FF) on the same top. The chip
+should time across the slice's pins on the netlist and SPEF.
 
 What rests on estimates
 -----------------------
@@ -638,35 +640,31 @@ A drop that depends on where inside a slice the current flows, seen from
 the top's grid, is therefore not measured.
 
 The top's sign-off timing uses the slice's Liberty view and not the flat
-netlist. Our flat check of the same database reads worse on paths across
-the slice's pins (see Status).
+netlist. Our flat check of the same database reads the slice's pins later
+than the views do, and still meets setup and hold (see Status).
 
 The kit has no antenna rules and no LVS deck. The sign-off layout check
 traced the GDS's metal to the cells' pins without extracting devices, and
 the DRC deck ran on sampled windows of the die, which were clean in run
-r18.
+r22.
 
 Status
 ------
 
-The block is not yet signed off. The README's table holds the measured
-results against the targets, and each target that is not yet met stands in
-``signoff/pending`` with its figure. These open items of run r18 matter to
-the chip:
+Both levels pass the sign-off command in run r22, but the block is not yet
+signed off, because three of our own checks still fail. The README's table
+holds the measured results against the targets, and each open item stands
+in ``signoff/pending`` with its figure. These open items of run r22 matter
+to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run r18)
-   * - hold at FF, with zero external delay
-     - -8.6 ps in signoff (173 endpoints in func and shift), worst from the
-       input ``req6_data[61]`` into ``u_request6``
-   * - setup at SS
-     - -43.5 ps in signoff, inside the crossbar, and -97.4 ps in our flat
-       check, from the reset register of ``u_slice0`` across its pins
-   * - slew at SS
-     - 293 pins over 320 ps, worst 534 ps
+     - Figure (run r22)
    * - clock trunk below the trunk layers
-     - 580 segments (956.1 um) in the top, 14 segments (5.9 um) in the
-       slice
+     - 216 segments (143.1 um) below M6 in the top, 9 segments (3.2 um)
+       below M5 in the slice
+   * - slice timing views against flat timing
+     - up to 78.8 ps optimistic on the views at SS (1,707 setup endpoints
+       over 10 ps); flat timing meets setup and hold

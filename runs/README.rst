@@ -212,6 +212,16 @@ records beside this file give the reports and what followed.
      - 13 router violations after the ECO (0 after detailed routing)
      - 48,278 instances, 448.4 x 254.6 um
      - bf9bbba, 6231f9a, e739658
+   * - r22
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at 6b92843); the top's ECO with guides for every new net, fresh-session and one-corner repairs (10c4be5), run again after its first attempt stopped; later steps by hand beside the top's sign-off (slice and top signoff: PASS)
+     - both levels: detailed route, ECO, GDS, signoff, hand-off
+     - slice +6.7; top +14.6 (signoff), +13.6 (flow)
+     - 0
+     - slice +3.1 ps at FF; top +10.0 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, no open net, at both levels
+     - slice 23,039; top 48,187 instances, 448.4 x 254.6 um
+     - 6b92843, 10c4be5, e373fa0
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -228,4 +238,5 @@ odd M4 pads in the slice, grouped far leaves, timing ECO on the routed top
 its records on the slice view against flat timing, top setup, hold
 correlation, the trunk below its layers, the instance count and the mutant
 proofs; Closure pass r20 and r21 (r20, r21), with its records on top setup,
-slew and the top's clocks.
+slew and the top's clocks; Run r22 and release 1.0 (r22), with its record
+on the top ECO.

@@ -55,6 +55,19 @@ not touched, as signoff's notes on closing describe; the routing now clears
 that pin's net and starts again, up to four times. In t2 and t3 every
 routing ended with 0 violations.
 
+In run r22 the first round's routing stopped on the same pin, in its
+second iteration, and the routing that followed in the same session ran
+all its iterations at 352 violations::
+
+    ECO round 1: routing stopped on u_crossbar.u_x1_0.entry1\[41\]_reg/SI (DRT-1231), net16997 cleared
+    ECO round 1: 951 new or resized cells, 1769 nets rerouted, 352 detailed routing violations
+
+The second round, whose routing starts again from the guides in a session
+of its own, ended with 0 violations. A retry within the session does not
+serve; routing again in a new session from the guides, with every signal
+wire cleared as signoff's notes suggest, is the change to make, and was not
+made or tried.
+
 What a session reads
 --------------------
 
