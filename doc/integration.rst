@@ -604,7 +604,11 @@ final database with the same SPEF and SDC. The reports are in
 In a wrapper, OpenSTA attaches a port net's parasitics to the block's pin
 and not to the wrapper's port, so the port nets are timed without their
 wire. On run r18 this moved one group by up to 21 ps (setup from the top's
-``scan_in`` ports in functional mode), hence the 25 ps. The timing models
+``scan_in`` ports in functional mode), hence the 25 ps. On run r22 it moved
+setup from the ``axi`` inputs by 27.6 ps and to the ``axi`` outputs by
+25.3 ps, outside that tolerance (see Status). The wire explains the
+inputs, which read better in the wrapper, but not the outputs, which read
+worse, and that was not read. The timing models
 matched within 0.9 ps, and the netlist on its own matched exactly.
 
 Three limits of the timing models matter to the chip. They hold only the
@@ -652,7 +656,7 @@ Status
 ------
 
 Both levels pass the sign-off command in run r22, but the block is not yet
-signed off, because three of our own checks still fail. The README's table
+signed off, because four of our own checks still fail. The README's table
 holds the measured results against the targets, and each open item stands
 in ``signoff/pending`` with its figure. These open items of run r22 matter
 to the chip:
@@ -668,3 +672,6 @@ to the chip:
    * - slice timing views against flat timing
      - up to 78.8 ps optimistic on the views at SS (1,707 setup endpoints
        over 10 ps); flat timing meets setup and hold
+   * - the top's wrapper read-back at SS
+     - setup from and to the AXI ports 27.6 ps and 25.3 ps off the top's
+       own timing (tolerance 25 ps), in func and shift

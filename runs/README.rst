@@ -238,5 +238,5 @@ odd M4 pads in the slice, grouped far leaves, timing ECO on the routed top
 its records on the slice view against flat timing, top setup, hold
 correlation, the trunk below its layers, the instance count and the mutant
 proofs; Closure pass r20 and r21 (r20, r21), with its records on top setup,
-slew and the top's clocks; Run r22 and release 1.0 (r22), with its record
+slew and the top's clocks; Run r22, both levels from an empty build folder (r22), with its record
 on the top ECO.

@@ -1,5 +1,5 @@
-Run r22: both levels from an empty build folder, and release 1.0
-================================================================
+Run r22: both levels from an empty build folder, and the release bars
+=====================================================================
 
 Run r22 is ``make signoff THREADS=8`` in a fresh clone at 6b92843, with
 ``build`` pointing at a new, empty folder, started at 12:24. The slice and
@@ -155,3 +155,67 @@ sign-off run whose netlist and parasitics they read by default. That
 extraction is the flow's own (``flow/scripts/extract.tcl``, the platform's
 rules), as in the flow's timing report; signoff's netlists and parasitics
 were not read by these checks.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=8 HANDOFF_NO_DEPS=1`` stopped on the first failed
+read-back, and ``make -k`` with the same arguments then built and read back
+the rest. The manifest was written by ``flow/scripts/handoff_manifest.sh``
+by hand, since the target stops before it when a read-back fails. Its
+checkout reads ``e373fa0+changes``: the sign-off runs' ``--record`` had
+changed ``runs/signoff.csv`` in the clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``swz_slice`` (bytes)
+     - ``swz_top`` (bytes)
+   * - GDS (the top merged with its slices)
+     - 33,953,128
+     - 219,038,850
+   * - LEF abstract
+     - 57,625
+     - 285,533
+   * - netlist, without and with supply pins
+     - 2,480,482 and 3,133,804
+     - 4,502,641 and 5,663,413
+   * - SPEF, each of SS, TT and FF
+     - 34,188,627
+     - 92,532,277
+   * - SDC, func and shift
+     - 111,651 and 123,972
+     - 619,191 and 650,061
+   * - Liberty, func at SS, TT and FF
+     - 275,758, 275,609 and 275,505
+     - 1,190,739, 1,189,380 and 1,188,730
+   * - Liberty, shift at SS, TT and FF
+     - 45,630, 45,608 and 45,590
+     - 205,067, 204,981 and 204,948
+   * - rules-check report
+     - 1,466
+     - 2,322
+
+Every read-back passed (layout by KLayout, netlist, supplies, the slice's
+Liberty and wrapper within 1 ps and 25 ps) except the top's wrapper at SS,
+which is outside its 25 ps tolerance in two groups in func (setup from
+``axi`` 27.6 ps better than the top's own timing, setup to ``axi`` 25.3 ps
+worse) and three in shift (the same two, and setup from ``srst``
+27.5 ps better). This stands in ``signoff/pending``.
+
+Release bars
+------------
+
+``signoff run signoff/swz_slice.toml --release -j 4 --out
+build/signoff/swz_slice_release`` gave SIGNOFF PASS (29 checks).
+
+What was not run or not met
+---------------------------
+
+- ``scripts/signoff.sh`` did not run to its end on its own: its top flow
+  stopped in the ECO, and its later steps ran by hand as listed above.
+- The own checks read the flow's netlist and extraction of the top, not
+  signoff's.
+- Release 1.0 was not declared: the rules check at both levels, the
+  boundary check and the top's wrapper read-back fail.

@@ -179,3 +179,37 @@ input (``entries[10]`` into ``read_pointer[3]/SI``), had no new cell on its
 path: read before routing it was +11.2 ps, with ``entries[10]``'s gated
 clock at 259.6 ps; routed, that clock came at 241.0 ps. The routing moves
 the clock nets too.
+
+Result in run r22
+-----------------
+
+Run r22 rebuilt the top from an empty build folder, so its routed input
+differed from r21's (-90.1 ps at SS and -61.3 ps of hold at FF before the
+ECO, against -57.2 and -54.6 ps). Its ECO (10c4be5) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Round 1 (SS setup, FF hold)
+     - Round 2
+   * - func, before
+     - -90.1, -61.3 ps
+     - -119.4, +9.0 ps
+   * - func, after
+     - +20.3, +10.0 ps
+     - +20.0, +10.0 ps
+   * - fresh session, before its repairs
+     - +17.7, -23.9 ps
+     - +18.7, +10.0 ps
+   * - SS alone, before and after sizing
+     - -9.4 to +17.6 ps
+     - -2.7 to +17.8 ps
+   * - routing
+     - 352 violations after DRT-1231
+     - 0 violations
+
+The routed top read +13.6 ps of setup at SS and +10.0 ps of hold at FF in
+the flow, and +14.6 ps and +10.0 ps in signoff, which passed it
+(runs/r22_release.rst). Round 2's -119.4 ps was read on round 1's routing
+with its 352 violations.

@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r22 from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** both levels pass the sign-off command. Run r22 built them from an empty build folder with `make signoff THREADS=8` (runs/r22_release.rst): `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks). Three of our own checks still fail, so the design is not signed off: the rules check finds clock trunk wire below the trunk layers at both levels (216 segments at the top, 9 in the slice), and the slice's timing views differ from flat timing by up to 78.8 ps, although flat timing itself meets setup and hold. These are in `signoff/pending`. The top's ECO stage stopped once in r22 on a fault that was fixed before it was run again in the same folder, and the later steps ran by hand beside the top's sign-off run (runs/r22_release.rst).
+**Status:** both levels pass the sign-off command. Run r22 built them from an empty build folder with `make signoff THREADS=8` (runs/r22_release.rst): `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks). Some of our own checks still fail, so the design is not signed off: the rules check finds clock trunk wire below the trunk layers at both levels (216 segments at the top, 9 in the slice), the slice's timing views differ from flat timing by up to 78.8 ps although flat timing itself meets setup and hold, and the top's hand-off wrapper reads two AXI groups up to 27.6 ps off the top's own timing. These are in `signoff/pending`. Release 1.0 has not been declared for that reason. The top's ECO stage stopped once in r22 on a fault that was fixed before it was run again in the same folder, and the later steps ran by hand beside the top's sign-off run (runs/r22_release.rst).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Slice figures: `signoff run signoff/swz_slice.toml --record` in run r22 (runs/ex
 | Rules check | zero trunk, padding and reserved-track violations | fails: 9 trunk segments (3.2 um) below M5; padding 0; tracks 0 | fails: 216 trunk segments (143.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | 9 of 9 | | `make mutant-proofs` |
-| Hand-off views | built and read back | see runs/r22_release.rst | see runs/r22_release.rst | `make handoff` |
+| Hand-off views | built and read back | built (16 files); every read-back passes | built (16 files); the wrapper read-back at SS is outside its 25 ps tolerance in 2 groups in func and 3 in shift (up to 27.6 ps); the others pass | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes (316.2 GB/s, 61.8%), coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -50,6 +50,7 @@ Open:
 - **Rules check** (runs/r19_trunk_rules.rst): the trunk is routed again below its layers by the later routing at both levels, 216 segments at the top and 9 in the slice. One attempt, holding the trunk fixed through detailed routing, crashed the router.
 - **Boundary check**: the slice views' input checks are single values that ignore the pin's slew, and each output has one clock-to-output table, so the views read the slice's pins up to 78.8 ps more optimistically than flat timing.
 - **ECO routing retry**: a stop on DRT-1231 is retried in the same session, and that retry ran at 352 violations in r22's first round; the second round's fresh routing cleared them. Routing again in a new session is the change to make.
+- **Hand-off wrapper read-back**: the top's views, instantiated in a wrapper at SS, read setup from and to the AXI ports up to 27.6 ps off the top's own timing, over the check's 25 ps tolerance. The inputs read better because the wrapper times the port nets without their wire; why the outputs read worse was not read.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
