@@ -208,7 +208,10 @@ Release bars
 ------------
 
 ``signoff run signoff/swz_slice.toml --release -j 4 --out
-build/signoff/swz_slice_release`` gave SIGNOFF PASS (29 checks).
+build/signoff/swz_slice_release`` gave SIGNOFF PASS (29 checks), and
+``signoff run signoff/swz_top.toml --release -j 8 --out
+build/signoff/swz_top_release`` gave SIGNOFF PASS (31 checks), nothing open
+at either level (runs/excerpts/swz_r22_release.txt).
 
 What was not run or not met
 ---------------------------

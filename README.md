@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r22 from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** both levels pass the sign-off command. Run r22 built them from an empty build folder with `make signoff THREADS=8` (runs/r22_release.rst): `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks). Some of our own checks still fail, so the design is not signed off: the rules check finds clock trunk wire below the trunk layers at both levels (216 segments at the top, 9 in the slice), the slice's timing views differ from flat timing by up to 78.8 ps although flat timing itself meets setup and hold, and the top's hand-off wrapper reads two AXI groups up to 27.6 ps off the top's own timing. These are in `signoff/pending`. Release 1.0 has not been declared for that reason. The top's ECO stage stopped once in r22 on a fault that was fixed before it was run again in the same folder, and the later steps ran by hand beside the top's sign-off run (runs/r22_release.rst).
+**Status:** both levels pass the sign-off command. Run r22 built them from an empty build folder with `make signoff THREADS=8` (runs/r22_release.rst): `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks), and both pass with the release bars (`--release`: 29 and 31 checks, nothing open). Some of our own checks still fail, so the design is not signed off: the rules check finds clock trunk wire below the trunk layers at both levels (216 segments at the top, 9 in the slice), the slice's timing views differ from flat timing by up to 78.8 ps although flat timing itself meets setup and hold, and the top's hand-off wrapper reads two AXI groups up to 27.6 ps off the top's own timing. These are in `signoff/pending`. Release 1.0 has not been declared for that reason. The top's ECO stage stopped once in r22 on a fault that was fixed before it was run again in the same folder, and the later steps ran by hand beside the top's sign-off run (runs/r22_release.rst).
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Slice figures: `signoff run signoff/swz_slice.toml --record` in run r22 (runs/ex
 
 | Target | Required | swz_slice (r22) | swz_top (r22) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks | signoff |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; with `--release` 29 | PASS, 30 checks; with `--release` 31 | signoff |
 | Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +302.2 FF | +14.6 ps SS, +139.4 TT, +200.0 FF | signoff slack |
 | Hold WNS, func and shift | 0 or better | +25.6 ps SS, +13.9 TT, +3.1 FF | +26.1 ps SS, +16.7 TT, +10.0 FF | signoff slack |
 | Flat timing across both levels | met at SS and FF | | setup +9.7 ps at SS, hold +3.8 ps at FF, in both modes | `make check-flat-timing` |
