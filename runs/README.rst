@@ -223,6 +223,17 @@ records beside this file give the reports and what followed.
      - slice 23,039; top 48,187 instances, 448.4 x 254.6 um
      - 6b92843, 10c4be5, e373fa0
 
+   * - r23
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at cbbb116, with the s9 views, read-back and trunk repair), stopped once at a session's end in the top's detailed routing and started again with the same command; release bars on both levels (slice and top signoff: PASS)
+     - both levels: detailed route, ECO, trunk repair, GDS, signoff, hand-off
+     - slice +6.7; top +10.2 (signoff and flow)
+     - 0
+     - slice +2.9 ps at FF; top +2.9 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, no open net, at both levels
+     - slice 23,039; top 49,122 instances, 448.4 x 254.6 um
+     - cbbb116
+
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
 under rotating lanes (r04); Mutant survivors (r05); Top IR drop and the M7
@@ -242,4 +253,8 @@ slew and the top's clocks; Run r22, both levels from an empty build folder (r22)
 on the top ECO. Session s9 (no table row) measured changes on copies of
 r22's databases without a flow run: the slice's timing views and the
 hand-off read-back (s9_boundary_views.rst) and the trunk repair step
-(s9_trunk_hold.rst, excerpts/swz_s9_trunk_repair.txt).
+(s9_trunk_hold.rst, excerpts/swz_s9_trunk_repair.txt). Run r23, both levels
+from an empty build folder with that flow, and the release bars
+(r23_release.rst); session s10 (no table row) tried holding the trunk
+through the top's detailed routing on r23's global-routed top
+(s10_trunk_held_route.rst).

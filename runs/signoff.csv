@@ -16,13 +16,13 @@ swz_slice,core_area_um2,7759.01
 swz_slice,die_area_um2,8251.08
 swz_slice,excepted_endpoints,0
 swz_slice,exceptions,2
-swz_slice,hold_slack_ns,0.003069
+swz_slice,hold_slack_ns,0.002883
 swz_slice,period_ns,1
-swz_slice,power_mw,37.0829
-swz_slice,setup_slack_ns,0.006674
+swz_slice,power_mw,37.0828
+swz_slice,setup_slack_ns,0.00667
 swz_slice,synth_cells,17825
 swz_slice,timed_endpoints,12664
-swz_slice,wire_length_um,128299
+swz_slice,wire_length_um,128301
 swz_top,bench_cycles,2000
 swz_top,bench_hit_latency_cycles,12
 swz_top,bench_latency_recovery_cold_cycles,173
@@ -35,16 +35,16 @@ swz_top,bench_random_read_errors,50
 swz_top,bench_random_translated,5762
 swz_top,bench_stall_e_words_per_32,31
 swz_top,bench_throughput_gbps,512
-swz_top,cell_area_um2,5354.04
+swz_top,cell_area_um2,5420.3
 swz_top,core_area_um2,112175
 swz_top,die_area_um2,114171
 swz_top,excepted_endpoints,924
 swz_top,exceptions,22
-swz_top,hold_slack_ns,0.009982
+swz_top,hold_slack_ns,0.002946
 swz_top,max_delays_ns,1
 swz_top,period_ns,1
-swz_top,power_mw,309.53
-swz_top,setup_slack_ns,0.014646
+swz_top,power_mw,309.192
+swz_top,setup_slack_ns,0.010225
 swz_top,synth_cells,20933
 swz_top,timed_endpoints,27144
-swz_top,wire_length_um,705100
+swz_top,wire_length_um,704429

@@ -2,36 +2,36 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r22 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r23 from its GDS">
 
-The top of run r22 from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r23 from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the last full build is run r22 (runs/r22_release.rst). It built both levels from an empty build folder with `make signoff THREADS=8`: `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks), and both pass with the release bars (`--release`: 29 and 31 checks, nothing open). Four of our own checks failed on r22, so the design is not signed off and release 1.0 has not been declared. Since r22 the flow has changed, and each change was measured on copies of r22's databases (session s9). The slice's timing views now table each input check over the pin's slew with the derate in, and carry the early clock-to-output arcs at FF (runs/s9_boundary_views.rst). The sign-off command's timing checks pass on the top with them (setup +8.2 ps, hold +3.2 ps). The boundary check still fails where one arc per output cannot serve both hold and setup. The hand-off read-back keeps the wrapper's port wires and now passes at both levels. A trunk repair at the end of each ECO stage routes trunk nets again with the other nets held (runs/s9_trunk_hold.rst), which took r22's top from 216 to 112 segments below M6 and the slice from 9 to 4. Sign-off's routing, DRC and timing checks pass on both repaired databases (top setup +16.2 ps and hold +5.4 ps against r22's +14.6 and +10.0). No level has yet been built with the new flow by `make signoff`; the figures in the table below are r22's.
+**Status:** the last full build is run r23 (runs/r23_release.rst), `make signoff THREADS=8` from an empty build folder at cbbb116, the first with the slice's tabled timing views, the hand-off read-back at the wrapper's level and the trunk repair at the end of each ECO stage. The commits after it change the flow only in comments. `swz_slice` is SIGNOFF PASS (28 checks) and `swz_top` is SIGNOFF PASS (30 checks), and both pass with the release bars (`--release`: 29 and 31 checks, nothing open). Every hand-off view is built and read back. Two of our own checks still fail on r23, so **the design is not signed off and release 1.0 has not been declared**: the rules check (119 trunk segments below M6 at the top, 4 below M5 in the slice) and the slice views against flat timing (`check-boundary`). Their rows are in `signoff/pending`.
 
 ## Targets and results
 
-Slice figures: `signoff run signoff/swz_slice.toml --record` in run r22 (runs/excerpts/swz_slice_r22_signoff.txt). Top figures: `signoff run signoff/swz_top.toml --record -j 10` in run r22, on the top whose ECO ran at 10c4be5 (runs/excerpts/swz_top_r22_signoff.txt), the flow's final timing (runs/excerpts/swz_top_r22_flow.txt) and our own checks (runs/excerpts/swz_r22_own_checks.txt).
+Slice figures: `signoff run signoff/swz_slice.toml --record` in run r23 (runs/excerpts/swz_slice_r23_signoff.txt). Top figures: `signoff run signoff/swz_top.toml --record` in run r23 (runs/excerpts/swz_top_r23_signoff.txt), the flow's final timing (runs/excerpts/swz_top_r23_flow.txt) and our own checks (runs/excerpts/swz_r23_own_checks.txt). Release bars: runs/excerpts/swz_r23_release.txt. All at commit cbbb116.
 
-| Target | Required | swz_slice (r22) | swz_top (r22) | Check |
+| Target | Required | swz_slice (r23) | swz_top (r23) | Check |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS, 28 checks; with `--release` 29 | PASS, 30 checks; with `--release` 31 | signoff |
-| Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +302.2 FF | +14.6 ps SS, +139.4 TT, +200.0 FF | signoff slack |
-| Hold WNS, func and shift | 0 or better | +25.6 ps SS, +13.9 TT, +3.1 FF | +26.1 ps SS, +16.7 TT, +10.0 FF | signoff slack |
-| Flat timing across both levels | met at SS and FF | | setup +9.7 ps at SS, hold +3.8 ps at FF, in both modes | `make check-flat-timing` |
-| Slice views against flat timing | within 10 ps | | fails: up to 78.8 ps at SS on 1,707 setup endpoints, optimistic on the views (s9 views on r22's databases: 64 setup endpoints at SS, 1,374 hold at SS, 397 setup at FF, none for hold at FF) | `make check-boundary` |
-| Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open net of 40,323 | signoff routing, drc, lvs |
-| Slew, capacitance | none over | 0 pins over (worst 277.8 ps at SS) | 0 pins over (worst 289 ps at SS) | signoff electrical |
-| Clock-pin slew at TT | 60 ps | 28.9 ps | 50.9 ps | signoff clocks |
-| Port-register skew | 50 ps | 12.1 ps at SS | 39.6 ps at SS | signoff clocks |
+| Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +302.4 FF | +10.2 ps SS, +120.9 TT, +188.5 FF | signoff slack |
+| Hold WNS, func and shift | 0 or better | +25.5 ps SS, +13.7 TT, +2.9 FF | +17.0 ps SS, +8.0 TT, +2.9 FF | signoff slack |
+| Flat timing across both levels | met at SS and FF | | setup +9.7 ps at SS, hold +2.9 ps at FF, in both modes | `make check-flat-timing` |
+| Slice views against flat timing | within 10 ps | | fails, in both modes: setup at SS on 64 scan-port endpoints (+20.3 ps), hold at SS on 1,343 (+64.5 ps), setup at FF on 324 (+45.3 ps), hold at FF on 64 scan-port endpoints (-13.3 ps) | `make check-boundary` |
+| Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open net of 41,270 | signoff routing, drc, lvs |
+| Slew, capacitance | none over | 0 pins over (worst 277.8 ps at SS) | 0 pins over (worst 294.1 ps at SS) | signoff electrical |
+| Clock-pin slew at TT | 60 ps | 28.9 ps | 54.5 ps | signoff clocks |
+| Port-register skew | 50 ps | 12.1 ps at SS | 44.1 ps at SS | signoff clocks |
 | Static IR drop | 1.0% slice, 2.0% top | 0.95% VDD, 0.91% VSS | 1.78% VDD (12.4 mV), 1.70% VSS | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | 172.5 to 211.6 ps at SS | 399.4 to 512.0 ps at SS; slice pins 251.5 to 285.1 ps | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,039, +0.2% | 48,187 (38,683 cells, 9,504 taps), +5.7%; 232,499 in all, +1.1% | `make check-sizes` |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | 172.5 to 211.6 ps at SS | 371.4 to 485.6 ps at SS | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,039, +0.2% | 49,122 (39,618 cells, 9,504 taps), +7.7%; 233,434 in all, +1.5% | `make check-sizes` |
 | Outline | slice 8,300 um2, top 115,000 um2 | 97.6 x 84.5 um (8,251 um2) | 448.4 x 254.6 um (114,171 um2), channels 11.23 um | signoff goals, `make check-sizes` |
 | Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | fails: 9 trunk segments (3.2 um) below M5; padding 0; tracks 0 | fails: 216 trunk segments (143.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Rules check | zero trunk, padding and reserved-track violations | fails: 4 trunk segments (2.7 um) below M5; padding 0; tracks 0 | fails: 119 trunk segments (59.3 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | 9 of 9 | | `make mutant-proofs` |
-| Hand-off views | built and read back | built (16 files); every read-back passes | built (16 files); the wrapper read-back at SS is outside its 25 ps tolerance in 2 groups in func and 3 in shift (up to 27.6 ps); the others pass (s9 scripts on r22's databases: every read-back passes, within 0.01 ps) | `make handoff` |
+| Hand-off views | built and read back | built; every read-back passes | built; every read-back passes (wrapper: 32 figures a mode within 25 ps) | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes (316.2 GB/s, 61.8%), coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -39,20 +39,20 @@ Throughput (512.0 GB/s all-hit), random lanes (316.2 GB/s, 61.8%), coverage and 
 
 Closed:
 
-- **Both levels pass the sign-off command** from one build in an empty folder (r22).
-- **Top ECO** (runs/r22_top_eco.rst): every net that the ECO makes gets guides before routing (r21 left 48 nets open), the routing is not chased by passes that route the whole top again, and the repairs are judged as the routed top reads them, in fresh sessions and, for setup, with SS alone as signoff times it. The top went from -24.3 ps of setup and -5.3 ps of hold in r21's sign-off to +14.6 ps and +10.0 ps.
-- **Top setup, hold, slew, opens and router violations** of r21 are all met in r22's sign-off run.
+- **Both levels pass the sign-off command** from one build in an empty folder, with and without the release bars (r23), and every step of `scripts/signoff.sh` ran to its end.
+- **Top ECO** (runs/r22_top_eco.rst): every net that the ECO makes gets guides before routing, and the repairs are judged as the routed top reads them, in fresh sessions and, for setup, with SS alone as signoff times it.
+- **Top setup, hold, slew, opens and router violations** are met in r23's sign-off run.
 - **Flat timing** meets setup and hold at SS and FF in both modes, and the clock insertion delays are within their limits.
-- **Slice views, instance count, mutant proofs** as in r19 (runs/r19_boundary_view.rst, runs/r19_instance_count.rst, runs/r19_mutant_proofs.rst). Since r22 the views also carry the derate and the pin's slew in their input checks (runs/s9_boundary_views.rst).
-- **Hand-off read-back** (runs/s9_boundary_views.rst): the wrapper lost the top's clock port wire, which moved the port budgets' reference register by 32.6 ps and put the AXI groups outside the 25 ps tolerance in r22. The SPEF is now moved to the wrapper's level, and every read-back of both levels agrees within 0.01 ps on r22's databases.
+- **Hand-off views** (runs/s9_boundary_views.rst, runs/r23_release.rst): built at both levels and each read back; the wrapper read-back agrees with the top's own timing on every figure.
+- **Slice views, instance count, mutant proofs** as in r19 (runs/r19_boundary_view.rst, runs/r19_instance_count.rst, runs/r19_mutant_proofs.rst); the views carry the derate and the pin's slew in their input checks since s9.
 
 Open:
 
-- **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst): the later routing takes trunk nets below their layers at both levels. The first attempt, holding the trunk through detailed routing, crashed the router. The second, the trunk repair step, leaves 112 segments at the top and 4 in the slice on r22's databases: nets whose new routing would break a design rule keep their old routing, and some pins have no free drop within their window. The repair has not yet run in a full build.
-- **Boundary check** (runs/s9_boundary_views.rst): with the new views, setup into the slices agrees with flat timing within 10 ps apart from the 32 `scan_in` pins, where the check's two sessions take different reference registers for the port budgets, and hold at FF agrees. Each output carries one clock-to-output arc per corner, so hold at SS (1,374 endpoints, up to 70.9 ps) and setup at FF (397 endpoints, up to 45.1 ps) stay apart. Two attempts so far (r19, s9).
-- **Repair cost:** on r22's top the trunk repair took 4.6 ps of hold at FF in sign-off and in the flow's timing (+10.0 to +5.4 ps) and 0.3 ps flat, with no timing repair after it.
-- **ECO routing retry**: a stop on DRT-1231 is retried in the same session, and that retry ran at 352 violations in r22's first round; the second round's fresh routing cleared them. Routing again in a new session is the change to make.
-- **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits. Trial t2 of runs/s9_trunk_hold.rst was lost that way.
+- **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst, runs/s10_trunk_held_route.rst): the detailed routing stage takes trunk nets below their layers (53 segments after the trunk's own routing at the top, 188 after the stage in r23), and the trunk repair brings the top to 119 and the slice to 4. Three attempts: holding the trunk in the flow's session crashed the router (r19); the trunk repair (s9, in the flow); holding the clean trunk nets through detailed routing from the DEF (trial, not adopted: 177 segments and 667 more design-rule markers). The nets that leave their layers are those whose own routing met the M5 straps and the M6 to M7 via arrays; giving the drops room there before the trunk is first routed has not been tried.
+- **Boundary check** (runs/s9_boundary_views.rst): each output carries one clock-to-output arc per corner, so hold at SS and setup at FF stay apart from flat timing, and the top's scan ports read against different reference registers in the check's two sessions. Two attempts so far (r19, s9).
+- **Repair cost:** the trunk repair took the top's hold at FF from +10.0 ps after the ECO to +2.9 ps in r23, with no timing repair after it; flat hold at FF is also +2.9 ps.
+- **ECO routing retry**: a stop on DRT-1231 is retried in the same session after the pin's net loses its wires; in r23 round 1 stopped twice and ended at 2,980 violations, which round 2's routing cleared. Routing again in a new session is the change to make.
+- **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
 
