@@ -158,10 +158,9 @@ in the block, is at most 600 ps at the slow corner, so that the chip can
 balance the L2 and texture units against it. It is split as 300 ps from the
 pin to each slice's clock pin, 250 ps inside a slice and 50 ps of margin.
 We measure it with our own check (``make check-clock``) on the flat block,
-from the flow's netlist and extraction of the top and signoff's netlist
-and parasitics of the slice. In run r22 it gave:
+from signoff's netlists and parasitics of both levels. In run r23 it gave:
 
-.. list-table:: Insertion delay of ``sclk`` (run r22, ps)
+.. list-table:: Insertion delay of ``sclk`` (run r23, ps)
    :header-rows: 1
 
    * - Corner
@@ -169,23 +168,22 @@ and parasitics of the slice. In run r22 it gave:
      - Pin to the slices' clock pins
      - Pin to the top's own registers
    * - SS, 0.63 V, 100 C
-     - 399.4 to 512.0
-     - 251.5 to 285.1
-     - 403.3 to 512.0
+     - 371.4 to 485.6
+     - 223.1 to 271.3
+     - 386.7 to 485.6
    * - TT, 0.70 V, 25 C
-     - 306.3 to 397.4
-     - 192.0 to 223.6
-     - 311.7 to 397.4
+     - 287.2 to 380.3
+     - 173.0 to 209.5
+     - 295.5 to 380.3
    * - FF, 0.77 V, 0 C
-     - 259.0 to 344.6
-     - 162.5 to 193.2
-     - 262.0 to 344.6
+     - 239.8 to 326.2
+     - 143.6 to 178.9
+     - 248.8 to 326.2
 
 The figures are the same in functional and shift mode. The latest sink is
-a register of the top, ``u_miss_arbiter.g_hold[7].vpn[15]_reg`` at SS and
-``u_crossbar.u_lane_2.u_port.in_data[3]_reg`` at TT and FF. Signoff
-measured the skew between the port registers at 39.6 ps at SS (limit
-50 ps, run r22). The check covers ``sclk`` only, and the insertion delay of
+a register of the top, ``u_crossbar.u_lane_2.u_port.in_data[1]_reg``, at
+every corner. Signoff measured the skew between the port registers at
+44.1 ps at SS (limit 50 ps, run r23). The check covers ``sclk`` only, and the insertion delay of
 ``hclk`` has not been reported.
 
 Port timing
@@ -363,7 +361,7 @@ grid. The top's analysis counts each slice as one load, fed in at the
 middle of its M6 supply pins, and the drop inside a slice is measured only
 in the slice's own analysis.
 
-.. list-table:: Static IR drop at 0.70 V (run r22)
+.. list-table:: Static IR drop at 0.70 V (run r23)
    :header-rows: 1
 
    * - Level
@@ -385,8 +383,8 @@ in the slice's own analysis.
 
 The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count 5 mW for each
 ``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and 1.5 mW for each
-``fakeram_32x46``. The block draws 309.5 mW in the testbench's workload
-(signoff, run r22), in which each slice counts with the 37.08 mW of its own
+``fakeram_32x46``. The block draws 309.2 mW in the testbench's workload
+(signoff, run r23), in which each slice counts with the 37.08 mW of its own
 run.
 
 Routing over the block
@@ -421,7 +419,7 @@ chip may route on the reserved tracks but must not drop vias from them into
 the block.
 
 Clock trunks are kept on M6 and M7 in the top and on M5 and M6 in the
-slices. The rules check of run r22 found no wire on a reserved track at
+slices. The rules check of run r23 found no wire on a reserved track at
 either level, but it found clock trunk wire below the trunk layers in both
 (see Status).
 
@@ -434,7 +432,7 @@ data at every flop, since the kit's scan flops have only an inverted
 output, so a pattern leaves a chain inverted when the chain's length is
 odd.
 
-.. list-table:: Scan chains (stitch reports of run r22)
+.. list-table:: Scan chains (stitch reports of run r23)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
@@ -461,7 +459,7 @@ the tester controls both resets without the synchronizer delay, and the
 ports and ``irq`` go quiet two edges earlier than in functional mode. The
 longest chain takes 7.8 us to load. Only shift is a timed test mode. A
 capture cycle, with ``scan_en`` low and ``scan_mode`` high, has no timing
-mode of its own. In run r22 all 40 chains shifted in a gate-level
+mode of its own. In run r23 all 40 chains shifted in a gate-level
 simulation of the final netlists.
 
 Hand-off views
@@ -610,15 +608,16 @@ wrapper's level first and the port nets keep their wires. Without that,
 run r22's read-back of the top read setup from the ``axi`` inputs 27.6 ps
 better and to the ``axi`` outputs 25.3 ps worse than the top's own timing,
 because the clock port's wire (27.5 fF) was lost and the port budgets'
-reference register read 32.6 ps early. With the SPEF moved, every figure
-of both levels agrees within 0.01 ps on r22's databases (runs/s9_boundary_views.rst).
+reference register read 32.6 ps early (runs/s9_boundary_views.rst). With
+the SPEF moved, every read-back of both levels passes in run r23, the top's
+wrapper on all 32 figures of each mode within its 25 ps tolerance.
 
 Three limits of the timing models matter to the chip. Each holds one
 clock-to-output delay per output, the late one at SS and TT and the early
 one at FF, so hold at the block's outputs at SS and TT, and setup from them
-at FF, must be timed on the netlist and SPEF. On r22's databases the SS
-views read hold from the slice's outputs up to 70.9 ps too optimistic, and
-the FF views setup from them up to 45.1 ps. The bound on
+at FF, must be timed on the netlist and SPEF. In run r23 the SS views read
+hold from the slice's outputs up to 64.5 ps too optimistic, and the FF
+views setup from them up to 45.3 ps. The bound on
 ``srst_n`` and ``hrst_n`` in functional mode ignores clock latency, which
 the model's arcs, taken from its clock pin, cannot express, so the chip
 must keep those two exceptions from the hand-off SDC. The models have no driving cell at any input pin, and the chip adds its
@@ -626,10 +625,11 @@ own driver.
 
 Run r22's slice views were written with scalar input checks, without the
 derate and at zero slew, and our boundary check found them up to 78.8 ps
-optimistic at SS on 1,707 setup endpoints. With the tables above, measured
-on r22's databases, setup into the slices agrees with flat timing within
--3.2 to +5.7 ps, apart from the 32 ``scan_in`` pins, and hold at FF within
-10 ps. The one clock-to-output arc per output still leaves hold at SS and
+optimistic at SS on 1,707 setup endpoints. With the tables above, in run
+r23, setup at SS agrees with flat timing within 10 ps apart from 64
+endpoints on the top's scan ports (worst +20.3 ps at ``scan_out[30]``),
+where the check's two sessions take different reference registers for the
+port budgets; hold at FF agrees apart from the same 64 (worst -13.3 ps). The one clock-to-output arc per output still leaves hold at SS and
 setup at FF apart from flat timing. The chip should time across the
 slice's pins on the netlist and SPEF.
 
@@ -653,37 +653,32 @@ than the views do, and still meets setup and hold (see Status).
 
 The kit has no antenna rules and no LVS deck. The sign-off layout check
 traced the GDS's metal to the cells' pins without extracting devices, and
-the DRC deck ran on sampled windows of the die, which were clean in run
-r22.
+the DRC deck ran on sampled windows of the die (234 of 1,170 at the top
+and 36 of 90 in the slice), which were clean in run r23; 269,847 markers at
+the top and 12,080 in the slice lie in rules that the sign-off command
+does not judge, since stock blocks break them too.
 
 Status
 ------
 
-Both levels pass the sign-off command in run r22, but the block is not yet
-signed off, because our own checks still fail. The views, the read-back
-and a trunk repair step have changed since r22 and were measured on its
-databases (runs/s9_boundary_views.rst, runs/s9_trunk_hold.rst); no level
-has yet been built with them. The README's table
-holds the measured results against the targets, and each open item stands
-in ``signoff/pending`` with its figure. These open items matter to the
-chip:
+Both levels pass the sign-off command in run r23 (runs/r23_release.rst),
+with and without the release bars, and every view above is built and read
+back. The block is not yet signed off, because two of our own checks still
+fail, and release 1.0 has not been declared. The README's table holds the
+measured results against the targets, and each open item stands in
+``signoff/pending`` with its figure. These open items matter to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run r22
-     - On r22's databases with the present scripts
+     - Run r23
    * - clock trunk below the trunk layers
-     - 216 segments (143.1 um) below M6 in the top, 9 (3.2 um) below M5 in
-       the slice
-     - 112 (100.1 um) in the top, 4 (2.7 um) in the slice
+     - 119 segments (59.3 um) below M6 in the top and 4 (2.7 um) below M5
+       in the slice, after the trunk repair; the reserved tracks and the
+       padding are clean
    * - slice timing views against flat timing
-     - up to 78.8 ps optimistic on the views at SS (1,707 setup endpoints
-       over 10 ps)
-     - hold at SS up to 70.9 ps and setup at FF up to 45.1 ps apart on the
-       slice's outputs; flat timing meets setup and hold
-   * - the top's wrapper read-back at SS
-     - setup from and to the AXI ports 27.6 ps and 25.3 ps off the top's
-       own timing (tolerance 25 ps), in func and shift
-     - every figure within 0.01 ps
+     - hold at SS up to 64.5 ps (1,343 endpoints) and setup at FF up to
+       45.3 ps (324 endpoints) apart on the slice's outputs, and 64
+       endpoints on the top's scan ports at SS setup and FF hold; flat
+       timing meets setup (+9.7 ps at SS) and hold (+2.9 ps at FF)
