@@ -257,4 +257,5 @@ hand-off read-back (s9_boundary_views.rst) and the trunk repair step
 from an empty build folder with that flow, and the release bars
 (r23_release.rst); session s10 (no table row) tried holding the trunk
 through the top's detailed routing on r23's global-routed top
-(s10_trunk_held_route.rst).
+(s10_trunk_held_route.rst) and an early and late slice view pair per
+corner on r23's databases (s10_boundary_pair.rst).

@@ -49,7 +49,8 @@ Closed:
 Open:
 
 - **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst, runs/s10_trunk_held_route.rst): the detailed routing stage takes trunk nets below their layers (53 segments after the trunk's own routing at the top, 188 after the stage in r23), and the trunk repair brings the top to 119 and the slice to 4. Three attempts: holding the trunk in the flow's session crashed the router (r19); the trunk repair (s9, in the flow); holding the clean trunk nets through detailed routing from the DEF (trial, not adopted: 177 segments and 667 more design-rule markers). The nets that leave their layers are those whose own routing met the M5 straps and the M6 to M7 via arrays; giving the drops room there before the trunk is first routed has not been tried.
-- **Boundary check** (runs/s9_boundary_views.rst): each output carries one clock-to-output arc per corner, so hold at SS and setup at FF stay apart from flat timing, and the top's scan ports read against different reference registers in the check's two sessions. Two attempts so far (r19, s9).
+- **Boundary check** (runs/s9_boundary_views.rst, runs/s10_boundary_pair.rst): the four port gates join two registers, and every output pin's early and late arrivals differ, so one clock-to-output arc per output and corner cannot serve both hold at SS and setup at FF. Three attempts: r19, s9, and a trial on r23's databases in which an early and late view pair per corner, read as min and max, agrees with flat timing within 6.2 ps on every endpoint off the scan ports. The scan ports still differ, since the check's two sessions take different reference registers for the port budgets. Neither the pair nor a fixed reference register is in the flow yet.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command times a hardened block by one Liberty view per corner and does not judge flat timing, so its top run keeps the late arcs at SS and the early ones at FF, and reads hold at SS up to 64.5 ps and setup at FF up to 45.3 ps optimistic across slice pins. Our flat timing check (`make check-flat-timing`) stands in, and meets both (hold across slice pins at SS at least 28.5 ps, setup at FF at least 198.7 ps in r23).
 - **Repair cost:** the trunk repair took the top's hold at FF from +10.0 ps after the ECO to +2.9 ps in r23, with no timing repair after it; flat hold at FF is also +2.9 ps.
 - **ECO routing retry**: a stop on DRT-1231 is retried in the same session after the pin's net loses its wires; in r23 round 1 stopped twice and ended at 2,980 violations, which round 2's routing cleared. Routing again in a new session is the change to make.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
