@@ -95,6 +95,42 @@ leave their layers, whether the detailed routing stage or the trial
 routes them. Holding the others also cost 667 design-rule markers, since
 the router checks fewer rules against special wires (s9_trunk_hold.rst).
 
+A follow-up measurement asked whether more iterations of the trunk's own
+routing clear the violations that leave nets to the router. The top's
+global routing stage was run again from r23's ``9_cts.odb`` with
+``trunk_route_iterations`` at 20 in place of 3 (in a trial checkout, the one value changed in
+``flow/config/top_route.tcl``; the stage's other steps as in r23, no
+overflow):
+
+.. list-table:: The trunk's own routing on r23's top
+   :header-rows: 1
+
+   * - Figure
+     - 3 iterations (r23)
+     - 20 iterations (trial)
+   * - violations in its report
+     - 3,465
+     - 2,221
+   * - not against the window boxes alone
+     - 218
+     - 123
+   * - of them naming VDD or VSS
+     - 97
+     - 75
+   * - trunk nets named
+     - 107
+     - 71
+   * - trunk segments below M6 in ``10_grt.odb``
+     - 53 (10.0 um)
+     - 38 (9.3 um)
+   * - time, 8 threads
+     - 6.3 minutes
+     - 18.0 minutes
+
+More iterations clear a third of the trunk's violations, but most of those
+against the supply grid stay. The detailed routing stage was not run on
+the trial's database.
+
 Not adopted. The nets that the second attempt had to leave on their old
 routing met the M5 straps and the M6 to M7 via arrays beside the trunk
 columns, and here the nets that leave their layers are those whose own
