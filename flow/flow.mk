@@ -36,7 +36,7 @@ SLICE_SDC := $(FLOW)/sdc/swz_slice_func.sdc $(FLOW)/sdc/swz_environment.sdc
 TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
-.PHONY: slice-cts slice-route slice-gds slice-abstract-early timing-view-case trunk-splice-case
+.PHONY: slice-cts slice-route slice-gds slice-abstract-early slice-view-pair timing-view-case trunk-splice-case
 .PHONY: top-synth top-floorplan top-place top-ir top-sources ci-flow check-floorplan check-floorplan-cases
 .PHONY: top-cts top-route top-gds
 
@@ -121,6 +121,15 @@ slice-abstract: slice-route
 		$(SESSION) $(FLOW)/scripts/abstract.sh $(FLOW)/scripts/abstract.tcl $(FLOW)/scripts/timing_view.tcl \
 		$(FLOW)/config/route.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/final.odb
+
+# The view pair, early and late arcs at each corner, for the boundary check
+# and the hand-off. The top's flow and signoff read the views above.
+slice-view-pair: slice-abstract
+	$(slice_env) $(STAGE) view_pair $(SLICE_BUILD)/swz_slice_ff_late.lib \
+		bash $(FLOW)/scripts/view_pair.sh -- \
+		$(SESSION) $(FLOW)/scripts/view_pair.sh $(FLOW)/scripts/abstract.tcl $(FLOW)/scripts/timing_view.tcl \
+		$(FLOW)/config/route.tcl $(SLICE_SDC) $(SLICE_BUILD)/final.odb \
+		$(foreach corner,ss tt ff,$(SLICE_BUILD)/swz_slice_abstract_$(corner).spef)
 
 slice-abstract-early: slice-place
 	$(slice_env) $(STAGE) abstract_early $(SLICE_BUILD)/swz_slice_ff.lib \

@@ -34,7 +34,7 @@ verdict() {
 
 # Slice to GDS and its views, then its sign-off run, which the top's levels
 # check reads from build/signoff/swz_slice
-step slice_flow make slice-gds slice-abstract THREADS="$threads"
+step slice_flow make slice-gds slice-abstract slice-view-pair THREADS="$threads"
 step slice_signoff signoff run signoff/swz_slice.toml --record
 step slice_rules make slice-rules THREADS="$threads"
 

@@ -12,6 +12,20 @@ source $flow_dir/scripts/timing_view.tcl
 set ::timing_view 1
 set source $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
+
+# A view of the pair takes the early (min) or the late (max) clock-to-output
+# arcs at every corner, for a reader that loads the two by read_liberty -min
+# and -max. It is written from the final database on the parasitics that the
+# corner's own view was written on, and leaves out the LEF and the power.
+set arrival [expr {[info exists ::env(ABSTRACT_ARRIVAL)] ? $::env(ABSTRACT_ARRIVAL) : ""}]
+set view_name ${design}_[string tolower $corner]
+if {$arrival ne ""} {
+    if {$arrival ni {min max} || $source ne "final"} {
+        utl::error FLW 113 "a view of the pair needs ABSTRACT_ARRIVAL min or max and the final database"
+    }
+    dict set ::view_output_arrival $corner $arrival
+    append view_name _[dict get {min early max late} $arrival]
+}
 read_timing_views $corner
 read_db $build_dir/$source.odb
 
@@ -26,15 +40,21 @@ if {$source eq "final"} {
 
     # Extraction needs the cut resistances on the tech layers, where the
     # platform gives them only as set_layer_rc values (kohm in setRC.tcl)
-    foreach {cut ohms} $via_resistances {
-        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    if {$arrival eq ""} {
+        foreach {cut ohms} $via_resistances {
+            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+        }
+        extract_parasitics -ext_model_file $extraction_rules
     }
-    extract_parasitics -ext_model_file $extraction_rules
 
     # The extraction reaches the timer only through a SPEF. Without this
     # round trip every arc was written with no wire load (run r19).
     set spef $build_dir/${design}_abstract_[string tolower $corner].spef
-    write_spef $spef
+    if {$arrival eq ""} {
+        write_spef $spef
+    } elseif {![file exists $spef]} {
+        utl::error FLW 114 "no $spef from the corner's own view"
+    }
     read_spef $spef
     utl::teeStringBegin
     report_parasitic_annotation
@@ -51,15 +71,15 @@ if {$source eq "final"} {
     estimate_parasitics -placement
 }
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $arrival eq ""} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
-set library $build_dir/${design}_[string tolower $corner].lib
-write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $library
+set library $build_dir/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $design $library
 
 # Cell power at TT with the tool's default activity, for the top's IR
 # estimate. The macros are counted there by their own figures.
-if {$corner eq "TT"} {
+if {$corner eq "TT" && $arrival eq ""} {
     set scene [sta::cmd_scene]
     set total [lindex [sta::design_power $scene] 3]
     set macros 0.0

@@ -12,6 +12,8 @@ set view_input_slews {0 25 50 100 200 300 450 600}
 # A view holds one arc per output and signoff reads one view per corner. The
 # model's arc is the late one, which the top needs for setup at SS. At FF,
 # where the top's hold is critical, the arc is moved to the early arrival.
+# The view pair sets each corner to min for its early view and max for its
+# late one (abstract.tcl with ABSTRACT_ARRIVAL).
 set view_output_arrival {SS max TT max FF min}
 
 # Completes the view that write_timing_model wrote to path. The session's

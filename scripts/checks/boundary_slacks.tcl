@@ -1,10 +1,87 @@
 # Worst setup and hold slack of every endpoint reached across a block pin, in a flat or a block-view session
 
+# Port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival, which the SDC takes from the sign-off command). Flat, the
+# blocks' registers count towards that mean, and on the views they are
+# hidden, so the two sessions picked different registers, 14.8 ps apart at SS
+# (run r23, scan_out[30]). The view session writes the registers that it
+# picked to BOUNDARY_REFERENCES, and the flat session takes them from there:
+# after the SDC sources the helper, at_mean_arrival is replaced by one that
+# returns the view session's register for each clock.
 set session [expr {[info exists ::env(BOUNDARY_SESSION)] ? $::env(BOUNDARY_SESSION) : ""}]
+set references_file [expr {[info exists ::env(BOUNDARY_REFERENCES)] ? $::env(BOUNDARY_REFERENCES) : ""}]
+if {$references_file eq ""} {
+    puts "FAIL: BOUNDARY_REFERENCES is not set"
+    exit 1
+}
+
+proc boundary_reference {clock} {
+    set name [get_name [get_clocks $clock]]
+    if {![dict exists $::boundary_references $name]} {
+        error "the view session picked no reference register for clock $name"
+    }
+    set label [dict get $::boundary_references $name]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $label]]
+    if {[llength $pin] != 1} {
+        error "reference register pin $label of clock $name matches [llength $pin] pins"
+    }
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+}
+
+proc boundary_after_source {command code result op} {
+    if {[file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} boundary_reference
+        incr ::boundary_replaced
+    }
+}
+
 if {$session eq "flat"} {
+    if {![file exists $references_file]} {
+        puts "FAIL: no reference registers from the view session in $references_file"
+        exit 1
+    }
+    set boundary_references {}
+    set handle [open $references_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] ne ""} {
+            dict set boundary_references [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $handle
+    set boundary_replaced 0
+    trace add execution source leave boundary_after_source
     source [file join [file dirname [info script]] flat_design.tcl]
+    trace remove execution source leave boundary_after_source
+    if {$boundary_replaced == 0} {
+        fail "the SDC sourced no sdc.tcl, so the view session's reference registers were not taken"
+    }
+    dict for {clock label} $boundary_references {
+        if {![info exists ::clock_arrival::chosen($clock,$label)]} {
+            fail "the flat session took no reference register $label for clock $clock"
+        }
+    }
+    foreach key [array names ::clock_arrival::chosen] {
+        regexp {^([^,]+),(.*)$} $key -> clock label
+        if {![dict exists $boundary_references $clock] || [dict get $boundary_references $clock] ne $label} {
+            fail "the flat session took $label for clock $clock, not the view session's register"
+        }
+    }
+    puts "reference registers of the view session: $boundary_references"
 } elseif {$session eq "view"} {
+    file delete $references_file
     source [file join [file dirname [info script]] view_design.tcl]
+    if {![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0} {
+        fail "the SDC picked no reference register"
+    }
+    set handle [open $references_file w]
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        regexp {^([^,]+),(.*)$} $key -> clock label
+        puts $handle [list $clock $label]
+    }
+    close $handle
+    puts "reference registers: [array get ::clock_arrival::chosen]"
 } else {
     puts "FAIL: BOUNDARY_SESSION is '$session', neither flat nor view"
     exit 1

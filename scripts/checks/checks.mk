@@ -63,10 +63,11 @@ LIMIT_BOUNDARY_TOLERANCE_PS := 10
 .PHONY: check-sizes check-sizes-case check-latency check-latency-cases
 .PHONY: check-clock check-clock-slice check-clock-top check-clock-cases
 .PHONY: check-flat-timing check-flat-timing-case check-boundary check-boundary-case
+.PHONY: check-boundary-reference-case
 
 check-targets: check-sizes check-latency check-clock check-flat-timing check-boundary
 check-targets-cases: check-sizes-case check-latency-cases check-clock-cases check-flat-timing-case \
-	check-boundary-case
+	check-boundary-case check-boundary-reference-case
 
 # Runs a check on a bad input, which it must reject with the expected FAIL line:
 # $(call expect_failure,check,case,FAIL text,command)
@@ -211,15 +212,20 @@ check-flat-timing-case:
 # views as signoff times it, against flat
 top_view_env = VIEW_DESIGN=swz_top VIEW_NETLIST=$(CHECK_TOP_NETLIST) VIEW_BLOCKS="$(SLICE_INSTANCES)" \
 	BLOCK_CLOCK_PIN=sclk VIEW_LIBERTY_DIR=$(CHECKS_BUILD)/liberty
-# $(call boundary_sessions,corner,mode,slice view,slack and log base)
+# The view session reads the slice's view pair at the corner, the late view
+# for setup and the early one for hold, and writes the registers that the
+# port budgets count from; the flat session counts from the same ones.
+# $(call boundary_sessions,corner,mode,late view,early view,slack and log base)
 define boundary_sessions
-	rm -f $(4).views.txt $(4).flat.txt; \
-	{ $(top_view_env) BOUNDARY_SESSION=view BOUNDARY_SLACKS=$(4).views.txt VIEW_CORNER=$(1) VIEW_MODE=$(2) \
-		VIEW_SDC=flow/sdc/swz_top_$(2).sdc VIEW_BLOCK_LIBERTY=$(3) VIEW_PARASITICS=$(CHECK_TOP_PARASITICS)/$(1).spef \
-		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(4).views.log); } && \
-	{ $(top_flat_env) BOUNDARY_SESSION=flat BOUNDARY_SLACKS=$(4).flat.txt FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+	rm -f $(5).views.txt $(5).flat.txt $(5).references.txt; \
+	{ $(top_view_env) BOUNDARY_SESSION=view BOUNDARY_SLACKS=$(5).views.txt BOUNDARY_REFERENCES=$(5).references.txt \
+		VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=flow/sdc/swz_top_$(2).sdc \
+		VIEW_BLOCK_LATE=$(3) VIEW_BLOCK_EARLY=$(4) VIEW_PARASITICS=$(CHECK_TOP_PARASITICS)/$(1).spef \
+		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(5).views.log); } && \
+	{ $(top_flat_env) BOUNDARY_SESSION=flat BOUNDARY_SLACKS=$(5).flat.txt BOUNDARY_REFERENCES=$(5).references.txt \
+		FLAT_CORNER=$(1) FLAT_MODE=$(2) \
 		FLAT_SDC=flow/sdc/swz_top_$(2).sdc FLAT_PARASITICS=$(CHECKS_BUILD)/parasitics/$(1) \
-		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(4).flat.log); }
+		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(5).flat.log); }
 endef
 
 check-boundary:
@@ -229,22 +235,38 @@ check-boundary:
 		for mode in $(CHECK_BOUNDARY_MODES); do \
 		echo "== swz_top $$corner $$mode"; \
 		base=$(CHECKS_BUILD)/boundary/$${corner}_$$mode; \
-		view=$(CHECK_SLICE_VIEWS)/swz_slice_$$(echo $$corner | tr A-Z a-z).lib; \
-		{ $(call boundary_sessions,$$corner,$$mode,$$view,$$base); } || { failed=1; continue; }; \
+		view=$(CHECK_SLICE_VIEWS)/swz_slice_$$(echo $$corner | tr A-Z a-z); \
+		{ $(call boundary_sessions,$$corner,$$mode,$${view}_late.lib,$${view}_early.lib,$$base); } || \
+			{ failed=1; continue; }; \
 		tclsh $(CHECKS)/boundary_compare.tcl "$$corner $$mode" $$base.views.txt $$base.flat.txt \
 			$(LIMIT_BOUNDARY_TOLERANCE_PS) | tee $$base.compare.log; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	done; done; exit $$failed
 
-# The view's flt_valid arc 141 ps early, as r18's view had it for want of wire loads
+# The late view's flt_valid arc 141 ps early, as r18's view had it for want
+# of wire loads
 boundary_case = $(CHECKS_BUILD)/cases/boundary_early_arc
+boundary_case_early = $(CHECK_SLICE_VIEWS)/swz_slice_ss_early.lib
 check-boundary-case:
 	@mkdir -p $(boundary_case)
-	tclsh tests/cases/boundary_early_arc/edit_arc.tcl $(CHECK_SLICE_VIEWS)/swz_slice_ss.lib \
-		$(boundary_case)/swz_slice_ss.lib flt_valid -141
+	tclsh tests/cases/boundary_early_arc/edit_arc.tcl $(CHECK_SLICE_VIEWS)/swz_slice_ss_late.lib \
+		$(boundary_case)/swz_slice_ss_late.lib flt_valid -141
 	python3 $(CHECKS)/stitch_spef.py --block $(CHECK_SLICE_PARASITICS)/SS.spef --top $(CHECK_TOP_PARASITICS)/SS.spef \
 		--instances $(SLICE_INSTANCES) --out $(CHECKS_BUILD)/parasitics/SS
 	$(call expect_failure,boundary check,tests/cases/boundary_early_arc,FAIL: SS func setup: .* at u_registers.u_fault_queue,\
-		{ { $(call boundary_sessions,SS,func,$(boundary_case)/swz_slice_ss.lib,$(boundary_case)/SS_func); } && \
+		{ { $(call boundary_sessions,SS,func,$(boundary_case)/swz_slice_ss_late.lib,$(boundary_case_early),$(boundary_case)/SS_func); } && \
 		tclsh $(CHECKS)/boundary_compare.tcl "SS func" $(boundary_case)/SS_func.views.txt \
 		$(boundary_case)/SS_func.flat.txt $(LIMIT_BOUNDARY_TOLERANCE_PS); })
+
+# Reference registers that the flat session can't find, where it must stop
+# rather than count the port budgets from a register of its own
+boundary_reference_case = $(CHECKS_BUILD)/cases/boundary_unknown_reference
+check-boundary-reference-case:
+	@mkdir -p $(boundary_reference_case)
+	python3 $(CHECKS)/stitch_spef.py --block $(CHECK_SLICE_PARASITICS)/SS.spef --top $(CHECK_TOP_PARASITICS)/SS.spef \
+		--instances $(SLICE_INSTANCES) --out $(CHECKS_BUILD)/parasitics/SS
+	$(call expect_failure,boundary check,tests/cases/boundary_unknown_reference,FAIL: SDC .* reference register pin .* matches 0 pins,\
+		{ $(top_flat_env) BOUNDARY_SESSION=flat BOUNDARY_SLACKS=$(boundary_reference_case)/flat.txt \
+		BOUNDARY_REFERENCES=tests/cases/boundary_unknown_reference/references.txt FLAT_CORNER=SS FLAT_MODE=func \
+		FLAT_SDC=flow/sdc/swz_top_func.sdc FLAT_PARASITICS=$(CHECKS_BUILD)/parasitics/SS \
+		$(call flat_session,$(CHECKS)/boundary_slacks.tcl,$(boundary_reference_case)/flat.log); })

@@ -29,7 +29,8 @@ set corner [require VIEW_CORNER]
 set mode [require VIEW_MODE]
 set design [require VIEW_DESIGN]
 set netlist [require VIEW_NETLIST]
-set block_views [require VIEW_BLOCK_LIBERTY]
+set late_views [require VIEW_BLOCK_LATE]
+set early_views [require VIEW_BLOCK_EARLY]
 set parasitics [require VIEW_PARASITICS]
 set sdc_files [require VIEW_SDC]
 set blocks [require VIEW_BLOCKS]
@@ -66,12 +67,17 @@ foreach lib [concat [kit_libs $corner $place_vts] $macro_libs] {
     read_liberty $lib
 }
 
-# Block views
-foreach view $block_views {
-    if {![file exists $view]} {
-        fail "no block view $view"
+# Block views: a pair at the corner, the one with the late clock-to-output
+# arcs for setup and the one with the early arcs for hold. One view alone
+# holds one arc per output, which left hold at SS up to 64.5 ps and setup at
+# FF up to 45.3 ps optimistic against flat timing (run r23).
+foreach {side views} [list max $late_views min $early_views] {
+    foreach view $views {
+        if {![file exists $view]} {
+            fail "no block view $view"
+        }
+        read_liberty -$side $view
     }
-    read_liberty $view
 }
 
 # Netlist and parasitics of the level alone
