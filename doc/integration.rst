@@ -500,6 +500,15 @@ The views are built and never committed. In the table, ``LEVEL`` is
        ones at SS and TT and the early ones at FF. Supply pins are
        ``pg_pin`` groups. The top's models contain the slice's hand-off
        model of the same mode and corner.
+   * - timing pair
+     - ``LEVEL_MODE_CORNER_early.lib``, ``LEVEL_MODE_CORNER_late.lib``
+     - The same models with the early and with the late clock-to-output
+       arcs, each from a session of its own, for a reader that loads the
+       late one by ``read_liberty -max`` and the early one by
+       ``read_liberty -min``. The half on the corner's own side (late at
+       SS and TT, early at FF) equals the model above but for the
+       library's name. The top's halves contain the slice's half of the
+       same side.
    * - netlist
      - ``LEVEL.v``, ``LEVEL.pg.v``
      - Without and with supply pins. Taps and fillers have no signal pin and
@@ -549,8 +558,10 @@ second run with nothing changed took 7 s.
    make handoff-cases
 
 ``make handoff-cases`` makes bad copies of the slice's views (a LEF cut
-short, a SPEF left out, a SPEF without one net and a timing model cut
-short), and each must be rejected by the read-back.
+short, a SPEF left out, a SPEF without one net, a timing model cut short,
+the SS pair's halves swapped, and its early half replaced by the late one),
+and each must be rejected by the read-back. ``make signoff`` runs it after
+``make handoff``.
 
 Read-back
 ~~~~~~~~~
@@ -560,8 +571,9 @@ missing, cannot be read or gives a warning that is not expected. The timing
 figures are worst setup and hold slack per clock, from each group of input
 ports and to each group of output ports (``req``, ``l2``, ``axi`` and so on),
 at SS in each mode. The reference figures come from OpenROAD timing the
-final database with the same SPEF and SDC. The reports are in
-``build/handoff/readback``.
+final database with the same SPEF and SDC, the top with its slices' SS
+pair (late half by ``-max``, early half by ``-min``), as are the top's
+netlist read-backs. The reports are in ``build/handoff/readback``.
 
 .. list-table:: Read-back of each level
    :header-rows: 1
@@ -592,9 +604,18 @@ final database with the same SPEF and SDC. The reports are in
        without the reference pins, the derates and the exceptions on inner
        objects. Input setup and hold, and output setup, are compared.
      - 1 ps
+   * - SS timing pair
+     - OpenSTA, inside a wrapper, the late half by ``-max`` and the early
+       half by ``-min``
+     - As for the SS timing model, with output hold compared too.
+     - 1 ps
    * - TT and FF timing models
      - OpenSTA
      - The level's cell with every port of the netlist.
+     - exact
+   * - each half of the pair on the corner's own side
+     - ``diff``
+     - The corner's timing model but for the library's name.
      - exact
    * - netlist with supplies
      - OpenSTA
@@ -612,26 +633,29 @@ reference register read 32.6 ps early (runs/s9_boundary_views.rst). With
 the SPEF moved, every read-back of both levels passes in run r23, the top's
 wrapper on all 32 figures of each mode within its 25 ps tolerance.
 
-Three limits of the timing models matter to the chip. Each holds one
+Two limits of the timing models matter to the chip. Each model holds one
 clock-to-output delay per output, the late one at SS and TT and the early
-one at FF, so hold at the block's outputs at SS and TT, and setup from them
-at FF, must be timed on the netlist and SPEF. In run r23 the SS views read
-hold from the slice's outputs up to 64.5 ps too optimistic, and the FF
-views setup from them up to 45.3 ps. The bound on
-``srst_n`` and ``hrst_n`` in functional mode ignores clock latency, which
-the model's arcs, taken from its clock pin, cannot express, so the chip
-must keep those two exceptions from the hand-off SDC. The models have no driving cell at any input pin, and the chip adds its
-own driver.
+one at FF, so on a model alone hold at the block's outputs at SS and TT,
+and setup from them at FF, read optimistic: in run r23 the slice's SS
+model read hold from its outputs up to 64.5 ps too optimistic and its FF
+model setup up to 45.3 ps. The pair of each corner removes that: read the
+late half by ``read_liberty -max`` and the early half by ``read_liberty
+-min``. On the pair, the top's read-back at SS compares output hold too,
+within 1 ps (run r23's databases with the pair written by the flow of this
+record's commit; runs/s11_view_pair.rst). Second, the bound on ``srst_n``
+and ``hrst_n`` in functional mode ignores clock latency, which the models'
+arcs, taken from the clock pin, cannot express, so the chip must keep
+those two exceptions from the hand-off SDC. The models have no driving
+cell at any input pin, and the chip adds its own driver.
 
 Run r22's slice views were written with scalar input checks, without the
 derate and at zero slew, and our boundary check found them up to 78.8 ps
 optimistic at SS on 1,707 setup endpoints. With the tables above, in run
-r23, setup at SS agrees with flat timing within 10 ps apart from 64
-endpoints on the top's scan ports (worst +20.3 ps at ``scan_out[30]``),
-where the check's two sessions take different reference registers for the
-port budgets; hold at FF agrees apart from the same 64 (worst -13.3 ps). The one clock-to-output arc per output still leaves hold at SS and
-setup at FF apart from flat timing. The chip should time across the
-slice's pins on the netlist and SPEF.
+r23, one view per corner still left 1,795 setup and hold figures over
+10 ps in functional mode. With the slice's pair, and the check's two
+sessions counting the port budgets from the same register, all 3,293
+endpoints across the slice pins agree with flat timing within 6.2 ps at SS
+and FF in both modes on run r23's databases (runs/s11_view_pair.rst).
 
 What rests on estimates
 -----------------------

@@ -24,7 +24,8 @@ handoff_top = $(if $(filter swz_top,$(1)),$(2))
 .PHONY: handoff handoff-cases
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-layout-$(level) handoff-supplies-$(level) \
-		$(foreach mode,$(HANDOFF_MODES),handoff-readback-$(level)-$(mode)))
+		$(foreach mode,$(HANDOFF_MODES),handoff-readback-$(level)-$(mode) \
+		$(foreach corner,$(HANDOFF_CORNERS),handoff-pair-$(level)-$(mode)-$(corner))))
 	bash $(FLOW)/scripts/handoff_manifest.sh $(HANDOFF) $(BUILD)
 	@for report in $(READBACK)/*.txt; do \
 		case $$report in *_reference.txt) continue ;; esac; \
@@ -57,13 +58,14 @@ handoff-layout-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-views-sw
 		$(FLOW)/scripts/handoff_layout.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
 		$(HANDOFF)/$(1)/$(1).pg.v $(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice.gds)
 
-handoff-supplies-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-timing-swz_slice-func-ss)
+handoff-supplies-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-pair-swz_slice-func-ss)
 	mkdir -p $(READBACK)
 	$(call handoff_env,$(1)) HANDOFF_MODE=func HANDOFF_VIEW=supplies $(STAGE) supplies \
 		$(READBACK)/$(1)_func_supplies.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
 		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v \
-		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_func_ss.lib)
+		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_func_ss_late.lib \
+		$(HANDOFF)/swz_slice/swz_slice_func_ss_early.lib)
 endef
 
 # Timing view of one mode at one corner, and at SS the mode's SDC
@@ -76,41 +78,63 @@ handoff-timing-$(1)-$(2)-$(3): handoff-views-$(1) $(call handoff_top,$(1),handof
 		$(SESSION) $(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
 		$(FLOW)/sdc/swz_environment.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
 		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3).lib)
+
+# The view pair of the mode at the corner, early and late arcs, with the
+# half on the corner's own side compared with its view
+.PHONY: handoff-pair-$(1)-$(2)-$(3)
+handoff-pair-$(1)-$(2)-$(3): handoff-timing-$(1)-$(2)-$(3) $(call handoff_top,$(1),handoff-pair-swz_slice-$(2)-$(3))
+	$(call handoff_env,$(1)) SDC_FILE=$(FLOW)/sdc/$(1)_$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+		$(STAGE) pair_$(2)_$(3) $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_late.lib \
+		bash $(FLOW)/scripts/handoff_pair.sh -- \
+		$(SESSION) $(FLOW)/scripts/handoff_pair.sh $(FLOW)/scripts/handoff_pair_compare.sh \
+		$(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
+		$(FLOW)/sdc/swz_environment.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
+		$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib \
+		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3)_early.lib \
+		$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3)_late.lib)
 endef
 
-# Read-back against the database's own figures
+# Read-back against the database's own figures. The top reads its slices'
+# SS pair.
+slice_ss_pair = $(HANDOFF)/swz_slice/swz_slice_$(2)_ss_late.lib $(HANDOFF)/swz_slice/swz_slice_$(2)_ss_early.lib
 define handoff_readback
 .PHONY: handoff-reference-$(1)-$(2) handoff-readback-$(1)-$(2)
-handoff-reference-$(1)-$(2): handoff-timing-$(1)-$(2)-ss
+handoff-reference-$(1)-$(2): handoff-timing-$(1)-$(2)-ss $(call handoff_top,$(1),handoff-pair-swz_slice-$(2)-ss)
 	mkdir -p $(READBACK)
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=full $(STAGE) reference_$(2)_full \
 		$(READBACK)/$(1)_$(2)_full_reference.txt $(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_reference.tcl -- \
 		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl \
 		$(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
-		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_ss.lib)
+		$(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=boundary $(STAGE) reference_$(2)_boundary \
 		$(READBACK)/$(1)_$(2)_boundary_reference.txt $(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_reference.tcl -- \
 		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl \
 		$(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
-		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_ss.lib)
+		$(call handoff_top,$(1),$(slice_ss_pair))
 
-handoff-readback-$(1)-$(2): handoff-reference-$(1)-$(2) handoff-timing-$(1)-$(2)-tt handoff-timing-$(1)-$(2)-ff
+handoff-readback-$(1)-$(2): handoff-reference-$(1)-$(2) handoff-timing-$(1)-$(2)-tt handoff-timing-$(1)-$(2)-ff \
+		handoff-pair-$(1)-$(2)-ss
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=netlist $(STAGE) readback_$(2)_netlist \
 		$(READBACK)/$(1)_$(2)_netlist.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
 		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(2)_$(corner).lib) \
-		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_ss.lib)
+		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=wrapper $(STAGE) readback_$(2)_wrapper \
 		$(READBACK)/$(1)_$(2)_wrapper.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
 		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
-		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_ss.lib)
+		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=liberty $(STAGE) readback_$(2)_liberty \
 		$(READBACK)/$(1)_$(2)_liberty.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
 		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2)_ss.lib $(READBACK)/$(1)_$(2)_boundary.sdc \
 		$(READBACK)/$(1)_$(2)_boundary_reference.txt
+	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=pair $(STAGE) readback_$(2)_pair \
+		$(READBACK)/$(1)_$(2)_pair.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2)_ss_late.lib $(HANDOFF)/$(1)/$(1)_$(2)_ss_early.lib \
+		$(READBACK)/$(1)_$(2)_boundary.sdc $(READBACK)/$(1)_$(2)_boundary_reference.txt
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))

@@ -45,6 +45,7 @@ step top_rules make top-rules THREADS="$threads"
 
 # Hand-off views of both levels, each read back
 step handoff make handoff THREADS="$threads"
+step handoff_cases make handoff-cases THREADS="$threads"
 
 # Own checks on the final databases and signoff's layouts
 step gates make gates THREADS="$threads"

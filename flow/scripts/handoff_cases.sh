@@ -64,6 +64,25 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice_func_ss.lib") / 2)) \
     "$handoff/swz_slice/swz_slice_func_ss.lib" > "$file"
 expect_rejected $liberty readback $liberty liberty
 
+# The pair's halves swapped at SS: the early half stands where the late one,
+# which must equal the corner's own view, belongs
+pair=pair_halves_swapped
+prepare $pair
+rm "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
+sed '1s/swz_slice_func_ss_early/swz_slice_func_ss_late/' "$handoff/swz_slice/swz_slice_func_ss_early.lib" \
+    > "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
+expect_rejected $pair bash "$FLOW_DIR/scripts/handoff_pair_compare.sh" \
+    "$cases/$pair/swz_slice/swz_slice_func_ss.lib" "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
+
+# The pair's early half at SS replaced by its late half, under the early
+# half's library name: hold at the outputs then reads optimistic
+early=pair_early_half_late
+prepare $early
+rm "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
+sed '1s/swz_slice_func_ss_late/swz_slice_func_ss_early/' "$handoff/swz_slice/swz_slice_func_ss_late.lib" \
+    > "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
+expect_rejected $early readback $early pair
+
 if [ "$accepted" -gt 0 ]; then
     echo "handoff read-back accepted $accepted bad cases"
     exit 1

@@ -36,7 +36,7 @@ if {[llength $names] == 0} {
 
 # Wrapper with the same ports around one instance of the level
 set wrapper $readback/${design}_${mode}_$view.v
-if {$view in {wrapper liberty}} {
+if {$view in {wrapper liberty pair}} {
     set fh [open $wrapper w]
     puts $fh "module ${design}_wrapper ([join $names {, }]);"
     puts $fh [join $declarations "\n"]
@@ -49,8 +49,9 @@ suppress_msg 1212
 foreach lib [concat [kit_libs SS $place_vts] $macro_libs] {
     checked {} read_liberty $lib
 }
-if {$design eq "swz_top" && $view ne "liberty"} {
-    checked {} read_liberty $::env(SLICE_DIR)/swz_slice_${mode}_ss.lib
+if {$design eq "swz_top" && $view ni {liberty pair}} {
+    checked {} read_liberty -max $::env(SLICE_DIR)/swz_slice_${mode}_ss_late.lib
+    checked {} read_liberty -min $::env(SLICE_DIR)/swz_slice_${mode}_ss_early.lib
 }
 set report $readback/${design}_${mode}_$view.txt
 
@@ -117,8 +118,15 @@ if {$view eq "netlist"} {
     checked {} read_spef $spef
     set figures [dict merge [boundary_figures] [annotation_figures]]
     set failures [compare_figures $readback/${design}_${mode}_full_reference.txt $figures 25.0 {} $report]
-} elseif {$view eq "liberty"} {
-    checked {} read_liberty $views/${design}_${mode}_ss.lib
+} elseif {$view in {liberty pair}} {
+    # The pair's late half times setup and its early half hold, so hold at
+    # the outputs is compared too
+    if {$view eq "liberty"} {
+        checked {} read_liberty $views/${design}_${mode}_ss.lib
+    } else {
+        checked {} read_liberty -max $views/${design}_${mode}_ss_late.lib
+        checked {} read_liberty -min $views/${design}_${mode}_ss_early.lib
+    }
     checked {} read_verilog $wrapper
     checked {} link_design ${design}_wrapper
     checked {} read_sdc $readback/${design}_${mode}_boundary.sdc
@@ -129,6 +137,12 @@ if {$view eq "netlist"} {
         {^setup to clock } {the view holds no register-to-register path}
         {^hold to } {the view holds only the late clock-to-output delay, so hold at the outputs reads optimistic}
         annotated {the view holds no parasitics}
+    }
+    if {$view eq "pair"} {
+        set excluded {
+            {^(setup|hold) to clock } {the view holds no register-to-register path}
+            annotated {the view holds no parasitics}
+        }
     }
 
     # Ports under an exception (the reset pins' bound that ignores clock
@@ -188,7 +202,7 @@ if {$view eq "netlist"} {
     close $fh
     puts [join $lines "\n"]
 } else {
-    error "HANDOFF_VIEW is $view, not netlist, wrapper, liberty or supplies"
+    error "HANDOFF_VIEW is $view, not netlist, wrapper, liberty, pair or supplies"
 }
 
 set verdict pass

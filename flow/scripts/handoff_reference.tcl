@@ -9,13 +9,16 @@ set constraints $::env(HANDOFF_CONSTRAINTS)
 set readback $::env(READBACK_DIR)
 file mkdir $readback
 
+# The top times its slices on their SS pair, the late half for setup and
+# the early half for hold. On the late view alone, hold to the top's scan
+# outputs in shift mode read 14.6 ps optimistic (run r23's databases).
 source $platform_dir/liberty_suppressions.tcl
-set libs [concat [kit_libs SS $place_vts] $macro_libs]
-if {$design eq "swz_top"} {
-    lappend libs $::env(SLICE_DIR)/swz_slice_${mode}_ss.lib
-}
-foreach lib $libs {
+foreach lib [concat [kit_libs SS $place_vts] $macro_libs] {
     read_liberty $lib
+}
+if {$design eq "swz_top"} {
+    read_liberty -max $::env(SLICE_DIR)/swz_slice_${mode}_ss_late.lib
+    read_liberty -min $::env(SLICE_DIR)/swz_slice_${mode}_ss_early.lib
 }
 read_db $::env(HANDOFF_DB)
 

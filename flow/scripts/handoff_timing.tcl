@@ -10,13 +10,30 @@ set mode $::env(HANDOFF_MODE)
 set suffix [string tolower $::env(HANDOFF_CORNER)]
 set corner [string toupper $suffix]
 
+# A view of the pair takes the early (min) or the late (max) clock-to-output
+# arcs, for a reader that loads the two by read_liberty -min and -max; the
+# corner's own view takes the side in view_output_arrival. The top's half
+# reads the slice's half of the same side.
+set arrival [expr {[info exists ::env(HANDOFF_ARRIVAL)] ? $::env(HANDOFF_ARRIVAL) : ""}]
+set view_name ${design}_${mode}_$suffix
+set slice_view swz_slice_${mode}_$suffix
+if {$arrival ne ""} {
+    if {$arrival ni {min max}} {
+        utl::error FLW 115 "HANDOFF_ARRIVAL is '$arrival', neither min nor max"
+    }
+    dict set ::view_output_arrival $corner $arrival
+    set half [dict get {min early max late} $arrival]
+    append view_name _$half
+    append slice_view _$half
+}
+
 # Views at this corner
 # The top takes the slice's hand-off view of the same mode, since case
 # analysis on scan_en changes the slice's arcs.
 source $platform_dir/liberty_suppressions.tcl
 set libs [concat [kit_libs $corner $place_vts] $macro_libs]
 if {$design eq "swz_top"} {
-    lappend libs $::env(SLICE_DIR)/swz_slice_${mode}_$suffix.lib
+    lappend libs $::env(SLICE_DIR)/$slice_view.lib
 }
 foreach lib $libs {
     read_liberty $lib
@@ -40,9 +57,9 @@ read_constraints
 # twice, so the SPEF is read again.
 read_spef $out/${design}_$suffix.spef
 
-set library $out/${design}_${mode}_$suffix.lib
-write_timing_model -library_name ${design}_${mode}_$suffix -cell_name $design $library
-if {$corner eq "SS"} {
+set library $out/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $design $library
+if {$corner eq "SS" && $arrival eq ""} {
     write_sdc -no_timestamp $out/${design}_$mode.sdc
 }
 finish_timing_view $library $corner
