@@ -10,8 +10,9 @@ on the west edge, and the east edge has no pins. The ``sclk`` pin sits at
 the centre of the north edge. Every port is registered inside the block.
 The ports, words and registers are defined in the interface specification,
 and the floorplan and clocking in the plan. These notes give what the chip
-needs around them. Pin positions and grid counts were read from the routed
-database of run r18.
+needs around them. Pin positions, bump sites and grid counts are those of
+run r23's routed database, as ``make integration-figures``
+(``flow/scripts/integration_figures.tcl``) prints them.
 
 Pins
 ----
@@ -305,7 +306,7 @@ these sites, with the current entering across each bump's width, so the
 chip's bumps or grid must feed the block's M9 straps at these sites. Any
 drop above them is the chip's.
 
-.. list-table:: Bump sites (run r18, um)
+.. list-table:: Bump sites (run r23, um)
    :header-rows: 1
 
    * - Net
@@ -326,7 +327,7 @@ Each site is 16 um wide. Under each bump column lie four M9 straps of
 (``signoff/swz_top.sources.toml``, written by ``make top-sources``). The
 rest of the grid is:
 
-.. list-table:: Top grid (run r18)
+.. list-table:: Top grid (run r23)
    :header-rows: 1
 
    * - Layer

@@ -160,3 +160,24 @@ handoff-wrapper-case:
 	else \
 		echo "wrapper read-back rejected tests/cases/wrapper_spef_without_ports, as it must: $$(head -n 1 $$log)"; \
 	fi
+
+# Pin, bump-site and top-grid figures of the integration notes, read from the
+# top's final database as it stands
+INTEGRATION_DB ?= $(BUILD)/swz_top/final.odb
+INTEGRATION_BUMPS ?= $(dir $(INTEGRATION_DB))
+INTEGRATION_FIGURES ?= $(BUILD)/integration/figures.txt
+integration_figures = INTEGRATION_DB=$(1) INTEGRATION_BUMPS=$(2) \
+	$(HANDOFF_OPENROAD) $(FLOW)/scripts/integration_figures.tcl
+
+.PHONY: integration-figures integration-figures-case
+integration-figures:
+	@mkdir -p $(dir $(INTEGRATION_FIGURES))
+	@$(call integration_figures,$(INTEGRATION_DB),$(INTEGRATION_BUMPS)) | tee $(INTEGRATION_FIGURES); \
+		exit $${PIPESTATUS[0]}
+
+# The slice's database in place of the top's, with pins on one edge and a grid
+# up to M6
+INTEGRATION_CASE_DB ?= $(BUILD)/swz_slice/final.odb
+integration-figures-case:
+	$(call expect_failure,integration figures,tests/cases/integration_slice_database,FAIL: VDD has no special wire on M9,\
+		$(call integration_figures,$(INTEGRATION_CASE_DB),$(dir $(INTEGRATION_CASE_DB))))

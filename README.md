@@ -77,6 +77,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
 | `make check-targets`, `make check-targets-cases` | instance counts, SLVT share, utilization, outline and channels, hit latency, flat insertion delay and clock slew, flat timing, the slice views against flat timing, and their bad inputs |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, each read back, with a manifest (doc/integration.rst) |
+| `make integration-figures`, `make integration-figures-case` | the pin, bump-site and top-grid figures of the integration notes from the top's final database, in `build/integration/figures.txt`, and the slice's database, which it must reject |
 | `make mutant-proofs` | the SBY proofs behind the slice mutants that the testbench cannot kill, and the mutated copies that must fail |
 | `make coverage` | signoff's line and branch coverage of the RTL |
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
