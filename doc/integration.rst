@@ -21,8 +21,8 @@ All 1,801 pins are signal pins on the die edge, 0.192 um apart within each
 group. Pins on the north and south edges are M5 rectangles of 0.024 by
 0.192 um, and pins on the west edge are M4 rectangles of 0.192 by 0.024 um.
 Within a group the
-pins follow their names in dictionary order, so a bus runs from bit 0 at
-the west (or south) end to its top bit, and the scalar pins of a lane
+pins follow the Order column of the tables below, so a bus runs from bit 0
+at the west (or south) end to its top bit, and the scalar pins of a lane
 follow its data bits. The positions below are pin centres in the block's
 coordinates, with the origin at the south-west corner of the die.
 
@@ -490,7 +490,7 @@ The views are built and never committed. In the table, ``LEVEL`` is
        that the block uses (``write_abstract_lef -bloat_occupied_layers``).
        The slice's supply pins are its M6 lines. The top's database has no
        supply pins, so its abstract marks its M9 straps as ``VDD`` and
-       ``VSS``, 45 straps each, under the bump columns given in Power.
+       ``VSS``, 44 straps each, under the bump columns given in Power.
    * - timing
      - ``LEVEL_MODE_CORNER.lib``
      - A timing model (``write_timing_model``) of each mode at each corner,
