@@ -258,4 +258,9 @@ from an empty build folder with that flow, and the release bars
 (r23_release.rst); session s10 (no table row) tried holding the trunk
 through the top's detailed routing on r23's global-routed top
 (s10_trunk_held_route.rst) and an early and late slice view pair per
-corner on r23's databases (s10_boundary_pair.rst).
+corner on r23's databases (s10_boundary_pair.rst); session s11 (no table
+row) moved the trunk cells off the M5 straps and cut the dense M7 strips
+back to the slices, through the top's routing stages from r23's clock tree
+(s11_trunk_drops.rst, trial, not in the flow), and took the slice's view
+pair into the flow, the boundary check and the hand-off
+(s11_view_pair.rst).
