@@ -168,6 +168,36 @@ iteration 4 to 64: shorts and end-of-line spacing on M2 to M4 between 274
 signal nets, 310 of them in the spine above slice 6 (x = 230 to 270 um,
 y = 100 to 120 um). We have not found why.
 
+The ECO's routing stall
+-----------------------
+
+Round 2's routing was run again on a copy of trial 2's database before it
+(``12_eco_setup_2.odb``), through the same steps of ``top_eco.tcl``'s route
+pass, with the wires of the net on the DRT-1231 pin (``net13041``)
+destroyed first and one ``detailed_route`` in a fresh session, with no
+retry (``s11_trunk_drops/eco_route_fresh_tail.tcl`` after lines 1 to 360 of
+the trial's ``top_eco.tcl``, run by ``s11_trunk_drops/run_fresh.sh``, 7
+threads, 711 s). DRT-1231 did not come back, and the violations went 1,765,
+142, 49, 5, 4, 4 and 0 at iteration 6.
+
+The flow's own route pass, run again on the same copy as a control, stopped
+on DRT-1231 at 467 violations, and its retry in the same session began
+with those 467: every later count is the fresh run's plus 467 (iteration
+0 ended at 2,232 = 1,765 + 467), and from iteration 4 on it held at 467
+with nothing to route (0 s an iteration), as in the trial. Its report is
+byte for byte the trial's. ``drt::check_drc`` over the whole die finds the
+same 205 markers in the fresh database and in the trial's, and 5 more
+same-net M3 markers in the trial's; neither has a short, where the 467
+hold 231. So the 467 are the stopped attempt's markers carried into the
+retry, not wires, and the same holds for the counts after a DRT-1231 retry
+in r23 (round 1's 2,980) and in trial 2's round 1 (1,452). Of the 467, one
+lies on a cut M7 span and none within 1 um of a moved clock cell; the box
+where they cluster is where the ECO resizes cells in r23 too.
+
+The fix is to route in a new session after a DRT-1231 stop, which the
+README lists as an open item. No trunk repair, final timing or sign-off
+was run on the fresh database.
+
 What was not run
 ----------------
 
