@@ -686,24 +686,30 @@ does not judge, since stock blocks break them too.
 Status
 ------
 
-Both levels pass the sign-off command in run r23 (runs/r23_release.rst),
-with and without the release bars, and every view above is built and read
-back. The block is not yet signed off, because two of our own checks still
-fail, and release 1.0 has not been declared. The README's table holds the
-measured results against the targets, and each open item stands in
-``signoff/pending`` with its figure. These open items matter to the chip:
+In run r25 (runs/r25_release.rst) the slice passes the sign-off command,
+with and without the release bars, and the top fails it on slack: setup at
+SS misses by 42.5 ps on ``scan_in[12]`` to ``u_slice3/scan_in[0]`` and hold
+at FF by 0.9 ps (runs/s11_r25_top_setup.rst). Both levels passed it in run
+r23 (runs/r23_release.rst) with the same flow. Every view above is built
+and read back in r25. The block is not signed off, and release 1.0 has not
+been declared. The README's table holds the measured results against the
+targets, and each open item stands in ``signoff/pending`` with its figure.
+These open items matter to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run r23
+     - Run r25
+   * - top timing
+     - setup at SS -42.5 ps on the ``scan_in[12]`` path into slice 3, a
+       wire that is 384 um long with 618.6 ps of slew at the slice pin;
+       hold at FF -0.9 ps on one crossbar scan path
    * - clock trunk below the trunk layers
-     - 119 segments (59.3 um) below M6 in the top and 4 (2.7 um) below M5
+     - 144 segments (64.8 um) below M6 in the top and 4 (2.7 um) below M5
        in the slice, after the trunk repair; the reserved tracks and the
        padding are clean
    * - slice timing views against flat timing
-     - hold at SS up to 64.5 ps (1,343 endpoints) and setup at FF up to
-       45.3 ps (324 endpoints) apart on the slice's outputs, and 64
-       endpoints on the top's scan ports at SS setup and FF hold; flat
-       timing meets setup (+9.7 ps at SS) and hold (+2.9 ps at FF)
+     - closed: with the pair, every endpoint across slice pins within
+       6.8 ps at SS and FF; a single view per corner, as the sign-off
+       command reads it, keeps the one-arc limits given under Read-back

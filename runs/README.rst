@@ -233,6 +233,16 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean, no open net, at both levels
      - slice 23,039; top 49,122 instances, 448.4 x 254.6 um
      - cbbb116
+   * - r25
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at 776e22e, with the slice's view pair), its driver stopped in the top's global routing and make signoff started again at c42826b once the top's flow had ended, every flow stage then up to date (slice signoff: PASS; top signoff: FAIL on slack)
+     - both levels: detailed route, ECO, trunk repair, GDS, signoff, hand-off with the view pair
+     - slice +6.7; top -42.5 (signoff), -36.5 (flow), on scan_in[12] into u_slice3
+     - top -42.5
+     - slice +2.9 ps at FF; top -0.9 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, no open net, at both levels
+     - slice 23,039; top 49,017 instances, 448.4 x 254.6 um
+     - 776e22e (flow), c42826b (signoff, checks, hand-off)
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -261,6 +271,7 @@ through the top's detailed routing on r23's global-routed top
 corner on r23's databases (s10_boundary_pair.rst); session s11 (no table
 row) moved the trunk cells off the M5 straps and cut the dense M7 strips
 back to the slices, through the top's routing stages from r23's clock tree
-(s11_trunk_drops.rst, trial, not in the flow), and took the slice's view
+(s11_trunk_drops.rst, trial, not in the flow), took the slice's view
 pair into the flow, the boundary check and the hand-off
-(s11_view_pair.rst).
+(s11_view_pair.rst), built run r25 (r25_release.rst) and traced its top's
+setup miss (s11_r25_top_setup.rst).

@@ -1,5 +1,5 @@
 Slice view pair in the flow, the boundary check and the hand-off (s11)
-=====================================================================
+======================================================================
 
 This record takes the trial of s10_boundary_pair.rst into the flow. It was
 run on run r23's databases (runs/r23_release.rst) with the scripts of the
