@@ -642,8 +642,7 @@ model read hold from its outputs up to 64.5 ps too optimistic and its FF
 model setup up to 45.3 ps. The pair of each corner removes that: read the
 late half by ``read_liberty -max`` and the early half by ``read_liberty
 -min``. On the pair, the top's read-back at SS compares output hold too,
-within 1 ps (run r23's databases with the pair written by the flow of this
-record's commit; runs/s11_view_pair.rst). Second, the bound on ``srst_n``
+within 1 ps (runs/s11_view_pair.rst on run r23's databases, and run r25). Second, the bound on ``srst_n``
 and ``hrst_n`` in functional mode ignores clock latency, which the models'
 arcs, taken from the clock pin, cannot express, so the chip must keep
 those two exceptions from the hand-off SDC. The models have no driving
@@ -656,7 +655,8 @@ r23, one view per corner still left 1,795 setup and hold figures over
 10 ps in functional mode. With the slice's pair, and the check's two
 sessions counting the port budgets from the same register, all 3,293
 endpoints across the slice pins agree with flat timing within 6.2 ps at SS
-and FF in both modes on run r23's databases (runs/s11_view_pair.rst).
+and FF in both modes on run r23's databases (runs/s11_view_pair.rst), and
+within 6.8 ps in run r25 (runs/r25_release.rst).
 
 What rests on estimates
 -----------------------
