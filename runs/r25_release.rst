@@ -58,9 +58,13 @@ c42826b.
      - 09:00
      - FAIL: 144 trunk segments below M6 (64.8 um), padding 0, reserved
        tracks 0
-   * - hand-off views and read-back, then the later steps
-     - from 09:01
-     - see below
+   * - hand-off views and read-back, their bad copies, scan shift and
+       four-state reset, own targets and their bad cases, rules-check
+       cases, mutant proofs
+     - 09:01 to 10:09
+     - see below; the summary reads ``release: 9 steps passed, 4 failed``
+       (the two rules checks, the top's sign-off and ``check-targets``, on
+       flat timing)
 
 The top's flow timing after the ECO and the trunk repair
 (``flow/scripts/top_sta.sh``, runs/excerpts/swz_top_r25_flow.txt), ps:
@@ -127,8 +131,9 @@ Our own checks
 ``make -k check-targets THREADS=7`` ran on the run's databases and
 sign-off layouts at c42826b beside the hand-off step, with its own output
 folder (``CHECKS_BUILD=build/checks_parallel``), so that its results were
-in before the session's end; ``scripts/signoff.sh`` runs the same target
-after the hand-off (runs/excerpts/swz_r25_own_checks.txt).
+in early; ``scripts/signoff.sh`` then ran the same target after the
+hand-off with the same results (the boundary check and flat timing lines
+agree), and every later step (runs/excerpts/swz_r25_own_checks.txt).
 
 .. list-table::
    :header-rows: 1
