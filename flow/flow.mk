@@ -229,7 +229,8 @@ top-route: top-cts
 	$(top_env) $(STAGE) 10_grt $(TOP_BUILD)/10_grt.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/top_global_route.tcl 10_grt -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_global_route.tcl \
-		$(FLOW)/scripts/trunk_route.tcl $(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
+		$(FLOW)/scripts/trunk_route.tcl $(FLOW)/scripts/trunk_cells.tcl \
+		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
 		$(TOP_SDC) $(TOP_TIMING) \
 		$(TOP_BUILD)/9_cts.odb
 	@cat $(TOP_BUILD)/reports/10_grt.txt $(TOP_BUILD)/reports/10_grt.clock.txt

@@ -8,8 +8,12 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 out=build/release
 mkdir -p "$out"
-results=()
-failed=0
+rm -f "$out"/*.result
+
+# Each step leaves its verdict line in its own file, so that steps can run
+# side by side; the summary lists them in this order.
+order=(slice_flow slice_signoff slice_rules top_flow top_signoff top_rules handoff handoff_cases
+       gates targets targets_cases rules_cases proofs)
 
 step() {
     local name=$1
@@ -18,12 +22,11 @@ step() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" >"$log" 2>&1; then
-        results+=("$name: pass ($((SECONDS - start)) s)")
+        echo "$name: pass ($((SECONDS - start)) s)" > "$out/$name.result"
     else
-        failed=$((failed + 1))
-        results+=("$name: FAIL ($((SECONDS - start)) s), see $log")
+        echo "$name: FAIL ($((SECONDS - start)) s), see $log" > "$out/$name.result"
     fi
-    tail -n 3 "$log" | sed 's/^/   | /'
+    tail -n 3 "$log" | sed "s/^/   | $name: /"
 }
 
 # signoff's own verdict line; OPEN counts as a pass of the step only in the
@@ -32,31 +35,42 @@ verdict() {
     grep -E '^SIGNOFF ' "$out/$1.log" | tail -n 1
 }
 
-# Slice to GDS and its views, then its sign-off run, which the top's levels
-# check reads from build/signoff/swz_slice
+# Slice to GDS and its views. Its sign-off run, which the top's levels check
+# reads from build/signoff/swz_slice, goes on beside the top's flow.
 step slice_flow make slice-gds slice-abstract slice-view-pair THREADS="$threads"
-step slice_signoff signoff run signoff/swz_slice.toml --record
-step slice_rules make slice-rules THREADS="$threads"
+( step slice_signoff signoff run signoff/swz_slice.toml --record
+  step slice_rules make slice-rules THREADS="$threads" ) &
+slice_checks=$!
 
-# Top to GDS and its sign-off run
+# Top to GDS
 step top_flow make top-gds top-sources THREADS="$threads"
-step top_signoff signoff run signoff/swz_top.toml --record
-step top_rules make top-rules THREADS="$threads"
+wait "$slice_checks"
 
-# Hand-off views of both levels, each read back
-step handoff make handoff THREADS="$threads"
-step handoff_cases make handoff-cases THREADS="$threads"
-
-# Own checks on the final databases and signoff's layouts
-step gates make gates THREADS="$threads"
-step targets make -k check-targets THREADS="$threads"
-step targets_cases make check-targets-cases THREADS="$threads"
-step rules_cases make check-rules-cases THREADS="$threads"
-step proofs make mutant-proofs
+# Three chains side by side on the final databases. check-targets reads the
+# sign-off runs' netlists and parasitics, so it follows the top's sign-off.
+( step top_signoff signoff run signoff/swz_top.toml --record
+  step targets make -k check-targets THREADS="$threads"
+  step targets_cases make check-targets-cases THREADS="$threads" ) &
+( step handoff make handoff THREADS="$threads"
+  step handoff_cases make handoff-cases THREADS="$threads" ) &
+( step top_rules make top-rules THREADS="$threads"
+  step gates make gates THREADS="$threads"
+  step rules_cases make check-rules-cases THREADS="$threads"
+  step proofs make mutant-proofs ) &
+wait
 
 echo
-printf '%s\n' "${results[@]}"
+failed=0
+for name in "${order[@]}"; do
+    if [ -f "$out/$name.result" ]; then
+        cat "$out/$name.result"
+        grep -q ": pass (" "$out/$name.result" || failed=$((failed + 1))
+    else
+        echo "$name: FAIL, no result"
+        failed=$((failed + 1))
+    fi
+done
 echo "swz_slice: $(verdict slice_signoff)"
 echo "swz_top: $(verdict top_signoff)"
-echo "release: $((${#results[@]} - failed)) steps passed, $failed failed"
+echo "release: $((${#order[@]} - failed)) steps passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,6 +24,13 @@ set trunk_window 0.27
 set trunk_window_strip 0.036
 set trunk_route_iterations 3
 
+# Trunk pins are kept this far from the M5 strap pairs, moving their cells
+# at most this many sites along the row. In run r23, 94 of the 97 violations
+# of the trunk's own routing against the supply lay within 0.6 um of a trunk
+# pin closer than 0.27 um to a strap.
+set trunk_strap_clearance 0.2
+set trunk_move_sites 40
+
 # Filler cells once routing is done, in each Vt, as in the slice
 set fill_cells {}
 foreach vt {L R SL} {

@@ -16,6 +16,12 @@ set view_input_slews {0 25 50 100 200 300 450 600}
 # late one (abstract.tcl with ABSTRACT_ARRIVAL).
 set view_output_arrival {SS max TT max FF min}
 
+# Slew limit on every input pin (ps), the kit cells' default_max_transition.
+# write_timing_model gives the pins none, so the top's repairs never saw a
+# slice pin: run r25 reached u_slice3/scan_in[0] with 618.6 ps and missed
+# setup by 42.5 ps there.
+set view_input_max_transition 320
+
 # Completes the view that write_timing_model wrote to path. The session's
 # constraints change for the measurements, so this comes last.
 proc finish_timing_view {path corner} {
@@ -76,7 +82,8 @@ proc finish_timing_view {path corner} {
     set fh [open $path]
     set text [read $fh]
     close $fh
-    if {[catch {rewrite_timing_view $text $clocks $derated $nominal $shifts $::view_input_slews} text]} {
+    if {[catch {rewrite_timing_view $text $clocks $derated $nominal $shifts $::view_input_slews \
+            $::view_input_max_transition} text]} {
         utl::error FLW 112 "$path: $text"
     }
     set fh [open $path w]
@@ -122,7 +129,7 @@ proc view_number {value} {
 # arcs. A check value becomes the model's nominal one plus the change of the
 # pin's slack from nominal at zero slew to derated at each slew. Plain Tcl,
 # so that a bad model can be tried on it alone.
-proc rewrite_timing_view {text clocks derated nominal shifts slews} {
+proc rewrite_timing_view {text clocks derated nominal shifts slews {max_transition ""}} {
     set template input_slew_check
     set inserted 0
     set index [join [lmap slew $slews {format %.5f $slew}] ", "]
@@ -133,6 +140,7 @@ proc rewrite_timing_view {text clocks derated nominal shifts slews} {
     set checks 0
     set moved 0
     set pending ""
+    set limited 0
     foreach line [split $text "\n"] {
         if {[regexp {^\s*cell \(} $line] && !$inserted} {
             lappend lines "  lu_table_template($template) \{" \
@@ -203,12 +211,21 @@ proc rewrite_timing_view {text clocks derated nominal shifts slews} {
             incr moved
         }
         lappend lines $line
+
+        # Slew limit of an input pin or bus
+        if {$max_transition ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+            lappend lines "${indent}max_transition : $max_transition;"
+            incr limited
+        }
     }
     if {!$inserted} {
         error "the model has no cell group"
     }
     if {$checks == 0} {
         error "the model has no input check"
+    }
+    if {$max_transition ne "" && $limited == 0} {
+        error "the model has no input pin for the slew limit"
     }
     if {[dict size $shifts] > 0 && $moved == 0} {
         error "the model has no clock-to-output arc"

@@ -325,7 +325,12 @@ foreach net [$block getNets] {
 
 report_top_clock_tree 9_cts_before_repair
 
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+# No buffer removal: the resizer's UnbufferMove checks fanout and
+# capacitance but not slew. In run r25 it took the three repeaters off
+# scan_in[12]'s 384 um wire into u_slice3 (RSZ-0059), which then reached
+# the slice pin with 618.6 ps and missed setup by 42.5 ps.
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+    -skip_buffer_removal
 # At the cap the repair stops with RSZ-0060 and keeps the buffers it placed.
 # Any hold misses left are reported.
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
@@ -333,7 +338,9 @@ if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_m
     utl::warn FLW 74 "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring at the top: from byte-equal inputs it mirrored
+# 15,001, 15,000 and 14,999 cells in three runs of this stage (runs r23, r25
+# and two copies), and the top's routing then parted (run r25's setup miss).
 check_placement -verbose -report_file_name $report_dir/9_check_placement.txt
 check_macros
 global_connect

@@ -2,8 +2,29 @@
 # Top timing ECO in two rounds
 set -euo pipefail
 
-rm -f "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
+rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
     "$BUILD_DIR"/reports/12_eco_round_*.txt "$BUILD_DIR"/reports/12_eco_before_*.clock.txt
+# A route pass that stops on DRT-1231 names its nets in the access file and
+# runs again in a new session, which clears their wires first (top_eco.tcl)
+route_pass() {
+    local access=$BUILD_DIR/12_eco_access_nets_$ECO_ROUND.txt
+    rm -f "$access"
+    local attempt=0
+    while true; do
+        local count=0
+        [ -f "$access" ] && count=$(wc -l < "$access")
+        if ECO_PASS=route ECO_ACCESS_NETS=$access ECO_CLEAR_NETS="$(cat "$access" 2>/dev/null || true)" "$@"; then
+            return 0
+        fi
+        attempt=$((attempt + 1))
+        if [ ! -f "$access" ] || [ "$(wc -l < "$access")" -le "$count" ] || [ "$attempt" -gt 4 ]; then
+            echo "ECO round $ECO_ROUND: route pass failed (attempt $attempt)" >&2
+            return 1
+        fi
+        echo "ECO round $ECO_ROUND: route pass stopped on DRT-1231, again in a new session (attempt $attempt)"
+    done
+}
+
 input=11_drt
 for round in 1 2; do
     last=$((round == 2 ? 1 : 0))
@@ -20,11 +41,11 @@ for round in 1 2; do
     ECO_PASS=setup ECO_STEP=check ECO_INPUT=12_eco_fix_$round ECO_OUTPUT=12_eco_setup_$round \
         openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
     if [ "$last" = 1 ]; then
-        ECO_PASS=route ECO_INPUT=12_eco_setup_$round ECO_OUTPUT=12_eco_routed \
-            bash "$FLOW_DIR/scripts/openroad_stage.sh" "$FLOW_DIR/scripts/top_eco.tcl" final
+        ECO_INPUT=12_eco_setup_$round ECO_OUTPUT=12_eco_routed \
+            route_pass bash "$FLOW_DIR/scripts/openroad_stage.sh" "$FLOW_DIR/scripts/top_eco.tcl" final
     else
-        ECO_PASS=route ECO_INPUT=12_eco_setup_$round ECO_OUTPUT=12_eco_routed_$round \
-            openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
+        ECO_INPUT=12_eco_setup_$round ECO_OUTPUT=12_eco_routed_$round \
+            route_pass openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/top_eco.tcl"
         input=12_eco_routed_$round
     fi
 done

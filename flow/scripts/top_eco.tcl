@@ -13,6 +13,12 @@ source $flow_dir/scripts/top_eco_repairs.tcl
 # routing to -15.9 ps after it.
 set eco_top_setup_margin 20.0
 
+# The top repairs hold with a larger margin than the slice, because the trunk
+# repair after the ECO reroutes clock nets. In run r25 it moved a launch
+# clock 9.3 ps earlier and its capture 2.6 ps later, and an FF hold path went
+# from +10.9 ps to -0.9 ps.
+set eco_hold_margin 20.0
+
 set pass $::env(ECO_PASS)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_before.spef"}]
 set cells_file $build_dir/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "12_eco_cells.txt"}]
@@ -371,24 +377,41 @@ puts "ECO: [llength $strips] strips beside the slices while routing"
 #
 # Detailed routing can stop with DRT-1231 on a pin without an access point,
 # even on a net that the ECO did not touch (u_crossbar.u_x1_0.entry1[41]_reg/SI
-# in a trial on run r21's routed top). That net loses its wires and the
-# routing starts again, up to eco_access_retries times.
-set eco_access_retries 4
-for {set attempt 0} {1} {incr attempt} {
-    file delete -force $report_dir/12_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/12_drc.rpt \
-        -droute_end_iter $detail_route_iterations -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# in a trial on run r21's routed top). The pins' nets are written to
+# ECO_ACCESS_NETS and the session stops; top_eco.sh starts the pass again in
+# a new session, which clears those nets' wires before routing. A retry in
+# the same session began with the stopped attempt's markers and held at 467
+# violations, where a new session on the same database routed to none
+# (trial s11 on run r23's top).
+set access_file [expr {[info exists ::env(ECO_ACCESS_NETS)] ? $::env(ECO_ACCESS_NETS) : ""}]
+if {[info exists ::env(ECO_CLEAR_NETS)]} {
+    foreach name [split [string trim $::env(ECO_CLEAR_NETS)]] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 108 "no net $name to clear for DRT-1231"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend lines "ECO round $round: $name cleared before routing (DRT-1231 in an earlier session)"
     }
+}
+file delete -force $report_dir/12_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/12_drc.rpt \
+    -droute_end_iter $detail_route_iterations -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $eco_access_retries} {
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $access_file eq ""} {
         puts $::errorInfo
         write_db $build_dir/12_eco_route_error.odb
         utl::error FLW 105 "detailed routing stopped: $message; the database is in 12_eco_route_error.odb"
     }
+    set fh [open $access_file a]
     foreach {match pin} $pins {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -396,12 +419,11 @@ for {set attempt 0} {1} {incr attempt} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             utl::error FLW 108 "no pin $pin for DRT-1231"
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend lines "ECO round $round: routing stopped on $pin (DRT-1231), [$net getName] cleared"
+        puts $fh [[$iterm getNet] getName]
+        puts "ECO round $round: routing stopped on $pin (DRT-1231)"
     }
+    close $fh
+    utl::error FLW 109 "detailed routing stopped on DRT-1231; the nets are in $access_file for a new session"
 }
 foreach strip $strips {
     odb::dbObstruction_destroy $strip

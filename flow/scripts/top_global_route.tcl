@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 source $flow_dir/scripts/trunk_route.tcl
+source $flow_dir/scripts/trunk_cells.tcl
 
 set ::clock_tree_built 1
 read_top_corner_views
@@ -60,13 +61,21 @@ report_top_clock_tree 10_grt_before_repair
 # Repair with the routes' parasitics, as in the slice. The hold repair stops
 # at its cap (RSZ-0060) and keeps what it placed.
 repair_design -max_utilization 80 -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+# No buffer removal: the resizer's UnbufferMove checks fanout and
+# capacitance but not slew. In run r25 it took the three repeaters off
+# scan_in[12]'s 384 um wire into u_slice3 (RSZ-0059), which then reached
+# the slice pin with 618.6 ps and missed setup by 42.5 ps.
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
+    -skip_buffer_removal
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 75 "hold repair after global routing stopped: $message"
 }
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring at the top, as in its clock tree stage (it does not
+# repeat itself from equal inputs)
+move_trunk_cells_off_straps $trunk_nets M5 $trunk_strap_clearance $trunk_move_sites \
+    $report_dir/10_trunk_cells.txt
 check_placement -verbose -report_file_name $report_dir/10_check_placement.txt
 global_connect
 check_supply_pins

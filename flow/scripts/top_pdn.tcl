@@ -32,7 +32,10 @@ proc um {value} {
 }
 
 # Slice outlines with their halo, which the top's own M6 lines avoid, and
-# the strip over each slice's centre line where M7 lines are doubled
+# the strip over each slice's centre line where M7 lines are doubled. The
+# strip spans the slice only. Over the spine it would take every free M7
+# track at the column's centre, where the slice clock buffers sit and the
+# trunk must run down M7 between them (run r23).
 set keepouts {}
 set dense_strips {}
 foreach inst [$block getInsts] {
@@ -40,7 +43,7 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend dense_strips [list [expr {$centre - [um $m7_dense_half_width]}] \
-            [expr {$centre + [um $m7_dense_half_width]}]]
+            [expr {$centre + [um $m7_dense_half_width]}] [$box yMin] [$box yMax]]
         set halo [um $macro_halo]
         lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -184,13 +187,12 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
         # within a dense strip
         set x [expr {$x + $step / 2 * $m7_track_pitch}]
         foreach strip $dense_strips {
-            lassign $strip x0 x1
+            lassign $strip x0 x1 y0 y1
             if {$x >= $x0 && $x <= $x1 && $x + $half < [$core xMax]} {
-                set line [list [expr {$x - $half}] [$core yMin] [expr {$x + $half}] [$core yMax]]
+                set line [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
                 odb::dbSBox_create $swire $m7 {*}$line STRIPE
                 lappend m7_lines $line
                 incr dense_lines
-                break
             }
         }
     }
