@@ -2,7 +2,7 @@
 # Top timing ECO in two rounds
 set -euo pipefail
 
-rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
+rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
     "$BUILD_DIR"/reports/12_eco_round_*.txt "$BUILD_DIR"/reports/12_eco_before_*.clock.txt
 # A route pass that stops on DRT-1231 names its nets in the access file and
 # runs again in a new session, which clears their wires first (top_eco.tcl)

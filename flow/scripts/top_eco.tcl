@@ -19,6 +19,10 @@ set eco_top_setup_margin 20.0
 # from +10.9 ps to -0.9 ps.
 set eco_hold_margin 20.0
 
+# Driver of a leaf clock net's far buffers, moved off the leaf
+# (split_far_clock_loads)
+set eco_clock_far_buffer BUFx12f_ASAP7_75t_SL
+
 set pass $::env(ECO_PASS)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_before.spef"}]
 set cells_file $build_dir/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "12_eco_cells.txt"}]
@@ -159,7 +163,11 @@ if {$pass eq "func"} {
     repair_timing -setup -setup_margin $eco_top_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     size_slew_drivers $eco_slew_margin
+    set ::eco_clock_far_nets {}
     size_clock_leaf_drivers $eco_clock_slew_limit $eco_clock_buffers
+    set fh [open $build_dir/12_eco_clock_far_$round.txt w]
+    puts $fh [join $::eco_clock_far_nets "\n"]
+    close $fh
     # Split buffers keep two more microns than the halo, to leave their pins
     # room. One at 1.1 um from u_slice6 in run r21 drew an M2 wire into the
     # slice's edge that the router could not clear in 64 iterations.
@@ -211,6 +219,26 @@ foreach line [split [string trim [read $fh]] "\n"] {
 }
 close $fh
 set lines {}
+
+# Far buffers of the leaf clock nets that the func pass named get a driver
+# of their own (split_far_clock_loads), and are placed and routed with the
+# ECO's other new cells
+set far_file $build_dir/12_eco_clock_far_$round.txt
+if {![file exists $far_file]} {
+    utl::error FLW 113 "no $far_file from the func pass"
+}
+set fh [open $far_file]
+foreach name [split [string trim [read $fh]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 112 "no clock net $name to split"
+    }
+    if {[split_far_clock_loads $net $eco_clock_far_buffer $leaf_reach] == 0} {
+        utl::error FLW 112 "clock net $name has no far buffer to move"
+    }
+    lappend lines "ECO round $round: far buffers of clock net $name moved to a driver of their own"
+}
+close $fh
 
 # The reserved tracks come off while the router plans, as at global routing,
 # and go back before any wire is drawn.

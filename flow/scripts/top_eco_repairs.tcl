@@ -259,7 +259,15 @@ proc size_clock_leaf_drivers {limit buffers} {
         }
         set index [lsearch -exact $buffers [get_property $inst ref_name]]
         if {$index < 0 || $index == [llength $buffers] - 1} {
-            puts [format "ECO: clock pin %s at %.1f ps, driver %s not sized" [get_full_name $pin] $slew $name]
+            set db_net [sta::sta_to_db_net $net]
+            if {[llength [far_clock_loads $db_net $::leaf_reach]] > 0} {
+                dict set sized $name 1
+                lappend ::eco_clock_far_nets [$db_net getName]
+                puts [format "ECO: clock pin %s at %.1f ps, far buffers of %s to move behind a buffer of their own" \
+                    [get_full_name $pin] $slew $name]
+            } else {
+                puts [format "ECO: clock pin %s at %.1f ps, driver %s not sized" [get_full_name $pin] $slew $name]
+            }
             continue
         }
         replace_cell $name [lindex $buffers [expr {$index + 1}]]
@@ -268,4 +276,71 @@ proc size_clock_leaf_drivers {limit buffers} {
     }
     puts "ECO: [dict size $sized] leaf clock drivers sized up for clock-pin slew"
     return [dict size $sized]
+}
+
+# A leaf clock net that also feeds buffers beyond the leaf reach (um) from
+# its driver, such as the clock tree stage's far-register buffers, carries
+# their wire to its registers. In run r26's top (its preview build on r25's
+# slice), wire14126, a BUFx16f and so the largest clock buffer, drove eight
+# lane 2 port registers within 31 um and a far-register buffer 95 um away,
+# and those registers' clock pins saw 93 to 133 ps at SS. The func pass
+# names such nets, and the route pass moves their far buffers to a new net,
+# driven by a buffer beside the driver. The split waits for the route pass
+# because the extraction that the timing passes read has no wire for a new
+# net: done in the func pass on that database, it took the pass's worst
+# setup from -9.1 to -88.6 ps (u_crossbar.u_lane_2.u_port.in_data[22]_reg).
+proc far_clock_loads {net reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach * $dbu} {
+            lappend far $iterm
+        }
+    }
+    return $far
+}
+
+# Moves a net's far buffers to a new net driven by a buffer of the given
+# cell beside the net's driver. Returns the count moved.
+proc split_far_clock_loads {net buffer_cell reach} {
+    set block [ord::get_db_block]
+    set far [far_clock_loads $net $reach]
+    if {[llength $far] == 0} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 111 "no master $buffer_cell"
+    }
+    set name [$net getName]_eco_far
+    if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 112 "net $name exists already"
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %d far buffers of clock net %s moved to %s" [llength $far] [$net getName] $name]
+    return [llength $far]
 }
