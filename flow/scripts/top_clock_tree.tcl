@@ -139,6 +139,21 @@ foreach net $clock_nets {
     if {[llength $groups] == 0} {
         continue
     }
+    # The far buffers hang on a net of their own, driven by a buffer beside
+    # the leaf's driver, so that the leaf net does not carry their wire to
+    # its registers. In run r26's top, wire14126 drove eight lane 2 port
+    # registers within 31 um and a far buffer 95 um away on one net: their
+    # clock pins saw 93 to 133 ps at SS after routing, and the late clock
+    # took their hold to -143 ps at global routing, where the repair put
+    # 4,042 hold buffers into the crossbar.
+    set feed_net [odb::dbNet_create $block [$net getName]_far_feed]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] \
+        [$net getName]_far_feed_buffer]
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation {*}[[$driver getInst] getLocation]
+    $feed setPlacementStatus PLACED
     set index 0
     foreach group $groups {
         set members [lindex $group 2]
@@ -157,7 +172,7 @@ foreach net $clock_nets {
             $iterm disconnect
             $iterm connect $far_net
         }
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $feed_net
         [$buffer findITerm Y] connect $far_net
         $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
         $buffer setPlacementStatus PLACED

@@ -5,7 +5,8 @@ set -euo pipefail
 rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
     "$BUILD_DIR"/reports/12_eco_round_*.txt "$BUILD_DIR"/reports/12_eco_before_*.clock.txt
 # A route pass that stops on DRT-1231 names its nets in the access file and
-# runs again in a new session, which clears their wires first (top_eco.tcl)
+# runs again in a new session, which clears the wires of every signal net
+# first and keeps their guides (top_eco.tcl)
 route_pass() {
     local access=$BUILD_DIR/12_eco_access_nets_$ECO_ROUND.txt
     rm -f "$access"
@@ -13,7 +14,10 @@ route_pass() {
     while true; do
         local count=0
         [ -f "$access" ] && count=$(wc -l < "$access")
-        if ECO_PASS=route ECO_ACCESS_NETS=$access ECO_CLEAR_NETS="$(cat "$access" 2>/dev/null || true)" "$@"; then
+        local clear_all=0
+        [ "$attempt" -gt 0 ] && clear_all=1
+        if ECO_PASS=route ECO_ACCESS_NETS=$access ECO_CLEAR_NETS="$(cat "$access" 2>/dev/null || true)" \
+            ECO_CLEAR_ALL=$clear_all "$@"; then
             return 0
         fi
         attempt=$((attempt + 1))

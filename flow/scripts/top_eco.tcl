@@ -427,6 +427,23 @@ if {[info exists ::env(ECO_CLEAR_NETS)]} {
         lappend lines "ECO round $round: $name cleared before routing (DRT-1231 in an earlier session)"
     }
 }
+# After a stop on DRT-1231 every signal net loses its wires and keeps its
+# guides. Clearing only the stopped nets did not converge in run r26's top:
+# each new session stopped on another register's scan pin in the crossbar,
+# four times in round 1.
+if {[info exists ::env(ECO_CLEAR_ALL)] && $::env(ECO_CLEAR_ALL) eq "1"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    lappend lines "ECO round $round: wires of $cleared signal nets cleared before routing, guides kept (DRT-1231 in an earlier session)"
+}
 file delete -force $report_dir/12_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $report_dir/12_drc.rpt \
