@@ -497,7 +497,9 @@ The views are built and never committed. In the table, ``LEVEL`` is
        each written in an OpenROAD session of its own, on the level's SPEF,
        and with no driving cell on any port. Each input's setup and hold
        check is a table over the pin's slew (0 to 600 ps) with the
-       constraints' derate in it. The clock-to-output arcs are the late
+       constraints' derate in it, and each input pin or bus carries
+       ``max_transition : 320``, the kit cells' limit, which
+       ``write_timing_model`` leaves out. The clock-to-output arcs are the late
        ones at SS and TT and the early ones at FF. Supply pins are
        ``pg_pin`` groups. The top's models contain the slice's hand-off
        model of the same mode and corner.

@@ -1,0 +1,199 @@
+Session s12: the top rebuilt with the fixes for run r25's misses (run r26)
+=========================================================================
+
+Run r25's top missed setup at SS on ``scan_in[12]`` into ``u_slice3`` and
+hold at FF after the trunk repair (runs/s11_r25_top_setup.rst). This
+session put the fixes named there into the flow, started run r26 from an
+empty build folder with them, and ran a preview of r26's top beside it on
+r25's slice. The preview found a clock leaf that the new placement had
+made too long and an ECO that stopped on DRT-1231 five times in a row. r26
+was stopped in its ECO stage; the clock tree stage and the ECO got fixes,
+tried as below. No run of this session reached a sign-off verdict at the
+top. Scripts of the session's own sessions are in ``s12_top_rebuild/``.
+
+Fixes in the flow
+-----------------
+
+Commit da02cd2:
+
+- **Slew limit on the views' input pins.** ``timing_view.tcl`` writes
+  ``max_transition : 320`` (the kit cells' ``default_max_transition``)
+  into every input pin and bus of a timing view, which
+  ``write_timing_model`` leaves out. The top's repairs, its ECO and the
+  sign-off command now see a slice pin's slew. The views of the slice
+  are otherwise unchanged (the slice's ``final.odb``, netlist and LEF
+  equal r25's byte for byte).
+- **No buffer removal** in the top's clock tree and global routing stages
+  (``repair_timing -skip_buffer_removal``): OpenROAD's ``UnbufferMove``
+  checks fanout and capacitance but not slew (its source marks a max slew
+  check as to do), and it took the three repeaters off ``scan_in[12]``'s
+  net in r23 and r25.
+- **No ``optimize_mirroring`` at the top**, in the clock tree and global
+  routing stages.
+- **ECO hold margin 20 ps at the top**, where the slice keeps 10 ps: r25's
+  trunk repair moved one FF hold path by 11.8 ps.
+- **DRT-1231 in the ECO** ends the session, names the pins' nets, and
+  ``top_eco.sh`` starts the route pass again in a new session that clears
+  those nets' wires first.
+- **F5, fourth attempt, in the flow** (runs/s11_trunk_drops.rst):
+  ``trunk_cells.tcl`` moves trunk cells off the M5 strap pairs in the
+  global routing stage, and ``top_pdn.tcl`` ends the dense M7 strips at
+  the slices.
+- ``scripts/signoff.sh`` runs the slice's sign-off beside the top's flow,
+  and the checks on the final databases in three chains side by side.
+
+Commit 071f0e5 (ECO) and 599c9b5 (clock tree stage, ECO) follow from the
+preview below.
+
+Run r26
+-------
+
+``make signoff THREADS=8`` in a fresh clone with ``build`` pointing at a
+new, empty folder, started at 10:22 on 26 December at da02cd2, pinned to 7
+cores with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - slice, RTL to GDS, views and view pair
+     - 10:22 to 10:52
+     - 23,039 instances; ``final.odb``, ``final.v`` and the LEF equal
+       r25's; the views differ from r25's only by the slew limit
+   * - slice sign-off (``--record``), beside the top's flow
+     - 10:52 to 11:02
+     - SIGNOFF PASS, 28 checks, with r25's figures (setup +6.7 ps at SS,
+       hold +2.9 ps at FF)
+   * - slice sign-off with the release bars (``--release``, own
+       ``--out``, one core)
+     - 11:13 to 12:06
+     - SIGNOFF PASS, 29 checks
+   * - slice rules check
+     - 11:02
+     - FAIL: 4 trunk segments below M5, as in r25
+   * - top, synthesis to clock tree
+     - 10:52 to 11:07
+     - ``9_cts.odb`` byte for byte the preview's
+   * - top, global routing
+     - 11:07 to 12:17
+     - no overflow
+   * - top, detailed routing
+     - 12:17 to 12:38
+     - 0 router violations; ``11_drt.odb`` byte for byte the preview's
+   * - top ECO
+     - 12:38 to 13:26, stopped
+     - the clone moved to 071f0e5 before the stage began (only the ECO's
+       scripts changed); round 1's route pass stopped on DRT-1231 three
+       times, as the preview's did; the run was stopped once the preview
+       had failed the stage on its fifth stop
+
+The top's flow now repeats itself: with the slice built from scratch (r26)
+and with r25's slice (the preview), ``9_cts.odb`` and ``11_drt.odb`` are
+equal byte for byte, at the same thread count.
+
+The preview of r26's top
+------------------------
+
+``make top-gds THREADS=8`` in a second clone at da02cd2 whose build folder
+was a copy of r25's, pinned to the other 8 cores. Only the slice's
+abstract and the top's stages from its floorplan ran again. Figures of the
+flow's stage reports, against r25's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - r26 preview
+   * - global routing, after repair: setup WNS and TNS at SS (ps)
+     - -278.0, -4,045
+     - -84.5, -6,055
+   * - same, hold WNS at SS and FF (ps)
+     - -11.6, -21.5
+     - -0.5, -5.1
+   * - hold buffers inserted in the global routing stage
+     - 50
+     - 4,042
+   * - clock-pin slew, worst corner, global routing (ps)
+     - 85.7
+     - 173.3
+   * - insertion delay of the top's flops at SS, global routing (ps)
+     - 138.5 to 506.9
+     - 142.5 to 605.2
+   * - trunk cells moved clear of the M5 straps
+     -
+     - 272 of 1,286, at most 2.05 um; 2 with no clear site
+   * - trunk segments below M6 after detailed routing
+     - 188 (111.0 um, r23)
+     - 79 (40.9 um)
+   * - ECO round 1, extracted, before repair: setup and hold at SS (ps)
+     - -116.3, -19.8
+     - -97.0, +6.8
+   * - same, hold at FF (ps)
+     - -29.8
+     - -4.7
+   * - ``scan_in[12]`` to ``u_slice3/scan_in[0]`` after detailed routing,
+       extracted, at SS
+     - -39.7 ps, 616.1 ps of slew at the pin
+     - +14.9 ps, 112.5 ps of slew (four buffers from the port)
+   * - slew violations after detailed routing at SS, extracted
+     - 159 slice pins over 320 ps (r25's final database)
+     - 2: ``u_crossbar.u_lane_2.u_port.in_data[3]_reg/D`` (384.1 ps) and
+       ``net14124_far0_buffer/A`` (354.5 ps)
+
+The slew limit closes r25's setup miss: the scan nets into the slices
+keep their buffers, and the worst endpoint at global routing is no
+longer a slice pin.
+
+A clock leaf carrying a far buffer
+----------------------------------
+
+The preview's clock-pin slew rose from 74.7 ps at the clock tree stage to
+173.3 ps at global routing and 135.1 ps after detailed routing, at
+``u_crossbar.u_lane_2.u_port.in_data[24]_reg/CLK``. Its leaf driver
+``wire14126`` is a BUFx16f, the largest clock buffer, at (194.4, 5.9) um
+(``s12_top_rebuild`` diagnosis on ``11_drt.odb``). Its net ``net14124``
+goes to eight lane 2 port registers 25 to 31 um away and to
+``net14124_far0_buffer`` at (163.1, 101.0) um, the buffer that the clock
+tree stage gives a leaf's far registers, 95 um up into the spine. So the
+far group's wire hangs on the leaf, and the eight registers' clock pins
+saw 93.4 to 132.5 ps at SS. The ECO's leaf sizing could not help
+(``driver wire14126 not sized``). The late clock on those registers read
+-143.4 ps of hold at ``u_crossbar.u_lane_2.u_port.in_data[22]_reg/SI`` in
+the global routing stage, whose repair then placed 4,042 hold buffers,
+most of them in the crossbar.
+
+Two fixes:
+
+- ECO (071f0e5, ``split_far_clock_loads``): the func pass names a leaf
+  net whose driver cannot grow and which feeds a buffer beyond the leaf
+  reach (40 um), and the route pass moves those buffers to a new net
+  behind a BUFx12f beside the driver. Done in the func pass itself, the
+  extraction has no wire for the new net, and the pass's worst setup went
+  from -9.1 ps to -88.6 ps (``u_crossbar.u_lane_2.u_port.in_data[22]_reg``);
+  so it waits for the route pass.
+- Clock tree stage (599c9b5): every leaf that gets far groups drives
+  them through a feed buffer beside its driver, so the leaf net never
+  carries their wire. Tried below.
+
+DRT-1231 in the ECO
+-------------------
+
+In the preview's ECO, round 1's route pass stopped on DRT-1231 five times,
+each time on another crossbar register's scan pin, each after about ten
+minutes of routing: ``u_crossbar.u_x1_3.entry0[44]_reg/SE``,
+``u_x1_2.entry1[2]_reg/SE``, ``u_x1_2.entry0[8]_reg/SE``,
+``u_x1_7.entry0[51]_reg/SI`` and ``u_x1_7.entry0[21]_reg/SI``. r26's
+ECO stopped on the same first three pins in the same order. Each new session had cleared the wires of
+every net named before, so the stage failed (``route pass failed``,
+attempt 5). The failing registers stand among the hold buffers of the
+global routing stage (five to eight within a micron of each, in
+``s12_top_rebuild/loc.tcl``).
+
+The same route pass in a new session with the wires of all 33,089 signal
+nets cleared and their guides kept (599c9b5, ``ECO_CLEAR_ALL``,
+``s12_top_rebuild/route_clear_all.sh``) routed to 0 violations in 18
+minutes with no DRT-1231. ``top_eco.sh`` now does that after any stop on
+DRT-1231.
