@@ -692,8 +692,11 @@ In run r25 (runs/r25_release.rst) the slice passes the sign-off command,
 with and without the release bars, and the top fails it on slack: setup at
 SS misses by 42.5 ps on ``scan_in[12]`` to ``u_slice3/scan_in[0]`` and hold
 at FF by 0.9 ps (runs/s11_r25_top_setup.rst). Both levels passed it in run
-r23 (runs/r23_release.rst) with the same flow. Every view above is built
-and read back in r25. The block is not signed off, and release 1.0 has not
+r23 (runs/r23_release.rst) with the flow of that time. Every view above is
+built and read back in r25. Run r26 (runs/s12_top_rebuild.rst) rebuilt both
+levels with a slew limit on the views' input pins and further top fixes;
+its slice passes again, its top stopped in the ECO stage, and no hand-off
+was built from it. The block is not signed off, and release 1.0 has not
 been declared. The README's table holds the measured results against the
 targets, and each open item stands in ``signoff/pending`` with its figure.
 These open items matter to the chip:

@@ -243,6 +243,16 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean, no open net, at both levels
      - slice 23,039; top 49,017 instances, 448.4 x 254.6 um
      - 776e22e (flow), c42826b (signoff, checks, hand-off)
+   * - r26
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at da02cd2, with the slew limit in the views, F5's trunk cell moves and cut M7 strips, no buffer removal or mirroring at the top), moved to 071f0e5 before the top's ECO, stopped in the ECO (slice signoff: PASS; top: no verdict); its preview on r25's slice finished by hand (runs/s12_top_rebuild.rst)
+     - slice: GDS and sign-off; top: detailed route, ECO round 1 stopped on DRT-1231 (preview: GDS, flow timing, sign-off run)
+     - slice +6.7; top preview -45.7 (flow, after the ECO and trunk repair)
+     - top preview -56.0 (flow)
+     - slice +2.9 ps at FF; top preview -5.1 ps at FF (flow)
+     - 0
+     - slice: 0 router violations, deck clean; top: 0 after detailed routing
+     - slice 23,039; top at detailed routing 47,803 instances
+     - da02cd2 (to detailed routing), 071f0e5 (ECO)
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -274,4 +284,6 @@ back to the slices, through the top's routing stages from r23's clock tree
 (s11_trunk_drops.rst, trial, not in the flow), took the slice's view
 pair into the flow, the boundary check and the hand-off
 (s11_view_pair.rst), built run r25 (r25_release.rst) and traced its top's
-setup miss (s11_r25_top_setup.rst).
+setup miss (s11_r25_top_setup.rst); session s12 put the fixes into the
+flow, started run r26 and finished its top's preview
+(s12_top_rebuild.rst).

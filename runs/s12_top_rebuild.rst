@@ -197,3 +197,71 @@ nets cleared and their guides kept (599c9b5, ``ECO_CLEAR_ALL``,
 ``s12_top_rebuild/route_clear_all.sh``) routed to 0 violations in 18
 minutes with no DRT-1231. ``top_eco.sh`` now does that after any stop on
 DRT-1231.
+
+The preview finished by hand
+----------------------------
+
+``s12_top_rebuild/finish_preview.sh`` took the preview on from that round
+1 route pass with the scripts of 599c9b5, run by hand, because ``make``
+would have built it again from the clock tree stage: round 2 of the ECO,
+the trunk repair, GDS and the flow's final timing (12:56 to 14:15). So
+this top has the ECO's split of ``net14124`` but not the clock tree
+stage's fix.
+
+- Round 2, extracted, before repair: setup -15.3 ps at SS, hold -8.6 ps
+  at FF; clock-pin slew 56.1 ps at the worst corner (135.1 ps before the
+  split); insertion of the top's flops 132.4 to 532.8 ps at SS (579.2 ps
+  before). After its passes: setup -10.8 ps at SS, hold +20.0 ps at FF.
+  Its route pass changed 166 cells and rerouted 326 nets to 0 violations,
+  with no DRT-1231.
+- Trunk repair: 21 nets spliced. Rules check on the final database: 52
+  trunk segments (29.8 um) below M6, padding 0, reserved tracks 0 (r25:
+  144, 64.8 um).
+- Flow timing, final (``12_sta``), ps:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode
+       - Setup SS
+       - Setup TT
+       - Setup FF
+       - Hold SS
+       - Hold TT
+       - Hold FF
+     * - func
+       - -45.7
+       - +121.0
+       - +198.2
+       - +34.8
+       - +18.1
+       - -5.1
+     * - shift
+       - +763.6
+       - +831.8
+       - +870.9
+       - +45.1
+       - +30.1
+       - +19.8
+
+- Placed instances: 52,215 (42,711 cells and 9,504 taps), 14.5% over the
+  plan's 45,600, where our size check allows 10% (r25: 49,017). At the
+  start of round 2 the top held 12,176 hold buffers, against 10,074 in
+  r25: the ECO's hold margin of 20 ps costs cells.
+
+The sign-off command on the preview (``signoff run signoff/swz_top.toml
+--out build/signoff/swz_top_preview``, 14:25 on) failed on slack
+alone among the checks that had ended at the time of writing, with
+electrical (slew, now with the slice pins' limit), clocks (clock-pin slew
+and port skew), IR and LVS passing::
+
+    fail setup/func/SS: -0.045691 ns (at least 0), u_crossbar.u_lane_2.port_in_ready_reg/QN to u_crossbar.u_lane_2.u_port.in_data[3]_reg/D; 3 of 12908 endpoints miss, by 0.05602 ns in all
+    fail hold/func/FF: -0.002234 ns (at least 0), axi_rid[1] to u_fill_return.beat_id[1]_reg/D; 15 of 12904 endpoints miss, by 0.01389 ns in all
+    fail hold/shift/FF: -0.002234 ns (at least 0), axi_rid[1] to u_fill_return.beat_id[1]_reg/D; 15 of 12906 endpoints miss, by 0.01389 ns in all
+
+The setup miss is the crossbar's transit into lane 2's port registers
+(F2's path), which the late clock of the long leaf had hidden; after
+detailed routing ``in_data[3]_reg/D`` had the only data pin over 320 ps
+(384.1 ps). The hold misses are AXI read-ID inputs into the fill return
+at FF, 20.0 ps before the last routing and -2.2 ps after it and the trunk
+repair.

@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r25 from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the last full build is run r25 (runs/r25_release.rst): the flow's stages from an empty build folder at 776e22e, then `make signoff THREADS=8` again in the same clone at c42826b, which found every flow stage up to date, for the sign-off runs, our own checks and the hand-off. `swz_slice` is SIGNOFF PASS (28 checks; `--release` 29). **`swz_top` is SIGNOFF FAIL on slack:** setup at SS misses by 42.5 ps on `scan_in[12]` to `u_slice3/scan_in[0]`, a 384 um wire into a slice pin that carries no slew limit, and hold at FF by 0.9 ps after the trunk repair (runs/s11_r25_top_setup.rst). The same flow gave SIGNOFF PASS at both levels in run r23 (runs/r23_release.rst): its clock tree stage does not repeat itself with equal inputs, and that net came out on M4 there and partly on M2 in r25. The slice views now agree with flat timing (`check-boundary` passes on r25). The rules check still fails (144 trunk segments below M6 at the top, 4 below M5 in the slice). **The design is not signed off and release 1.0 has not been declared.**
+**Status:** the last full build with verdicts at both levels is run r25 (runs/r25_release.rst): `swz_slice` SIGNOFF PASS (28 checks; `--release` 29), **`swz_top` SIGNOFF FAIL on slack** (setup -42.5 ps at SS on `scan_in[12]` into `u_slice3`, hold -0.9 ps at FF). Session s12 (runs/s12_top_rebuild.rst) put the fixes for those misses into the flow and started run r26 from an empty build folder at da02cd2: the slice is again SIGNOFF PASS (28; `--release` 29) with r25's figures, and the top was stopped in its ECO stage, whose routing stopped on DRT-1231 in r26 and in its preview. In the preview, the slew limit now written into the slice views closed r25's setup miss (+14.9 ps on that path after detailed routing), and the top's flow repeated itself byte for byte through detailed routing. The preview, finished by hand with the ECO's fixes, reads setup -45.7 ps at SS and hold -5.1 ps at FF in the flow's final timing, on other paths; a fix of the clock tree stage (599c9b5) was run to detailed routing only. The rules check still fails. **The design is not signed off and release 1.0 has not been declared.**
 
 ## Targets and results
 
@@ -42,17 +42,19 @@ Closed:
 - **Slice views against flat timing** (runs/s11_view_pair.rst, runs/r25_release.rst): the slice has an early and a late view at each corner (`make slice-view-pair`), the boundary check reads them as min and max, and its flat session counts the port budgets from the view session's registers. On r25 all 3,293 endpoints across slice pins agree within 6.8 ps at SS and FF in both modes, where r23's single views missed by up to 64.5 ps.
 - **Hand-off views** (runs/s11_view_pair.rst, runs/r25_release.rst): built at both levels, with the view pair for the chip, and each read back; the pair's read-back compares output hold too, within 1 ps.
 - **Integration figures** (`make integration-figures`): the pin, bump-site and grid figures of the integration notes are printed from the top's database; r23's equal those of r18.
-- **The slice** passes the sign-off command with and without the release bars in r25, and its figures equal r23's.
-- **Both levels passed the sign-off command** in r23 with the same flow, with and without the release bars.
+- **The slice** passes the sign-off command with and without the release bars in r25 and again in r26, and its figures equal r23's.
+- **Both levels passed the sign-off command** in r23, with the flow of that time, with and without the release bars.
+- **The top's flow repeats itself** (runs/s12_top_rebuild.rst): without `optimize_mirroring` at the top, r26 and its preview gave byte-equal databases after the clock tree and detailed routing stages, one with the slice built from scratch and one with r25's.
 - **Top ECO** (runs/r22_top_eco.rst), **instance count, mutant proofs** (runs/r19_instance_count.rst, runs/r19_mutant_proofs.rst) as before.
 
 Open:
 
-- **Top slack in r25** (runs/s11_r25_top_setup.rst): setup at SS -42.5 ps on `scan_in[12]` to `u_slice3/scan_in[0]` and hold at FF -0.9 ps. The slice's views give its input pins no slew limit, so the global routing stage's repair removed the three repeaters of that 384 um net and neither it nor the ECO sees the 618.6 ps at the pin; r23's router happened to take the net on M4. The fix to make is a slew limit on the slice's input pins, which reruns the top from its floorplan. The hold miss comes from the trunk repair's routing after the ECO, with no timing repair after it.
-- **The flow does not repeat itself**: the top's clock tree stage (`optimize_mirroring`) mirrored 15,001 cells in r23 and 15,000 in r25 from byte-equal inputs, and 15,000 and 14,999 in two more runs.
-- **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst, runs/s10_trunk_held_route.rst, runs/s11_trunk_drops.rst): the detailed routing stage takes trunk nets below their layers, and the trunk repair leaves 144 segments at the top and 4 in the slice in r25. Four attempts; the fourth, a trial on r23's top, moved the trunk cells off the M5 strap pairs and cut the dense M7 strips back to the slices, and left 13 segments after the ECO and trunk repair (r23: 119). It is not in the flow until a build of the top from its grid reproduces it.
+- **Top slack** (runs/s12_top_rebuild.rst): r25's setup miss at SS on `scan_in[12]` into `u_slice3` came from slice pins without a slew limit; the views now carry 320 ps on every input pin, and the path read +14.9 ps after detailed routing in r26's preview. That preview, finished by hand, misses setup at SS by 45.7 ps on the crossbar's transit into lane 2's port registers and hold at FF by 2.2 ps on AXI read-ID inputs (the sign-off command on the preview; every other check that had ended passed, electrical and clocks among them). No top with the clock tree stage's fix (599c9b5) has been routed to GDS.
+- **A clock leaf carrying a far buffer** (runs/s12_top_rebuild.rst): in r26's top one leaf net drove eight lane 2 port registers and a far-register buffer 95 um away, and their clock pins saw up to 135.1 ps at SS. The ECO now moves such buffers behind a driver of their own (071f0e5), and the clock tree stage gives every leaf's far buffers a feed buffer (599c9b5): at global routing the worst clock-pin slew fell from 173.3 to 54.7 ps.
+- **ECO routing and DRT-1231**: a new session after each stop, clearing only the stopped nets, stopped five times in r26's preview; a session that clears every signal net's wires and keeps the guides routed the same round to 0 violations in 18 minutes, and is what `top_eco.sh` now does after a stop. It has not yet run inside a full build.
+- **Top instance count**: the preview's top has 52,215 placed instances, 14.5% over the plan (our check allows 10%); the ECO's hold margin of 20 ps at the top (da02cd2) put about 2,100 more hold buffers in than r25 had.
+- **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst, runs/s10_trunk_held_route.rst, runs/s11_trunk_drops.rst, runs/s12_top_rebuild.rst): with the trunk cells moved off the M5 straps and the dense M7 strips cut back to the slices (now in the flow), the preview's top has 52 trunk segments below M6 after the ECO and trunk repair (r25: 144); the slice keeps 4 below M5.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command times a hardened block by one Liberty view per corner and does not judge flat timing (tried again with version 1.6d), so its top run keeps the late arcs at SS and the early ones at FF. Our flat timing check and boundary check stand in.
-- **ECO routing retry**: after a stop on DRT-1231 the ECO routes again in the same session, which carries the stopped attempt's markers into the retry (runs/s11_trunk_drops.rst: a fresh session routed the same database to 0 violations, the retry held at 467). Routing again in a new session is the change to make.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
@@ -70,7 +72,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs (`scripts/ci_checks.sh`) |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then our own checks (`scripts/signoff.sh`) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, then our own checks (`scripts/signoff.sh`; the slice's sign-off runs beside the top's flow, and the checks on the final databases in three chains side by side) |
 | `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, fill and GDS, and its views for the top |
 | `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, and signoff's IR sources under the bumps |
 | `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
@@ -84,7 +86,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of 254238a passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 11 minutes on seven cores beside a build), as did c42826b; the later commit changes only the integration notes.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of 7006cf0 passed it with an empty HOME (`ci: 11 passed, 0 failed`, 10.5 minutes on seven cores beside a build); the later commits change records and documents only.
 
 ## Layout of the repository
 
