@@ -250,10 +250,13 @@ stage's fix.
   r25: the ECO's hold margin of 20 ps costs cells.
 
 The sign-off command on the preview (``signoff run signoff/swz_top.toml
---out build/signoff/swz_top_preview``, 14:25 on) failed on slack
-alone among the checks that had ended at the time of writing, with
-electrical (slew, now with the slice pins' limit), clocks (clock-pin slew
-and port skew), IR and LVS passing::
+--out build/signoff/swz_top_preview``, 14:25 to 14:55) gave ``SIGNOFF FAIL
+swz_top (not signed off): 29 passed; failed: slack, record``. Electrical
+(slew, now with the slice pins' limit), clocks (clock-pin slew and port
+skew), IR, DRC, LVS, routing and levels pass. ``record`` compares with
+the figures in runs/signoff.csv, which this run did not rewrite: cell
+area 5,767.5 against 5,420.3 um2, wire length 723,610 against 704,430 um,
+and setup. Slack::
 
     fail setup/func/SS: -0.045691 ns (at least 0), u_crossbar.u_lane_2.port_in_ready_reg/QN to u_crossbar.u_lane_2.u_port.in_data[3]_reg/D; 3 of 12908 endpoints miss, by 0.05602 ns in all
     fail hold/func/FF: -0.002234 ns (at least 0), axi_rid[1] to u_fill_return.beat_id[1]_reg/D; 15 of 12904 endpoints miss, by 0.01389 ns in all
@@ -263,5 +266,99 @@ The setup miss is the crossbar's transit into lane 2's port registers
 (F2's path), which the late clock of the long leaf had hidden; after
 detailed routing ``in_data[3]_reg/D`` had the only data pin over 320 ps
 (384.1 ps). The hold misses are AXI read-ID inputs into the fill return
-at FF, 20.0 ps before the last routing and -2.2 ps after it and the trunk
-repair.
+at FF; the ECO's round 2 had left no hold endpoint at FF under +20.0 ps
+before its routing, and the routing and the trunk repair took these to
+-2.2 ps.
+
+The clock tree stage's fix, to detailed routing
+-----------------------------------------------
+
+``make top-gds THREADS=8`` at 599c9b5 in a third clone, on a copy of the
+preview's build folder, so that the top ran again from its clock tree
+stage (13:18 on, 7 cores). Figures of the flow's stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - r26 preview
+     - 599c9b5
+   * - far register groups, and leaf nets with a feed buffer
+     - 43 on 36 nets
+     - 48 on 39 nets
+     - 48 on 39 nets, 39 feed buffers
+   * - clock-pin slew, worst corner, clock tree stage (ps)
+     - 65.1
+     - 74.7
+     - 41.6
+   * - same, global routing (ps)
+     - 85.7
+     - 173.3
+     - 54.7
+   * - same, after detailed routing, extracted (ps)
+     - 69.9
+     - 135.1
+     - 50.9
+   * - insertion of the top's flops at SS after detailed routing,
+       extracted (ps)
+     - 131.1 to 518.1
+     - 132.4 to 579.2
+     - 131.1 to 554.0
+   * - slice clock pins at SS, same (ps)
+     - 217.6 to 271.1
+     - 234.9 to 272.4
+     - 228.7 to 268.2
+   * - global routing, after repair: setup WNS and TNS at SS (ps)
+     - -278.0, -4,045
+     - -84.5, -6,055
+     - -111.9, -3,831
+   * - same, hold WNS at SS and FF (ps)
+     - -11.6, -21.5
+     - -0.5, -5.1
+     - -22.2, -19.0
+   * - hold buffers inserted in the global routing stage
+     - 50
+     - 4,042
+     - 4,373
+   * - trunk segments below M6 after detailed routing
+     - 188 (111.0 um, r23)
+     - 79 (40.9 um)
+     - 73 (42.9 um)
+   * - ECO round 1, extracted, before repair: setup at SS, hold at FF (ps)
+     - -116.3, -29.8
+     - -97.0, -4.7
+     - -147.4, -6.0
+   * - ECO round 1 after its passes, before routing: setup at SS (ps)
+     -
+     - -5.7
+     - -23.8
+
+The feed buffers end the long leaf: the worst clock-pin slew stays near
+50 ps through routing, and the insertion delay keeps 46 ps from the
+600 ps limit. The hold buffers of the global routing stage are not the
+long leaf's doing, since their count stays above 4,000 with it fixed.
+
+The worst setup endpoint is again the crossbar's transit into lane 2's
+port registers (``u_crossbar.u_lane_2.u_port.in_data[60]_reg``, -147.4 ps
+at SS after detailed routing): the path crosses from the spine to the
+south port row, with 82.1 ps in its last wire (248.0 ps of slew at the
+pin), and the registers now take their clock at 367.4 ps, where the long
+leaf had made it late. The ECO's sizing brought it to -23.8 ps before its
+first routing; the run was stopped in that routing, with no figure after
+it.
+
+What follows
+------------
+
+- The crossbar's transit into lane 2's port registers (design review
+  finding F2) needs a structural fix: the port registers sit in the south
+  port row, about 95 um from the crossbar's lane logic in the spine. The
+  clock tree stage's fix took away the late clock that had covered it.
+- The ECO's hold margin of 20 ps added hold buffers that take the top
+  over its instance plan; a hold repair after the trunk repair, on the
+  few endpoints it moves, would let the margin go back to 10 ps.
+- The clearing of every signal net after DRT-1231 has run once, by hand;
+  a full build has still to show it inside ``top_eco.sh``.
+- A full ``make signoff`` from an empty folder, started at the beginning
+  of a session, once the top meets timing in a trial to GDS.
