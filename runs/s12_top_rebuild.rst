@@ -343,8 +343,10 @@ The worst setup endpoint is again the crossbar's transit into lane 2's
 port registers (``u_crossbar.u_lane_2.u_port.in_data[60]_reg``, -147.4 ps
 at SS after detailed routing): the path crosses from the spine to the
 south port row, with 82.1 ps in its last wire (248.0 ps of slew at the
-pin), and the registers now take their clock at 367.4 ps, where the long
-leaf had made it late. The ECO's sizing brought it to -23.8 ps before its
+pin). This register takes its clock at 367.4 ps; in the preview, after
+detailed routing, the registers on the long leaf took theirs at about
+456 ps (``in_data[24]_reg``, 456.2 ps, ``s12_top_rebuild/worst.tcl``),
+which covered the transit. The ECO's sizing brought it to -23.8 ps before its
 first routing; the run was stopped in that routing, with no figure after
 it.
 
@@ -353,8 +355,8 @@ What follows
 
 - The crossbar's transit into lane 2's port registers (design review
   finding F2) needs a structural fix: the port registers sit in the south
-  port row, about 95 um from the crossbar's lane logic in the spine. The
-  clock tree stage's fix took away the late clock that had covered it.
+  port row, about 95 um from the crossbar's lane logic in the spine. With
+  the long leaf fixed, no late clock covers it.
 - The ECO's hold margin of 20 ps added hold buffers that take the top
   over its instance plan; a hold repair after the trunk repair, on the
   few endpoints it moves, would let the margin go back to 10 ps.
