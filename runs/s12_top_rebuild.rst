@@ -9,7 +9,10 @@ r25's slice. The preview found a clock leaf that the new placement had
 made too long and an ECO that stopped on DRT-1231 five times in a row. r26
 was stopped in its ECO stage; the clock tree stage and the ECO got fixes,
 tried as below. No run of this session reached a sign-off verdict at the
-top. Scripts of the session's own sessions are in ``s12_top_rebuild/``.
+top from ``make``. Scripts of the session's own sessions are in
+``s12_top_rebuild/``; report excerpts are runs/excerpts/swz_slice_r26_signoff.txt,
+swz_top_s12_preview_flow.txt, swz_top_s12_preview_signoff.txt and
+swz_top_s12_feed_flow.txt.
 
 Fixes in the flow
 -----------------
