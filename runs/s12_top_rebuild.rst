@@ -28,8 +28,8 @@ Commit da02cd2:
   equal r25's byte for byte).
 - **No buffer removal** in the top's clock tree and global routing stages
   (``repair_timing -skip_buffer_removal``): OpenROAD's ``UnbufferMove``
-  checks fanout and capacitance but not slew (its source marks a max slew
-  check as to do), and it took the three repeaters off ``scan_in[12]``'s
+  checks fanout and capacitance but not slew (the public OpenROAD source
+  of ``UnbufferMove`` lists a max slew check under TODO), and it took the three repeaters off ``scan_in[12]``'s
   net in r23 and r25.
 - **No ``optimize_mirroring`` at the top**, in the clock tree and global
   routing stages.
@@ -43,7 +43,9 @@ Commit da02cd2:
   global routing stage, and ``top_pdn.tcl`` ends the dense M7 strips at
   the slices.
 - ``scripts/signoff.sh`` runs the slice's sign-off beside the top's flow,
-  and the checks on the final databases in three chains side by side.
+  and the checks on the final databases in three chains side by side. In
+  r26 its first steps ran (the slice's sign-off and rules check beside
+  the top's flow); its three final chains have not run yet.
 
 Commit 071f0e5 (ECO) and 599c9b5 (clock tree stage, ECO) follow from the
 preview below.
