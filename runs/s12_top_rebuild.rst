@@ -352,8 +352,14 @@ pin). This register takes its clock at 367.4 ps; in the preview, after
 detailed routing, the registers on the long leaf took theirs at about
 456 ps (``in_data[24]_reg``, 456.2 ps, ``s12_top_rebuild/worst.tcl``),
 which covered the transit. The ECO's sizing brought it to -23.8 ps before its
-first routing; the run was stopped in that routing, with no figure after
-it.
+first routing.
+
+That routing, inside ``top_eco.sh``, stopped on DRT-1231 on two pins
+(``u_crossbar.u_x1_2.entry0[49]_reg/SE`` and ``slice_req_data[188]_reg/SI``);
+the new session cleared the wires of all 33,222 signal nets, kept their
+guides, and routed round 1 to 0 violations (4,476 new or resized cells,
+8,867 nets rerouted, 15:31 to 15:50). The run was stopped there, before
+round 2's extraction, at the session's end.
 
 What follows
 ------------
@@ -365,7 +371,8 @@ What follows
 - The ECO's hold margin of 20 ps added hold buffers that take the top
   over its instance plan; a hold repair after the trunk repair, on the
   few endpoints it moves, would let the margin go back to 10 ps.
-- The clearing of every signal net after DRT-1231 has run once, by hand;
-  a full build has still to show it inside ``top_eco.sh``.
+- The clearing of every signal net after DRT-1231 has run by hand on the
+  preview and once inside ``top_eco.sh`` (round 1 of the trial above);
+  a full build has still to take it through both rounds.
 - A full ``make signoff`` from an empty folder, started at the beginning
   of a session, once the top meets timing in a trial to GDS.

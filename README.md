@@ -51,7 +51,7 @@ Open:
 
 - **Top slack** (runs/s12_top_rebuild.rst): r25's setup miss at SS on `scan_in[12]` into `u_slice3` came from slice pins without a slew limit; the views now carry 320 ps on every input pin, and the path read +14.9 ps after detailed routing in r26's preview. That preview, finished by hand, misses setup at SS by 45.7 ps on the crossbar's transit into lane 2's port registers and hold at FF by 2.2 ps on AXI read-ID inputs (the sign-off command on the preview; every other check that had ended passed, electrical and clocks among them). No top with the clock tree stage's fix (599c9b5) has been routed to GDS: in a trial to detailed routing the crossbar's transit into lane 2's port registers reads -147.4 ps at SS (-23.8 ps after the ECO's first passes), since the long leaf's late clock no longer covers it (design review finding F2).
 - **A clock leaf carrying a far buffer** (runs/s12_top_rebuild.rst): in r26's top one leaf net drove eight lane 2 port registers and a far-register buffer 95 um away, and their clock pins saw up to 135.1 ps at SS. The ECO now moves such buffers behind a driver of their own (071f0e5), and the clock tree stage gives every leaf's far buffers a feed buffer (599c9b5): at global routing the worst clock-pin slew fell from 173.3 to 54.7 ps.
-- **ECO routing and DRT-1231**: a new session after each stop, clearing only the stopped nets, stopped five times in r26's preview; a session that clears every signal net's wires and keeps the guides routed the same round to 0 violations in 18 minutes, and is what `top_eco.sh` now does after a stop. It has not yet run inside a full build.
+- **ECO routing and DRT-1231**: a new session after each stop, clearing only the stopped nets, stopped five times in r26's preview; a session that clears every signal net's wires and keeps the guides routed the same round to 0 violations in 18 minutes, and is what `top_eco.sh` now does after a stop. Inside `top_eco.sh` it routed the feed-buffer trial's first round to 0 violations after a stop on two pins; it has not yet run through a full build.
 - **Top instance count**: the preview's top has 52,215 placed instances, 14.5% over the plan (our check allows 10%); the ECO's hold margin of 20 ps at the top (da02cd2) put about 2,100 more hold buffers in than r25 had.
 - **Rules check** (runs/r19_trunk_rules.rst, runs/s9_trunk_hold.rst, runs/s10_trunk_held_route.rst, runs/s11_trunk_drops.rst, runs/s12_top_rebuild.rst): with the trunk cells moved off the M5 straps and the dense M7 strips cut back to the slices (now in the flow), the preview's top has 52 trunk segments below M6 after the ECO and trunk repair (r25: 144); the slice keeps 4 below M5.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command times a hardened block by one Liberty view per corner and does not judge flat timing (tried again with version 1.6d), so its top run keeps the late arcs at SS and the early ones at FF. Our flat timing check and boundary check stand in.
