@@ -9,3 +9,20 @@
 set port_row_inputs {req*}
 set port_row_clearance 2.0
 set port_row_logic_depth 6
+
+# Each L2 lane's X2 stage (its data and valid registers and its clock gate)
+# is held in the spine's lowest rows under the mean x of the lane's L2 pins
+# while global placement runs. Left to the placer the X2 registers went to
+# the channels and the south port row, up to 95 um from the word select
+# that feeds them, so the lane's arbitration path crossed the south slice
+# row twice: from the port register's ready flop to the arbiter and back
+# to X2. In the trial at 599c9b5 (runs/s12_top_rebuild.rst) that path
+# missed by 147.4 ps at SS after detailed routing, with 82.1 ps in its last
+# wire. Yosys names the X2 registers after the port register's inputs.
+set spine_hold_lanes 8
+set spine_hold_clearance 2.0
+set spine_hold_patterns {
+    u_crossbar.u_lane_%LANE%.u_port.in_data*_reg
+    u_crossbar.u_lane_%LANE%.u_port.in_valid_reg
+    u_crossbar.u_lane_%LANE%.u_x2_gate.u_icg
+}

@@ -64,56 +64,119 @@ foreach inst [$block getInsts] {
         set top_edge [expr {max($top_edge, [[$inst getBBox] yMax])}]
     }
 }
-set rows {}
+set port_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $top_edge + round($port_row_clearance * $dbu)} {
-        lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+        lappend port_rows [list [$box yMin] [$box xMin] [$box xMax]]
     }
 }
-set rows [lsort -integer -decreasing -index 0 $rows]
-set cursors {}
-foreach row $rows {
-    lappend cursors [lindex $row 1]
-}
+set port_rows [lsort -integer -decreasing -index 0 $port_rows]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
+
+# Cells held in rows, each as near its target x as the rows allow, left to
+# right in order of x; rows earlier in the list are preferred
+proc hold_in_rows {block items rows site_width what} {
+    set cursors {}
+    foreach row $rows {
+        lappend cursors [lindex $row 1]
+    }
+    set held {}
+    foreach item [lsort -real -index 1 $items] {
+        lassign $item name target
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        set want [expr {$target - $width / 2}]
+        set best -1
+        set best_cost 0
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            lassign [lindex $rows $index] y x0 x1
+            set x [expr {max($want, [lindex $cursors $index])}]
+            set x [expr {$x0 + int(ceil(($x - $x0) / double($site_width))) * $site_width}]
+            if {$x + $width > $x1} {
+                continue
+            }
+            set cost [expr {abs($x - $want) + $index * $site_width}]
+            if {$best < 0 || $cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+                set best_x $x
+            }
+        }
+        if {$best < 0} {
+            utl::error FLW 120 "no room in the $what for $name"
+        }
+        $inst setLocation $best_x [lindex $rows $best 0]
+        $inst setPlacementStatus FIRM
+        lset cursors $best [expr {$best_x + $width}]
+        lappend held $inst
+    }
+    return $held
+}
+
 set order {}
 dict for {name sum} $sums {
     lassign $sum total count
     lappend order [list $name [expr {$total / $count}]]
 }
-set held {}
-foreach item [lsort -real -index 1 $order] {
-    lassign $item name target
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set want [expr {$target - $width / 2}]
-    set best -1
-    set best_cost 0
-    for {set index 0} {$index < [llength $rows]} {incr index} {
-        lassign [lindex $rows $index] y x0 x1
-        set x [expr {max($want, [lindex $cursors $index])}]
-        set x [expr {$x0 + int(ceil(($x - $x0) / double($site_width))) * $site_width}]
-        if {$x + $width > $x1} {
-            continue
-        }
-        set cost [expr {abs($x - $want) + $index * $site_width}]
-        if {$best < 0 || $cost < $best_cost} {
-            set best $index
-            set best_cost $cost
-            set best_x $x
+set held [hold_in_rows $block $order $port_rows $site_width "port row"]
+puts "port row: [llength $held] registers and clock gates held in [llength $port_rows] rows"
+
+# Each L2 lane's X2 stage (spine_hold_patterns) in the spine's lowest rows,
+# under the mean x of the lane's L2 pins
+set spine_bottom 0
+set spine_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre < [[$block getDieArea] yMax] / 2} {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        } elseif {$spine_top == 0 || [$box yMin] < $spine_top} {
+            set spine_top [$box yMin]
         }
     }
-    if {$best < 0} {
-        utl::error FLW 120 "no room in the port row for $name"
-    }
-    $inst setLocation $best_x [lindex $rows $best 0]
-    $inst setPlacementStatus FIRM
-    lset cursors $best [expr {$best_x + $width}]
-    lappend held $inst
 }
-puts "port row: [llength $held] registers and clock gates held in [llength $rows] rows"
+set spine_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $spine_bottom + round($spine_hold_clearance * $dbu) \
+        && [$box yMax] <= $spine_top - round($spine_hold_clearance * $dbu)} {
+        lappend spine_rows [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+}
+set spine_rows [lsort -integer -increasing -index 0 $spine_rows]
+set spine_items {}
+for {set lane 0} {$lane < $spine_hold_lanes} {incr lane} {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+        if {[string match "l2${lane}_*" [$bterm getName]]} {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        utl::error FLW 121 "no L2 pins of lane $lane"
+    }
+    set target [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    foreach pattern $spine_hold_patterns {
+        set pattern [string map [list %LANE% $lane] $pattern]
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend spine_items [list [$inst getName] $target]
+                incr found
+            }
+        }
+        if {$found == 0} {
+            utl::error FLW 122 "no cell matches $pattern"
+        }
+    }
+}
+set spine_held [hold_in_rows $block $spine_items $spine_rows $site_width "spine"]
+puts "spine: [llength $spine_held] X2 registers and clock gates held in [llength $spine_rows] rows"
+lappend held {*}$spine_held
 
 global_placement -timing_driven -routability_driven -density $place_density
 
