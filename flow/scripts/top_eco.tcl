@@ -17,7 +17,22 @@ set eco_top_setup_margin 20.0
 # repair after the ECO reroutes clock nets. In run r25 it moved a launch
 # clock 9.3 ps earlier and its capture 2.6 ps later, and an FF hold path went
 # from +10.9 ps to -0.9 ps.
-set eco_hold_margin 20.0
+set eco_hold_margin 15.0
+
+# Input ports take their budgets against one reference register's clock pin,
+# while each capture register's clock moves on its own with the ECO's routing
+# and the trunk repair. In the preview of run r26 (runs/s12_top_rebuild.rst)
+# round 2 left every FF hold endpoint at +20.0 ps or more, and after routing
+# and the trunk repair all 39 misses (func, FF) were paths from input ports
+# (axi_r* into u_fill_return, req*_data into the request buffers' spare
+# entries), the worst at -5.1 ps, while every register-to-register path kept
+# its margin. So paths from inputs get this much more, as a minimum delay on
+# them in the sessions that repair hold; the figures after a hold repair
+# count it.
+set eco_input_hold_extra 15.0
+proc add_input_hold_margin {} {
+    set_min_delay $::eco_input_hold_extra -from [all_inputs -no_clocks]
+}
 
 # Driver of a leaf clock net's far buffers, moved off the leaf
 # (split_far_clock_loads)
@@ -105,6 +120,7 @@ if {$pass eq "setup"} {
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     if {$step eq "fix"} {
         lappend lines [slack_line "setup $step round $round after sizing"]
+        add_input_hold_margin
         if {[catch {repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
             -max_buffer_percent $max_buffer_percent} message]} {
             utl::warn FLW 109 "hold repair of the setup pass stopped: $message"
@@ -126,6 +142,7 @@ if {$pass eq "setup"} {
 # in a trial on run r19's routed top.
 if {$pass eq "hold"} {
     set lines [list [slack_line "shift round $round before"]]
+    add_input_hold_margin
     if {[catch {repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $max_buffer_percent} message]} {
         utl::warn FLW 101 "shift hold repair stopped: $message"
@@ -172,6 +189,7 @@ if {$pass eq "func"} {
     # room. One at 1.1 um from u_slice6 in run r21 drew an M2 wire into the
     # slice's edge that the router could not clear in 64 iterations.
     split_slew_nets $eco_slew_margin $eco_split_buffer [expr {$eco_split_halo + 2.0}]
+    add_input_hold_margin
     if {[catch {repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
         -max_buffer_percent $max_buffer_percent} message]} {
         utl::warn FLW 102 "func hold repair stopped: $message"
