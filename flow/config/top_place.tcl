@@ -11,14 +11,17 @@ set port_row_clearance 2.0
 set port_row_logic_depth 6
 
 # Each L2 lane's X2 stage (its data and valid registers and its clock gate)
-# is held in the spine's lowest rows under the mean x of the lane's L2 pins
-# while global placement runs. Left to the placer the X2 registers went to
-# the channels and the south port row, up to 95 um from the word select
-# that feeds them, so the lane's arbitration path crossed the south slice
-# row twice: from the port register's ready flop to the arbiter and back
-# to X2. In the trial at 599c9b5 (runs/s12_top_rebuild.rst) that path
-# missed by 147.4 ps at SS after detailed routing, with 82.1 ps in its last
-# wire. Yosys names the X2 registers after the port register's inputs.
+# is held in the spine's lowest rows under its word select's place in a
+# first placement, and placement runs again. Left to the placer the X2
+# registers went to the channels and the south port row, up to 95 um from
+# the word select that feeds them, so the lane's arbitration path crossed
+# the south slice row twice: from the port register's ready flop to the
+# arbiter and back to X2. In the trial at 599c9b5 (runs/s12_top_rebuild.rst)
+# that path missed by 147.4 ps at SS after detailed routing, with 82.1 ps in
+# its last wire. Held under the lane's L2 pins instead, the registers were
+# up to 120 um from their word selects, which stay near the die's middle
+# between the eight X1 heads (trial s13a, runs/s13_spine_x2.rst). Yosys names
+# the X2 registers after the port register's inputs.
 set spine_hold_lanes 8
 set spine_hold_clearance 2.0
 set spine_hold_patterns {

@@ -123,8 +123,13 @@ dict for {name sum} $sums {
 set held [hold_in_rows $block $order $port_rows $site_width "port row"]
 puts "port row: [llength $held] registers and clock gates held in [llength $port_rows] rows"
 
-# Each L2 lane's X2 stage (spine_hold_patterns) in the spine's lowest rows,
-# under the mean x of the lane's L2 pins
+# First placement, with the port row held
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Each L2 lane's X2 stage (spine_hold_patterns) is then held in the spine's
+# lowest rows, under the mean x of the cells that drive its data registers
+# in the first placement (the lane's word select), and placement runs again
+# from the start.
 set spine_bottom 0
 set spine_top 0
 foreach inst [$block getInsts] {
@@ -147,25 +152,34 @@ foreach row [$block getRows] {
     }
 }
 set spine_rows [lsort -integer -increasing -index 0 $spine_rows]
-set spine_items {}
-for {set lane 0} {$lane < $spine_hold_lanes} {incr lane} {
-    set xs {}
-    foreach bterm [$block getBTerms] {
-        if {[string match "l2${lane}_*" [$bterm getName]]} {
-            set box [[lindex [$bterm getBPins] 0] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+
+proc data_driver_x {inst} {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return {}
+    }
+    foreach iterm [[$data getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2}]
         }
     }
-    if {![llength $xs]} {
-        utl::error FLW 121 "no L2 pins of lane $lane"
-    }
-    set target [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    return {}
+}
+
+set spine_items {}
+for {set lane 0} {$lane < $spine_hold_lanes} {incr lane} {
+    set names {}
+    set xs {}
     foreach pattern $spine_hold_patterns {
         set pattern [string map [list %LANE% $lane] $pattern]
         set found 0
         foreach inst [$block getInsts] {
             if {[string match $pattern [$inst getName]]} {
-                lappend spine_items [list [$inst getName] $target]
+                lappend names [$inst getName]
+                if {[string match *_reg [$inst getName]]} {
+                    lappend xs {*}[data_driver_x $inst]
+                }
                 incr found
             }
         }
@@ -173,9 +187,17 @@ for {set lane 0} {$lane < $spine_hold_lanes} {incr lane} {
             utl::error FLW 122 "no cell matches $pattern"
         }
     }
+    if {![llength $xs]} {
+        utl::error FLW 121 "no driver of lane $lane's X2 registers"
+    }
+    set target [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    puts [format "spine: lane %d's X2 stage under x = %.1f um" $lane [expr {$target / double($dbu)}]]
+    foreach name $names {
+        lappend spine_items [list $name $target]
+    }
 }
 set spine_held [hold_in_rows $block $spine_items $spine_rows $site_width "spine"]
-puts "spine: [llength $spine_held] X2 registers and clock gates held in [llength $spine_rows] rows"
+puts "spine: [llength $spine_held] X2 registers and clock gates held in the spine's lowest rows"
 lappend held {*}$spine_held
 
 global_placement -timing_driven -routability_driven -density $place_density
