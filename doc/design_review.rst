@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work. The
 review worked concrete cases through the plan and recomputed its budgets.
 Findings R1 to R13 come from that review, and R14 to R17 from a second review
 of the plan. Each fix is now part of the plan or the interface specification,
-and each row names the run that covers it. Testbench runs appear under their
-names in the testbench. The pipeline and message models are the two Murphi
+and each row names the run that covers it. Testbench runs are given by their
+names in the testbench, and the pipeline and message models are the two Murphi
 models that ``make model`` runs.
 
 .. list-table::
@@ -92,9 +92,9 @@ models that ``make model`` runs.
      - medium
      - 0.6% for the slice and 2.4% for the top, bumps at a pitch of at most
        40 um with a source across each bump.
-     - signoff ir at both levels (slice: r10, r12 and the release run),
-       IR run on the first top floorplan (r03, r06), bump sources from
-       ``make top-sources``
+     - signoff ir at both levels (r10, r12 and the release run for the
+       slice), the IR run on the first top floorplan (r03, r06) and the bump
+       sources from ``make top-sources``
    * - R10
      - A 50 um spine with a fault port from every slice has about 1,200
        wires at the centre cut against about 1,150 usable tracks on M4 and
@@ -159,8 +159,8 @@ models that ``make model`` runs.
        and readies are forced low by a flop one cycle before the logic
        behind them is reset, and the logic is released a cycle before the
        ports.
-     - ``reset_sclk``, ``reset_both``, the constraints, which time the reset
-       flops
+     - ``reset_sclk``, ``reset_both``, and the constraints, which time the
+       reset flops
    * - R17
      - With Stall E holding S1 while the queue has any entry and none is
        pending, one cycle of crossbar contention sends a hit and every
@@ -192,46 +192,47 @@ run record that answers the finding, and whether the finding is closed.
        flop through the ``flt_valid`` gate into the fault queue, where the
        top's run on the slice's timing view reads +62 ps.
      - high
-     - The views were written with no wire loads, since the extraction
-       never reached the timer; the abstract now reads its SPEF back. The
-       port gates take their own flop, ``ports_enabled``.
-     - ``make check-boundary``, ``make check-flat-timing``, signoff slack;
-       the boundary view record of r19. Hold across slice pins cannot
-       agree, since a view has one clock-to-output table.
+     - The views were written with no wire loads, because the extraction
+       never reached the timer. The abstract now reads its SPEF back, and
+       the port gates take their own flop (``ports_enabled``).
+     - ``make check-boundary``, ``make check-flat-timing``, signoff slack
+       and the boundary view record of r19. Hold across slice pins cannot
+       agree, because a view has one clock-to-output table.
    * - F2
      - The crossbar's transit from ``u_x1_4`` to ``u_lane_6``'s port
        register misses setup by 43.5 ps at SS after the ECO's sizing.
      - high
-     - Split into 235.5 ps of wire, 687.2 ps of cells and 59.4 ps of clock,
-       40 ps of which is the derate on clock paths that part at the port.
-       Six trim rounds in place of three. In r21 the request ports'
-       capture registers sit in the port row, the trim pads early clock
-       gates in front of the gate, and the ECO keeps its wires; the
-       transit reads -15.1 ps at worst after the ECO's first round.
-     - signoff slack; the top setup records of r19 and r21. Open.
+     - The path splits into 235.5 ps of wire, 687.2 ps of cells and 59.4 ps
+       of clock, of which 40 ps is the derate on clock paths that part at
+       the port. The trim runs six rounds in place of three. In r21 the
+       request ports' capture registers sit in the port row, the trim pads
+       early clock gates in front of the gate, and the ECO keeps its wires.
+       The transit then reads -15.1 ps at worst after the ECO's first round.
+     - signoff slack and the top setup records of r19 and r21. Open.
    * - F3
      - The flow's final report read hold at FF -0.4 ps where signoff read
        -8.6 ps.
      - medium
      - The final report and the ECO's hold repair run one corner per
-       session, as signoff does; 10 ps hold margin at FF.
-     - signoff slack at FF in both modes; the hold record of r19.
+       session, as signoff does, with 10 ps of hold margin at FF.
+     - signoff slack at FF in both modes and the hold record of r19.
    * - F4
      - 293 pins over slew at SS after routing, worst 534 ps.
      - medium
-     - 40% slew and 20% capacitance margins in the repair on the first
-       routes; the ECOs size up or swap to SLVT the drivers that remain
+     - The repair on the first routes keeps 40% slew and 20% capacitance
+       margins. The ECOs size up, or swap to SLVT, the drivers that remain
        within 10% of the limit. In r21 the ECO also splits a net that stays
        over the margin, halfway along its route.
-     - signoff electrical; the closure record of r19 and the slew record of
+     - signoff electrical, the closure record of r19 and the slew record of
        r21. Open.
    * - F5
      - The top's timing ECO routes the clock trunk again on any layer
        (197 to 580 segments below M6).
      - medium
      - The slice uses the shared trunk routing. Holding the trunk as
-       special nets through later routing crashed the router; not fixed.
-     - ``make slice-rules``, ``make top-rules``; the trunk record of r19.
+       special nets through later routing crashed the router, and the
+       finding is not fixed.
+     - ``make slice-rules``, ``make top-rules`` and the trunk record of r19.
        Open.
    * - F6
      - The proofs behind four surviving slice mutants were run on copies in
@@ -239,4 +240,4 @@ run record that answers the finding, and whether the finding is closed.
      - low
      - Committed under ``tests/formal``, on the unchanged RTL, with a proof
        for the third mutant too.
-     - ``make mutant-proofs`` (in CI); the mutant proofs record of r19.
+     - ``make mutant-proofs`` (in CI) and the mutant proofs record of r19.

@@ -20,11 +20,11 @@ Pins
 All 1,801 pins are signal pins on the die edge, 0.192 um apart within each
 group. Pins on the north and south edges are M5 rectangles of 0.024 by
 0.192 um, and pins on the west edge are M4 rectangles of 0.192 by 0.024 um.
-Within a group the
-pins follow the Order column of the tables below, so a bus runs from bit 0
-at the west (or south) end to its top bit, and the scalar pins of a lane
-follow its data bits. The positions below are pin centres in the block's
-coordinates, with the origin at the south-west corner of the die.
+Within a group the pins follow the Order column of the tables below. A bus
+runs from bit 0 at the west (or south) end to its top bit, and the scalar
+pins of a lane follow its data bits. The positions below are pin centres
+in the block's coordinates, with the origin at the south-west corner of the
+die.
 
 Request lanes c and c + 4 sit above column c, since they feed the two
 slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
@@ -184,8 +184,8 @@ from signoff's netlists and parasitics of both levels. In run r23 it gave:
 The figures are the same in functional and shift mode. The latest sink is
 a register of the top, ``u_crossbar.u_lane_2.u_port.in_data[1]_reg``, at
 every corner. Signoff measured the skew between the port registers at
-44.1 ps at SS (limit 50 ps, run r23). The check covers ``sclk`` only, and the insertion delay of
-``hclk`` has not been reported.
+44.1 ps at SS (limit 50 ps, run r23). The check covers ``sclk`` only, and
+the insertion delay of ``hclk`` has not been reported.
 
 Port timing
 -----------
@@ -281,7 +281,7 @@ and has no hold check. Both clocks must run while either reset is low.
      - 6 ``hclk`` cycles
 
 Either reset may be applied alone, or both together, and the testbench
-applies each alone and both at once at exactly these lengths. Inside a
+applies each alone and both at once at these minimum lengths. Inside a
 domain the order is fixed. On assertion the port reset forces every valid
 and ready output of the domain low first, and the logic behind the ports,
 the slices included, is reset a cycle later. On release the logic behind
@@ -297,14 +297,13 @@ Clocks and resets.
 Power
 -----
 
-The routed database has no supply pins of its own; the hand-off abstract
-marks the M9 straps as ``VDD`` and ``VSS`` pins (see Hand-off views). The
-grid runs from the M1 and M2 rails
-up to M8 and M9, which carry only power, and it is fed from bump sites, one
-of each net every 40 um in both directions. The IR figures assume exactly
-these sites, with the current entering across each bump's width, so the
-chip's bumps or grid must feed the block's M9 straps at these sites. Any
-drop above them is the chip's.
+The grid runs from the M1 and M2 rails up to M8 and M9, which carry only
+power, and it is fed from bump sites, one of each net every 40 um in both
+directions. The IR figures assume exactly these sites, with the current
+entering across each bump's width, so the chip's bumps or grid must feed the
+block's M9 straps at these sites. Any drop above them is the chip's. The
+routed database has no supply pins of its own, and the hand-off abstract
+marks the M9 straps as ``VDD`` and ``VSS`` pins (see Hand-off views).
 
 .. list-table:: Bump sites (run r23, um)
    :header-rows: 1
@@ -382,11 +381,11 @@ in the slice's own analysis.
      - 2.73%
      - 2.61%
 
-The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count 5 mW for each
-``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and 1.5 mW for each
-``fakeram_32x46``. The block draws 309.2 mW in the testbench's workload
-(signoff, run r23), in which each slice counts with the 37.08 mW of its own
-run.
+The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count
+5 mW for each ``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and
+1.5 mW for each ``fakeram_32x46``. The block draws 309.2 mW in the
+testbench's workload (signoff, run r23), in which each slice counts with the
+37.08 mW of its own run.
 
 Routing over the block
 ----------------------
@@ -574,9 +573,10 @@ missing, cannot be read or gives a warning that is not expected. The timing
 figures are worst setup and hold slack per clock, from each group of input
 ports and to each group of output ports (``req``, ``l2``, ``axi`` and so on),
 at SS in each mode. The reference figures come from OpenROAD timing the
-final database with the same SPEF and SDC, the top with its slices' SS
-pair (late half by ``-max``, early half by ``-min``), as are the top's
-netlist read-backs. The reports are in ``build/handoff/readback``.
+final database with the same SPEF and SDC. For the top, the reference and
+the netlist read-backs both take the slices' SS pair (late half by
+``-max``, early half by ``-min``). The reports are in
+``build/handoff/readback``.
 
 .. list-table:: Read-back of each level
    :header-rows: 1
@@ -633,22 +633,25 @@ run r22's read-back of the top read setup from the ``axi`` inputs 27.6 ps
 better and to the ``axi`` outputs 25.3 ps worse than the top's own timing,
 because the clock port's wire (27.5 fF) was lost and the port budgets'
 reference register read 32.6 ps early (runs/s9_boundary_views.rst). With
-the SPEF moved, every read-back of both levels passes in run r23, the top's
-wrapper on all 32 figures of each mode within its 25 ps tolerance.
+the SPEF moved, every read-back of both levels passes in run r23, and the
+top's wrapper is within its 25 ps tolerance on all 32 figures of each mode.
 
-Two limits of the timing models matter to the chip. Each model holds one
-clock-to-output delay per output, the late one at SS and TT and the early
-one at FF, so on a model alone hold at the block's outputs at SS and TT,
-and setup from them at FF, read optimistic: in run r23 the slice's SS
-model read hold from its outputs up to 64.5 ps too optimistic and its FF
-model setup up to 45.3 ps. The pair of each corner removes that: read the
-late half by ``read_liberty -max`` and the early half by ``read_liberty
--min``. On the pair, the top's read-back at SS compares output hold too,
-within 1 ps (runs/s11_view_pair.rst on run r23's databases, and run r25). Second, the bound on ``srst_n``
-and ``hrst_n`` in functional mode ignores clock latency, which the models'
-arcs, taken from the clock pin, cannot express, so the chip must keep
-those two exceptions from the hand-off SDC. The models have no driving
-cell at any input pin, and the chip adds its own driver.
+Two limits of the timing models matter to the chip. The first is that
+each model holds one clock-to-output delay per output, the late one at SS
+and TT and the early one at FF. On a model alone, hold at the block's
+outputs at SS and TT and setup from them at FF therefore read optimistic.
+In run r23 the slice's SS model read hold from its outputs up to 64.5 ps
+too optimistic, and its FF model read setup up to 45.3 ps too optimistic.
+The pair of each corner removes this when the late half is read by
+``read_liberty -max`` and the early half by ``read_liberty -min``. On the
+pair, the top's read-back at SS compares output hold too, within 1 ps
+(runs/s11_view_pair.rst on run r23's databases, and run r25).
+
+The second limit is that the bound on ``srst_n`` and ``hrst_n`` in
+functional mode ignores clock latency. The models' arcs are taken from the
+clock pin and cannot express it, so the chip must keep those two exceptions
+from the hand-off SDC. The models have no driving cell at any input pin,
+and the chip adds its own driver.
 
 Run r22's slice views were written with scalar input checks, without the
 derate and at zero slew, and our boundary check found them up to 78.8 ps
@@ -681,24 +684,25 @@ than the views do, and still meets setup and hold (see Status).
 The kit has no antenna rules and no LVS deck. The sign-off layout check
 traced the GDS's metal to the cells' pins without extracting devices, and
 the DRC deck ran on sampled windows of the die (234 of 1,170 at the top
-and 36 of 90 in the slice), which were clean in run r23; 269,847 markers at
-the top and 12,080 in the slice lie in rules that the sign-off command
-does not judge, since stock blocks break them too.
+and 36 of 90 in the slice), which were clean in run r23. There are 269,847
+markers at the top and 12,080 in the slice in rules that the sign-off
+command does not judge, because stock blocks break them too.
 
 Status
 ------
 
 In run r25 (runs/r25_release.rst) the slice passes the sign-off command,
-with and without the release bars, and the top fails it on slack: setup at
-SS misses by 42.5 ps on ``scan_in[12]`` to ``u_slice3/scan_in[0]`` and hold
+with and without the release bars, and the top fails it on slack. Setup at
+SS misses by 42.5 ps on ``scan_in[12]`` to ``u_slice3/scan_in[0]``, and hold
 at FF by 0.9 ps (runs/s11_r25_top_setup.rst). Both levels passed it in run
 r23 (runs/r23_release.rst) with the flow of that time. Every view above is
 built and read back in r25. Run r26 (runs/s12_top_rebuild.rst) rebuilt both
-levels with a slew limit on the views' input pins and further top fixes;
-its slice passes again, its top stopped in the ECO stage, and no hand-off
-was built from it. The block is not signed off, and release 1.0 has not
-been declared. The README's table holds the measured results against the
-targets, and each open item stands in ``signoff/pending`` with its figure.
+levels with a slew limit on the views' input pins and further top fixes. In
+r26 the slice passes again, the top stopped in the ECO stage, and no
+hand-off was built from it. The block is not signed off, and release 1.0
+has not been declared. The README's table holds the measured results
+against the targets, and each open item stands in ``signoff/pending`` with
+its figure.
 These open items matter to the chip:
 
 .. list-table::
@@ -707,14 +711,14 @@ These open items matter to the chip:
    * - Item
      - Run r25
    * - top timing
-     - setup at SS -42.5 ps on the ``scan_in[12]`` path into slice 3, a
-       wire that is 384 um long with 618.6 ps of slew at the slice pin;
-       hold at FF -0.9 ps on one crossbar scan path
+     - Setup at SS is -42.5 ps on the ``scan_in[12]`` path into slice 3, a
+       wire 384 um long with 618.6 ps of slew at the slice pin. Hold at FF
+       is -0.9 ps on one crossbar scan path.
    * - clock trunk below the trunk layers
-     - 144 segments (64.8 um) below M6 in the top and 4 (2.7 um) below M5
-       in the slice, after the trunk repair; the reserved tracks and the
-       padding are clean
+     - After the trunk repair, 144 segments (64.8 um) lie below M6 in the
+       top and 4 (2.7 um) below M5 in the slice. The reserved tracks and the
+       padding are clean.
    * - slice timing views against flat timing
-     - closed: with the pair, every endpoint across slice pins within
-       6.8 ps at SS and FF; a single view per corner, as the sign-off
-       command reads it, keeps the one-arc limits given under Read-back
+     - Closed. With the pair, every endpoint across slice pins agrees
+       within 6.8 ps at SS and FF. A single view per corner, as the sign-off
+       command reads it, keeps the one-arc limits given under Read-back.

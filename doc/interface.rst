@@ -42,8 +42,8 @@ included, is reset one cycle later still. On release the order is reversed.
 The logic behind the ports, the registered reset of the slices included,
 leaves reset first, and the port reset falls only after that. The first cycle
 in which a port can raise ready or valid is therefore one in which everything
-behind it is running. As a result, no port can complete a handshake at an
-edge at which any part of the logic behind it is in reset. Output edges all
+behind it is running, and no port can complete a handshake at an edge at
+which any part of the logic behind it is in reset. Output edges all
 come from flops, which keeps their timing inside the port budgets.
 
 Both clocks must run during a reset. The minimum lengths are:
@@ -202,7 +202,7 @@ happens at a rising edge of its clock at which both are high.
      - 3
      - hclk
      - west
-     - only 3'b010 (word) is supported; other sizes get ERROR
+     - only 3'b010 (word) is supported, and other sizes get ERROR
    * - ``ahb_haddr``
      - in
      - 12
@@ -250,8 +250,9 @@ happens at a rising edge of its clock at which both are high.
      - 40
      - both
      - west
-     - scan chains: bits 4i to 4i+3 are slice i's four chains, bits 32 to 38
-       the top's ``sclk`` chains, bit 39 the top's ``hclk`` chain
+     - scan chains, with bits 4i to 4i+3 for the four chains of slice i,
+       bits 32 to 38 for the top's ``sclk`` chains and bit 39 for the top's
+       ``hclk`` chain
 
 The AXI master issues single-beat reads only. It has no ``arlen``, ``arsize``,
 ``arburst`` or ``rlast`` port, so the interconnect takes the AXI4 defaults (one
@@ -361,8 +362,8 @@ Word A:
      - virtual page number of the resource's first page (48-bit virtual space)
    * - [34:32]
      - ``bpp``
-     - log2 of bytes per texel: 0 to 4 for 8 to 128 bits per texel; 5 to 7
-       are invalid
+     - log2 of bytes per texel, 0 to 4 for 8 to 128 bits per texel (5 to 7
+       are invalid)
    * - [38:35]
      - ``width_log2``
      - log2 of the mip 0 width in texels, 0 to 15
@@ -600,10 +601,10 @@ Latency
 Without contention a request that hits leaves on its L2 lane 12 ``sclk``
 cycles after the edge at which it was accepted. It passes the top input
 register, S1 to S8 in the slice, X1 and X2 in the crossbar and the L2 port
-register. A request
-that goes through the replay queue takes one more cycle for the queue's head
-stage, plus one cycle for each entry ahead of it in the queue, plus the wait
-for its MSHR's fill. The hit latency limit is 13 cycles.
+register. A request that goes through the replay queue takes one more cycle
+for the queue's head stage, plus one cycle for each entry ahead of it in the
+queue, plus the wait for its MSHR's fill. The hit latency limit is 13
+cycles.
 
 The 12-cycle figure, and the return to it once Stall E has drained a backlog,
 hold for traffic in which no two slices' words meet at one lane's arbiter, for
@@ -706,26 +707,28 @@ Where requests meet on one resource the outcome is:
    * - Meeting
      - Outcome
    * - two misses to one page in one slice
-     - the second joins the first's MSHR; one page-table read
+     - the second joins the first's MSHR, and one page-table read is made
    * - a miss to a page whose MSHR is filled but not yet freed
-     - it joins and leaves with that fill's result; after a read-error fill a
+     - it joins and leaves with that fill's result. After a read-error fill a
        later request to the page gets status 2 if it joins, or the result of a
-       new page-table read if the MSHR was freed first, and either is correct
+       new page-table read if the MSHR was freed first, and either is correct.
    * - a miss at S7 in the cycle that the matching MSHR would be freed
      - the MSHR is kept and the miss joins it (rule 9)
    * - two misses to one page in different slices
-     - each slice reads the page table; each caches its own copy
+     - each slice reads the page table and caches its own copy
    * - a hit and a fill to one set in one cycle
-     - the hit reads the old contents; the fill is written after
+     - the hit reads the old contents, and the fill is written after it
    * - a request and a descriptor write to one descriptor
      - the request sees all of the old or all of the new descriptor
    * - invalidate-all during misses
-     - waiters of the stale MSHRs get their fill's result; later misses to the
-       same page take a new MSHR
+     - waiters of the stale MSHRs get their fill's result, and later misses
+       to the same page take a new MSHR
    * - two slices on one L2 lane
-     - round-robin at the lane's arbiter; the order between slices is free
+     - round-robin at the lane's arbiter, and the order between slices is
+       free
    * - requests of one slice on different L2 lanes
-     - each lane keeps the slice's order; the order across lanes is free
+     - each lane keeps the slice's order, and the order across lanes is
+       free
    * - fills for several slices
      - at most one a cycle for the whole block, so fault records never
        collide on the shared bus
@@ -791,7 +794,8 @@ flop as soon as it is set.
    * - ``flt_valid``, ``flt_vpn``, ``flt_error``
      - out
      - 1, 32, 1
-     - fault record: virtual page, read error (1) or not resident (0)
+     - fault record with the virtual page and read error (1) or not
+       resident (0)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -829,7 +833,7 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
    * - 0x010
      - ``PT_BASE_LO``
      - RW
-     - [31:12] page-table base bits [31:12]; [11:0] read zero
+     - [31:12] page-table base bits [31:12], [11:0] read as zero
    * - 0x014
      - ``PT_BASE_HI``
      - RW
@@ -853,8 +857,8 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
    * - 0x030
      - ``DESC_COMMIT``
      - WO
-     - [4:0] index: writes both staged words into that descriptor of every
-       slice in one cycle
+     - [4:0] index. A write stores both staged words into that descriptor
+       of every slice in one cycle.
    * - 0x040
      - ``FAULT_VPN``
      - RO
@@ -870,8 +874,8 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
    * - 0x04C
      - ``FAULT_DROP``
      - RW
-     - [31] overflow (sticky), [15:0] dropped records (saturating); a write
-       with bit 31 set clears both
+     - [31] overflow (sticky), [15:0] dropped records (saturating). A write
+       with bit 31 set clears both.
 
 The fault queue holds 16 records. ``irq`` is high while ``CTRL[0]`` is set and
 the queue is not empty or the overflow bit is set. The level is formed by an
@@ -912,6 +916,5 @@ page-table base when an offer wins the round-robin. It passes the winner to a
 two-entry register in front of the AR channel and issues ``axi_araddr`` and
 ``axi_arid`` = {slice, MSHR}. A returned beat is reduced to the addressed
 64-bit entry and sent as a fill, in the next cycle, to the slice named by
-``axi_rid[6:4]``. A fill with ``axi_rresp[1]`` set
-is a read error. Beats may return in any order, and at most one arrives per
-cycle.
+``axi_rid[6:4]``. A fill with ``axi_rresp[1]`` set is a read error. Beats
+may return in any order, and at most one arrives per cycle.

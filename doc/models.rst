@@ -86,10 +86,9 @@ MSHR counts as read in the cycle in which the MSHR was allocated.
 
 It leaves out the contents of S1 to S4, descriptors and Stall D (a
 descriptor write only stops S1, which looks like a cycle without a request),
-range errors
-(they take the hit path), the miss port and page-table side (an MSHR may take
-its fill in any cycle after it is allocated), fault records, and a queue
-deeper than three entries.
+range errors (they take the hit path), the miss port and page-table side (an
+MSHR may take its fill in any cycle after it is allocated), fault records,
+and a queue deeper than three entries.
 
 The switch ``ORIGINAL_RULE_9`` replaces rule 9 with the plan's first wording,
 which frees an MSHR even when a miss at S7 matches it in that cycle. ``make
@@ -132,9 +131,10 @@ as follows. The RTL must do the same, or the models must change with it.
 Counterexample
 --------------
 
-The variant with the plan's first rule 9 fails after 10 cycles. The scenario
-below gives cycles from the release of reset, with the cache empty and L2
-ready low throughout (S8 is empty when the first request reaches it).
+The variant with the plan's first rule 9 fails after 10 cycles. In the
+scenario below, cycles count from the release of reset, the cache is empty
+and L2 ready is low throughout (S8 is empty when the first request reaches
+it).
 
 .. list-table::
    :header-rows: 1
@@ -142,19 +142,19 @@ ready low throughout (S8 is empty when the first request reaches it).
    * - Cycle
      - Event
    * - 1
-     - request R1 to page A is accepted at S1
+     - Request R1 to page A is accepted at S1.
    * - 3
-     - request R2 to page A is accepted at S1
+     - Request R2 to page A is accepted at S1.
    * - 8
-     - R1 misses at S7, allocates MSHR0 and sends its page-table request
+     - R1 misses at S7, allocates MSHR0 and sends its page-table request.
    * - 9
-     - R1 waits at the queue head; R2 is in S6 after reading the empty cache;
-       the fill for MSHR0 arrives with a read error (not cached)
+     - R1 waits at the queue head, and R2 is in S6 after reading the empty
+       cache. The fill for MSHR0 arrives with a read error (not cached).
    * - 10
-     - R1 moves to S8; R2 misses at S7 and joins MSHR0, which the first rule 9
-       frees at the end of this cycle
+     - R1 moves to S8. R2 misses at S7 and joins MSHR0, which the first
+       rule 9 frees at the end of this cycle.
    * - 11
-     - R2's queue entry names a free MSHR0
+     - R2's queue entry names a free MSHR0.
 
 R2 then never leaves, or leaves with another page's fill once MSHR0 is
 allocated again. The review case, with S8 blocked so that R1 leaves in the

@@ -89,16 +89,18 @@ SRAMs are not swept.
 Misses and replay
 ~~~~~~~~~~~~~~~~~
 
+A miss at S7 joins a busy MSHR with the same virtual page or takes a free
+one, which sends one page-table request on the miss port of the slice. Every
+request that cannot go from S7 straight to S8 is written to the replay
+queue, either translated or pending on its MSHR. The queue head leaves when
+it is translated or its MSHR holds its fill. A miss therefore stops direct
+issue from the next cycle on, and later hits wait behind it, which keeps the
+slice's order.
+
 A slice has ``MISS_SLOTS`` MSHRs, 12 since the first synthesis. With the
 plan's 8 the slice gave 18,038 placed instances against the target of about
 22,000. Each MSHR adds about 330 cells, and 12 is the nearest allowed value.
-Hit throughput does not depend on the count. A miss at S7 joins a busy MSHR
-with the same virtual page or takes a free one, which sends one page-table
-request on the miss port of the slice. Every request that cannot leave
-from S7 straight to S8 is written to the replay queue, either translated or
-pending on its MSHR, and the queue head leaves when it is translated or its
-MSHR holds its fill. A miss therefore stops direct issue from the next cycle
-on, and later hits wait behind it, which keeps the slice's order.
+Hit throughput does not depend on the count.
 
 The queue has a two-entry flop head stage in front of the register file.
 New entries use it while the register-file part is empty, so the queue path
@@ -307,12 +309,12 @@ and the replay queue between them. Padding takes about 0.03 um2 beside each of
 about 4,600 cells (the scan flops and the larger gates), about 130 um2 in all,
 so placement sees a density of about 53.3%.
 
-The first synthesis replaced this estimate. With MISS_SLOTS at 12 the slice
-maps to 17,770 cells of about 2,070 um2, against the 3,179 um2 above, so the
-flow sizes the core from the synthesized area at 52% and it comes out at 95.5
-by 81.0 um (a die of 97.6 by 84.3 um). The slice is 19,664 instances once
-placed. The run records give the figures. The top below shrinks in
-proportion, to 448.4 by 254.1 um with 11.23 um channels.
+The first synthesis replaced this estimate. With ``MISS_SLOTS`` at 12 the
+slice maps to 17,770 cells of about 2,070 um2, against the 3,179 um2 above.
+The flow therefore sizes the core from the synthesized area at 52%, which
+gives 95.5 by 81.0 um (a die of 97.6 by 84.3 um). The slice is 19,664
+instances once placed. The run records give the figures. The top below
+shrinks in proportion, to 448.4 by 254.1 um with 11.23 um channels.
 
 The core snaps to 0.432 um across (eight sites and nine M5 tracks) and to
 whole rows up the side. A margin of 1.08 um on each side gives a die of about
@@ -349,8 +351,8 @@ holds the request skid buffers (about 1,200 flops) and the south row the L2
 skid buffers, the AXI registers and the fill return (about 1,400 flops),
 which is why it is 2 um taller. The cells of the top itself (about 5,300
 scan flops and 9,700 other cells, about 3,100 um2) fill about 6% of the area
-outside the slices. The top is therefore sized by its wires and edges and not
-by its cells.
+outside the slices. The top's size is set by its wires and edges, not by its
+cells.
 
 The edges carry these pins:
 
@@ -363,7 +365,7 @@ The edges carry these pins:
      - Length at 0.192 um (um)
    * - north
      - 784 for requests, ``sclk`` at the centre
-     - M5 (``sclk`` on M7)
+     - M5
      - 151 of 490
    * - south
      - 656 for L2 lanes, 188 for AXI at the centre
@@ -462,9 +464,9 @@ its slice index before it goes up to the spine.
 
 The top's hardest single-cycle path is the grant round trip from X1 in
 column 0 to the arbiter of a lane in column 3 and back, about 2 x 357 um.
-It runs on M6 with repeaters. The estimate at the slow corner, from the
+It runs on M6 with repeaters. We estimate it at the slow corner from the
 PDK's M6 resistance and capacitance (11.9 ohm/um, 0.176 fF/um) and a
-``BUFx4`` every 100 um (about 75 ps per segment), is:
+``BUFx4`` every 100 um (about 75 ps per segment):
 
 .. code-block:: text
 
@@ -535,11 +537,11 @@ plan and prints all three figures.
 Clocks
 ------
 
-The ``sclk`` pin is at the centre of the north edge on M7. The top trunk runs
+The ``sclk`` pin is at the centre of the north edge on M5, like the request
+pins. The top trunk runs
 on M7 down the central channel to the spine, then on M6 east and west along
 the spine, with M7 taps at each column to both slices' clock pins and M7
-branches in the channels to the north and south port rows. The pin is on M7
-so that no trunk wire starts below the top's trunk layers. Each slice's clock
+branches in the channels to the north and south port rows. Each slice's clock
 pin is on M5 at the centre of its spine edge, like its other pins, and the
 slice trunk runs on M5 and M6 from there.
 
@@ -743,10 +745,10 @@ Verification
 ------------
 
 The interface specification and a reference model come before the RTL. Two
-Murphi models run under ``make model``: the message model of misses, fills
-and replay between slices, arbiter and page table, and the pipeline model
-of one slice cycle by cycle with the rules above. The self-checking top
-testbench is written from the interface specification. Its workload run
-measures throughput over an all-hit window of at least 2,000 cycles and
-must reach 512 GB/s. The design review lists each finding with the run that
-covers it.
+Murphi models run under ``make model``. The message model covers misses,
+fills and replay between slices, arbiter and page table, and the pipeline
+model follows one slice cycle by cycle with the rules above. The
+self-checking top testbench is written from the interface specification.
+Its workload run measures throughput over an all-hit window of at least
+2,000 cycles and must reach 512 GB/s. The design review lists each finding
+with the run that covers it.
