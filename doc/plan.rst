@@ -540,9 +540,9 @@ Clocks
 The ``sclk`` pin is at the centre of the north edge on M5, like the request
 pins. The top trunk runs on M7 down the central channel to the spine, then on
 M6 east and west along the spine, with M7 taps at each column to both slices'
-clock pins and M7 branches in the channels to the north and south port rows. Each slice's clock
-pin is on M5 at the centre of its spine edge, like its other pins, and the
-slice trunk runs on M5 and M6 from there.
+clock pins and M7 branches in the channels to the north and south port rows.
+Each slice's clock pin is on M5 at the centre of its spine edge, like its
+other pins, and the slice trunk runs on M5 and M6 from there.
 
 The insertion delay at the slow corner, from the top pin to any flop or SRAM
 clock pin, is at most 600 ps, so that it balances with the L2 and texture
