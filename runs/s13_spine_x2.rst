@@ -1,0 +1,117 @@
+Session s13: the lanes' X2 stage held in the spine (F2), input hold margin
+=========================================================================
+
+The crossbar's transit into the lanes' port registers (design review
+finding F2) was the top's worst setup path in the feed-buffer trial of
+session s12 (runs/s12_top_rebuild.rst): -147.4 ps at SS after detailed
+routing on ``u_crossbar.u_lane_2.u_port.in_data[60]_reg``. This session
+found its cause in placement, changed the top's global placement stage,
+and ran the top again from there on r26's slice (trials s13a and s13b,
+``make top-gds THREADS=8`` in a clone whose build folder is a copy of
+r26's). Run r27, ``make signoff`` from an empty build folder, started
+with the fix at f59b780.
+
+Cause
+-----
+
+``in_data[*]_reg`` are the lane's X2 data registers (``x2_data`` in
+``swz_crossbar_lane``), which Yosys names after the port register's
+inputs. The failing path starts at the port register's ready flop, goes
+through the lane's arbiter and word select in the spine and ends at X2:
+
+.. code-block:: text
+
+   443.5   port_in_ready_reg/CLK          launch clock (propagated)
+   569.0   place10446/Y                   ready leaves the south port row
+   622.3   wire19152/A                    53.3 ps of wire to the spine
+   ...                                    x2_take, round robin, grant
+  1037.6   place8966/Y                    grant to 64 word-select gates
+  1388.7   wire17949/Y                    word select done
+  1470.8   in_data[60]_reg/D              82.1 ps of wire back to the port row
+  1360.5   in_data[60]_reg/CLK            capture clock 367.4 ps, CRPR 23.1 ps
+  -147.4   slack (VIOLATED)
+
+(``12_eco_before_1.setup_slow.txt`` of the s12 trial, its first path.)
+The data path of 1,027.3 ps is 725.1 ps of cells and 302.2 ps of wire. The
+two crossings of the south slice row take 135.4 ps of that wire and
+169.1 ps of repeaters (``place10446``, ``wire19152``, ``place8296``,
+``wire17949``). The capture clock is 76.1 ps earlier than the launch
+clock, 53.0 ps net of the reconvergence credit.
+
+A query of the trial's clock tree database (``where.tcl`` below) put each
+lane's X2 registers between the port row and the spine, spread from
+y = 6.5 to 119 um, and their word selects at the spine's lower edge
+(y = 100 to 106 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - X2 registers, mean (um)
+     - Word select, mean (um)
+     - Ready flop (um)
+   * - 0
+     - (84.0, 55.4)
+     - (144.8, 75.4)
+     - (76.6, 6.8)
+   * - 2
+     - (187.8, 25.7)
+     - (201.9, 101.8)
+     - (172.4, 6.8)
+   * - 6
+     - (336.6, 14.6)
+     - (309.5, 103.8)
+     - (354.8, 6.5)
+
+Fix
+---
+
+The global placement stage holds each lane's X2 stage (its 66 data
+registers, its valid register and its clock gate, ``spine_hold_patterns``
+in ``flow/config/top_place.tcl``) in the spine's lowest rows while
+placement runs, as it already held the request ports' capture registers
+in the north port row. The X2 stage's register-to-register path to the
+port register then takes the crossing, with a whole cycle for it.
+
+- **Trial s13a (e651af4), held under the lane's L2 pins.** The word
+  selects stayed near the die's middle, between the eight X1 heads, so
+  the X2 registers sat up to 120 um from them (lane 7: registers at
+  x = 395.2 um, word select at 274.2 um). The arbitration path crossed the
+  spine twice sideways instead. Stopped in the clock tree stage.
+- **Trial s13b (f59b780), held under the word select.** A first global
+  placement holds only the port row; the X2 stage's target x is then the
+  mean x of the cells that drive its data registers, and placement runs
+  again from the start with the X2 stage held there (lane 0 at 144.7 um to
+  lane 6 at 310.4 um).
+
+Before and after
+----------------
+
+Figures of the stage reports, SS, setup of ``sclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - s12 trial (599c9b5)
+     - s13b (f59b780)
+   * - Global placement, before repair (ideal clocks)
+     - WNS -104.4 ps, TNS -4,768.4 ps
+     - WNS -41.4 ps, TNS -226.7 ps
+   * - Detailed placement (ideal clocks), worst lane endpoint
+     - +7.4 ps (``u_lane_1.u_port.in_data[44]``)
+     - +26.5 ps (``u_lane_1.u_port.in_data[16]``)
+   * - Clock tree stage, after repair
+     - WNS 0.0 ps; hold -63.3 ps SS, -74.3 ps FF; 41,274 instances
+     - WNS -8.5 ps (``scan_in[28]`` into ``u_slice7``); hold -16.4 ps SS,
+       -31.7 ps FF; 40,572 instances
+   * - Global routing, before repair
+     - WNS -399.1 ps, TNS -78,584.9 ps
+     - WNS -186.7 ps, TNS -45,799.9 ps (``u_lane_2``'s X2)
+   * - Global routing, after setup repair
+     - -54.2 ps (``u_slice3/scan_in[2]``)
+     - -29.0 ps (``u_slice3/scan_in[2]``)
+
+At global routing before repair, lane 2's path is now cells and clock:
+936.7 ps of cells and 130.6 ps of wire, and the capture clock is 65.2 ps earlier
+than the launch (6.8 ps of credit).
