@@ -115,3 +115,84 @@ Figures of the stage reports, SS, setup of ``sclk``:
 At global routing before repair, lane 2's path is now cells and clock:
 936.7 ps of cells and 130.6 ps of wire, and the capture clock is 65.2 ps earlier
 than the launch (6.8 ps of credit).
+
+After detailed routing, extracted (``12_eco_before_1`` of s13b, the ECO's
+first look, before any of its repairs), setup at SS is -41.5 ps where the
+s12 trial read -147.4 ps and r26 -97.0 ps. The ECO's first sizing pass
+took it to -14.1 ps before s13b was stopped for the next fix. The worst
+paths:
+
+.. code-block:: text
+
+   -41.5 u_crossbar.u_x1_5.read_pointer_reg -> u_crossbar.u_lane_7.u_port.in_data[37]_reg
+   -32.9 scan_in[28] -> u_slice7
+   -24.6 u_crossbar.u_x1_2.entry_valid[1]_reg -> u_crossbar.u_lane_1.u_port.in_data[14]_reg
+   -21.3 u_miss_arbiter.ar_in_ready_reg -> axi_araddr[31]_reg
+   -20.7 u_miss_arbiter.hold_valid[7]_reg -> u_fill_return.half_table[23]_reg
+
+Hold at FF reads -12.2 ps (``u_slice3`` into ``u_miss_arbiter.g_hold[3].vpn[2]_reg``).
+
+The X2 registers' clock
+-----------------------
+
+The worst path now runs from the X1 head of slice 5 across the spine to
+lane 7's word select and X2 (one wire of 69.2 ps), and its capture clock
+is 42.3 ps earlier than its launch clock (35.9 ps net of the
+reconvergence credit). ``s13_spine_x2/x2_slack.tcl`` on s13b's routed
+database with the extraction of the ECO's first round gives each lane's
+X2 registers, setup at SS and hold at FF in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Setup into X2 (ps)
+     - Setup out of X2 (ps)
+     - Hold into X2, FF (ps)
+     - Hold out of X2, FF (ps)
+   * - 0
+     - +0.3
+     - +530.7
+     - +87.1
+     - +9.6
+   * - 1
+     - -24.6
+     - +498.9
+     - +71.6
+     - +14.5
+   * - 2
+     - +33.1
+     - +406.7
+     - +60.4
+     - +15.2
+   * - 3
+     - -1.9
+     - +461.3
+     - +51.4
+     - +13.1
+   * - 4
+     - +61.4
+     - +529.9
+     - +30.1
+     - +14.3
+   * - 5
+     - +4.7
+     - +536.0
+     - +50.1
+     - +15.4
+   * - 6
+     - -23.0
+     - +610.3
+     - +92.4
+     - +13.3
+   * - 7
+     - -41.5
+     - +469.8
+     - +66.0
+     - +12.6
+
+So the X2 stage can take its clock later: the clock tree stage puts three
+trim buffers (``BUFx4_ASAP7_75t_SL``, about 15 ps each at SS) ahead of
+each lane's X2 clock gate after the leaf trimming (913f370,
+``x2_clock_pads``). Trial s13c runs the top again from its clock tree
+stage with it.

@@ -327,6 +327,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
     trim_pad $gate $x2_clock_pads clock_x2_lane$lane
 }
+estimate_parasitics -placement
 
 # The trunk rule is given after the trim, so that the trim's chain nets get
 # it too. Given before, it left 184 trunk segments (113.1 um) below M6 in the
