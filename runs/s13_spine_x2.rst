@@ -196,3 +196,40 @@ trim buffers (``BUFx4_ASAP7_75t_SL``, about 15 ps each at SS) ahead of
 each lane's X2 clock gate after the leaf trimming (913f370,
 ``x2_clock_pads``). Trial s13c runs the top again from its clock tree
 stage with it.
+
+Trial s13c (913f370 and 4ae45ef, the second adding the parasitics
+estimate that the repair needs after the pads) ran from the clock tree
+stage on s13b's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - s13b (no pads)
+     - s13c (three pads on each X2 clock gate)
+   * - Clock tree stage, after repair
+     - setup -8.5 ps SS; hold -16.4 ps SS, -31.7 ps FF; 40,572 instances
+     - setup -5.5 ps SS; hold -48.5 ps SS, -43.8 ps FF (hold buffer cap
+       reached, RSZ-0060); 40,598 instances
+   * - Global routing, before repair
+     - setup -186.7 ps, TNS -45,799.9 ps
+     - setup -164.6 ps, TNS -20,403.3 ps
+   * - Global routing, after setup repair
+     - -29.0 ps
+     - +0.05 ps
+   * - Global routing, after hold repair
+     - setup -70.9 ps SS; hold -4.9 ps FF; 2,936 hold buffers; 46,205
+       instances
+     - setup -69.9 ps SS; hold +0.5 ps FF; 4,307 hold buffers; 47,586
+       instances
+
+With the pads, the worst setup path before the global routing stage's
+repair is no longer a lane's: it is the AXI read-address port's ready
+flop through the miss arbiter (``u_miss_arbiter.ar_in_ready_reg`` to
+``u_miss_arbiter.u_port.spare_data[36]_reg``, -164.6 ps). After the hold
+repair it is ``u_miss_arbiter.hold_valid[7]_reg`` into
+``u_fill_return.half_table[27]_reg`` (-69.9 ps). The pads cost hold
+buffers: most of the new hold misses at the clock tree stage are scan
+inputs of X2 registers whose chain neighbours keep the earlier clock
+(``u_registers.u_fault_queue.entries[74]_reg`` into
+``u_crossbar.u_lane_0.u_port.in_data[30]_reg/SI``, -48.5 ps at SS).
