@@ -65,8 +65,9 @@ if {$corner eq "SS" && $arrival eq ""} {
 finish_timing_view $library $corner
 
 # Supply pins
-# write_timing_model gives the supply terminals as plain inputs. They are
-# made pg_pins on the library's nominal voltage, as in the kit's views.
+# write_timing_model gives the supply terminals as plain inputs, and the view
+# writer gives every input a slew limit. They are made pg_pins on the
+# library's nominal voltage, as in the kit's views.
 set fh [open $library]
 set text [read $fh]
 close $fh
@@ -75,7 +76,7 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
 }
 set maps ""
 foreach {net type volts} [list $power_net primary_power $voltage $ground_net primary_ground 0] {
-    set pin "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set pin "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*(max_transition : \[0-9.\]+;\\s*)?capacitance : \[0-9.\]+;\\s*\\}"
     set pg_pin "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
     if {[regsub $pin $text $pg_pin text] != 1} {
         utl::error FLW 102 "$library has no supply pin $net"
