@@ -31,6 +31,11 @@ set gate_cluster_diameter 50
 set leaf_reach 40
 set far_sink_buffer BUFx8_ASAP7_75t_SL
 
+# A far group whose port registers come later than this after the port
+# registers' mean at SS is fed from higher in its tree. Signoff holds port
+# registers within 50 ps of their mean.
+set port_far_window 25.0
+
 # Slice clock pin, and the buffer that drives it from the tree
 set slice_clock_pin sclk
 set slice_clock_buffer BUFx12f_ASAP7_75t_SL

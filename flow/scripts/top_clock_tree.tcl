@@ -313,6 +313,89 @@ foreach iterm $slice_pins {
     $buffer setPlacementStatus PLACED
     puts [format "%s: buffer on %s, predicted %.1f ps" [$inst getName] [$feed getName] $predicted]
 }
+
+# Far buffers of late port registers, fed from higher in their tree
+# A far group hangs two buffers below its leaf (the feed and its own). In
+# run r27 the port registers behind such groups came up to 78.7 ps after
+# the port registers' mean at SS (u_fill_return.beat_id[0]_reg, behind
+# three levels of the gated beat clock's tree), against a port skew limit
+# of 50 ps in signoff.
+proc port_register_pins {clock_pins} {
+    set cells {}
+    foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+        [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            dict set cells [string range $name 0 [expr {$slash - 1}]] 1
+        }
+    }
+    set pins {}
+    foreach iterm $clock_pins {
+        if {[dict exists $cells [string map {\\ {}} [[$iterm getInst] getName]]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Nets above a far buffer, through buffers, up to and including a clock
+# gate's output
+proc nets_above {net} {
+    set nets {}
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $nets
+}
+
+set port_pins [port_register_pins [registers_below $clock_net]]
+set port_mean [mean_arrival $port_pins]
+set port_names {}
+foreach iterm $port_pins {
+    dict set port_names [[$iterm getInst] getName] 1
+}
+set refeeds {}
+foreach buffer [$block getInsts] {
+    if {![regexp {_far[0-9]+_buffer$} [$buffer getName]]} {
+        continue
+    }
+    set late {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[dict exists $port_names [[$iterm getInst] getName]]} {
+            lappend late $iterm
+        }
+    }
+    if {![llength $late] || [mean_arrival $late] <= $port_mean + $port_far_window} {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set delay [expr {[mean_arrival $late] - [arrival $input]}]
+    lassign [$input getAvgXY] found x y
+    lassign [best_feed [feed_candidates [nets_above [$input getNet]]] $x $y $port_mean $delay] feed predicted
+    if {$feed ne [$input getNet]} {
+        lappend refeeds [list $input $feed]
+        puts [format "%s: %d port registers at %.1f ps, fed from %s, predicted %.1f ps" [$buffer getName] \
+            [llength $late] [mean_arrival $late] [$feed getName] $predicted]
+    }
+}
+foreach refeed $refeeds {
+    lassign $refeed input feed
+    $input disconnect
+    $input connect $feed
+}
+set refed [llength $refeeds]
+puts [format "port registers: %d, mean late arrival at SS %.1f ps; far buffers fed again: %d" \
+    [llength $port_pins] $port_mean $refed]
 detailed_placement
 estimate_parasitics -placement
 
