@@ -322,8 +322,8 @@ foreach iterm $slice_pins {
 # of 50 ps in signoff.
 proc port_register_pins {clock_pins} {
     set cells {}
-    foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-        [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
         set name [string map {\\ {}} [get_full_name $pin]]
         set slash [string last / $name]
         if {$slash > 0} {
