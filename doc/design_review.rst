@@ -208,14 +208,24 @@ run record that answers the finding, and whether the finding is closed.
        request ports' capture registers sit in the port row, the trim pads
        early clock gates in front of the gate, and the ECO keeps its wires.
        The transit then reads -15.1 ps at worst after the ECO's first round.
-     - signoff slack and the top setup records of r19 and r21. Open.
+       Since s13, global placement holds each lane's X2 stage in the spine
+       under its word select, so the arbitration path crosses the south
+       slice row only once. In r27 the top meets setup at SS by 17.3 ps in
+       signoff.
+     - signoff slack, the top setup records of r19 and r21, the spine
+       record of s13 and the record of r27. Closed in r27.
    * - F3
      - The flow's final report read hold at FF -0.4 ps where signoff read
        -8.6 ps.
      - medium
      - The final report and the ECO's hold repair run one corner per
-       session, as signoff does, with 10 ps of hold margin at FF.
-     - signoff slack at FF in both modes and the hold record of r19.
+       session, as signoff does. The top's ECO repairs hold at FF with a
+       15 ps margin, and 15 ps more on paths from input ports, whose
+       budgets follow one reference register while the trunk repair moves
+       the capture clocks. In r27 the flow's final report and signoff both
+       read +12.3 ps at FF.
+     - signoff slack at FF in both modes, the hold record of r19 and the
+       record of r27.
    * - F4
      - 293 pins over slew at SS after routing, worst 534 ps.
      - medium

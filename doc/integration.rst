@@ -691,31 +691,31 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-In run r25 (runs/r25_release.rst) the slice passes the sign-off command,
-with and without the release bars, and the top fails it on slack. Setup at
-SS misses by 42.5 ps on ``scan_in[12]`` to ``u_slice3/scan_in[0]``, and hold
-at FF by 0.9 ps (runs/s11_r25_top_setup.rst). Both levels passed it in run
-r23 (runs/r23_release.rst) with the flow of that time. Every view above is
-built and read back in r25. Run r26 (runs/s12_top_rebuild.rst) rebuilt both
-levels with a slew limit on the views' input pins and further top fixes. In
-r26 the slice passes again, the top stopped in the ECO stage, and no
-hand-off was built from it. The block is not signed off, and release 1.0
-has not been declared. The README's table holds the measured results
-against the targets, and each open item stands in ``signoff/pending`` with
-its figure.
+Run r27 (runs/r27_release.rst) rebuilt both levels from an empty build
+folder. The slice passes the sign-off command. The top meets setup and hold
+at every corner in both modes (setup +17.3 ps at SS, hold +12.3 ps at FF)
+and fails only port skew, by 28.7 ps at SS on four port registers. The
+hand-off step of r27 stopped on a script fault that has since been fixed,
+so r27 built no views, and the views above were last built and read back
+in r25. The block is not signed off, and release 1.0 has not been
+declared. The README's table holds the measured results against the
+targets, and each open item stands in ``signoff/pending`` with its figure.
 These open items matter to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run r25
-   * - top timing
-     - Setup at SS is -42.5 ps on the ``scan_in[12]`` path into slice 3, a
-       wire 384 um long with 618.6 ps of slew at the slice pin. Hold at FF
-       is -0.9 ps on one crossbar scan path.
+     - Run r27
+   * - port skew
+     - 78.7 ps at SS on ``u_fill_return.beat_id[0]``'s register (limit
+       50 ps), 66.0 ps at TT and 58.7 ps at FF. The capture registers of
+       ``axi_rid[0]`` and ``axi_rid[1]`` and the launch registers of two
+       ``axi_araddr`` bits take their clock up to 28.7 ps later than the
+       port budgets allow, which the chip sees as less hold margin at
+       those inputs and less output budget at those outputs.
    * - clock trunk below the trunk layers
-     - After the trunk repair, 144 segments (64.8 um) lie below M6 in the
+     - After the trunk repair, 27 segments (10.4 um) lie below M6 in the
        top and 4 (2.7 um) below M5 in the slice. The reserved tracks and the
        padding are clean.
    * - slice timing views against flat timing
