@@ -253,6 +253,36 @@ records beside this file give the reports and what followed.
      - slice: 0 router violations, deck clean; top: 0 after detailed routing
      - slice 23,039; top at detailed routing 47,803 instances
      - da02cd2 (to detailed routing), 071f0e5 (ECO)
+   * - s13b
+     - top on r26's slice, X2 stage held in the spine under its word select (runs/s13_spine_x2.rst), stopped in the ECO's first round
+     - ECO round 1, before routing
+     - -41.5 after detailed routing (extracted), -14.1 after the ECO's first sizing
+     - -45,799.9 at global routing before repair
+     - -12.2 ps at FF after detailed routing
+     - 0
+     - 0 after detailed routing
+     - 46,205 at global routing
+     - f59b780
+   * - s13c
+     - as s13b, with three trim buffers ahead of each X2 clock gate (runs/s13_spine_x2.rst)
+     - GDS, flow timing, sign-off run
+     - -38.0 after detailed routing (extracted), +19.9 in the flow's final timing
+     - -20,403.3 at global routing before repair
+     - +0.9 ps at FF in the flow's final timing
+     - 0
+     - 0 after detailed routing and after the ECO
+     - about 48,900 (39,433 logic cells and 9,504 taps)
+     - 4ae45ef
+   * - r27
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at f59b780), with every step of scripts/signoff.sh (runs/r27_release.rst)
+     - GDS, sign-off, own checks (hand-off stopped on FLW-0102)
+     - slice +6.7; top +17.3 at SS (signoff), -15.1 in the flow's final timing
+     - 0 (signoff)
+     - slice +2.9 ps, top +12.3 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, at both levels
+     - slice 23,039; top 47,886 instances
+     - f59b780
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -286,4 +316,6 @@ pair into the flow, the boundary check and the hand-off
 (s11_view_pair.rst), built run r25 (r25_release.rst) and traced its top's
 setup miss (s11_r25_top_setup.rst); session s12 put the fixes into the
 flow, started run r26 and finished its top's preview
-(s12_top_rebuild.rst).
+(s12_top_rebuild.rst); session s13 held the lanes' X2 stage in the spine
+and gave it a later clock (s13_spine_x2.rst, trials s13b and s13c), and
+built run r27 (r27_release.rst).

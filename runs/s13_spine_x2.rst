@@ -233,3 +233,40 @@ buffers: most of the new hold misses at the clock tree stage are scan
 inputs of X2 registers whose chain neighbours keep the earlier clock
 (``u_registers.u_fault_queue.entries[74]_reg`` into
 ``u_crossbar.u_lane_0.u_port.in_data[30]_reg/SI``, -48.5 ps at SS).
+
+s13c to GDS
+-----------
+
+s13c ran on through detailed routing, the ECO and the trunk repair to
+GDS (``make top-gds``, then ``make top-sources`` for the sign-off
+command's bump sources). Figures of its stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - After detailed routing (the ECO's first look)
+     - -38.0 (``u_miss_arbiter.hold_valid[7]_reg`` into
+       ``u_fill_return.half_table[95]_reg``)
+     - +0.8
+   * - ECO round 1, before its routing
+     - +20.2
+     - +15.0
+   * - ECO round 1, routed (after a stop on DRT-1231 and the clearing of
+       36,457 signal nets' wires)
+     - +9.8
+     - +9.5
+   * - ECO round 2, before its routing
+     - +20.3
+     - +15.0
+   * - Final timing (``12_sta``, func)
+     - +19.9
+     - +0.9 (shift: +15.2)
+
+No lane's X2 register is among the 200 worst setup endpoints after
+detailed routing. The ECO's routing left 0 violations in both rounds,
+and the trunk repair spliced 18 nets. The top has 39,433 logic cells
+after the ECO (r27: 38,267), so about 48,900 placed instances with the
+9,504 taps, +7.3% from the plan.
