@@ -153,3 +153,44 @@ Fixes after r27
   (2 port registers at 429.6 ps, fed from
   ``clknet_2_2_0_u_fill_return.beat_clock``, predicted 396.7 ps). It
   has not been routed or signed off.
+
+Hand-off after the fix
+----------------------
+
+``make handoff THREADS=8`` in r27's clone, with only
+``flow/scripts/handoff_timing.tcl`` replaced by 996717d's (20:37 to 21:06),
+built both levels' views from r27's final databases and read each back:
+layout (KLayout), Liberty, netlist, view pair, supplies and the wrapper
+at SS, in func and shift, all pass. The read-backs compared 16 to 32
+figures each against tolerances of 0.01, 1 or 25 ps, and none was outside. The manifest,
+``r27_release/handoff_manifest.tsv`` (written by
+``flow/scripts/handoff_manifest.sh``), lists 100 files and names the
+checkout as ``f59b780...+changes`` for that one replaced script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - swz_slice
+     - swz_top
+   * - GDS
+     - 34.0 MB
+     - 219.3 MB
+   * - LEF abstract
+     - 57.6 kB
+     - 285.5 kB
+   * - Liberty (18 files: SS, TT, FF by mode, with the early and late pair)
+     - 3.7 MB
+     - 15.5 MB
+   * - Netlist, without and with supply pins
+     - 2.5 MB, 3.1 MB
+     - 4.5 MB, 5.6 MB
+   * - SPEF (SS, TT, FF)
+     - 103.9 MB
+     - 289.4 MB
+   * - SDC (func, shift)
+     - 246.2 kB
+     - 1.2 MB
+   * - Rules-check report
+     - 0.9 kB
+     - 2.8 kB

@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r27 (f59b780) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** run r27 (runs/r27_release.rst), `make signoff THREADS=8` from an empty build folder at f59b780: `swz_slice` SIGNOFF PASS (28 checks), and **`swz_top` SIGNOFF FAIL on one check, port skew** (78.7 ps at SS against 50 ps, on four port registers behind a far group's two clock buffers). The top meets setup and hold at every corner in both modes in the sign-off command (setup +17.3 ps at SS, hold +12.3 ps at FF), for the first time since run r23. The hand-off step stopped on a script fault (fixed in 996717d), and the rules check still fails at both levels (`signoff/pending`). The clock tree stage now feeds such far groups from higher in their tree (e14bc33, e86c401), which has been run only through the clock tree stage. **The design is not signed off and release 1.0 has not been declared.**
+**Status:** run r27 (runs/r27_release.rst), `make signoff THREADS=8` from an empty build folder at f59b780: `swz_slice` SIGNOFF PASS (28 checks), and **`swz_top` SIGNOFF FAIL on one check, port skew** (78.7 ps at SS against 50 ps, on four port registers behind a far group's two clock buffers). The top meets setup and hold at every corner in both modes in the sign-off command (setup +17.3 ps at SS, hold +12.3 ps at FF), for the first time since run r23. The hand-off step stopped on a script fault; with the fix (996717d) it built and read back every view from r27's databases. The rules check still fails at both levels (`signoff/pending`). The clock tree stage now feeds such far groups from higher in their tree (e14bc33, e86c401), which has been run only through the clock tree stage. **The design is not signed off and release 1.0 has not been declared.**
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures of run r27 at f59b780 (runs/r27_release.rst): `signoff run signoff/NAME.
 | Rules check | zero trunk, padding and reserved-track violations | fails: 4 trunk segments (2.7 um) below M5; padding 0; tracks 0 | fails: 27 trunk segments (10.4 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | 9 of 9 | | `make mutant-proofs` |
-| Hand-off views | built and read back | **not built in r27**: the step stopped on FLW-0102 (fixed in 996717d) | not built in r27 | `make handoff` |
+| Hand-off views | built and read back | r27's step stopped on FLW-0102; with 996717d's fix, built again from r27's databases and every read-back passes | as for the slice; 100 files in the manifest (runs/r27_release/handoff_manifest.tsv) | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -50,7 +50,7 @@ Open:
 
 - **Port skew at the top** (runs/r27_release.rst): four port registers (`u_fill_return.beat_id[0]`, `[1]`, `axi_araddr[6]`, `[11]`) take their clock through a far group's feed buffer and far buffer, and come 78.7 ps after the port registers' mean at SS. The clock tree stage now feeds such far buffers from higher in their tree (e14bc33, e86c401); on r27's placement it fed 7 far buffers again at the clock tree stage, and no top with it has been routed.
 - **The lanes' X2 clock** (runs/s13_spine_x2.rst): three trim buffers ahead of each X2 clock gate (913f370) give the X2 registers a later clock. In trial s13c they took the global routing stage's setup repair from -29.0 to +0.05 ps, at the cost of about 1,400 more hold buffers there, and setup at SS read +9.8 ps after the ECO's first round. r27 does not have them.
-- **Hand-off**: r27's hand-off step stopped on FLW-0102, because the view writer's slew limit reached the supply pins too (fixed in 996717d, not yet run in a full build).
+- **Hand-off in a full build**: r27's hand-off step stopped on FLW-0102, because the view writer's slew limit reached the supply pins too. The fix (996717d) built and read back every view from r27's databases, but has not run inside a full `make signoff` yet.
 - **Flow against signoff on setup at SS**: the flow's final timing reads -15.1 ps on `scan_in[28]` into `u_slice7`, where the sign-off command reads +17.3 ps on the same path. The port budgets' reference registers differ between the two sessions (392.2 ps in signoff's).
 - **Rules check** (runs/r19_trunk_rules.rst to runs/s12_top_rebuild.rst): 27 trunk segments below M6 at the top after the ECO and the trunk repair (r25: 144, the s12 preview: 52), 4 below M5 in the slice. Both rows stay in `signoff/pending`.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again this session) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
