@@ -76,13 +76,3 @@ set trim_buffer BUFx4_ASAP7_75t_SL
 set trim_buffer_delay 15.0
 set trim_move_distance 60.0
 set trim_rounds_cts 6
-
-# The lanes' X2 registers end the crossbar's longest paths (from the X1 heads
-# and the port register's ready flop through the arbiter and the word
-# select) and start only a register-to-register path to the port row. Their
-# clock gates get this many trim buffers in front, about 15 ps each at SS.
-# In trial s13b after detailed routing (runs/s13_spine_x2.rst), setup into
-# X2 read -41.5 to +61.4 ps at SS by lane, with the capture clock 42 ps
-# earlier than the launch on the worst, and out of X2 +406.7 ps or more.
-# Hold into X2 read +30.1 ps or more at FF.
-set x2_clock_pads 3

@@ -402,16 +402,6 @@ estimate_parasitics -placement
 # Leaf trimming
 trim_clock_leaves sclk -placement 9_cts $trim_rounds_cts
 
-# Late clock for the lanes' X2 stage (x2_clock_pads)
-for {set lane 0} {$lane < 8} {incr lane} {
-    set gate [$block findInst u_crossbar.u_lane_$lane.u_x2_gate.u_icg]
-    if {$gate eq "NULL"} {
-        utl::error FLW 76 "no X2 clock gate in lane $lane"
-    }
-    trim_pad $gate $x2_clock_pads clock_x2_lane$lane
-}
-estimate_parasitics -placement
-
 # The trunk rule is given after the trim, so that the trim's chain nets get
 # it too. Given before, it left 184 trunk segments (113.1 um) below M6 in the
 # rules check (run r17).
