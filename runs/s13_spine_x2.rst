@@ -270,3 +270,47 @@ detailed routing. The ECO's routing left 0 violations in both rounds,
 and the trunk repair spliced 18 nets. The top has 39,433 logic cells
 after the ECO (r27: 38,267), so about 48,900 placed instances with the
 9,504 taps, +7.3% from the plan.
+
+s13c under the sign-off command
+-------------------------------
+
+``signoff run signoff/swz_top.toml --out build/signoff/swz_top_s13c`` on
+s13c's GDS (20:37 to 21:06; the slice's sign-off result in that build
+folder is r26's, on the same slice): **SIGNOFF FAIL**, on electrical and
+clocks, 29 checks pass.
+
+.. code-block:: text
+
+   fail slew/func/SS: 17 pins over; worst u_request4.spare_data[9]_reg/SE 0.3305 ns (at most 0.32), slice_req_data[300]_reg/SE 0.3305 ns (at most 0.32)
+   fail slew/shift/SS: 17 pins over; worst u_request4.spare_data[9]_reg/SE 0.3305 ns (at most 0.32), slice_req_data[300]_reg/SE 0.3305 ns (at most 0.32)
+   fail port_skew/func/SS/sclk: 0.058933 ns (at most 0.05), u_fill_return.beat_id[0]_reg/CLK at 0.4261, mean 0.3671; 3 of 1855 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - r27, no pads
+     - s13c, pads
+   * - Setup, func, SS / TT / FF (ps)
+     - +17.3 / +131.2 / +198.7
+     - +4.7 / +128.7 / +197.6
+   * - Hold, SS / TT / FF (ps)
+     - +29.6 / +20.7 / +12.3
+     - +37.2 / +22.4 / +14.7
+   * - Port skew at SS (ps)
+     - 78.7
+     - 58.9
+   * - Pins over slew
+     - 0
+     - 17 (scan enable, 330.5 ps)
+   * - Placed cells (signoff)
+     - 38,382
+     - 39,548
+
+The pads helped the ECO's first look and the global routing stage, but
+r27's ECO closed the lanes' paths without them, and on the sign-off
+command's figures s13c is behind r27 on setup and slew and carries about
+1,200 more cells. The pads were taken out again (cc770bd); the
+port-register feed of the clock tree stage (e14bc33, e86c401) stays. Its
+first trial beyond the clock tree stage, s13d (on r27's placement, with
+the pads still in), was at global routing when this record was written.

@@ -49,7 +49,7 @@ Closed:
 Open:
 
 - **Port skew at the top** (runs/r27_release.rst): four port registers (`u_fill_return.beat_id[0]`, `[1]`, `axi_araddr[6]`, `[11]`) take their clock through a far group's feed buffer and far buffer, and come 78.7 ps after the port registers' mean at SS. The clock tree stage now feeds such far buffers from higher in their tree (e14bc33, e86c401); on r27's placement it fed 7 far buffers again at the clock tree stage, and no top with it has been routed.
-- **The lanes' X2 clock** (runs/s13_spine_x2.rst): three trim buffers ahead of each X2 clock gate (913f370) give the X2 registers a later clock. In trial s13c they took the global routing stage's setup repair from -29.0 to +0.05 ps, at the cost of about 1,400 more hold buffers there, and setup at SS read +9.8 ps after the ECO's first round. r27 does not have them.
+- **The lanes' X2 clock, tried and taken out** (runs/s13_spine_x2.rst): three trim buffers ahead of each X2 clock gate (913f370) gave the X2 registers a later clock. Trial s13c with them, signed off by hand, read setup +4.7 ps at SS, port skew 58.9 ps and 17 scan-enable pins at 330.5 ps of slew, with about 1,200 more cells than r27, so they were taken out again (cc770bd).
 - **Hand-off in a full build**: r27's hand-off step stopped on FLW-0102, because the view writer's slew limit reached the supply pins too. The fix (996717d) built and read back every view from r27's databases, but has not run inside a full `make signoff` yet.
 - **Flow against signoff on setup at SS**: the flow's final timing reads -15.1 ps on `scan_in[28]` into `u_slice7`, where the sign-off command reads +17.3 ps on the same path. The port budgets' reference registers differ between the two sessions (392.2 ps in signoff's).
 - **Rules check** (runs/r19_trunk_rules.rst to runs/s12_top_rebuild.rst): 27 trunk segments below M6 at the top after the ECO and the trunk repair (r25: 144, the s12 preview: 52), 4 below M5 in the slice. Both rows stay in `signoff/pending`.
