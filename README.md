@@ -39,7 +39,7 @@ Throughput (512.0 GB/s all-hit), random lanes, coverage and mutants are judged b
 
 Closed:
 
-- **Top setup and hold** (runs/s13_spine_x2.rst, runs/r27_release.rst): each L2 lane's X2 stage is now held in the spine under its word select during global placement, so the lane's arbitration path no longer crosses the south slice row twice (design review finding F2). With the ECO's input hold margin, r27's top meets setup and hold at every corner in both modes in the sign-off command, and in our flat timing at SS.
+- **Top setup and hold** (runs/s13_spine_x2.rst, runs/r27_release.rst): each L2 lane's X2 stage is now held in the spine under its word select during global placement, so the lane's arbitration path no longer crosses the south slice row twice (design review finding F2). With the ECO's input hold margin, r27's top meets setup and hold at every corner in both modes in the sign-off command, and in our flat timing at SS and FF.
 - **Top instance count**: 47,886 placed instances in r27, +5.0% from the plan, with the ECO's hold margin back from 20 to 15 ps and 15 ps more on paths from input ports only.
 - **Slice views against flat timing** (runs/s11_view_pair.rst, runs/r25_release.rst): the boundary check reads the slice's early and late view pair.
 - **The slice** passes the sign-off command in r23, r25, r26 and r27 with the same figures.
