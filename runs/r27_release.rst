@@ -1,5 +1,5 @@
 Run r27: make signoff from an empty build folder at f59b780
-==========================================================
+===========================================================
 
 ``make signoff THREADS=8`` in a fresh clone of f59b780 with ``build``
 pointing at a new, empty folder, started at 16:33 on 26 December and

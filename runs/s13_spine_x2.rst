@@ -1,5 +1,5 @@
 Session s13: the lanes' X2 stage held in the spine (F2), input hold margin
-=========================================================================
+==========================================================================
 
 The crossbar's transit into the lanes' port registers (design review
 finding F2) was the top's worst setup path in the feed-buffer trial of
@@ -314,3 +314,21 @@ command's figures s13c is behind r27 on setup and slew and carries about
 port-register feed of the clock tree stage (e14bc33, e86c401) stays. Its
 first trial beyond the clock tree stage, s13d (on r27's placement, with
 the pads still in), was at global routing when this record was written.
+
+Hold margin at the top's ECO
+----------------------------
+
+After the trunk repair, r26's preview missed hold at FF on 39 endpoints in
+func (worst -5.1 ps in the flow), and every one was a path from an input
+port (``axi_r*`` into ``u_fill_return``, ``req*_data`` into the request
+buffers' spare entries). Its ECO had repaired hold with a 20 ps margin on
+every path, which put the top at 52,215 placed instances, 14.5% over its
+plan. The input ports' budgets are counted from one reference register's
+clock pin, while each capture register's clock moves on its own with the
+ECO's routing and the trunk repair.
+
+80b6220 sets the top ECO's hold margin to 15 ps and gives paths from input
+ports 15 ps more, as a minimum delay on them in the sessions that repair
+hold. In r27 (runs/r27_release.rst) hold at FF is +12.3 ps in both the
+flow's final timing and the sign-off command, and the top has 47,886
+placed instances, +5.0% from its plan.
