@@ -313,7 +313,9 @@ command's figures s13c is behind r27 on setup and slew and carries about
 1,200 more cells. The pads were taken out again (cc770bd); the
 port-register feed of the clock tree stage (e14bc33, e86c401) stays. Its
 first trial beyond the clock tree stage, s13d (on r27's placement, with
-the pads still in), was at global routing when this record was written.
+the pads still in), ended its global routing stage at setup -62.9 ps at SS
+and hold -7.6 ps at FF with 47,514 instances (s13c: -69.9 ps, +0.5 ps,
+47,586), and was in detailed routing when this record was written.
 
 Hold margin at the top's ECO
 ----------------------------
