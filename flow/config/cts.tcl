@@ -1,31 +1,31 @@
 # Clock tree settings
 
-# Corners, setup repaired at the slow one and hold at both
+# Repair corners
 set timing_corners {slow SS fast FF}
 
-# Clock buffers and gates are SLVT. In LVT the routed slice tree took 200 to
-# 271 ps at SS, over the slice's 250 ps.
+# Clock buffers and gates are SLVT, because an LVT tree took up to 271 ps at
+# SS against the slice's 250 ps budget (run r10).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
-# Clock gates are sized up before the tree, since the ICGx1 that synthesis
-# maps to adds about 40 ps and a slow edge at the head of every gated branch
+# Clock gates are sized up before the tree, because the ICGx1 from synthesis
+# puts a slow edge at the head of every gated branch.
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 
-# Each SRAM gets its own buffer beside its clock pins, fed from the input net
-# of the nearest ungated leaf buffer, so the pins' 25 fF each load no leaf
+# The SRAM clock pins (25 fF each) get a buffer beside them, fed from the
+# input of the nearest ungated leaf buffer, to keep their load off the leaves.
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
-# Leaf clusters, small enough to keep clock-pin slew near 60 ps at TT
+# Leaf clusters
 set sink_cluster_size 20
 set sink_cluster_diameter 30
 
-# Insertion delay budget of the slice at SS, pin to any flop or SRAM
+# Slice insertion budget at SS
 set insertion_budget 250
 
-# Repair after the tree. The hold margin covers the difference between the
-# flow's parasitic estimate and sign-off's extraction, and the 4 to 6 ps that
-# a flat run of the block inside the top loses.
+# Post-tree repair
+# The hold margin covers the gap between the flow's parasitic estimate and
+# extraction, and the hold that the slice loses when timed flat in the top.
 set setup_margin 0.0
 set hold_margin 12.0
 set max_buffer_percent 20

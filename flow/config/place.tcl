@@ -1,10 +1,8 @@
 # Placement settings
 
-# Target density of global placement, above the 52% floorplan utilization
-# to leave room for padding, scan and repair buffers
+# Global placement density
 set place_density 0.62
 
-# Repair at the slow corner with ideal clocks, with no setup margin beyond
-# the SDC's uncertainty
+# Placement repair
 set setup_margin 0.0
 set max_buffer_percent 20

@@ -22,7 +22,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
-# Standard-cell Liberty of one corner (SS, TT or FF) for a list of Vt tags
+# Liberty files by corner and Vt
 proc kit_libs {corner vts} {
     set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
     set files {}
@@ -39,20 +39,22 @@ proc kit_libs {corner vts} {
     return $files
 }
 
-# Vt order, the first giving the flops and clock buffers
+# Vts by stage
+# The first Vt of each list gives the flops and clock buffers.
 set synth_vts {L R}
 set place_vts {L R SL}
 set slvt_limit_pct 35
 
-# The platform bars the x1p and xp variants to ease congestion. DFFHQx4 has no
-# scan twin, and the scan flops, clock gates and set/reset flops are placed on
-# purpose only.
+# Cells kept from the optimizer
+# The x1p and xp variants are barred as in the platform. DFFHQx4 has no scan
+# twin, and scan flops, clock gates and set/reset flops are only placed on
+# purpose.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 }
 
-# Clock wires are estimated on M5, which has 19 ohm/um against the platform's
-# mean of 51.
+# Clock wires are estimated on M5 (19 ohm/um) and not with the platform's
+# mean of 51 ohm/um.
 set rc_script $platform_dir/setRC.tcl
 set clock_wire_layer M5

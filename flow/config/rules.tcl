@@ -1,9 +1,9 @@
 # Manufacturability rules, applied at build time
 
-# Endpoints that may stay unconstrained, as regular expressions. At the top
-# the slices' scan outputs are tied low until their chains are stitched.
-# With eight miss slots the slices' miss_mshr[3] is a constant, so its
-# register in the miss arbiter has no path.
+# Endpoints allowed unconstrained
+# At the top the slices' scan outputs are tied low until their chains are
+# stitched. With eight miss slots miss_mshr[3] is a constant, so its arbiter
+# register has no path.
 if {$design eq "swz_slice"} {
     set unconstrained_allowed {}
 } else {
@@ -13,6 +13,7 @@ if {$design eq "swz_slice"} {
     }
 }
 
+# Layers by level
 if {$design eq "swz_slice"} {
     set routing_layers {M1 M6}
     set reserved_layer M6
@@ -25,23 +26,23 @@ if {$design eq "swz_slice"} {
     set clock_layers {M6 M7}
 }
 
-# Signal routing from M2, clock nets from M4
+# Lowest routing layers
 set signal_bottom_layer M2
 set clock_bottom_layer M4
 
-# Reserved track index (modulo reserved_every) counted from the layer's
-# first track
+# Reserved track phase
 set reserved_phase 0
 
-# One free site beside every cell with this many signal pins or more
+# Cell padding
 set padding_min_pins 5
 set padding_sites 1
 
-# The clock trunk rule has minimum width and double spacing. A wider M6 wire
-# would need 72 nm to the reserved tracks, which the free tracks can't give.
+# Clock trunk rule
+# The trunk keeps minimum width with double spacing, because a wider M6 wire
+# would need 72 nm to the reserved tracks.
 set clock_rule clock_trunk
 set clock_rule_spacing {M5 0.048 M6 0.064 M7 0.064}
 
-# Rails stop this far from a macro, inside the row cut, so that they still
-# reach the end caps of the cut rows
+# Rails stop inside the macro row cut so that they still reach the end caps
+# of the cut rows.
 set macro_halo_pdn 0.270

@@ -1,7 +1,6 @@
-# Scan insertion settings and chain plan
+# Scan settings
 
-# Every flop but the synchronizer stages takes its scan twin. The SDFH cells
-# have QN only, as DFFHQN does, so the data polarity stays as synthesized.
+# Scan flop swaps
 set scan_swaps {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
@@ -13,8 +12,7 @@ set scan_swaps {
 set scan_exclude {*sync_stage1_reg* *sync_stage2_reg*}
 set scan_enable_port scan_en
 
-# Chain plan: name, clock, scan input and output ports. Chains are stitched
-# by placement in a later stage, balanced in length within each clock.
+# Chains (name, clock, scan in, scan out)
 if {$design eq "swz_slice"} {
     set scan_chains {
         slice0 sclk scan_in[0] scan_out[0]
@@ -23,7 +21,7 @@ if {$design eq "swz_slice"} {
         slice3 sclk scan_in[3] scan_out[3]
     }
 } else {
-    # Bits 0 to 31 belong to the slices' own chains, four per slice
+    # Bits 0 to 31 are the slices' chains
     set scan_chains {
         top_sclk0 sclk scan_in[32] scan_out[32]
         top_sclk1 sclk scan_in[33] scan_out[33]
@@ -36,9 +34,8 @@ if {$design eq "swz_slice"} {
     }
 }
 
-# Each chain takes an equal share of the flops in a strip of the core, and
-# runs down the strip's west half and back up its east half in bands of this
-# height, so that both ends lie at the north edge
+# Each chain runs down the west half of its strip and back up the east half
+# in bands of this height, so that both ends are at the north edge.
 set stitch_band_height 1.620
 
 # Scan enable tree

@@ -10,10 +10,7 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test pins
-# scan_mode low puts both reset synchronizers in the reset path.
 set_case_analysis 0 [get_ports scan_mode]
-# scan_en low selects the functional data input of every scan flop and lets the
-# clock gates follow their own enables.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] swz_environment.sdc]
@@ -22,7 +19,7 @@ source /opt/signoff/sdc.tcl
 set sclk_outside [at_mean_arrival sclk]
 set hclk_outside [at_mean_arrival hclk]
 
-# Scan chains 0 to 38 shift on sclk and chain 39 on hclk
+# Scan ports by clock
 set sclk_scan_in {}
 set sclk_scan_out {}
 for {set bit 0} {$bit < 39} {incr bit} {
@@ -32,53 +29,51 @@ for {set bit 0} {$bit < 39} {incr bit} {
 set hclk_scan_in [get_ports {scan_in[39]}]
 set hclk_scan_out [get_ports {scan_out[39]}]
 
-# sclk: request lanes, north edge
+# Request lanes on sclk
 set_input_delay {*}$sclk_outside -max 550 [get_ports req* -filter "direction == input"]
 set_input_delay {*}$sclk_outside -min 0 [get_ports req* -filter "direction == input"]
 set_output_delay {*}$sclk_outside -max 550 [get_ports req* -filter "direction == output"]
 set_output_delay {*}$sclk_outside -min 0 [get_ports req* -filter "direction == output"]
 
-# sclk: L2 lanes, south edge
+# L2 lanes on sclk
 set_input_delay {*}$sclk_outside -max 400 [get_ports l2* -filter "direction == input"]
 set_input_delay {*}$sclk_outside -min 0 [get_ports l2* -filter "direction == input"]
 set_output_delay {*}$sclk_outside -max 400 [get_ports l2* -filter "direction == output"]
 set_output_delay {*}$sclk_outside -min 0 [get_ports l2* -filter "direction == output"]
 
-# sclk: page-table master, south edge
+# Page-table master on sclk
 set_input_delay {*}$sclk_outside -max 400 [get_ports axi_* -filter "direction == input"]
 set_input_delay {*}$sclk_outside -min 0 [get_ports axi_* -filter "direction == input"]
 set_output_delay {*}$sclk_outside -max 400 [get_ports axi_* -filter "direction == output"]
 set_output_delay {*}$sclk_outside -min 0 [get_ports axi_* -filter "direction == output"]
 
-# sclk: scan chains, west edge
-# The scan data pins carry nothing while scan_en is low. They take the south
-# ports' 400 ps so that a chip which shares them with other signals can still
-# time them.
+# Scan chains on sclk
+# The scan pins are idle in this mode but take the south ports' 400 ps, so
+# that a chip which shares them with other signals can still time them.
 set_input_delay {*}$sclk_outside -max 400 $sclk_scan_in
 set_input_delay {*}$sclk_outside -min 0 $sclk_scan_in
 set_output_delay {*}$sclk_outside -max 400 $sclk_scan_out
 set_output_delay {*}$sclk_outside -min 0 $sclk_scan_out
 
-# hclk: register slave and interrupt, west edge
+# Register slave and interrupt on hclk
 set_input_delay {*}$hclk_outside -max 900 [get_ports ahb_* -filter "direction == input"]
 set_input_delay {*}$hclk_outside -min 0 [get_ports ahb_* -filter "direction == input"]
 set_output_delay {*}$hclk_outside -max 900 [get_ports {ahb_* irq} -filter "direction == output"]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {ahb_* irq} -filter "direction == output"]
 
-# hclk: scan chain, west edge
+# Scan chain on hclk
 set_input_delay {*}$hclk_outside -max 900 $hclk_scan_in
 set_input_delay {*}$hclk_outside -min 0 $hclk_scan_in
 set_output_delay {*}$hclk_outside -max 900 $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
 
-# Asynchronous resets, west edge
-# Each reset pin reaches only the first stage of its own synchronizer. The input
-# delay gives the path a start, and the bounds below replace its timing.
+# Asynchronous resets
+# Each reset pin drives only the first stage of its synchronizer. The input
+# delay gives that path a start point for the bound below.
 set_input_delay 0 -clock sclk [get_ports srst_n]
 set_input_delay 0 -clock hclk [get_ports hrst_n]
-# The reset pins are asynchronous to their clocks. Their wire to the synchronizer
-# is bounded to 1 ns, so that it adds at most one cycle to the reset latency that
-# the minimum reset lengths count.
+# The reset wire is bounded to 1 ns, so that it adds at most one cycle to
+# the reset latency that the minimum reset lengths count.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {srst_n hrst_n}]
 # A synchronizer has no hold requirement on an asynchronous input.
 set_false_path -hold -from [get_ports {srst_n hrst_n}]

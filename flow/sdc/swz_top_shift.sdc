@@ -13,7 +13,6 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan_mode high bypasses both reset synchronizers, so the reset pins drive the
 # resets directly and are timed like any other input.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high shifts every chain, and forces every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] swz_environment.sdc]
@@ -22,7 +21,7 @@ source /opt/signoff/sdc.tcl
 set sclk_outside [at_mean_arrival sclk]
 set hclk_outside [at_mean_arrival hclk]
 
-# Scan chains 0 to 38 shift on sclk and chain 39 on hclk
+# Scan ports by clock
 set sclk_scan_in {}
 set sclk_scan_out {}
 for {set bit 0} {$bit < 39} {incr bit} {
@@ -32,8 +31,7 @@ for {set bit 0} {$bit < 39} {incr bit} {
 set hclk_scan_in [get_ports {scan_in[39]}]
 set hclk_scan_out [get_ports {scan_out[39]}]
 
-# The tester gives every pin 4 ns on each side of its clock
-# sclk: requests, L2 lanes, page-table master, reset, test pins and chains 0 to 38
+# sclk ports, 4 ns from the tester
 set sclk_inputs [concat [get_ports {req* l2* axi_*} -filter "direction == input"] [get_ports {srst_n scan_en scan_mode}] $sclk_scan_in]
 set sclk_outputs [concat [get_ports {req* l2* axi_*} -filter "direction == output"] $sclk_scan_out]
 set_input_delay {*}$sclk_outside -max 4000 $sclk_inputs
@@ -41,7 +39,7 @@ set_input_delay {*}$sclk_outside -min 0 $sclk_inputs
 set_output_delay {*}$sclk_outside -max 4000 $sclk_outputs
 set_output_delay {*}$sclk_outside -min 0 $sclk_outputs
 
-# hclk: register slave, interrupt, reset and chain 39
+# hclk ports
 set hclk_inputs [concat [get_ports ahb_* -filter "direction == input"] [get_ports hrst_n] $hclk_scan_in]
 set hclk_outputs [concat [get_ports {ahb_* irq} -filter "direction == output"] $hclk_scan_out]
 set_input_delay {*}$hclk_outside -max 4000 $hclk_inputs
