@@ -5,18 +5,15 @@ source $flow_dir/config/power.tcl
 source $flow_dir/config/route.tcl
 source $flow_dir/scripts/timing_view.tcl
 
-# The SDC leaves the clock pin undriven for a timing view, because
-# write_timing_model would count the driver into every arc. The early views
-# for CI come from the placed database with ideal clocks, and the top's own
-# views from the routed one.
+# View source and corner
 set ::timing_view 1
 set source $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
 
-# A view of the pair takes the early (min) or the late (max) clock-to-output
-# arcs at every corner, for a reader that loads the two by read_liberty -min
-# and -max. It is written from the final database on the parasitics that the
-# corner's own view was written on, and leaves out the LEF and the power.
+# Early and late views
+# A view of the pair keeps only the early (min) or late (max) clock-to-output
+# arcs, for a reader that loads both with read_liberty -min and -max. It is
+# written on the SPEF of the corner's own view.
 set arrival [expr {[info exists ::env(ABSTRACT_ARRIVAL)] ? $::env(ABSTRACT_ARRIVAL) : ""}]
 set view_name ${design}_[string tolower $corner]
 if {$arrival ne ""} {
@@ -30,16 +27,16 @@ read_timing_views $corner
 read_db $build_dir/$source.odb
 
 # write_timing_model counts a port's driving cell into every arc from that
-# port (7.4 ps of fill_error's setup at SS in run r22), so the SDC's
-# set_driving_cell is a no-op here, as in the hand-off views.
+# port (7.4 ps of fill_error's setup at SS in run r22), so set_driving_cell
+# is a no-op here, as in the hand-off views.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 if {$source eq "final"} {
     set ::clock_tree_built 1
     read_constraints
 
-    # Extraction needs the cut resistances on the tech layers, where the
-    # platform gives them only as set_layer_rc values (kohm in setRC.tcl)
+    # Cut resistances go on the tech layers, because the platform gives them
+    # only as set_layer_rc values.
     if {$arrival eq ""} {
         foreach {cut ohms} $via_resistances {
             [[ord::get_db_tech] findLayer $cut] setResistance $ohms
@@ -71,14 +68,15 @@ if {$source eq "final"} {
     estimate_parasitics -placement
 }
 
+# Abstract LEF and timing model
 if {$corner eq "SS" && $arrival eq ""} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
 set library $build_dir/$view_name.lib
 write_timing_model -library_name $view_name -cell_name $design $library
 
-# Cell power at TT with the tool's default activity, for the top's IR
-# estimate. The macros are counted there by their own figures.
+# Cell power for the top's IR estimate
+# The macros are counted there by their own figures.
 if {$corner eq "TT" && $arrival eq ""} {
     set scene [sta::cmd_scene]
     set total [lindex [sta::design_power $scene] 3]
@@ -93,6 +91,6 @@ if {$corner eq "TT" && $arrival eq ""} {
     close $fh
 }
 
-# The power figure comes between the model and its completion. Taken before
-# the model, it moved every TT clock-to-output arc 9.5 ps later.
+# The power figure is taken between the model and its completion. Taken
+# before the model, it moved every TT clock-to-output arc later.
 finish_timing_view $library $corner

@@ -33,7 +33,7 @@ if {$design eq "swz_slice" && abs($utilization - $core_utilization) > 0.02} {
     miss [format "floorplan utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 
-# The placed design from here on
+# Placed design
 read_db $placed
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -165,7 +165,7 @@ foreach {chain clock scan_in scan_out} $scan_chains {
     }
 }
 
-# Routing layers as the limits file states them
+# Routing layers against the limits
 set limits [open signoff/$design.limits.toml]
 regexp {top_layer = "(M[0-9])"} [read $limits] -> top_layer
 close $limits

@@ -23,7 +23,7 @@ set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 puts "rules check: $design, $::env(CHECK_DB)"
 
-# Violations of each rule, with the first few described
+# Violation counts and examples
 set listed 20
 set violations {trunk 0 padding 0 track 0}
 set examples {}
@@ -40,7 +40,7 @@ proc box_text {x0 y0 x1 y1} {
     return "([um $x0] [um $y0]) to ([um $x1] [um $y1]) um"
 }
 
-# Shapes of a via on one layer, placed at the via's origin
+# Via shapes on one layer
 proc via_boxes {via x y layer} {
     set boxes {}
     foreach box [$via getBoxes] {
@@ -57,11 +57,9 @@ set wire_path [odb::dbWirePath]
 set wire_shape [odb::dbWirePathShape]
 
 # Clock trunk
-#
-# Each clock is traced from its port through every cell but a register, and
-# a traced net that drives no register pin is trunk. Register pins are the
-# LEF clock inputs of flops and latches and every input of an SRAM or block.
-# The kit's clock gates have a clock input too, but pass the clock on.
+# A clock net traced from a port that drives no register pin is trunk.
+# Register pins are the clock inputs of flops and latches and every input of
+# an SRAM or block. Clock gates pass the clock on.
 set clock_gate_masters ICG*
 set trunk_bottom ""
 foreach name $clock_layers {
@@ -115,11 +113,10 @@ while {[llength $pending] > 0} {
     }
 }
 
-# Every wire segment below the trunk layers counts, except pin access. The
-# cell pins are on M1, and the router climbs from them to the trunk layers
-# with short jogs between offset track grids, within the pin's
-# global-routing cell. We allow lower wire wholly within one such cell's
-# width of a pin of the net. Vias are not wire.
+# Trunk wire below the trunk layers
+# Lower wire within one global-routing cell of a pin of the net is pin
+# access, because the router climbs from the M1 pins with short jogs between
+# offset track grids. Vias are not wire.
 set gcell_grid [$block getGCellGrid]
 if {$gcell_grid eq "NULL"} {
     fail "no global-routing grid"
@@ -189,11 +186,9 @@ lappend lines "  trunk nets without the flow's $clock_rule rule: $unruled"
 lappend lines "  violations: [dict get $violations trunk] segments, [um $counted_length] um"
 
 # Padding
-#
-# A padded cell is a standard cell with padding_min_pins or more signal
-# pins. The sites beside it must be inside a row and hold no cell but a
-# filler, since fillers carry only the rails and implant layers and fill
-# every free site once routing is done. Taps, tie cells and macros occupy.
+# The sites beside a cell with padding_min_pins or more signal pins must be
+# inside a row and hold nothing but fillers, which carry only the rails and
+# implant layers.
 set signal_pins {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -290,12 +285,9 @@ lappend lines "  padding sites held by a filler, which counts as free: $filler_s
 lappend lines "  violations: [dict get $violations padding]"
 
 # Reserved tracks
-#
-# A shape violates when a minimum-width wire along the reserved track would
-# be closer to it than the layer's spacing table allows for the wider of
-# the two and their parallel run. Signal wires and their vias, special
-# wires and vias, pins, instance pins and obstructions, and fill count. The
-# rules stage's blockages on the tracks are not shapes and are skipped.
+# A shape violates when a minimum-width wire on a reserved track would be
+# closer to it than the spacing table allows. The rules stage's blockages on
+# the tracks are not shapes and are skipped.
 set layer [$tech findLayer $reserved_layer]
 if {$layer eq "NULL"} {
     fail "no reserved layer $reserved_layer"
@@ -316,7 +308,7 @@ for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserv
 }
 set die [$block getDieArea]
 
-# One shape against the sorted reserved tracks within its reach
+# One shape against nearby reserved tracks
 proc check_track_shape {kind owner x0 y0 x1 y1} {
     global layer horizontal width reserved die
     incr ::track_shapes
@@ -346,6 +338,7 @@ track at [um $centre] um, gap [um $gap] um, spacing [um $space] um"
     }
 }
 
+# Routed shapes, pins and fill
 set track_shapes 0
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -400,7 +393,7 @@ foreach fill [$block getFills] {
     }
 }
 
-# Instance pins and obstructions, from each master's shapes on the layer
+# Instance pins and obstructions
 set master_shapes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SRAM clock pins leave the clock net while the tree is built, so that the
-# tree builder gives them no macro tree of their own
+# builder makes no macro tree for them.
 set clock_port [get_full_name [get_property [get_clocks sclk] sources]]
 set clock_net [[$block findBTerm $clock_port] getNet]
 set macro_clock_pins {}
@@ -26,21 +26,22 @@ foreach iterm $macro_clock_pins {
 }
 puts "SRAM clock pins off the tree: [llength $macro_clock_pins]"
 
-# Clock gates sized up
+# Clock gate sizing
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     }
 }
 
+# Clock tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter \
     -apply_ndr none -repair_clock_nets
 
+# SRAM clock buffers
 # Each SRAM's clock pins get a buffer of their own, a sibling of the nearest
-# leaf buffer of the ungated tree. A leaf net is found from the clock port
-# through buffers only, and clocks flops.
+# ungated leaf buffer.
 proc ungated_leaves {net} {
     set leaves {}
     set flops 0
@@ -94,7 +95,7 @@ dict for {macro pins} $macros {
     puts [format "%s: buffer on %s, beside %s" [$macro getName] [$feed getName] [$best getName]]
 }
 
-# Trunk rule on every clock net that drives no register or SRAM
+# Trunk rule on non-leaf clock nets
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -113,12 +114,13 @@ foreach net [$block getNets] {
 
 detailed_placement
 
-# Propagated clocks, and port budgets against the built tree
+# Constraints again on the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_tree 9_cts_before_repair
 
+# Timing repair
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $max_buffer_percent

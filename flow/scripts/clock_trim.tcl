@@ -1,6 +1,6 @@
 # Leaf trimming of the top's sclk tree
 
-# Register clock pins on a net, as STA pins
+# Register clock pins of a net
 proc trim_register_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -124,8 +124,7 @@ proc trim_gate_of {inst} {
     return ""
 }
 
-# A chain of delay buffers in front of an instance's clock input, at the
-# input's place
+# Delay buffers ahead of a clock input
 proc trim_pad {inst count prefix} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -148,7 +147,7 @@ proc trim_pad {inst count prefix} {
     $input connect $previous
 }
 
-# One round, returning the number of leaves and gates changed
+# One trimming round
 proc trim_round {clock prefix} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
@@ -173,9 +172,8 @@ proc trim_round {clock prefix} {
 
     # A clock gate whose leaves all come early is padded at its own clock
     # input, and its leaves wait for the next round. Padding below the gate
-    # left its enable check early. In run r19 u_request5's gate was clocked
-    # at 285 ps at SS against its registers' 388 ps (median 462 ps), and
-    # req5_valid missed its enable check by 86.4 ps.
+    # left its enable check early, and req5_valid missed it by 86.4 ps at SS
+    # (run r19).
     set gate_short {}
     foreach leaf $leaves mean $leaf_means {
         set gate [trim_gate_of [[lindex $leaf 1] getInst]]
@@ -214,9 +212,9 @@ proc trim_round {clock prefix} {
             trim_pad $inst $count $prefix
             incr padded
         } elseif {$mean > $target + $::trim_window && [string match BUF* [[$inst getMaster] getName]]} {
-            # A late leaf buffer moves to the net in its own subtree that
-            # lands its registers nearest the median. Sizing it up made it
-            # later still, by up to 66 ps, since the delay is in its feed wire.
+            # A late leaf buffer moves to the net in its subtree that lands
+            # its registers nearest the median. Sizing it up made it later
+            # still, because the delay is in its feed wire.
             set candidates [trim_subtree_candidates [trim_root_net $inst]]
             set input [trim_clock_input $inst]
             set feed [$input getNet]
@@ -258,12 +256,11 @@ proc trim_round {clock prefix} {
     return [expr {[dict size $gates_padded] + $padded + $moved}]
 }
 
-# Rounds until nothing changes
-# The tree builder leaves register arrivals at 306 to 547 ps at SS (mean
-# 469), against the 5% of the period that port registers may stray from
-# their mean. New buffers and nets are named clock_STAGE_trim_ROUND_N,
-# because a name that starts with the stage's digit is no Verilog identifier
-# (run r17).
+# Trimming rounds
+# The tree builder leaves the register arrivals spread far wider than the
+# port registers' skew limit. New buffers and nets are named
+# clock_STAGE_trim_ROUND_N, because a name that starts with the stage's digit
+# is no Verilog identifier (run r17).
 proc trim_clock_leaves {clock parasitics stage rounds} {
     set ::trim_serial 0
     for {set round 1} {$round <= $rounds} {incr round} {

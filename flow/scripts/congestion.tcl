@@ -11,7 +11,7 @@ global_route -allow_congestion -verbose \
     -congestion_report_file $report_dir/congestion_markers.rpt
 set log [utl::teeStringEnd]
 
-# Spine, between the south row's tops and the north row's bottoms
+# Spine extent
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Congested global-route cells, in all and in the spine
+# Congested cells, in all and in the spine
 set total 0
 set spine 0
 set markers {}
@@ -48,6 +48,7 @@ foreach line [split $markers "\n"] {
     }
 }
 
+# Report
 set lines [list [format "spine from y = %.1f to %.1f um" [expr {$spine_y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]] \
     "congested global-route cells: $total, of which in the spine: $spine"]
 set table 0

@@ -6,13 +6,14 @@ source $flow_dir/config/place.tcl
 open_checkpoint 6_gpl.odb
 apply_rules
 
-# The half-density bands in front of the macro pins served global placement.
-# The legalizer takes any blockage as a hard one, so they are removed here.
-# The room they left stays free for the hold buffers.
+# The pin edge bands served global placement only. The legalizer takes any
+# blockage as a hard one, so they are removed here, and the room that they
+# left stays free for the hold buffers.
 foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
+# Legalize and repair setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent

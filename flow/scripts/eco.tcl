@@ -16,8 +16,8 @@ set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
 
 set block [ord::get_db_block]
 
-# Parasitics from a session of their own, since extraction drops the
-# router's patches from the database that it reads
+# Parasitics come from a separate session, because extraction drops the
+# router's patches from the database that it reads.
 foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $build_dir/12_eco_before.spef
 }
@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Timing and slew repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or resized cells"
 
-# Wires of every net on a changed or moved cell are routed again
+# Nets to route again
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,6 +80,7 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/12_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
 
+# Violation count
 set violations 0
 if {[file exists $report_dir/12_drc.rpt]} {
     set fh [open $report_dir/12_drc.rpt]
@@ -86,12 +88,14 @@ if {[file exists $report_dir/12_drc.rpt]} {
     close $fh
 }
 
+# Fillers
 filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $report_dir/12_check_placement.txt
 save_checkpoint final
 
+# Routed timing
 write_verilog $build_dir/final.v
 foreach {cut ohms} $via_resistances {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms

@@ -1,10 +1,8 @@
 # Slew repair on a routed database, by sizing only
 
-# The driver of a pin within the margin (percent) of its limit is sized up in
-# its family, or swapped to SLVT where the family has no stronger cell (OAI21
-# stops at x1). We do not buffer, because a new net has no parasitics here
-# (EST-0027). Four slice pins were over 320 ps at SS in run r19's first pass,
-# up to 345 ps.
+# The driver of a pin near its limit is sized up in its family, or swapped
+# to SLVT where the family has no stronger cell (OAI21 stops at x1). We do
+# not buffer, because a new net has no parasitics here (EST-0027).
 proc size_slew_drivers {margin} {
     utl::teeStringBegin
     report_check_types -max_slew -max_count 200 -digits 4

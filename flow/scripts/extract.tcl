@@ -1,4 +1,4 @@
-# Extraction of a routed database into a SPEF, in a session of its own
+# Extraction of a routed database to SPEF
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/route.tcl

@@ -11,10 +11,10 @@ check_constraints $report_dir/6_check_setup.txt
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# A buffer at every port that switches, so that the block's pins see one
-# known load or driver
+# Port buffers
 buffer_ports -inputs -outputs
 
+# Design repair
 estimate_parasitics -placement
 repair_design -max_utilization 80
 global_connect

@@ -11,14 +11,14 @@ read_db $build_dir/9_cts.odb
 read_constraints
 apply_rules
 
-# Trunk nets stay on the trunk layers. The reserved M6 tracks stay blocked
-# by the rules stage's obstructions.
+# Routing layers and adjustments
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# First global route
 global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_tree 10_grt_before_repair
@@ -66,7 +66,7 @@ close $fh
 estimate_parasitics -global_routing
 report_clock_tree 10_grt
 
-# Clock trunk routed in detail ahead of the other nets
+# Trunk detailed routing
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

@@ -10,9 +10,9 @@ set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 
-# Each reserved track gets a minimum-width obstruction over the whole die.
-# The router then keeps its own spacing table to them, so a wire beside one
-# is legal exactly when it would be legal beside a real wire.
+# Reserved tracks
+# Each reserved track gets a minimum-width obstruction over the whole die,
+# so that the router spaces wires from it as from a real wire.
 set layer [$tech findLayer $reserved_layer]
 set width [$layer getWidth]
 set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -39,9 +39,7 @@ for {set i $reserved_phase} {$i < [llength $tracks]} {incr i $reserved_every} {
     lappend reserved_high $high
 }
 
-# Every shape already on the layer keeps the spacing that its width needs
-# to a minimum-width wire on each reserved track. The tracks are sorted, so
-# each shape looks only at the tracks within its reach.
+# Supply shapes clear of the reserved tracks
 proc required_spacing {layer shape_width} {
     if {$shape_width > [$layer getWidth]} {
         return [expr {round(0.072 * [[ord::get_db_block] getDefUnits])}]

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set enable [[$block findBTerm $scan_enable_port] getNet]
 
+# Scan flop swap
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
         continue
     }
     # swapMaster needs equal pin counts, so the twin is a new instance under
-    # the same name, on the same nets
+    # the same name on the same nets.
     set twin [$db findMaster [dict get $scan_swaps $cell]_ASAP7_75t_$vt]
     set name [$inst getName]
     set nets {}
@@ -45,8 +46,8 @@ foreach inst [$block getInsts] {
     foreach {pin net} $nets {
         [$inst findITerm $pin] connect $net
     }
-    # Until the chains are stitched after placement, each scan input takes its
-    # own flop's output, so that every input is driven and timed
+    # Until the chains are stitched, each scan input takes its own flop's
+    # output, so that every input is driven and timed.
     [$inst findITerm SE] connect $enable
     [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
     if {$status ne "NONE"} {
@@ -57,18 +58,18 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# New instances join the supply nets by the rules stored with the grid
+# Supply pins of the new flops
 global_connect
 check_supply_pins
 
-# Every remaining plain flop must be a synchronizer stage
+# Flops left without a twin
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]] && [$inst getName] ni $kept} {
         utl::error FLW 51 "flop [$inst getName] has no scan twin"
     }
 }
 
-# Chain plan, each clock's flops split evenly over its chains
+# Chain plan report
 read_constraints
 set fh [open $report_dir/5_scan.txt w]
 puts $fh "scan flops: $swapped, synchronizer stages left out: [llength $kept]"

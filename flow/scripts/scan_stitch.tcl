@@ -15,8 +15,7 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops in bands from north to south, the first band from west to east and
-# each next one the other way, so that the path snakes
+# Snake order in bands
 proc snake {flops band} {
     set rows {}
     foreach inst $flops {
@@ -46,7 +45,7 @@ proc port_net {name} {
     return [$term getNet]
 }
 
-# Chains of one clock share its flops by x, west to east
+# Chain strips by clock
 set clocks {}
 foreach {chain clock scan_in scan_out} $scan_chains {
     dict lappend clocks $clock [list $chain $scan_in $scan_out]
@@ -69,7 +68,7 @@ dict for {clock plan} $clocks {
         set strip [lmap pair [lrange $flops $start [expr {$end - 1}]] {lindex $pair 1}]
         set start $end
 
-        # Down the west half of the strip, up the east half
+        # Down the west half, up the east
         set middle [expr {([lindex [location [lindex $strip 0]] 0] + [lindex [location [lindex $strip end]] 0]) / 2}]
         set west {}
         set east {}
@@ -143,6 +142,7 @@ estimate_parasitics -placement
 repair_design -max_utilization 80
 set_case_analysis 0 $enable_port
 
+# Legalize and check
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/8_check_placement.txt

@@ -11,7 +11,7 @@ source $flow_dir/config/rules.tcl
 source $flow_dir/config/floorplan.tcl
 set_thread_count $::env(THREADS)
 
-# Views of the level's own blocks
+# Slice view at the top
 set block_lefs {}
 if {$design eq "swz_top"} {
     set block_lefs [list $::env(SLICE_DIR)/swz_slice.lef]
@@ -24,7 +24,7 @@ proc read_physical_views {} {
     }
 }
 
-# Timing views at one corner, SS, TT or FF
+# Timing views of one corner
 proc read_timing_views {corner} {
     source $::platform_dir/liberty_suppressions.tcl
     set block_libs {}
@@ -36,9 +36,8 @@ proc read_timing_views {corner} {
     }
 }
 
-# Both corners in one session, for the stages from the clock tree on. The
-# macros have one typical view, and OpenSTA reads a library name only once,
-# so the second corner gets a run-time copy of each macro view under its own
+# Both corners in one session. OpenSTA reads a library name only once, so
+# the second corner gets a copy of each typical macro view under a new
 # library name.
 proc read_corner_views {} {
     source $::platform_dir/liberty_suppressions.tcl
@@ -74,8 +73,8 @@ proc open_checkpoint {name} {
     read_constraints
 }
 
-# The SDC's log is captured, and any warning (an object that matches
-# nothing, a bad argument) stops the stage as an error would.
+# Any SDC warning (an object that matches nothing, a bad argument) stops the
+# stage as an error would.
 proc read_constraints {} {
     utl::teeStringBegin
     set failed [catch {read_sdc $::env(SDC_FILE)} message]
@@ -92,8 +91,7 @@ proc read_constraints {} {
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 
-# Every endpoint must be constrained and the clocks must be clean. Only
-# the endpoints listed in unconstrained_allowed (rules settings) may stand.
+# Constraint check
 proc check_constraints {report} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -127,8 +125,7 @@ proc save_checkpoint {name} {
     write_def $::build_dir/$name.def
 }
 
-# Padding of one site on each side of every cell with five or more signal
-# pins, by master, counted from the LEF pins of the loaded libraries
+# Masters that take padding
 proc padded_masters {} {
     set masters {}
     foreach lib [[ord::get_db] getLibs] {
@@ -156,8 +153,7 @@ proc apply_rules {} {
         -clock $::clock_bottom_layer-[lindex $::routing_layers 1]
 }
 
-# Macros and blocks must sit inside the core, clear of one another, on the
-# level's macro grid, and FIRM so that placement leaves them
+# Macro legality
 proc check_macros {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -200,7 +196,7 @@ proc check_macros {} {
     }
 }
 
-# Supply pins of every instance on a net
+# Unconnected supply pins
 proc check_supply_pins {} {
     set unconnected 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -215,7 +211,7 @@ proc check_supply_pins {} {
     }
 }
 
-# Placed timing and area at SS with ideal clocks and estimated parasitics
+# Placement report
 proc report_placement {stage} {
     estimate_parasitics -placement
     set base $::report_dir/$stage
@@ -261,7 +257,7 @@ proc design_size {} {
         [expr {100.0 * $area / $core_area}] $core_area]
 }
 
-# Late clock arrival in ps at a clock pin, by corner, for its rising edge
+# Clock arrivals by corner (ps)
 proc clock_arrivals {pin} {
     set arrivals {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -275,7 +271,7 @@ proc clock_arrivals {pin} {
     return $arrivals
 }
 
-# Clock tree and timing report at each corner, with propagated clocks
+# Clock tree report
 proc report_clock_tree {stage} {
     sta::worst_slack_cmd max
     set groups {}

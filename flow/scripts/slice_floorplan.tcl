@@ -27,8 +27,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core and die. The die height is padded on the north side to the mirror
-# phase, so that the reserved M6 tracks map onto themselves under MX.
+# Core and die
+# The die height is padded on the north so that the reserved M6 tracks map
+# onto themselves under MX.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $width_grid) * $width_grid}]
 set core_height [expr {ceil($core_area / $core_width / $height_grid) * $height_grid}]
@@ -49,8 +50,8 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Macros are placed with their y on the 0.048 um M4 grid so that their pins
-# meet the M4 tracks.
+# Macro placement
+# Macro y snaps to the 0.048 um M4 grid so that the pins meet the M4 tracks.
 proc macro_instances {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -81,19 +82,19 @@ proc place {name x y orient} {
     puts "macro $name [[$inst getMaster] getName] at $x $y $orient"
 }
 
-# Way SRAMs flush with the south corners, pins facing the centre
+# Way SRAMs in the south corners
 set ways [macro_instances $way_master]
 lassign [macro_size [lindex $ways 0]] way_width way_height
 place [lindex $ways 0] $core_x0 $core_y0 [lindex $way_orients 0]
 place [lindex $ways 1] [expr {$core_x1 - $way_width}] $core_y0 [lindex $way_orients 1]
 
-# Replay queue between them on the south edge
+# Replay queue between the ways
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set queue [macro_instances $queue_master]
 lassign [macro_size $queue] queue_width queue_height
 place $queue [snap [expr {$centre_x - $queue_width / 2.0}] 0.054] $core_y0 $queue_orient
 
-# Descriptor SRAMs near the north centre, under the input registers
+# Descriptor SRAMs at the north centre
 set descriptors [macro_instances $descriptor_master]
 lassign [macro_size [lindex $descriptors 0]] descriptor_width descriptor_height
 set descriptor_y [snap [expr {$core_y1 - $descriptor_depth - $descriptor_height}] 0.048]
@@ -104,11 +105,11 @@ place [lindex $descriptors 1] \
     [snap [expr {$centre_x + $descriptor_gap / 2.0}] 0.054] \
     $descriptor_y [lindex $descriptor_orients 1]
 
-# Rows cut around the macros, then well taps
+# Row cuts and well taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Half-density band in front of each macro's pin edge
+# Pin edge density bands
 foreach inst $macros {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] / double($dbu)}]
@@ -123,8 +124,7 @@ foreach inst $macros {
     create_blockage -region $band -max_density $pin_band_density
 }
 
-# Pins in groups from the centre outwards, with the clock on the centre M5
-# track. The slice has pins on its north edge only.
+# Pins from the centre outwards
 if {$pin_side ne "north"} {
     utl::error FLW 14 "slice pins are placed on the north edge, not $pin_side"
 }
@@ -180,6 +180,7 @@ if {$west_end < $core_margin || $east_end > $die_width - $core_margin} {
     utl::error FLW 12 "pins run past the north edge ($west_end to $east_end)"
 }
 
+# Unplaced pins
 foreach term [$block getBTerms] {
     if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
         utl::error FLW 13 "pin [$term getName] is in no pin group"

@@ -6,11 +6,13 @@ source $flow_dir/config/power.tcl
 read_timing_views SS
 read_db $build_dir/2_floorplan.odb
 
+# Supply nets
 add_global_connection -net $power_net -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
+# Core grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -19,9 +21,9 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Macro pins are M4 bars across the macro. Each macro gets dense M5 straps
-# of its own, clear of its pin edge. With only the core's straps, a 6 um wide
-# SRAM had one VDD strap and dropped 3.2% in signoff's IR check.
+# Macro straps
+# Each macro gets dense M5 straps of its own over its M4 pin bars, because
+# the core straps alone leave a narrow SRAM with one VDD strap.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -47,14 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 pdngen
 
-# The kit's rule M4.W.3 forbids an M4 shape whose vertical width is an even
-# multiple of 24 nm. pdngen's macro vias take the 96 nm height of the macro's
-# M4 pin for their pad, and the macros' own layout is empty, so the top's DRC
-# counted 4,534 such pads (run r17). Each such via gets a variant with its M4
-# pad 24 nm shorter, inside the pin. A cut that the shorter pad would not
-# enclose by 11 nm goes, and a via left without a cut gets one row of the old
-# cuts' width on the pad's centre line. A taller pad is no choice, because
-# the macro's M4 is obstruction all round its pin.
+# Odd M4 via pads
+# The kit's rule M4.W.3 forbids an M4 shape whose height is an even multiple
+# of 24 nm, and pdngen's macro vias take the 96 nm height of the macro pin
+# (4,534 such pads in run r17). Each such via gets a variant with its M4 pad
+# 24 nm shorter. Cuts that the shorter pad no longer encloses by 11 nm are
+# dropped, and a via left without a cut gets one row on the pad's centre
+# line. A taller pad is no choice, because the macro's M4 is obstruction all
+# round its pin.
 proc odd_m4_pads {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -133,10 +135,10 @@ proc odd_m4_pads {} {
 }
 odd_m4_pads
 
-# M6 supply lines are drawn by script, because pdngen finds no legal via
-# between a 0.12 um M5 strap and a 0.032 um M6 line, though the fixed VIA56
-# fits both. Each line is a block pin over the core width, and a line that
-# no strap crosses is left out.
+# M6 supply lines
+# These lines are drawn by script, because pdngen finds no legal via between
+# a 0.12 um M5 strap and a 0.032 um M6 line, though the fixed VIA56 fits
+# both. Each line is also a supply pin of the slice.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -200,7 +202,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
 }
 puts "M6 supply lines: $line_count"
 
-# Every supply pin on its net, and both nets whole
+# Grid checks
 check_supply_pins
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net -error_file $report_dir/3_grid_$net.txt

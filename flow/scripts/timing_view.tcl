@@ -1,29 +1,27 @@
 # Liberty timing view of a hardened level
 
 # Check tables
-# write_timing_model gives each input one scalar setup and hold value, taken
+# write_timing_model gives each input one scalar setup and hold value,
 # without derate and at the session's input slew. We table them over the
-# pin's slew instead, with the derate in. The top's wires reach the slice
-# pins with up to 454 ps at SS (run r22), so the axis runs past that. Its
-# first point is zero, the slew of a port without a driving cell.
+# pin's slew with the derate in. The axis runs past the 454 ps that the top's
+# wires reach at SS (run r22) and starts at zero, the slew of an undriven
+# port.
 set view_input_slews {0 25 50 100 200 300 450 600}
 
 # Clock-to-output arcs
-# A view holds one arc per output and signoff reads one view per corner. The
-# model's arc is the late one, which the top needs for setup at SS. At FF,
-# where the top's hold is critical, the arc is moved to the early arrival.
-# The view pair sets each corner to min for its early view and max for its
-# late one (abstract.tcl with ABSTRACT_ARRIVAL).
+# A view holds one arc per output, and the model's arc is the late one,
+# which the top needs for setup at SS. At FF, where the top's hold is
+# critical, the arc moves to the early arrival. The view pair sets each
+# corner both ways (ABSTRACT_ARRIVAL).
 set view_output_arrival {SS max TT max FF min}
 
-# Slew limit on every input pin (ps), the kit cells' default_max_transition.
+# Slew limit on every input pin (ps), the kit cells' default
 # write_timing_model gives the pins none, so the top's repairs never saw a
-# slice pin: run r25 reached u_slice3/scan_in[0] with 618.6 ps and missed
-# setup by 42.5 ps there.
+# slice pin. Run r25 reached u_slice3/scan_in[0] with 618.6 ps.
 set view_input_max_transition 320
 
-# Completes the view that write_timing_model wrote to path. The session's
-# constraints change for the measurements, so this comes last.
+# Completes a view that write_timing_model wrote. It changes the session's
+# constraints, so it comes last.
 proc finish_timing_view {path corner} {
     set inputs [all_inputs -no_clocks]
     set clocks {}
@@ -34,9 +32,8 @@ proc finish_timing_view {path corner} {
     }
 
     # A virtual twin of each clock launches the inputs. The SDC's budgets
-    # refer to a register's clock pin, so they move with the derate, and
-    # OpenSTA fails some time after such a budget is removed, so they stay
-    # and their paths are cut instead.
+    # refer to a register's clock pin and so move with the derate. Removing
+    # one makes OpenSTA fail later on, so their paths are cut instead.
     set real_clocks [all_clocks]
     foreach clock $real_clocks {
         set name [get_name $clock]
@@ -55,8 +52,7 @@ proc finish_timing_view {path corner} {
     unset_timing_derate
     set nominal [view_input_slacks $real_clocks $inputs 0]
 
-    # Early and late arrivals at the outputs, from the worst hold and setup
-    # path to each
+    # Early and late output arrivals
     set shifts {}
     if {[dict get $::view_output_arrival $corner] eq "min"} {
         set arrivals {}
@@ -91,8 +87,7 @@ proc finish_timing_view {path corner} {
     close $fh
 }
 
-# Slack at each input pin, keyed by clock, pin, max or min, edge and slew,
-# with the inputs launched by one clock's twin at a time
+# Input slacks by clock, pin, side, edge and slew
 proc view_input_slacks {clocks inputs slews} {
     set slacks {}
     foreach clock $clocks {
@@ -125,10 +120,9 @@ proc view_number {value} {
     return $value
 }
 
-# Tables every input check of a written model and moves its clock-to-output
-# arcs. A check value becomes the model's nominal one plus the change of the
-# pin's slack from nominal at zero slew to derated at each slew. Plain Tcl,
-# so that a bad model can be tried on it alone.
+# Model rewrite
+# Each check value becomes the model's nominal one plus the change of the
+# pin's slack from nominal at zero slew to derated at each slew.
 proc rewrite_timing_view {text clocks derated nominal shifts slews {max_transition ""}} {
     set template input_slew_check
     set inserted 0
@@ -158,7 +152,7 @@ proc rewrite_timing_view {text clocks derated nominal shifts slews {max_transiti
         } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
         }
 
-        # Check value of an input
+        # Input check value
         if {[regexp {^(\s*)(rise|fall)_constraint\((\w+)\) \{} $line -> indent rf table]} {
             if {$table ne "scalar"} {
                 error "$pin: $type $rf constraint is a $table table, not a scalar"
@@ -196,7 +190,7 @@ proc rewrite_timing_view {text clocks derated nominal shifts slews {max_transiti
             continue
         }
 
-        # Clock-to-output delay, moved to the early arrival
+        # Early clock-to-output delay
         if {[dict size $shifts] > 0 && $type in {rising_edge falling_edge}
                 && [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
             if {![dict exists $shifts $pin $rf]} {
@@ -212,7 +206,7 @@ proc rewrite_timing_view {text clocks derated nominal shifts slews {max_transiti
         }
         lappend lines $line
 
-        # Slew limit of an input pin or bus
+        # Input slew limit
         if {$max_transition ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
             lappend lines "${indent}max_transition : $max_transition;"
             incr limited
