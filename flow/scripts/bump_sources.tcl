@@ -39,7 +39,7 @@ foreach net_name {VDD VSS} {
                 continue
             }
 
-            # Four points along the strap under the bump, kept on the strap
+            # Four points on the strap under the bump
             foreach offset {-6.0 -2.0 2.0 6.0} {
                 set point_y [expr {min(max($y + $offset, $y0 / double($dbu)), $y1 / double($dbu))}]
                 lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]

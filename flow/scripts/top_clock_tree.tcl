@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Slice clock pins leave the clock net while the tree is built. Left on it,
-# they went with the clock gates onto the tree builder's macro tree, and
-# came at 293 to 350 ps at SS, over their 300 ps budget.
+# they joined the clock gates on the builder's macro tree and missed their
+# insertion budget.
 set clock_port [get_full_name [get_property [get_clocks sclk] sources]]
 set clock_net [[$block findBTerm $clock_port] getNet]
 set slice_pins {}
@@ -30,16 +30,16 @@ foreach inst [$block getInsts] {
 }
 puts "slice clock pins off the tree: [llength $slice_pins]"
 
-# Each load of a tie cell gets a tie cell of its own beside it. One tie
-# cell in the spine fed all 116 constant output ports' buffers, at a slew
-# of 1.89 ns at SS (run r16).
+# Tie cells
+# Each load of a tie cell gets a tie cell of its own beside it. One tie cell
+# in the spine fed all 116 constant output ports' buffers, at a slew of
+# 1.89 ns at SS (run r16).
 foreach {cell port} [concat $tie_low $tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
 
-# Buffers on bare input ports, such as a scan input stitched straight to
-# its chain's first register
+# Bare input port buffers
 set clock_ports {}
 foreach clock [get_clocks *] {
     foreach source [get_property $clock sources] {
@@ -82,23 +82,25 @@ foreach bterm [$block getBTerms] {
 puts "input ports buffered here: $bare_inputs"
 detailed_placement
 
-# Clock gates sized up
+# Clock gate sizing
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
     }
 }
 
+# Clock trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter \
     -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
     -apply_ndr none -repair_clock_nets
 
+# Far registers
 # Registers far from their leaf buffer move to a buffer of their own on the
-# same net, in groups within half the reach of their first register. One
-# buffer for all of a leaf's far registers drove wires over 40 x 99 um, with
-# clock-pin slews of 125.6 ps at TT against the kit's 60 ps (run r17).
+# same net, in groups within half the reach. One buffer for all of a leaf's
+# far registers gave clock-pin slews of 125.6 ps at TT against the kit's
+# 60 ps (run r17).
 set reach [expr {$leaf_reach * $dbu}]
 set clock_nets {}
 foreach net [$block getNets] {
@@ -139,13 +141,11 @@ foreach net $clock_nets {
     if {[llength $groups] == 0} {
         continue
     }
-    # The far buffers hang on a net of their own, driven by a buffer beside
-    # the leaf's driver, so that the leaf net does not carry their wire to
-    # its registers. In run r26's top, wire14126 drove eight lane 2 port
-    # registers within 31 um and a far buffer 95 um away on one net: their
-    # clock pins saw 93 to 133 ps at SS after routing, and the late clock
-    # took their hold to -143 ps at global routing, where the repair put
-    # 4,042 hold buffers into the crossbar.
+    # The far buffers hang on a feed net of their own, driven by a buffer
+    # beside the leaf's driver, to keep their wire off the leaf net. With
+    # both on one net the late clock took the port registers' hold far
+    # negative, and the repair put 4,042 hold buffers into the crossbar
+    # (run r26).
     set feed_net [odb::dbNet_create $block [$net getName]_far_feed]
     $feed_net setSigType CLOCK
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] \
@@ -252,8 +252,7 @@ proc feed_candidates {nets} {
     return $candidates
 }
 
-# The candidate whose arrival, plus a buffer of the given delay and the wire
-# to (x, y), lands nearest the target
+# Feed candidate that lands nearest the target
 proc best_feed {candidates x y target buffer_delay} {
     set dbu [[ord::get_db_block] getDefUnits]
     set best {}
@@ -271,15 +270,17 @@ proc best_feed {candidates x y target buffer_delay} {
     return $best
 }
 
+# Propagated clocks
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Each slice clock pin gets its own buffer, fed from the tree net that brings
-# it nearest its target at SS. The target is the mean arrival at the top's
-# registers less the slice's own latency, taken from its view's clock tree
-# arcs, so that the slice's registers come level with the top's.
+# Slice clock buffers
+# Each slice clock pin gets a buffer fed from the tree net that brings it
+# nearest its target at SS. The target is the top registers' mean arrival
+# less the slice's latency from its view, so that the slice's registers come
+# level with the top's.
 set tree [ungated_nets $clock_net]
 set mean [mean_arrival [registers_below $clock_net]]
 lassign [slice_latency slow] inside_min inside_max
@@ -314,12 +315,10 @@ foreach iterm $slice_pins {
     puts [format "%s: buffer on %s, predicted %.1f ps" [$inst getName] [$feed getName] $predicted]
 }
 
-# Far buffers of late port registers, fed from higher in their tree
-# A far group hangs two buffers below its leaf (the feed and its own). In
-# run r27 the port registers behind such groups came up to 78.7 ps after
-# the port registers' mean at SS (u_fill_return.beat_id[0]_reg, behind
-# three levels of the gated beat clock's tree), against a port skew limit
-# of 50 ps in signoff.
+# Late far groups
+# A far group hangs two buffers below its leaf. In run r27 its port registers
+# came up to 78.7 ps after the port registers' mean at SS, against a 50 ps
+# limit, so such groups are fed from higher in their tree.
 proc port_register_pins {clock_pins} {
     set cells {}
     foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
@@ -339,8 +338,7 @@ proc port_register_pins {clock_pins} {
     return $pins
 }
 
-# Nets above a far buffer, through buffers, up to and including a clock
-# gate's output
+# Buffer nets above a far buffer, up to a clock gate
 proc nets_above {net} {
     set nets {}
     while {$net ne "NULL"} {
@@ -358,6 +356,7 @@ proc nets_above {net} {
     return $nets
 }
 
+# Feeds moved up
 set port_pins [port_register_pins [registers_below $clock_net]]
 set port_mean [mean_arrival $port_pins]
 set port_names {}
@@ -402,9 +401,8 @@ estimate_parasitics -placement
 # Leaf trimming
 trim_clock_leaves sclk -placement 9_cts $trim_rounds_cts
 
-# The trunk rule is given after the trim, so that the trim's chain nets get
-# it too. Given before, it left 184 trunk segments (113.1 um) below M6 in the
-# rules check (run r17).
+# The trunk rule goes on after the trim, so that the trim's chain nets get
+# it too (run r17).
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -423,22 +421,22 @@ foreach net [$block getNets] {
 
 report_top_clock_tree 9_cts_before_repair
 
-# No buffer removal: the resizer's UnbufferMove checks fanout and
-# capacitance but not slew. In run r25 it took the three repeaters off
-# scan_in[12]'s 384 um wire into u_slice3 (RSZ-0059), which then reached
-# the slice pin with 618.6 ps and missed setup by 42.5 ps.
+# No buffer removal, because the resizer's UnbufferMove checks fanout and
+# capacitance but not slew. In run r25 it took the repeaters off
+# scan_in[12]'s 384 um wire into u_slice3, which then missed setup by
+# 42.5 ps.
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
     -skip_buffer_removal
-# At the cap the repair stops with RSZ-0060 and keeps the buffers it placed.
-# Any hold misses left are reported.
+# At the cap the repair stops with RSZ-0060 and keeps the buffers that it
+# placed, and any hold misses left are reported.
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 74 "hold repair stopped: $message"
 }
 detailed_placement
-# No optimize_mirroring at the top: from byte-equal inputs it mirrored
-# 15,001, 15,000 and 14,999 cells in three runs of this stage (runs r23, r25
-# and two copies), and the top's routing then parted (run r25's setup miss).
+# No optimize_mirroring at the top. From byte-equal inputs it mirrored a
+# different number of cells in each run, and the top's routing then parted
+# (run r25).
 check_placement -verbose -report_file_name $report_dir/9_check_placement.txt
 check_macros
 global_connect

@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
 detailed_route -output_drc $report_dir/11_drc.rpt \
     -droute_end_iter $detail_route_iterations -verbose 1
 
+# Violation count
 set violations 0
 if {[file exists $report_dir/11_drc.rpt]} {
     set fh [open $report_dir/11_drc.rpt]
@@ -21,17 +22,20 @@ if {[file exists $report_dir/11_drc.rpt]} {
     close $fh
 }
 
-# Routed database kept, so that a later failure costs no routing
+# Routed checkpoint, so that a later failure costs no routing
 write_db $build_dir/11_drt.odb
 
+# Fillers
 filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $report_dir/11_check_placement.txt
-# The final database is written before any extraction, since extraction
-# drops the router's patches
+
+# The final database is written before any extraction, because extraction
+# drops the router's patches.
 save_checkpoint final
 
+# Report
 set fh [open $report_dir/11_drt.txt w]
 puts $fh "detailed routing violations: $violations"
 puts $fh [design_size]

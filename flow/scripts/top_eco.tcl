@@ -8,36 +8,29 @@ source $flow_dir/scripts/eco_slew.tcl
 source $flow_dir/scripts/top_eco_repairs.tcl
 
 # The top sizes for setup with a larger margin than the slice, because its
-# ECO routing redoes every net. In a trial on r21's routed top the worst
-# endpoint (u_crossbar.u_lane_2's port registers) went from +5.1 ps before
-# routing to -15.9 ps after it.
+# ECO routing redoes every net. A lane port register went from +5.1 ps
+# before routing to -15.9 ps after it in a trial on run r21's top.
 set eco_top_setup_margin 20.0
 
-# The top repairs hold with a larger margin than the slice, because the trunk
-# repair after the ECO reroutes clock nets. In run r25 it moved a launch
-# clock 9.3 ps earlier and its capture 2.6 ps later, and an FF hold path went
-# from +10.9 ps to -0.9 ps.
+# The hold margin is larger than the slice's, because the trunk repair after
+# the ECO reroutes clock nets. In run r25 this took an FF hold path from
+# +10.9 ps to -0.9 ps.
 set eco_hold_margin 15.0
 
-# Input ports take their budgets against one reference register's clock pin,
-# while each capture register's clock moves on its own with the ECO's routing
-# and the trunk repair. In the preview of run r26 (runs/s12_top_rebuild.rst)
-# round 2 left every FF hold endpoint at +20.0 ps or more, and after routing
-# and the trunk repair all 39 misses (func, FF) were paths from input ports
-# (axi_r* into u_fill_return, req*_data into the request buffers' spare
-# entries), the worst at -5.1 ps, while every register-to-register path kept
-# its margin. So paths from inputs get this much more, as a minimum delay on
-# them in the sessions that repair hold; the figures after a hold repair
-# count it.
+# Input ports are timed against one reference register's clock pin, while
+# each capture register's clock moves with the ECO's routing and the trunk
+# repair. In run r26 all 39 FF hold misses after routing were paths from
+# input ports. The hold passes give these paths more margin as a minimum
+# delay, which the figures after a hold repair include.
 set eco_input_hold_extra 15.0
 proc add_input_hold_margin {} {
     set_min_delay $::eco_input_hold_extra -from [all_inputs -no_clocks]
 }
 
-# Driver of a leaf clock net's far buffers, moved off the leaf
-# (split_far_clock_loads)
+# Driver for a leaf clock net's far buffers
 set eco_clock_far_buffer BUFx12f_ASAP7_75t_SL
 
+# Pass and inputs
 set pass $::env(ECO_PASS)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_before.spef"}]
 set cells_file $build_dir/[expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "12_eco_cells.txt"}]
@@ -49,9 +42,9 @@ if {$pass ni {hold func setup route}} {
 set ::clock_tree_built 1
 
 # The last setup pass loads SS alone, as signoff times it. With FF loaded
-# too, the port budgets pick their reference register over both corners. In
-# a trial on r21's routed top, request 3's gate enable read +34.0 ps that way
-# and -3.0 ps at SS alone.
+# too, the port budgets pick their reference register over both corners, and
+# request 3's gate enable read +34.0 ps against -3.0 ps at SS alone (trial on
+# run r21's top).
 if {$pass eq "setup" && $::env(ECO_STEP) eq "check"} {
     set timing_corners [dict create slow [dict get $timing_corners slow]]
 }
@@ -69,6 +62,7 @@ if {$pass ne "route"} {
 
 set block [ord::get_db_block]
 
+# Cell list and reports
 proc write_cells {path} {
     set fh [open $path w]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -96,14 +90,11 @@ proc report_round {lines} {
 }
 
 # Setup passes
-# These run in fresh sessions, because the session that adds a buffer keeps
-# its own estimate of the nets, while a fresh one reads the extracted wire as
-# the routed top does. In run r21's round 1 the func pass read req3_valid's
-# path to u_request3's clock gate at +5.1 ps or more, and a fresh session and
-# the routed top at -15.8 ps. Hold at FF on the fault queue's scan inputs read
-# +10.0 ps in the func pass, -8.7 ps fresh and -7.7 ps routed (trial on r21's
-# routed top). So the first setup pass also repairs func hold, and the second
-# sizes for setup only.
+# These run in fresh sessions, which read the extracted wire as the routed
+# top does. The session that adds a buffer keeps its own estimate of the
+# nets, and in run r21 it read a clock gate path at +5.1 ps that the routed
+# top read at -15.8 ps. The first setup pass also repairs func hold, and the
+# second sizes for setup only.
 if {$pass eq "setup"} {
     set step $::env(ECO_STEP)
     # The router follows the swaps, as in the func pass
@@ -137,9 +128,8 @@ if {$pass eq "setup"} {
 
 # Shift mode hold
 # The functional SDC leaves the reset and scan inputs out of hold, and srst_n
-# missed hold by 63.8 ps at SS in the shift mode in run r17. This pass runs
-# after func, whose sizing broke shift hold at FF by 3.5 ps on req6_ready_reg
-# in a trial on run r19's routed top.
+# missed hold in shift mode by 63.8 ps at SS (run r17). This pass runs after
+# func, whose sizing can break shift hold at FF.
 if {$pass eq "hold"} {
     set lines [list [slack_line "shift round $round before"]]
     add_input_hold_margin
@@ -157,8 +147,8 @@ if {$pass eq "func"} {
     # Cells as routed, for the route pass
     write_cells $cells_file
 
-    # Incremental routing is started only so the router can follow the swaps.
-    # Without it a threshold swap crashed the session in
+    # Incremental routing is started only so that the router can follow the
+    # swaps. Without it a threshold swap crashed the session in
     # grt::GlobalRouter::addDirtyNet.
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -169,14 +159,11 @@ if {$pass eq "func"} {
 
     # Setup and slew are repaired by sizing and threshold swaps only, so that
     # every net keeps its extracted wire. A new net has no parasitics in the
-    # SPEF (EST-0027), and in a trial on run r17's routed top a repeater from
-    # repair_design drove 45.7 fF once routed and took setup from -38.4 ps to
-    # -117.5 ps. The global routes' parasitics are no way out, because the
-    # routed database's guides then miss pins (RSZ-0074).
-    #
-    # Pin swaps are off because the extraction names the pin. In run r21's
-    # round 1 the swapped input of _24072_ read no wire (20.9 ps in the routed
-    # top), and the lanes' port registers went from +5 ps to -15 ps.
+    # SPEF (EST-0027), and the global routes' parasitics are no way out,
+    # because the routed database's guides then miss pins (RSZ-0074). In a
+    # trial on run r17's top a repeater took setup from -38.4 ps to -117.5 ps
+    # once routed. Pin swaps are off too, because the extraction names the
+    # pin and a swapped input reads no wire.
     repair_timing -setup -setup_margin $eco_top_setup_margin -max_buffer_percent $max_buffer_percent \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     size_slew_drivers $eco_slew_margin
@@ -185,9 +172,9 @@ if {$pass eq "func"} {
     set fh [open $build_dir/12_eco_clock_far_$round.txt w]
     puts $fh [join $::eco_clock_far_nets "\n"]
     close $fh
-    # Split buffers keep two more microns than the halo, to leave their pins
-    # room. One at 1.1 um from u_slice6 in run r21 drew an M2 wire into the
-    # slice's edge that the router could not clear in 64 iterations.
+    # Split buffers keep 2 um more than the halo to leave their pins room.
+    # One at 1.1 um from u_slice6 drew an M2 wire into the slice's edge that
+    # the router could not clear (run r21).
     split_slew_nets $eco_slew_margin $eco_split_buffer [expr {$eco_split_halo + 2.0}]
     add_input_hold_margin
     if {[catch {repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
@@ -238,9 +225,7 @@ foreach line [split [string trim [read $fh]] "\n"] {
 close $fh
 set lines {}
 
-# Far buffers of the leaf clock nets that the func pass named get a driver
-# of their own (split_far_clock_loads), and are placed and routed with the
-# ECO's other new cells
+# Far clock loads that the func pass named
 set far_file $build_dir/12_eco_clock_far_$round.txt
 if {![file exists $far_file]} {
     utl::error FLW 113 "no $far_file from the func pass"
@@ -258,8 +243,7 @@ foreach name [split [string trim [read $fh]]] {
 }
 close $fh
 
-# The reserved tracks come off while the router plans, as at global routing,
-# and go back before any wire is drawn.
+# Reserved tracks off while the router plans, as at global routing
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -271,12 +255,11 @@ foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
 }
-# The router follows the database only from its start, and a net that
-# the repair made before this session, and whose pins stay in their
-# routing cells, got no route in run r21 (40 nets open after round 2).
-# So every pin of a cell that the repair passes made or gave another
-# outline, and every pin of a net with neither wire nor guide, leaves its
-# net before the router starts and joins it again after.
+# The router follows the database only from its start. A net that an
+# earlier pass made got no route if its pins stayed in their routing cells
+# (40 nets open in run r21). Every pin of a new or reshaped cell, and of a
+# net with neither wire nor guide, leaves its net before the router starts
+# and joins it again after.
 set db [ord::get_db]
 set rejoin {}
 foreach inst [$block getInsts] {
@@ -341,12 +324,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# No mirroring here. optimize_mirroring flipped 2,014 routed cells in run
-# r19's ECO, whose wires then no longer met their pins.
+# No mirroring, because optimize_mirroring flipped 2,014 routed cells away
+# from their wires in run r19's ECO.
 check_placement -verbose -report_file_name $report_dir/12_check_placement.txt
 puts "ECO: [llength $changed] new or resized cells placed, $swapped threshold swaps in place"
 
-# Wires of every net on a new, resized or moved cell are routed again
+# Nets to route again
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -378,15 +361,11 @@ foreach box $reserved_boxes {
     odb::dbObstruction_create $block {*}$box
 }
 
-# Note that the detailed router routes every net again from its guides, not
-# only the ECO's. In run r21 its first pass took as long as the routing stage.
-#
+# Slice edge strips
 # Strips on M2 and M3 along each slice's west, south and north edges keep
-# wires off the tracks just outside them (M3 at 27 nm, M2 at 17 nm), where a
-# via's pad comes within the spacing of the slice's obstruction. In run r21
-# u_crossbar.u_lane_3.granted_word[22] left its M2 pads on that M3 track
-# beside u_slice6 through 64 iterations. The next tracks out (63 nm and 53 nm)
-# stay open, and the east edges' nearest track (45 nm) keeps its spacing.
+# wires off the tracks just outside them, where a via's pad comes within the
+# spacing of the slice's obstruction. In run r21 one net's M2 pads stayed on
+# that M3 track beside u_slice6 through 64 iterations.
 set eco_slice_strip 0.010
 set strip_width [expr {round($eco_slice_strip * [$block getDefUnits])}]
 set strips {}
@@ -411,24 +390,18 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $strips] strips beside the slices while routing"
 
-# The routing is kept before anything else runs. OpenROAD reads its script
-# as the session goes, so a script edited during a run goes on at the same
-# offset in the new text. A trial on r18's top stopped after 52 minutes of
-# routing on "can't read report_dirt", and one on r19's on
-# 'invalid command name "}"'.
+# Detailed routing
+# The routed database is written before anything else runs, because OpenROAD
+# reads its script as it goes and a script edited during a run goes on at
+# the same offset (trials on runs r18 and r19 stopped that way). Remaining
+# violations are reported and not chased, because passes that cleared and
+# rerouted their nets made more of them (run r21).
 #
-# Remaining violations are reported and not chased. In run r21, passes that
-# cleared their nets and routed again went from 1 to 3 violations in round 1
-# and from 3 to 13 in round 2, and rerouted a clock net.
-#
-# Detailed routing can stop with DRT-1231 on a pin without an access point,
-# even on a net that the ECO did not touch (u_crossbar.u_x1_0.entry1[41]_reg/SI
-# in a trial on run r21's routed top). The pins' nets are written to
-# ECO_ACCESS_NETS and the session stops; top_eco.sh starts the pass again in
-# a new session, which clears those nets' wires before routing. A retry in
-# the same session began with the stopped attempt's markers and held at 467
-# violations, where a new session on the same database routed to none
-# (trial s11 on run r23's top).
+# A stop with DRT-1231 on a pin without an access point writes the pins'
+# nets to ECO_ACCESS_NETS, and top_eco.sh starts the pass again in a new
+# session, which clears those nets before routing. A retry in the same
+# session held at 467 violations where a new session routed to none (trial
+# s11).
 set access_file [expr {[info exists ::env(ECO_ACCESS_NETS)] ? $::env(ECO_ACCESS_NETS) : ""}]
 if {[info exists ::env(ECO_CLEAR_NETS)]} {
     foreach name [split [string trim $::env(ECO_CLEAR_NETS)]] {
@@ -446,9 +419,7 @@ if {[info exists ::env(ECO_CLEAR_NETS)]} {
     }
 }
 # After a stop on DRT-1231 every signal net loses its wires and keeps its
-# guides. Clearing only the stopped nets did not converge in run r26's top:
-# each new session stopped on another register's scan pin in the crossbar,
-# four times in round 1.
+# guides, because clearing only the stopped nets did not converge (run r26).
 if {[info exists ::env(ECO_CLEAR_ALL)] && $::env(ECO_CLEAR_ALL) eq "1"} {
     set cleared 0
     foreach net [$block getNets] {
@@ -500,8 +471,8 @@ close $fh
 write_db $build_dir/$::env(ECO_OUTPUT).odb
 lappend lines "ECO round $round: [llength $changed] new or resized cells, [dict size $nets] nets rerouted, $violations detailed routing violations"
 report_round $lines
-# A round before the last leaves its routing violations to the next
-# round's detailed routing
+# A round before the last leaves its violations to the next round's
+# detailed routing.
 if {!$last_round} {
     if {$violations > 0} {
         utl::warn FLW 106 "$violations detailed routing violations after ECO round $round, see $report_dir/12_drc.rpt"
@@ -509,12 +480,14 @@ if {!$last_round} {
     exit 0
 }
 
+# Fillers
 filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $report_dir/12_check_placement_filled.txt
 save_checkpoint final
 
+# Report
 set fh [open $report_dir/12_eco.txt w]
 for {set earlier 1} {$earlier <= $round} {incr earlier} {
     set in [open $report_dir/12_eco_round_$earlier.txt]

@@ -1,7 +1,6 @@
 # Top ECO repairs other than sizing
 
-# Pins over the given share of their slew limit, from the slew report, as
-# {pin limit slew}
+# Pins near their slew limit, as {pin limit slew}
 proc slew_pins {share} {
     utl::teeStringBegin
     report_check_types -max_slew -max_count 500 -digits 4
@@ -18,10 +17,7 @@ proc slew_pins {share} {
     return $pins
 }
 
-# Split point of a net, about halfway along its global route. It is the
-# centre of a guide box, in the core and off every block and its halo, whose
-# distances along the guides from the driver and the sink differ least.
-# Empty if none.
+# Split point halfway along the route
 proc split_point {net driver_xy sink_xy blocked} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -53,8 +49,7 @@ proc split_point {net driver_xy sink_xy blocked} {
         if {$cx <= [$core xMin] || $cx >= [$core xMax] || $cy <= [$core yMin] || $cy >= [$core yMax]} {
             continue
         }
-        # A centre just inside a block's halo, as on a route along a
-        # slice's edge, moves out to the nearest side
+        # A centre just inside a block's halo moves out to the nearest side
         set point [off_blocks $cx $cy $blocked $::eco_split_snap]
         if {$point eq ""} {
             continue
@@ -69,8 +64,7 @@ proc split_point {net driver_xy sink_xy blocked} {
     return $best
 }
 
-# The point itself when it lies off every blocked area, else the nearest
-# point off them within the reach (dbu), else empty
+# Nearest point off the blocked areas
 proc off_blocks {x y blocked reach} {
     foreach area $blocked {
         lassign $area x0 y0 x1 y1
@@ -118,8 +112,7 @@ proc nearest_box {centres xy} {
     return $best
 }
 
-# Shortest distances along touching guide boxes from one box (Dijkstra),
-# -1 where a box is not reached
+# Distances along touching guide boxes (Dijkstra)
 proc guide_distances {boxes centres origin} {
     set count [llength $boxes]
     set distances [lrepeat $count -1]
@@ -159,9 +152,7 @@ proc guide_distances {boxes centres origin} {
     return $distances
 }
 
-# Each net with a sink still within the margin (percent) of its slew limit
-# gets a buffer at its split point, which drives the sinks on the old net.
-# Returns the count.
+# Slew buffers at split points
 proc split_slew_nets {margin buffer_cell halo} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -212,8 +203,8 @@ proc split_slew_nets {margin buffer_cell halo} {
             puts "ECO: no place on the route of [$net getName] for a slew buffer"
             continue
         }
-        # Names go on from an earlier round's, since a second round that
-        # began again at eco_slew_0 stopped on a net that already existed
+        # Names go on from an earlier round's, because a second round that
+        # began again at eco_slew_0 stopped on a net that already existed.
         while {[$block findNet eco_slew_$::eco_split_serial] ne "NULL"} {
             incr ::eco_split_serial
         }
@@ -234,9 +225,7 @@ proc split_slew_nets {margin buffer_cell halo} {
     return [dict size $done]
 }
 
-# Leaf clock drivers of register clock pins whose slew is over the limit
-# (in the kit's Liberty unit, ps) at any loaded corner go to the next
-# stronger clock buffer. Returns the count.
+# Leaf clock driver sizing
 proc size_clock_leaf_drivers {limit buffers} {
     set sized {}
     foreach pin [all_registers -clock_pins] {
@@ -278,17 +267,12 @@ proc size_clock_leaf_drivers {limit buffers} {
     return [dict size $sized]
 }
 
-# A leaf clock net that also feeds buffers beyond the leaf reach (um) from
-# its driver, such as the clock tree stage's far-register buffers, carries
-# their wire to its registers. In run r26's top (its preview build on r25's
-# slice), wire14126, a BUFx16f and so the largest clock buffer, drove eight
-# lane 2 port registers within 31 um and a far-register buffer 95 um away,
-# and those registers' clock pins saw 93 to 133 ps at SS. The func pass
-# names such nets, and the route pass moves their far buffers to a new net,
-# driven by a buffer beside the driver. The split waits for the route pass
+# Far clock loads
+# A leaf clock net that also feeds buffers beyond the leaf reach carries
+# their wire to its registers (93 to 133 ps of clock-pin slew at SS in run
+# r26). The func pass names such nets and the route pass splits them,
 # because the extraction that the timing passes read has no wire for a new
-# net: done in the func pass on that database, it took the pass's worst
-# setup from -9.1 to -88.6 ps (u_crossbar.u_lane_2.u_port.in_data[22]_reg).
+# net.
 proc far_clock_loads {net reach} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -314,8 +298,7 @@ proc far_clock_loads {net reach} {
     return $far
 }
 
-# Moves a net's far buffers to a new net driven by a buffer of the given
-# cell beside the net's driver. Returns the count moved.
+# Far buffers moved behind a buffer of their own
 proc split_far_clock_loads {net buffer_cell reach} {
     set block [ord::get_db_block]
     set far [far_clock_loads $net $reach]

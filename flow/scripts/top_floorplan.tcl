@@ -22,7 +22,7 @@ set slice_lib_master [[ord::get_db] findMaster $slice_master]
 set slice_width [expr {[$slice_lib_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_lib_master getHeight] / double($dbu)}]
 
-# Columns and rows, each slice origin on the macro grid
+# Columns, rows and core
 set core_x0 $core_margin
 set core_y0 [expr {2 * $core_margin}]
 set column_pitch [snap_up [expr {$slice_width + $channel}] $grid_x]
@@ -41,8 +41,7 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Slices by instance name, u_slice0 to 3 in the north row and 4 to 7 below
-# them in the same columns
+# Slices, 0 to 3 north and 4 to 7 south
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_master} {
@@ -68,10 +67,11 @@ foreach name [lsort -dictionary $slices] {
     puts "slice $name at $x $y $orient"
 }
 
+# Row cuts and well taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins on the north and south edges go on M5 tracks
+# North and south pins
 set m5_offset 0.012
 set m5_pitch 0.048
 set pin_step [expr {round($pin_pitch / $m5_pitch)}]
@@ -92,7 +92,7 @@ proc matching_ports {patterns} {
     return $names
 }
 
-# A row of pins centred on x, on the north or south edge
+# Pin row centred on x
 proc place_row {names centre edge layer} {
     set count [llength $names]
     set first_track [expr {round(($centre - $::m5_offset) / $::m5_pitch) - ($count - 1) * $::pin_step / 2}]
@@ -112,6 +112,7 @@ proc place_row {names centre edge layer} {
         [expr {$::m5_offset + ($track - $::pin_step) * $::m5_pitch}]]
 }
 
+# Lane pins by column
 set spans {}
 for {set column 0} {$column < $slice_columns} {incr column} {
     set centre [expr {$first_x + $column * $column_pitch + $slice_width / 2.0}]
@@ -125,7 +126,7 @@ set die_centre [expr {$die_width / 2.0}]
 lappend spans north [place_row [list $clock_pin] $die_centre north $north_layer]
 lappend spans south [place_row [matching_ports $south_centre_pins] $die_centre south $south_layer]
 
-# West edge, on M4 tracks from the middle of the spine upwards
+# West pins, up from the spine
 set m4_offset 0.012
 set m4_pitch 0.048
 set west_track [expr {round(($south_y + $slice_height + 2.0 - $m4_offset) / $m4_pitch)}]
@@ -139,7 +140,7 @@ foreach group $west_pins {
     incr west_track [expr {4 * $pin_step}]
 }
 
-# Rows of pins must not overlap one another
+# Pin checks
 foreach edge {north south} {
     set ranges {}
     foreach {side span} $spans {
@@ -162,6 +163,7 @@ foreach term [$block getBTerms] {
 
 check_macros
 
+# Report
 set fh [open $report_dir/2_floorplan.txt w]
 puts $fh [format "die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
 puts $fh [format "channels %.3f um, spine %.3f um, north row %.3f um, south row %.3f um" \

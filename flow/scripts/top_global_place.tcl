@@ -10,8 +10,7 @@ check_macros
 check_supply_pins
 check_constraints $report_dir/6_check_setup.txt
 
-# Capture registers and clock gates of the request ports, each under the
-# mean x of the pins that reach it through logic alone
+# Request port captures
 proc port_captures {net depth} {
     set found {}
     if {$depth == 0} {
@@ -36,6 +35,7 @@ proc port_captures {net depth} {
     return $found
 }
 
+# Mean pin x of each capture
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set sums {}
@@ -55,9 +55,9 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-# Each goes into the row above the north slices, near its place, left to
-# right in order of x. Held on top of each other, they stopped global
-# placement from converging.
+# Port rows above the north slices
+# The captures are spread along the rows in order of x, because held on top
+# of each other they stopped global placement from converging.
 set top_edge 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -75,8 +75,7 @@ set port_rows [lsort -integer -decreasing -index 0 $port_rows]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 
-# Cells held in rows, each as near its target x as the rows allow, left to
-# right in order of x; rows earlier in the list are preferred
+# Cells held in rows near their target x
 proc hold_in_rows {block items rows site_width what} {
     set cursors {}
     foreach row $rows {
@@ -126,10 +125,9 @@ puts "port row: [llength $held] registers and clock gates held in [llength $port
 # First placement, with the port row held
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Each L2 lane's X2 stage (spine_hold_patterns) is then held in the spine's
-# lowest rows, under the mean x of the cells that drive its data registers
-# in the first placement (the lane's word select), and placement runs again
-# from the start.
+# X2 stages in the spine
+# Each lane's X2 stage is held in the spine's lowest rows under its word
+# select, as the first placement put it, and placement runs again.
 set spine_bottom 0
 set spine_top 0
 foreach inst [$block getInsts] {
@@ -200,14 +198,14 @@ set spine_held [hold_in_rows $block $spine_items $spine_rows $site_width "spine"
 puts "spine: [llength $spine_held] X2 registers and clock gates held in the spine's lowest rows"
 lappend held {*}$spine_held
 
+# Second placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# A buffer at every port that switches, so that the block's pins see one
-# known load or driver
+# Port buffers
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement

@@ -12,17 +12,17 @@ read_db $build_dir/9_cts.odb
 read_constraints
 apply_rules
 
-# Clock nets stay on the trunk layers
+# Routing layers and adjustments
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The trunk nets are those that the clock tree stage gave the trunk rule.
-# The rule's double spacing comes off, because with it the router kept
-# dropping it net by net and starting its congestion iterations again, over
-# ten rounds in 40 minutes (run r15), and again with open M7 tracks (run r16).
+# Trunk nets
+# The trunk rule's double spacing comes off here. With it the router kept
+# dropping the rule net by net and starting its congestion iterations again
+# (run r15).
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -35,12 +35,10 @@ foreach net [$block getNets] {
     }
 }
 
-# The reserved M7 tracks come off while the router plans, and go back as
-# they were before any wire is drawn. The router counts a minimum-width
-# obstruction as blocking the tracks beside it too. With them and the supply
-# lines it saw 406,231 M7 track crossings where about 990,000 are free, and
-# no usable M7 over the slices, so every wire across a slice overflowed
-# (run r15). Without them it sees 858,523.
+# The reserved M7 tracks come off while the router plans and go back before
+# any wire is drawn. The router counts a minimum-width obstruction as
+# blocking the tracks beside it too, so with them every wire across a slice
+# overflowed (run r15).
 set reserved_boxes {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -51,20 +49,14 @@ foreach obstruction [$block getObstructions] {
 }
 puts "reserved $reserved_layer tracks set aside for global routing: [llength $reserved_boxes]"
 
-# First routing, for the wires' parasitics. Setup was lost on long wires that
-# only global routing shows, going from -21 ps at SS after the clock tree
-# stage to -307 ps after global routing (run r16).
+# First routing, for parasitics
 global_route -allow_congestion -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 report_top_clock_tree 10_grt_before_repair
 
-# Repair with the routes' parasitics, as in the slice. The hold repair stops
-# at its cap (RSZ-0060) and keeps what it placed.
+# Repair on the routes' parasitics
 repair_design -max_utilization 80 -slew_margin $slew_margin -cap_margin $cap_margin
-# No buffer removal: the resizer's UnbufferMove checks fanout and
-# capacitance but not slew. In run r25 it took the three repeaters off
-# scan_in[12]'s 384 um wire into u_slice3 (RSZ-0059), which then reached
-# the slice pin with 618.6 ps and missed setup by 42.5 ps.
+# No buffer removal, as at the clock tree stage (run r25)
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent \
     -skip_buffer_removal
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
@@ -72,8 +64,7 @@ if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_m
     utl::warn FLW 75 "hold repair after global routing stopped: $message"
 }
 detailed_placement
-# No optimize_mirroring at the top, as in its clock tree stage (it does not
-# repeat itself from equal inputs)
+# No optimize_mirroring, as at the clock tree stage
 move_trunk_cells_off_straps $trunk_nets M5 $trunk_strap_clearance $trunk_move_sites \
     $report_dir/10_trunk_cells.txt
 check_placement -verbose -report_file_name $report_dir/10_check_placement.txt
@@ -86,8 +77,8 @@ global_route -allow_congestion -verbose -congestion_iterations $congestion_itera
     -congestion_report_file $report_dir/10_congestion_markers.rpt
 set log [utl::teeStringEnd]
 
-# ASAP7 has no antenna rules and no diode cell, so the check must simply
-# find no violation
+# ASAP7 has no antenna rules and no diode cell, so the check must find no
+# violation.
 set antennas [check_antennas -report_file $report_dir/10_antenna.txt]
 if {![string is integer -strict $antennas]} {
     utl::error FLW 73 "check_antennas gave no violation count"
@@ -115,6 +106,7 @@ puts $fh "overflow $overflow"
 puts $fh "antenna violations $antennas"
 close $fh
 
+# Reserved tracks back
 foreach box $reserved_boxes {
     odb::dbObstruction_create $block {*}$box
 }
@@ -122,6 +114,7 @@ foreach box $reserved_boxes {
 estimate_parasitics -global_routing
 report_top_clock_tree 10_grt
 
+# Trunk detailed routing
 route_trunk_in_detail $trunk_nets $signal_bottom_layer [lindex $clock_layers 0] \
     $trunk_window $trunk_window_strip $trunk_route_iterations $report_dir/10_drc_trunk.rpt
 

@@ -23,6 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Static IR per net
 set lines [list [format "slice power %.2f mW (cells %.2f, macros %.2f)" $slice_mw $cell_mw $macro_mw]]
 foreach {net voltage} [list $power_net $ir_voltage $ground_net 0] {
     set_pdnsim_net_voltage -net $net -voltage $ir_voltage

@@ -11,6 +11,7 @@ add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -gr
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
+# Core grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -20,8 +21,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
-# The upper layers are drawn by script, because pdngen finds no legal via
-# onto a minimum-width line and M6 and M7 may hold nothing wider.
+# M6 and up are drawn by script, because pdngen finds no legal via onto a
+# minimum-width line, and M6 and M7 may hold nothing wider.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -31,11 +32,10 @@ proc um {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# Slice outlines with their halo, which the top's own M6 lines avoid, and
-# the strip over each slice's centre line where M7 lines are doubled. The
-# strip spans the slice only. Over the spine it would take every free M7
-# track at the column's centre, where the slice clock buffers sit and the
-# trunk must run down M7 between them (run r23).
+# Slice keep-outs and dense strips
+# A dense M7 strip spans its slice only. Over the spine it would take every
+# free M7 track at the column's centre, where the trunk must run between the
+# slice clock buffers (run r23).
 set keepouts {}
 set dense_strips {}
 foreach inst [$block getInsts] {
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Special wires and slice pins of a net on a layer, as {x0 y0 x1 y1}
+# Net shapes on a layer, slice pins included
 proc net_shapes {net layer} {
     set shapes {}
     foreach swire [$net getSWires] {
@@ -74,9 +74,8 @@ proc net_shapes {net layer} {
     return $shapes
 }
 
-# Vias at every full crossing of two shape lists, cuts on a square pitch
-# inside the crossing, at least one at its centre. A shape that ends inside
-# the other's width is no crossing, since its via would sit off the track.
+# Vias at every full crossing of two shape lists. A shape that ends inside
+# the other's width is no crossing, because its via would sit off the track.
 proc drop_vias {swire via lower upper pitch} {
     set count 0
     set step [um $pitch]
@@ -146,7 +145,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
 
-    # M6 lines in the top's own rows, each span kept only where M5 meets it
+    # M6 lines where the M5 straps meet them
     set straps [net_shapes $net $m5]
     set lines {}
     set half [um [expr {$m6_width / 2}]]
@@ -166,8 +165,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
         }
     }
 
-    # M7 lines on free tracks over the whole core, landing on the top's M6
-    # lines and the slices' M6 pins
+    # M7 lines over the core
     set m6_shapes [net_shapes $net $m6]
     set m7_lines {}
     set half [um [expr {$m7_width / 2}]]
@@ -183,8 +181,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
         odb::dbSBox_create $swire $m7 {*}$line STRIPE
         lappend m7_lines $line
 
-        # Second line of the net on the signal track half a pitch on,
-        # within a dense strip
+        # Dense strip line
         set x [expr {$x + $step / 2 * $m7_track_pitch}]
         foreach strip $dense_strips {
             lassign $strip x0 x1 y0 y1
@@ -256,7 +253,8 @@ puts $fh [join $report "\n"]
 close $fh
 puts [join $report "\n"]
 
-# The top has no supply pins of its own, since the bumps feed it
+# Grid checks
+# The top has no supply pins, because the bumps feed it.
 check_supply_pins
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net -dont_require_terminals -error_file $report_dir/3_grid_$net.txt

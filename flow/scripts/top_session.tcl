@@ -2,8 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 
-# Cells at SS and FF, and the slice's timing view of each corner. The top
-# holds no SRAM of its own, so the macro views are not read.
+# Cell and slice views by corner
 proc read_top_corner_views {} {
     source $::platform_dir/liberty_suppressions.tcl
     define_corners {*}[dict keys $::timing_corners]
@@ -15,7 +14,7 @@ proc read_top_corner_views {} {
     }
 }
 
-# Slice clock pins on a clock's net
+# Slice clock pins
 proc slice_clock_pins {} {
     set pins {}
     foreach inst [get_cells -filter "ref_name == $::slice_master"] {
@@ -24,8 +23,7 @@ proc slice_clock_pins {} {
     return $pins
 }
 
-# The shared clock report of the top's registers, then the slices' clock
-# pins, and the registers inside them from the views' clock tree arcs
+# Clock report with the slices' pins and registers
 proc report_top_clock_tree {stage} {
     report_clock_tree $stage
     set lines {}
@@ -52,8 +50,7 @@ proc report_top_clock_tree {stage} {
     puts [join $lines "\n"]
 }
 
-# Rising-edge clock latency inside the slice at one corner, from its view's
-# clock tree arcs
+# Clock latency inside the slice, from its view
 proc slice_latency {corner} {
     set kit_corner [dict get $::timing_corners $corner]
     set fh [open $::env(SLICE_DIR)/swz_slice_[string tolower $kit_corner].lib]

@@ -1,12 +1,9 @@
 # Trunk cells clear of the supply straps
-#
-# A trunk pin under an M5 strap pair, or within a track or two of one, has
-# no free M5 track in its window, and the strap's via stack down to the
-# rails fills M2 to M4 beneath it. The trunk's own routing then shorts or
-# crowds the strap, and the later routing that repairs this leaves the trunk
-# layers (run r23). Each cell with such a pin is moved along its row to the
-# nearest sites where every trunk pin keeps the clearance, held there, and
-# the other cells are legalized round it.
+
+# A trunk pin under or beside an M5 strap pair has no free M5 track in its
+# window, so the trunk's routing shorts or crowds the strap (run r23). Each
+# such cell moves along its row to the nearest clear sites and is held there
+# while the other cells are legalized.
 proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites report} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -14,6 +11,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
     set clearance [expr {round($clearance * $dbu)}]
     set layer [$tech findLayer $strap_layer]
 
+    # Supply straps
     set straps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
@@ -41,6 +39,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
         }
     }
 
+    # Row spans
     set row_spans {}
     set site_width 0
     foreach row [$block getRows] {
@@ -49,7 +48,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
         set site_width [$row getSpacing]
     }
 
-    # Fixed cells and every trunk cell, which stay where they are
+    # Cells that stay where they are
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [dict exists $trunk_pins $inst]} {
@@ -58,6 +57,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
         }
     }
 
+    # Nearest clear sites
     set moved {}
     set stuck {}
     set total_shift 0
@@ -113,8 +113,8 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
         set largest_shift [expr {max($largest_shift, abs($found))}]
     }
 
-    # Every trunk cell is held while the others are legalized, since a
-    # trunk cell that was clear could otherwise be pushed under a strap
+    # Every trunk cell is held while the others are legalized, so that a
+    # clear one is not pushed under a strap.
     set released {}
     foreach inst [dict keys $trunk_pins] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -127,7 +127,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
         $inst setPlacementStatus PLACED
     }
 
-    # Pins still within the clearance once the others are legalized
+    # Pins still too close after legalizing
     set trunk_ids {}
     foreach net $trunk_nets {
         dict set trunk_ids [$net getId] 1

@@ -7,7 +7,7 @@ read_def $::env(TRUNK_SPLICED_DEF)
 set block [ord::get_db_block]
 set die_box [$block getDieArea]
 
-# Same design as before the splice
+# Design unchanged by the splice
 set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]]]
 set connected 0
 foreach inst [$block getInsts] {
@@ -23,11 +23,11 @@ if {$counts ne $expected} {
     utl::error FLW 120 "the spliced design has instances, nets, ports and connections $counts, against $expected before"
 }
 
-# Design rules round the nets routed again. The router saw the held nets
-# only as special wires, against which it checks fewer rules. In a trial on
-# run r22's top, sign-off's routing check found 15 corner-spacing and
-# end-of-line violations on nets that it had left clean. A net that any
-# marker names here keeps its old routing in the next pass.
+# Design rules round the nets routed again
+# The router saw the held nets only as special wires, against which it checks
+# fewer rules. In a trial on run r22's top, sign-off's routing check found 15
+# violations on nets that the router had left clean. A net that any marker
+# names here keeps its old routing in the next pass.
 set names {}
 set fh [open $::env(TRUNK_NET_LIST)]
 foreach name [split [read $fh] "\n"] {

@@ -1,20 +1,16 @@
 # Trunk nets routed again alone, with every other net held
-#
+
 # The detailed router crashed on nets held as special nets in a session read
-# from the database (run r19), so this scratch session reads the DEF. The
-# held nets keep their wires as special wires, and trunk_splice.py puts the
-# new trunk routing back into the DEF.
+# from the database (run r19), so this scratch session reads the DEF.
+# trunk_splice.py puts the new trunk routing back into the DEF.
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/trunk_repair.tcl
 source $flow_dir/scripts/trunk_route.tcl
 
 # Trunk nets
-# Each clock is traced from its port through every cell but a register, and
-# a traced net that drives no register pin is trunk. Register
-# pins are the clock inputs of flops and latches, and every input of a macro
-# or block. Clock gates pass the clock on. The rules check traces them in the
-# same way with its own copy, so that it shares no code with the flow.
+# These are traced as in the rules check, which keeps its own copy so that
+# it shares no code with the flow.
 proc clock_trunk_nets {block} {
     set pending {}
     foreach bterm [$block getBTerms] {
@@ -56,8 +52,7 @@ proc clock_trunk_nets {block} {
     return $trunk_nets
 }
 
-# Wire segments of a net below the bottom trunk layer that are not wholly
-# within reach (dbu) of one of its pins
+# Trunk wire below the trunk layers, beyond a pin's reach (dbu)
 proc trunk_wire_below {net bottom reach} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -111,7 +106,7 @@ read_def $input
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Design counts for the database read back after the splice
+# Design counts for the splice check
 set connected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -124,8 +119,7 @@ set fh [open $::env(TRUNK_COUNTS) w]
 puts $fh [list [llength [$block getInsts]] [llength [$block getNets]] [llength [$block getBTerms]] $connected]
 close $fh
 
-# Trunk nets to route again, less those that an earlier pass left with a
-# violation
+# Trunk nets to route again
 set trunk_nets [clock_trunk_nets $block]
 set trunk_bottom [$tech findLayer [lindex $clock_layers 0]]
 set gcell_grid [$block getGCellGrid]
@@ -203,16 +197,15 @@ foreach net [$block getNets] {
 }
 puts "held: $held nets, $held_shapes shapes as special wires"
 
-# Guides for the rerouted nets alone, then their detailed routing with the
-# layers below the trunk blocked outside a window round each of their pins
+# Guides for the rerouted nets
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
 global_route -allow_congestion
 
-# Lower layers blocked outside the windows. The blocked boxes count as
-# minimum-width metal for spacing. As wide shapes they kept the trunk's
-# wires a wide-metal spacing inside each window's edge, and 31 of 79
-# violations left in a trial on run r22's top were spacing to them.
+# Lower layers blocked outside the windows
+# The blocked boxes count as minimum-width metal for spacing. As wide shapes
+# they kept the trunk a wide-metal spacing inside each window's edge (31 of
+# 79 violations in a trial on run r22's top).
 set dbu [$block getDefUnits]
 set radius [expr {round($trunk_repair_window * $dbu)}]
 set windows {}
@@ -242,7 +235,7 @@ foreach obstruction $obstructions {
 }
 
 # Violations left once the blocked boxes are gone. Spacing to a box, or a
-# wire across one, is no violation on the level.
+# wire across one, is no violation in the level.
 set lower_layers {}
 for {set level $bottom} {$level < [$trunk_bottom getRoutingLevel]} {incr level} {
     lappend lower_layers [[$tech findRoutingLayer $level] getName]
@@ -283,6 +276,7 @@ set fh [open $::env(TRUNK_VIOLATING) w]
 puts -nonewline $fh [join [dict keys $violating] "\n"]
 close $fh
 
+# Trunk wire still below
 set below 0
 foreach net $rerouted {
     incr below [trunk_wire_below $net $trunk_bottom $reach]

@@ -1,12 +1,10 @@
-# Clock trunk routed in detail ahead of the other nets
-#
-# The detailed router takes guides only as a soft cost and no layer range
-# per net, so with every net at once it links a trunk to a nearby pin on the
-# layers below the trunk's rather than climb to them. While the trunk is
-# routed, the layers below it are blocked outside a window around each trunk
-# pin, and the other nets are set aside as special nets without guides.
-# This must run in the session that global-routed the nets, since the router
-# keeps its view of the nets within one session.
+# Clock trunk routing ahead of the other nets
+
+# The detailed router treats guides only as a soft cost, so with every net
+# at once it links a trunk to nearby pins on the layers below the trunk's.
+# The trunk is routed alone, with those layers blocked outside a window
+# round each of its pins. This must run in the session that global-routed
+# the nets, because the router keeps its view of them only within a session.
 
 proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip iterations drc_report} {
     set block [ord::get_db_block]
@@ -50,9 +48,7 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
     set blocked [outside_windows $block $windows]
 
     # Where two windows overlap, a strip midway between their pins keeps
-    # them apart, since a wire that crosses from one to the other is not pin
-    # access. Windows are sorted by their left edge, so each one is compared
-    # only with those that start before it ends.
+    # them apart, because a wire from one to the other is not pin access.
     set order [lsort -integer -index {1 0} [lmap p $pins w $windows {list $p $w}]]
     set count [llength $order]
     for {set first 0} {$first < $count} {incr first} {
@@ -88,6 +84,7 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
         }
     }
 
+    # Obstructions below the trunk layer
     set bottom [[$tech findLayer $bottom_layer] getRoutingLevel]
     set top [[$tech findLayer $trunk_layer] getRoutingLevel]
     set obstructions {}
@@ -102,7 +99,7 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
 
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 
-    # Other nets back, for the detailed routing stage
+    # Other nets restored
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
@@ -117,7 +114,7 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
     }
 }
 
-# The die less a list of windows {x0 y0 x1 y1}, as boxes in horizontal bands
+# Die area outside the windows, in horizontal bands
 proc outside_windows {block windows} {
     set die [$block getDieArea]
     set edges [list [$die yMin] [$die yMax]]
