@@ -2,6 +2,7 @@
 # Slice timing ECO
 set -euo pipefail
 
+# Extraction, then the ECO
 EXTRACT_DB=$BUILD_DIR/11_drt.odb EXTRACT_SPEF=$BUILD_DIR/12_eco_before.spef \
     openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/extract.tcl"
 bash "$FLOW_DIR/scripts/openroad_stage.sh" "$FLOW_DIR/scripts/eco.tcl" final

@@ -7,8 +7,8 @@ handoff=$1
 cases=$2
 accepted=0
 
-# A case's views are hard links to the good ones, and the file under test is
-# replaced, never written through its link
+# A case's views are hard links to the good ones, so the file under test is
+# replaced and not written through its link.
 prepare() {
     rm -rf "${cases:?}/$1"
     mkdir -p "$cases/$1"
@@ -34,6 +34,7 @@ readback() {
         sta -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/handoff_readback.tcl"
 }
 
+# LEF cut short
 lef=lef_cut_short
 prepare $lef
 file=$cases/$lef/swz_slice/swz_slice.lef
@@ -42,6 +43,7 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice.lef") / 2)) "$handoff/swz_
 expect_rejected $lef klayout -b -r "$FLOW_DIR/scripts/handoff_layout.py" -rd design=swz_slice \
     -rd views="$cases/$lef/swz_slice" -rd block= -rd block_views= -rd report="$cases/$lef/readback/layout.txt"
 
+# TT SPEF left out
 spef=spef_left_out
 prepare $spef
 rm "$cases/$spef/swz_slice/swz_slice_tt.spef"
@@ -56,6 +58,7 @@ awk 'skip == 0 && /^\*D_NET/ { skip = 1 } skip == 1 { if (/^\*END/) skip = 2; ne
     "$handoff/swz_slice/swz_slice_ss.spef" > "$file"
 expect_rejected $net readback $net netlist
 
+# Liberty cut short
 liberty=liberty_cut_short
 prepare $liberty
 file=$cases/$liberty/swz_slice/swz_slice_func_ss.lib
@@ -64,8 +67,8 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice_func_ss.lib") / 2)) \
     "$handoff/swz_slice/swz_slice_func_ss.lib" > "$file"
 expect_rejected $liberty readback $liberty liberty
 
-# The pair's halves swapped at SS: the early half stands where the late one,
-# which must equal the corner's own view, belongs
+# Pair halves swapped at SS, so the late half no longer equals the corner's
+# own view
 pair=pair_halves_swapped
 prepare $pair
 rm "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
@@ -74,8 +77,8 @@ sed '1s/swz_slice_func_ss_early/swz_slice_func_ss_late/' "$handoff/swz_slice/swz
 expect_rejected $pair bash "$FLOW_DIR/scripts/handoff_pair_compare.sh" \
     "$cases/$pair/swz_slice/swz_slice_func_ss.lib" "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
 
-# The pair's early half at SS replaced by its late half, under the early
-# half's library name: hold at the outputs then reads optimistic
+# Early half at SS replaced by the late one, so hold at the outputs reads
+# optimistic
 early=pair_early_half_late
 prepare $early
 rm "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
@@ -83,6 +86,7 @@ sed '1s/swz_slice_func_ss_late/swz_slice_func_ss_early/' "$handoff/swz_slice/swz
     > "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
 expect_rejected $early readback $early pair
 
+# Verdict
 if [ "$accepted" -gt 0 ]; then
     echo "handoff read-back accepted $accepted bad cases"
     exit 1

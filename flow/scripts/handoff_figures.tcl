@@ -1,7 +1,6 @@
 # Boundary figures of the hand-off read-back, in openroad and in sta
 
-# Runs a command and stops on any warning or error that matches none of the
-# allowed patterns
+# Command that fails on any warning not allowed
 proc checked {allowed args} {
     if {[info commands utl::teeStringBegin] ne ""} {
         utl::teeStringBegin
@@ -37,8 +36,7 @@ proc checked {allowed args} {
     return $log
 }
 
-# Port groups by interface, named up to the first underscore and without
-# the lane digit of the request and L2 lanes (req3_data, l25_valid)
+# Port group of a port (req3_data gives req)
 proc port_group {name} {
     regsub {\[.*$} $name {} base
     set first [lindex [split $base _] 0]
@@ -60,8 +58,7 @@ proc worst_slack {side args} {
     return [format %.2f $worst]
 }
 
-# Worst setup and hold slack per clock, and from each input group and to
-# each output group, in ps
+# Worst slacks per clock and port group (ps)
 proc boundary_figures {} {
     set figures {}
     foreach clock [all_clocks] {
@@ -103,9 +100,7 @@ proc write_figures {figures file} {
     close $fh
 }
 
-# Table of both runs' figures, returning the number that differ by more
-# than the tolerance or exist in one run only. A figure that matches a
-# pattern of excluded is shown with the reason and not compared.
+# Comparison of two runs' figures
 proc compare_figures {reference_file figures tolerance excluded report} {
     set fh [open $reference_file]
     set reference {}
@@ -160,11 +155,10 @@ proc compare_figures {reference_file figures tolerance excluded report} {
     return $failures
 }
 
-# Port constraints of a hand-off SDC for its timing view. Budgets are counted
-# from the clock pin, since the view has no internal register to refer to.
-# The derate stays. The view's delay arcs are nominal and take it from the
-# SDC, as in the level above, while its input checks have it built in.
-# Exceptions on internal objects go.
+# Port constraints for a timing view
+# Budgets count from the clock pin, because the view has no internal
+# register. The derate stays, because the view's delay arcs are nominal
+# while its input checks have it built in.
 proc write_boundary_constraints {source target} {
     set fh [open $source]
     set text [read $fh]
@@ -184,8 +178,9 @@ proc write_boundary_constraints {source target} {
     close $fh
 }
 
-# The block's SPEF at a wrapper's level. Every name goes under the instance
-# except the port nets, which become the wrapper's own nets.
+# Block SPEF under a wrapper
+# Every name goes under the instance except the port nets, which become the
+# wrapper's nets.
 proc wrapper_parasitics {source target design instance} {
     set ports {}
     set fh [open $source]

@@ -21,7 +21,7 @@ def finish():
     sys.exit(1 if errors else 0)
 
 
-# Ports of the netlist with supplies, bit by bit
+# Netlist ports with supplies, bit by bit
 ports = set()
 blocks = 0
 with open(f"{views}/{design}.pg.v") as netlist:
@@ -91,8 +91,7 @@ if abs(box.left - size.left) > layout.dbu or abs(box.bottom - size.bottom) > lay
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 lines.append(f"GDS: cells without layout: {' '.join(empty) if empty else 'none'}")
 
-# The top's GDS holds its slices' layout: each instance of the slice, and the
-# slice cell with the same shapes and instances as the slice's own GDS
+# Slice layout inside the top's GDS
 if block:
     cell = layout.cell(block)
     if cell is None or cell.is_empty():

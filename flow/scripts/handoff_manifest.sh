@@ -12,6 +12,7 @@ if [ -n "$(git --no-optional-locks status --porcelain)" ]; then
     commit="$commit+changes"
 fi
 
+# Files and their sources
 declare -A source_sums
 manifest=$handoff/MANIFEST.tsv
 printf 'file\tbytes\tsha256\tcheckout\tsource\tsource_sha256\n' > "$manifest.tmp"

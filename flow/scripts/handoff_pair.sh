@@ -1,7 +1,5 @@
 #!/bin/bash
-# Hand-off view pair of one level in one mode and corner: the early and the
-# late clock-to-output arcs, one session each. The half on the side that the
-# corner's own view takes must equal that view but for the library's name.
+# Hand-off view pair of one level in one mode and corner
 # Usage: handoff_pair.sh (with the hand-off timing stage's environment)
 set -euo pipefail
 
@@ -11,6 +9,8 @@ for arrival in min max; do
     HANDOFF_ARRIVAL=$arrival openroad -no_init -no_splash -threads "$THREADS" -exit \
         "$FLOW_DIR/scripts/handoff_timing.tcl"
 done
+
+# The half on the corner's own side must equal the corner's view
 case $suffix in
     ff) half=early ;;
     *) half=late ;;

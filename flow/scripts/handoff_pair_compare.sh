@@ -1,6 +1,5 @@
 #!/bin/bash
-# Compares a half of a hand-off view pair with the corner's own view: the two
-# must be equal line for line, but for the library's name on the first line.
+# Half of a view pair against the corner's own view
 # Usage: handoff_pair_compare.sh VIEW HALF
 set -euo pipefail
 

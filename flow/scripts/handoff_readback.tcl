@@ -45,6 +45,7 @@ if {$view in {wrapper liberty pair}} {
     close $fh
 }
 
+# Libraries
 suppress_msg 1212
 foreach lib [concat [kit_libs SS $place_vts] $macro_libs] {
     checked {} read_liberty $lib
@@ -81,8 +82,7 @@ if {$view eq "netlist"} {
         }
     }
 
-    # Timing views of this mode at every corner hold the level with all its
-    # ports, bus by bus and bit by bit
+    # Every corner's timing view holds all of the level's ports
     foreach corner {ss tt ff} {
         checked {} read_liberty $views/${design}_${mode}_$corner.lib
         set pins [llength [get_lib_pins ${design}_${mode}_$corner/$design/*]]
@@ -108,10 +108,8 @@ if {$view eq "netlist"} {
 
     # The SPEF goes to the wrapper's level first. Read under the instance, a
     # port net's parasitics attach to the block's pin, and the wrapper's
-    # port, which drives or loads the net, finds none. Without the sclk
-    # port's wire, the top's port budgets' reference register read 32.6 ps
-    # early and the groups that it does not share a branch with moved by up
-    # to 27.6 ps (setup from axi, run r22).
+    # port finds none. Without the sclk port's wire, the port budgets'
+    # reference register read 32.6 ps early (run r22).
     file mkdir $::env(BUILD_DIR)
     set spef $::env(BUILD_DIR)/${design}_${mode}_wrapper.spef
     wrapper_parasitics $views/${design}_ss.spef $spef $design u_block

@@ -9,9 +9,9 @@ set constraints $::env(HANDOFF_CONSTRAINTS)
 set readback $::env(READBACK_DIR)
 file mkdir $readback
 
-# The top times its slices on their SS pair, the late half for setup and
-# the early half for hold. On the late view alone, hold to the top's scan
-# outputs in shift mode read 14.6 ps optimistic (run r23's databases).
+# The top times its slices on their SS pair, the late view for setup and the
+# early one for hold. On the late view alone, shift hold to the top's scan
+# outputs read 14.6 ps optimistic (run r23).
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [kit_libs SS $place_vts] $macro_libs] {
     read_liberty $lib

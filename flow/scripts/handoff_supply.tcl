@@ -1,9 +1,8 @@
 # Supply pins of the top for its hand-off views
 
-# The top is fed from bumps on its M9 straps, and its database has no supply
-# terminals. VDD and VSS get pins on those straps in the session that writes
-# the views, so that the abstract, the netlist with supplies and the timing
-# view carry them. The database on disk stays as it is.
+# The top's database has no supply terminals, because bumps feed its M9
+# straps. VDD and VSS get pins on those straps in the session that writes the
+# views, and the database on disk stays as it is.
 proc add_supply_pins {} {
     set block [ord::get_db_block]
     if {[$block findBTerm $::power_net] ne "NULL"} {

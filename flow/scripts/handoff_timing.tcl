@@ -10,10 +10,9 @@ set mode $::env(HANDOFF_MODE)
 set suffix [string tolower $::env(HANDOFF_CORNER)]
 set corner [string toupper $suffix]
 
-# A view of the pair takes the early (min) or the late (max) clock-to-output
-# arcs, for a reader that loads the two by read_liberty -min and -max; the
-# corner's own view takes the side in view_output_arrival. The top's half
-# reads the slice's half of the same side.
+# Early and late views
+# A view of the pair keeps only the early (min) or late (max) clock-to-output
+# arcs, and the top's half reads the slice's half of the same side.
 set arrival [expr {[info exists ::env(HANDOFF_ARRIVAL)] ? $::env(HANDOFF_ARRIVAL) : ""}]
 set view_name ${design}_${mode}_$suffix
 set slice_view swz_slice_${mode}_$suffix
@@ -28,8 +27,8 @@ if {$arrival ne ""} {
 }
 
 # Views at this corner
-# The top takes the slice's hand-off view of the same mode, since case
-# analysis on scan_en changes the slice's arcs.
+# The top reads the slice's view of the same mode, because case analysis on
+# scan_en changes the slice's arcs.
 source $platform_dir/liberty_suppressions.tcl
 set libs [concat [kit_libs $corner $place_vts] $macro_libs]
 if {$design eq "swz_top"} {
@@ -44,17 +43,16 @@ read_spef $out/${design}_$suffix.spef
 
 # Constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc from that
-# port, so the SDC's set_driving_cell is made a no-op in this session. The
-# hand-off SDC then has none either.
+# port, so set_driving_cell is a no-op here and the hand-off SDC has none.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints
 
-# The SDC comes after the parasitics so that its port budgets refer to the
-# routed clock tree. OpenSTA keeps the reduced parasitics that it made with
-# the SDC's output loads, and write_timing_model would count those loads
-# twice, so the SPEF is read again.
+# The SDC is read after the parasitics so that its port budgets refer to the
+# routed clock tree. The SPEF is then read again, because OpenSTA keeps the
+# parasitics that it reduced with the SDC's output loads, and
+# write_timing_model would count those loads twice.
 read_spef $out/${design}_$suffix.spef
 
 set library $out/$view_name.lib
@@ -65,9 +63,9 @@ if {$corner eq "SS" && $arrival eq ""} {
 finish_timing_view $library $corner
 
 # Supply pins
-# write_timing_model gives the supply terminals as plain inputs, and the view
-# writer gives every input a slew limit. They are made pg_pins on the
-# library's nominal voltage, as in the kit's views.
+# write_timing_model writes the supply terminals as plain inputs, which then
+# get a slew limit. They become pg_pins on the library's nominal voltage, as
+# in the kit's views.
 set fh [open $library]
 set text [read $fh]
 close $fh

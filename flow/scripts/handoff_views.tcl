@@ -16,7 +16,7 @@ write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
 # Netlists
 # Taps and fillers have no signal pin and no timing view, so both netlists
-# leave them out. The GDS holds them.
+# leave them out.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

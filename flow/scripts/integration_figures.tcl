@@ -1,6 +1,4 @@
-# Pin, bump and top-grid figures from swz_top's routed database (INTEGRATION_DB)
-# and the flow's bump files in INTEGRATION_BUMPS, for the tables of the
-# integration notes, sections Pins and Power
+# Pin, bump and grid figures of the routed top for the integration notes
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -18,7 +16,7 @@ proc bits {bus first last} {
     return "$bus\[$first..$last\]"
 }
 
-# Bus bits in a row run together, so req0_data[0] to [95] reads req0_data[0..95]
+# Bus bits in a row run together (req0_data[0..95])
 proc name_runs {names} {
     set runs {}
     set base ""
@@ -125,8 +123,7 @@ foreach edge {north south west east} {
     }
 }
 
-# Pin groups as the notes define them. Request lanes c and c + 4 sit above
-# column c, and L2 lanes 2c and 2c + 1 below it.
+# Pin groups as in the integration notes
 set groups {}
 for {set column 0} {$column < 4} {incr column} {
     lappend groups north "column $column" [list req${column}_* req[expr {$column + 4}]_*]
@@ -156,7 +153,7 @@ foreach {edge group patterns} $groups {
         continue
     }
 
-    # Position along the edge, x on the north and south edges and y on the west
+    # Position along the edge
     set axis [expr {$edge eq "west" || $edge eq "east" ? 3 : 2}]
     set placed {}
     set astray {}
@@ -202,8 +199,7 @@ if {[llength $loose] > 0} {
     lappend problems "[llength $loose] pins are in no group: [join [lrange $loose 0 4] {, }]"
 }
 
-# Bump sites from the flow's bump files, with the M9 straps of the net
-# under each bump column
+# Bump sites and the M9 straps under them
 set nets {VDD VSS}
 set tech [$database getTech]
 foreach net_name $nets {
@@ -264,8 +260,7 @@ foreach net_name $nets {
     puts "bumps $net_name M9 straps under each column [join [lsort -integer -unique $under] ,]"
 }
 
-# Grid shapes by layer and net. Special-wire rectangles are counted with
-# the vias left out, as the power grid stage counts what it draws.
+# Grid shapes by layer and net, vias left out
 set layers [expr {[info exists ::env(INTEGRATION_GRID_LAYERS)] ? $::env(INTEGRATION_GRID_LAYERS) : "M9 M8 M7 M6"}]
 foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]
@@ -297,6 +292,7 @@ foreach layer_name $layers {
     }
 }
 
+# Verdict
 foreach problem $problems {
     puts "FAIL: $problem"
 }

@@ -2,6 +2,8 @@
 import re
 import pya
 
+
+# DEF reader options
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()

@@ -14,8 +14,7 @@ done
 shift
 inputs=("$@")
 
-# The hash covers the command, the settings passed in the environment and
-# every input file's content, in order
+# Hash of the command, its settings and every input file
 stamp_dir=$BUILD_DIR/stamps
 log_dir=$BUILD_DIR/logs
 mkdir -p "$stamp_dir" "$log_dir" "$BUILD_DIR/reports"
@@ -36,6 +35,7 @@ if [ -f "$stamp" ] && [ -f "$output" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     exit 0
 fi
 
+# Stage run
 rm -f "$stamp"
 log=$log_dir/$stage.log
 echo "$DESIGN $stage: running, log in $log"

@@ -11,8 +11,8 @@ lefs=$(realpath "$platform"/lef/asap7_tech_1x_201209.lef \
     "$platform"/lef/fakeram_256x64.lef "$platform"/lef/fakeram_32x46.lef \
     "$platform"/lef/fakeregfile_64x64.lef ${BLOCK_LEFS:-})
 
-# KLayout reads the LEF paths of a technology from the DEF's folder unless
-# they are absolute, so each one is written out in full
+# KLayout reads a technology's LEF paths from the DEF's folder unless they
+# are absolute, so each one is written out in full.
 tech=$BUILD_DIR/klayout.lyt
 entries=""
 for lef in $lefs; do
@@ -22,6 +22,7 @@ sed -e "s|<lef-files>.*</lef-files>|$entries|" \
     -e "s|<base-path>.*</base-path>|<base-path>$platform/KLayout</base-path>|" \
     "$platform/KLayout/asap7.lyt" > "$tech"
 
+# GDS merge
 gds=$(realpath "$platform"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds)
 blocks=""
 if [ -n "${BLOCK_GDS:-}" ]; then

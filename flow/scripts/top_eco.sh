@@ -4,9 +4,8 @@ set -euo pipefail
 
 rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
     "$BUILD_DIR"/reports/12_eco_round_*.txt "$BUILD_DIR"/reports/12_eco_before_*.clock.txt
-# A route pass that stops on DRT-1231 names its nets in the access file and
-# runs again in a new session, which clears the wires of every signal net
-# first and keeps their guides (top_eco.tcl)
+
+# Route pass, run again in a new session after a stop on DRT-1231
 route_pass() {
     local access=$BUILD_DIR/12_eco_access_nets_$ECO_ROUND.txt
     rm -f "$access"
@@ -29,6 +28,7 @@ route_pass() {
     done
 }
 
+# Two ECO rounds
 input=11_drt
 for round in 1 2; do
     last=$((round == 2 ? 1 : 0))

@@ -26,7 +26,7 @@ def um(value):
     return int(round(value / dbu))
 
 
-# GDS numbers from the kit's own layer map
+# GDS layer numbers from the kit's map
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 with open(os.path.join(platform, "KLayout", "asap7.lyt")) as technology:
     layer_map = dict((name, (int(number), int(datatype))) for name, number, datatype
@@ -77,8 +77,7 @@ def shapes(name, part, skip=()):
     return region
 
 
-# M6 supply lines run across the core, a channel or a slice's core, so both
-# ends lie on the core edge or within a halo of a slice's edge
+# M6 supply lines end on the core edge or within a halo of a slice's edge
 line_ends = [core.left, core.right]
 for box in block_boxes:
     for offset in (-um(1.08), 0, um(1.08)):
@@ -91,10 +90,10 @@ def supply_line(polygon):
     return box.height() <= um(0.1) and box.width() > um(5) and max(ends) <= um(0.01)
 
 
-# Logic cells, signal wires and supply shapes of each part. Fill and tap
-# cells are left out, and so are M1 to M3. M5 straps are the only M5 wider
-# than 0.1 um, and the M4 pads of the via stacks under them count as supply.
-# M7 supply lines span the core.
+# Layers of each part
+# Fill and tap cells and M1 to M3 are left out. M5 wider than 0.1 um is
+# supply, and so are the M4 pads of the via stacks under it. M7 supply lines
+# span the core.
 layers = {}
 for part in ("top", "slices"):
     layers[part, "cells"] = shapes("BOUNDARY", part, ("FILLER*", "TAPCELL*"))
@@ -119,9 +118,9 @@ layers["top", "M7 supply"] = m7.with_bbox_height(int(core.height() * 0.95), None
 layers["top", "M7"] = m7 - layers["top", "M7 supply"]
 layers["top", "M9"] = shapes("M9", "top")
 
-# Drawing order: part and layer, colour, and the gain on coverage and the
-# greatest opacity in the whole picture and in the spine's. One wire covers
-# a tenth of a pixel in the whole picture and half of one in the spine's.
+# Drawing order
+# Each entry gives part and layer, colour, and the gain and greatest opacity
+# for the whole picture and for the spine's.
 grey = (0.55, 0.55, 0.55)
 paint = [
     (("top", "M9"), (0.50, 0.50, 0.50), (1.0, 0.05), (1.0, 0.04)),
@@ -150,7 +149,7 @@ def frame(boxes, width):
 
 
 # Colours are rounded to 32 levels a channel, which halves the file and
-# cannot be seen in the wire texture
+# cannot be seen in the wire texture.
 def write_png(path, image):
     height, width, _ = image.shape
     levels = numpy.round(numpy.clip(image, 0, 1) * 31) * 255 / 31

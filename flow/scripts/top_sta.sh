@@ -3,9 +3,12 @@
 set -euo pipefail
 
 rm -f "$BUILD_DIR/reports/12_sta.txt"
+
+# Extraction as signoff does it
 EXTRACT_DB=$BUILD_DIR/final.odb EXTRACT_SPEF=$BUILD_DIR/$DESIGN.spef \
     openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/extract.tcl"
 
+# One session per mode and corner
 lines=("routed top, $DESIGN.spef extracted as signoff extracts it, one corner and mode per session")
 for mode in func shift; do
     sdc=$SDC_FILE

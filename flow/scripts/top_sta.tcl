@@ -5,9 +5,9 @@ source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
 
 # One corner per session, as signoff times it. With SS and FF loaded
-# together, the port budgets' reference register (at_mean_arrival) is chosen
-# for both corners at once, and hold at FF on req6_data read -0.4 ps here
-# against -8.6 ps in signoff (run r18).
+# together, the port budgets' reference register is chosen for both corners
+# at once, and FF hold on req6_data read -0.4 ps here against -8.6 ps in
+# signoff (run r18).
 set corner $::env(STA_CORNER)
 set mode $::env(STA_MODE)
 set timing_corners [dict create [dict get {SS slow TT typical FF fast} $corner] $corner]
@@ -22,6 +22,8 @@ read_spef $build_dir/$design.spef
 if {$mode eq "func"} {
     report_top_clock_tree 12_sta_[string tolower $corner]
 }
+
+# Reports
 set base $report_dir/12_sta.${mode}_[string tolower $corner]
 report_checks -path_delay max -format end -group_path_count 200 > $base.setup_ends.txt
 report_checks -path_delay min -format end -group_path_count 200 > $base.hold_ends.txt

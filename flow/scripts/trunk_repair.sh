@@ -13,8 +13,7 @@ mkdir -p "$work"
 
 # Nets whose new routing has a violation keep their old routing, and the
 # others are routed again without them. Nothing with a violation is written,
-# so the checkpoint keeps clean routing and the rules check reports the trunk
-# as it stands.
+# so the rules check reports the trunk as it stands.
 for pass in 1 2 3 4; do
     TRUNK_INPUT_DEF=$BUILD_DIR/$checkpoint.def TRUNK_OUTPUT_DEF=$work/hold.def \
         TRUNK_NET_LIST=$work/nets.txt TRUNK_COUNTS=$work/counts.txt TRUNK_DRC_REPORT=$work/drc_$pass.rpt \
@@ -28,9 +27,8 @@ for pass in 1 2 3 4; do
         echo "trunk repair: no net to route again" >> "$report"
         exit 0
     fi
-    # Where the router left no violation, the nets are spliced and checked.
-    # A net that a design-rule marker names goes back to its old routing,
-    # and the rest are spliced and checked again.
+    # With no routing violation the nets are spliced and checked. A net that
+    # a design-rule marker names goes back to its old routing.
     if [ "$(cat "$work/violations.txt")" = 0 ]; then
         cp "$work/nets.txt" "$work/spliced.txt"
         for round in 1 2 3 4 5 6; do

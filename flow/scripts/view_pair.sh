@@ -1,6 +1,5 @@
 #!/bin/bash
-# Slice view pair: at each corner a view with the early and one with the late
-# clock-to-output arcs, one session each, on the corner's own parasitics
+# Slice view pair, one session per corner and side
 set -euo pipefail
 
 for corner in SS TT FF; do
