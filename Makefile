@@ -21,14 +21,15 @@ all: test
 -include scripts/checks/checks.mk
 -include tests/coverage/coverage.mk
 
-# checks that CI runs at every landing
+# CI checks
 test ci:
 	bash scripts/ci_checks.sh
 
-# every level from RTL to GDS, the sign-off command and our own checks
+# Full rebuild and sign-off
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
+# Functional sign-off checks only
 signoff-function:
 	$(SIGNOFF) run signoff/swz_top.toml --only lock,design,bench --out $(BUILD)/signoff/function
 

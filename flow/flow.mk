@@ -3,7 +3,7 @@
 FLOW := flow
 THREADS ?= 4
 
-# The top runs at a thread count of its own, also fixed, so that its runs repeat
+# The top runs at a fixed thread count of its own, so that its runs repeat
 TOP_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -12,13 +12,13 @@ TOP_BUILD := $(BUILD)/swz_top
 STAGE := bash $(FLOW)/scripts/run_stage.sh
 OPENROAD_STAGE := bash $(FLOW)/scripts/openroad_stage.sh
 
-# RTL file lists come from each level's design description, or until it
-# exists from the level's RTL folders
+# RTL file lists, from each level's design description or its RTL folders
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(fallback_files_$(1)))
 fallback_files_swz_slice := $(wildcard rtl/common/*.v rtl/slice/*.v)
 fallback_files_swz_top := $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v)
 
+# Stage inputs
 SESSION := $(FLOW)/scripts/session.tcl $(FLOW)/config/platform.tcl $(FLOW)/config/rules.tcl \
 	$(FLOW)/config/floorplan.tcl \
 	$(FLOW)/scripts/openroad_stage.sh $(FLOW)/scripts/layout_image.py

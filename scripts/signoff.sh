@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Release run: both levels from RTL to GDS, the sign-off command on each, then
-# our own checks on the final databases. Every step runs, and the summary
-# lists each one's verdict.
+# Release run of both levels with the sign-off command and our own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,8 +8,8 @@ out=build/release
 mkdir -p "$out"
 rm -f "$out"/*.result
 
-# Each step leaves its verdict line in its own file, so that steps can run
-# side by side; the summary lists them in this order.
+# Each step leaves its verdict in a file of its own, so that steps can run
+# side by side. The summary lists them in this order.
 order=(slice_flow slice_signoff slice_rules top_flow top_signoff top_rules handoff handoff_cases
        gates targets targets_cases rules_cases proofs)
 
@@ -29,14 +27,12 @@ step() {
     tail -n 3 "$log" | sed "s/^/   | $name: /"
 }
 
-# signoff's own verdict line; OPEN counts as a pass of the step only in the
-# summary's wording, never as signed off
+# Sign-off verdict line
 verdict() {
     grep -E '^SIGNOFF ' "$out/$1.log" | tail -n 1
 }
 
-# Slice to GDS and its views. Its sign-off run, which the top's levels check
-# reads from build/signoff/swz_slice, goes on beside the top's flow.
+# Slice to GDS and its views, then its sign-off beside the top's flow
 step slice_flow make slice-gds slice-abstract slice-view-pair THREADS="$threads"
 ( step slice_signoff signoff run signoff/swz_slice.toml --record
   step slice_rules make slice-rules THREADS="$threads" ) &
@@ -46,8 +42,8 @@ slice_checks=$!
 step top_flow make top-gds top-sources THREADS="$threads"
 wait "$slice_checks"
 
-# Three chains side by side on the final databases. check-targets reads the
-# sign-off runs' netlists and parasitics, so it follows the top's sign-off.
+# Three chains on the final databases. check-targets reads the sign-off
+# runs' netlists and parasitics, so it follows the top's sign-off.
 ( step top_signoff signoff run signoff/swz_top.toml --record
   step targets make -k check-targets THREADS="$threads"
   step targets_cases make check-targets-cases THREADS="$threads" ) &
@@ -59,6 +55,7 @@ wait "$slice_checks"
   step proofs make mutant-proofs ) &
 wait
 
+# Summary
 echo
 failed=0
 for name in "${order[@]}"; do

@@ -1,4 +1,4 @@
-# Compares the block-view and flat slacks of the endpoints across block pins (tclsh)
+# Block-view against flat slacks across block pins (tclsh)
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -73,8 +73,7 @@ if {$one_side ne ""} {
     lappend problems "$label: [llength $one_side] paths across block pins found in one session only"
 }
 
-# Difference = slack on the views - flat slack, so a positive one is the
-# views being optimistic
+# Differences, views minus flat, so a positive one is optimistic
 set compared 0
 foreach index {0 1} check {setup hold} {
     set differences {}

@@ -1,13 +1,11 @@
-# Worst setup and hold slack of every endpoint reached across a block pin, in a flat or a block-view session
+# Slacks of the paths across block pins, flat or on block views
 
-# Port budgets count from the register nearest the mean clock arrival
-# (at_mean_arrival, which the SDC takes from the sign-off command). Flat, the
-# blocks' registers count towards that mean, and on the views they are
-# hidden, so the two sessions picked different registers, 14.8 ps apart at SS
-# (run r23, scan_out[30]). The view session writes the registers that it
-# picked to BOUNDARY_REFERENCES, and the flat session takes them from there:
-# after the SDC sources the helper, at_mean_arrival is replaced by one that
-# returns the view session's register for each clock.
+# Reference registers
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat, the blocks' registers count towards that mean, so the two sessions
+# picked registers 14.8 ps apart (run r23). The view session writes its
+# registers to BOUNDARY_REFERENCES, and the flat session's at_mean_arrival
+# returns them.
 set session [expr {[info exists ::env(BOUNDARY_SESSION)] ? $::env(BOUNDARY_SESSION) : ""}]
 set references_file [expr {[info exists ::env(BOUNDARY_REFERENCES)] ? $::env(BOUNDARY_REFERENCES) : ""}]
 if {$references_file eq ""} {
@@ -115,11 +113,9 @@ if {$crossing_pins eq ""} {
     fail "the blocks have no data pins"
 }
 
-# An endpoint inside a block only exists flat. On a view the same paths end
-# at the block pin, with the pin's setup or hold check standing for the
-# registers behind it, so a flat path is filed under the pin where it last
-# entered the block. Path points are leaf pins, and the block's net at that
-# entry carries the port's name.
+# An endpoint inside a block exists only flat. On a view the same paths end
+# at the block pin, so a flat path is filed under the pin where it last
+# entered the block.
 proc endpoint_key {end} {
     set name [get_full_name [get_property $end endpoint]]
     if {[dict exists $::block_pin_names $name]} {
@@ -149,9 +145,9 @@ proc endpoint_key {end} {
     fail "path to $name does not enter $block"
 }
 
-# With one path per endpoint the search can give an endpoint's clock path
-# and leave out a set_max_delay path that is worse, so we ask for three and
-# keep the worst. A path found is read at once, since the next search frees it.
+# One path per endpoint can give the clock path and leave out a worse
+# set_max_delay path, so we ask for three and keep the worst. Each path is
+# read at once, because the next search frees it.
 set slacks {}
 foreach side {max min} {
     set ends [find_timing_paths -path_delay $side -through $crossing_pins -endpoint_path_count 3 \

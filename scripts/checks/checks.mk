@@ -1,7 +1,4 @@
-# Project checks of the targets that signoff does not measure, and the bad
-# inputs that each must reject. Every input can be pointed elsewhere on the
-# make command line; by default they are the final databases and signoff's
-# layout and parasitics of each level.
+# Project checks of the targets that signoff does not measure
 
 CHECKS := scripts/checks
 CHECKS_BUILD := $(BUILD)/checks
@@ -31,11 +28,12 @@ CHECK_BOUNDARY_CORNERS ?= SS FF
 CHECK_BOUNDARY_MODES ?= func shift
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
-# Targets. The instance counts and the outline are given as about a figure,
-# with no tolerance, so we hold each level's count and the total within 10%,
-# the aspect within 20% of 2:1 (a 490 x 269 um outline is 1.8), and the
-# starting utilization within one point. The counts are the plan's corrected
-# ones (plan, section Instance count). The first estimates are only printed.
+# Targets
+# The instance counts and the outline are given only roughly, so we hold
+# each level's count and the total within 10%, the aspect within 20% of 2:1
+# and the starting utilization within one point. The counts are the plan's
+# corrected ones (section Instance count), and the first estimates are only
+# printed.
 LIMIT_SLICE_INSTANCES := 23000
 LIMIT_TOP_INSTANCES := 45600
 LIMIT_TOTAL_INSTANCES := 230000
@@ -53,10 +51,9 @@ LIMIT_HIT_LATENCY_CYCLES := 13
 LIMIT_INSERTION_PS := 600
 LIMIT_TRUNK_PS := 300
 LIMIT_SLICE_TREE_PS := 250
-# Slack across a slice pin on the views against flat. In r18, with views
-# written with their wire loads, setup from the slice outputs agreed within
-# 6.6 ps at SS and 5.3 ps at FF, so 10 ps passes a faithful arc and catches
-# one without its wires (141 ps early in r18's first views).
+# Slack across a slice pin, views against flat. Views written with their
+# wire loads agreed within 6.6 ps in run r18, so 10 ps passes a faithful arc
+# and catches one without its wires.
 LIMIT_BOUNDARY_TOLERANCE_PS := 10
 
 .PHONY: check-targets check-targets-cases check-top-netlist
@@ -212,9 +209,9 @@ check-flat-timing-case:
 # views as signoff times it, against flat
 top_view_env = VIEW_DESIGN=swz_top VIEW_NETLIST=$(CHECK_TOP_NETLIST) VIEW_BLOCKS="$(SLICE_INSTANCES)" \
 	BLOCK_CLOCK_PIN=sclk VIEW_LIBERTY_DIR=$(CHECKS_BUILD)/liberty
-# The view session reads the slice's view pair at the corner, the late view
-# for setup and the early one for hold, and writes the registers that the
-# port budgets count from; the flat session counts from the same ones.
+# View and flat sessions of one corner and mode. The view session reads the
+# slice's view pair and writes the registers that the port budgets count
+# from, and the flat session counts from the same ones.
 # $(call boundary_sessions,corner,mode,late view,early view,slack and log base)
 define boundary_sessions
 	rm -f $(5).views.txt $(5).flat.txt $(5).references.txt; \
@@ -243,8 +240,8 @@ check-boundary:
 		[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	done; done; exit $$failed
 
-# The late view's flt_valid arc 141 ps early, as r18's view had it for want
-# of wire loads
+# The late view's flt_valid arc 141 ps early, as run r18's view had it
+# without wire loads
 boundary_case = $(CHECKS_BUILD)/cases/boundary_early_arc
 boundary_case_early = $(CHECK_SLICE_VIEWS)/swz_slice_ss_early.lib
 check-boundary-case:

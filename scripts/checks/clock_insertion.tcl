@@ -1,4 +1,4 @@
-# Clock insertion delay and clock-tree slew, flat across the hierarchy, at one corner
+# Flat clock insertion delay and clock-tree slew at one corner
 
 # Clock-path slew limits as the SDC sets them (set_max_transition -clock_path)
 set clock_slew_limits {}
@@ -33,7 +33,7 @@ if {[llength $sources] != 1} {
 set source [lindex $sources 0]
 sta::worst_slack_cmd max
 
-# Late arrival in ps of the clock's rising edge as a rising transition at a pin
+# Late rising arrival at a pin (ps)
 proc late_arrival {pin clock} {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -84,7 +84,7 @@ if {$origin eq ""} {
     fail "no arrival of $clock_name at its source pin [get_full_name $source]"
 }
 
-# Sinks: flop and SRAM clock pins reached by the clock; clock gates are part of the tree
+# Flop and SRAM clock pins reached by the clock
 set unclocked {}
 set inverted {}
 set sink_count 0
@@ -144,9 +144,9 @@ if {$over > 0} {
         $over $insertion_limit $longest $longest_pin]
 }
 
-# Each block: top trunk from the pin to the block's clock pin, and the
-# block's own tree. The boundary is taken at the block's first cells on its
-# clock net, so the short wire from the block pin to them counts in the trunk.
+# Block trunks and trees
+# The boundary is at the block's first cells on its clock net, so the short
+# wire from the block pin to them counts in the trunk.
 foreach block $blocks {
     set net [get_nets -quiet $block/$block_clock_pin]
     if {$net eq ""} {
@@ -193,7 +193,7 @@ if {$blocks ne ""} {
     }
 }
 
-# Slew at every pin of the clock network: buffers, gates, muxes and clock pins
+# Slew at every pin of the clock network (buffers, gates, muxes and clock pins)
 set worst_slew 0.0
 set worst_slew_pin ""
 set slew_over 0

@@ -1,4 +1,4 @@
-# Flat OpenSTA session of one level and its hardened blocks, at one corner and in one mode
+# Flat session of one level and its hardened blocks
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -41,11 +41,10 @@ if {$corner ni {SS TT FF}} {
 }
 source $root/flow/config/platform.tcl
 
-# Clock gates: the kit's gates carry the condition (ENA) + (!ENA * SE) on a
-# falling CLK to GCLK arc. With scan_en high the condition is constant true,
-# and OpenSTA then drops the gate's rising arc, so the flops behind a gate see
-# only falling clock edges (2 of 3 slice flops in shift mode). We read
-# run-time copies of the sequential views without that condition.
+# The kit's clock gates carry the condition (ENA) + (!ENA * SE) on the
+# falling CLK to GCLK arc. With scan_en high OpenSTA then drops the rising
+# arc, and the flops behind a gate see only falling edges. We read copies of
+# the sequential views without that condition.
 set liberty_dir [require FLAT_LIBERTY_DIR]
 file mkdir $liberty_dir
 foreach lib [concat [kit_libs $corner $place_vts] $macro_libs] {
@@ -68,7 +67,7 @@ foreach lib [concat [kit_libs $corner $place_vts] $macro_libs] {
     read_liberty $lib
 }
 
-# Netlists: the blocks' first, then the level's own
+# Netlists, the blocks' first
 foreach netlist $netlists {
     if {![file exists $netlist]} {
         fail "no netlist $netlist"
@@ -84,8 +83,7 @@ foreach block $blocks {
     }
 }
 
-# Parasitics: a folder from stitch_spef.py for a level with blocks, or one
-# SPEF file for a level without them
+# Parasitics, stitched for a level with blocks or one SPEF file without
 set top_parasitics 1
 if {[file isdirectory $parasitics]} {
     if {$blocks eq ""} {
@@ -110,8 +108,8 @@ if {[file isdirectory $parasitics]} {
 }
 puts "design and parasitics read ([elapsed])"
 
-# Constraints as read after the clock tree is built. A warning (an object
-# that matches nothing) fails the check, as it stops a flow stage.
+# Constraints as after the clock tree. A warning fails the check, as it
+# stops a flow stage.
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
     if {![file exists $sdc]} {
@@ -130,9 +128,8 @@ foreach sdc $sdc_files {
     }
 }
 
-# The typical-only macro views carry 10% derates. The slice's own SDC sets
-# them, but the top's SDC has no macros of its own, so we set them here for
-# the flat run.
+# The typical-only macro views get their 10% derates here too, because the
+# top's SDC has no macros to set them on.
 foreach macro $macro_names {
     set cells [get_lib_cells -quiet */$macro]
     if {$cells ne ""} {
@@ -143,9 +140,8 @@ foreach macro $macro_names {
 }
 puts "constraints read ([elapsed])"
 
-# Parasitics of every driver with a load, counted by the wires that it drives
-# across the hierarchy. The level's own nets are left out when it has no
-# parasitics yet.
+# Parasitic annotation across the hierarchy
+# The level's own nets are left out when it has no parasitics yet.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]

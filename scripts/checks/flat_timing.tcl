@@ -10,7 +10,7 @@ set problems $parasitic_problems
 sta::worst_slack_cmd max
 puts "timing updated ([elapsed])"
 
-# Data pins of the blocks: a path through one crosses a block boundary
+# Data pins of the blocks
 set crossing_pins {}
 if {$blocks ne ""} {
     set block_clock_pin [require BLOCK_CLOCK_PIN]
@@ -28,10 +28,9 @@ proc describe {end} {
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-# The worst path's slack and ends. With one path per endpoint the search can
-# give an endpoint's clock path and leave out its set_max_delay path, which
-# may be the worse one, so we ask for three and keep the worst. A path found
-# is read at once, since the next search frees it.
+# Worst path's slack and ends
+# We ask for three paths per endpoint and keep the worst, as in the boundary
+# check.
 proc worst_path {side args} {
     set worst ""
     foreach end [find_timing_paths -path_delay $side -endpoint_path_count 3 -group_path_count 10 \
@@ -44,9 +43,9 @@ proc worst_path {side args} {
     return $worst
 }
 
-# Failing endpoints of the paths across block pins, each counted once at its
-# worst. The search stops at crossing_cap paths, and TNS then covers only the
-# endpoints found.
+# Failing endpoints across block pins, each counted once at its worst. The
+# search stops at crossing_cap paths, and TNS then covers only the endpoints
+# found.
 set crossing_cap [expr {[optional FLAT_CROSSING_CAP] eq "" ? 20000 : [optional FLAT_CROSSING_CAP]}]
 proc crossing_failures {side} {
     set ends [find_timing_paths -path_delay $side -through $::crossing_pins -slack_max 0 \

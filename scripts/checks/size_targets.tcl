@@ -1,4 +1,4 @@
-# Instance counts, SLVT share, slice utilization, top outline and channels, read from the databases
+# Size targets read from the databases
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -43,8 +43,7 @@ proc box_area {block box} {
     return [expr {[microns $block [$box dx]] * [microns $block [$box dy]]}]
 }
 
-# Placed instances of a level, fill cells left out, and its standard cells
-# by Vt. Instances of the level's hardened blocks are counted apart.
+# Instance census of a level, with hardened blocks counted apart
 proc census {block block_master} {
     set counts [dict create placed 0 cells 0 taps 0 macros 0 blocks 0 fill 0 slvt 0 unplaced 0]
     foreach inst [$block getInsts] {
@@ -147,8 +146,7 @@ foreach {level counts} [list [$slice getName] $slice_counts [$top getName] $top_
     }
 }
 
-# Slice utilization: the starting figure at the floorplan, cells and macros
-# over the core, and the routed one for reference
+# Slice utilization, at the floorplan and routed
 proc utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {

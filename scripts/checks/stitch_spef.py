@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-# Joins a top's SPEF and its hardened blocks' SPEF at the block pins for flat timing
+# Joins a top's SPEF and its blocks' SPEF at the block pins for flat timing
 #
-# OpenSTA does not join a top net to the block net behind a block pin when each
-# comes from its own file (read_spef -path): the driver then sees no wire at
-# all. We therefore write every net that crosses a block pin as one network,
-# under the top net's name where there is one, and keep the other nets in their
-# own files. Every file must be read with -reduce, which reduces each network
-# at its driver as it is read.
+# OpenSTA does not join a top net to the block net behind a block pin when
+# they come from separate files, and the driver then sees no wire. Every net
+# that crosses a block pin is written as one network under the top net's
+# name, and every file must be read with -reduce.
 
 import argparse
 import os
@@ -184,8 +182,7 @@ def main():
             for text in top_inner:
                 handle.write("*D_NET " + text.rstrip("\n") + "\n\n")
 
-    # Nets joined through block pins: union of each top net with the block
-    # nets behind the pins it reaches
+    # Top and block nets joined through block pins
     groups = []
     pin_group = {}
     for text in top_boundary:

@@ -1,4 +1,4 @@
-# OpenSTA session of one level with its hardened blocks as Liberty views, at one corner and in one mode
+# Session of one level with its hardened blocks as Liberty views
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -67,10 +67,10 @@ foreach lib [concat [kit_libs $corner $place_vts] $macro_libs] {
     read_liberty $lib
 }
 
-# Block views: a pair at the corner, the one with the late clock-to-output
-# arcs for setup and the one with the early arcs for hold. One view alone
-# holds one arc per output, which left hold at SS up to 64.5 ps and setup at
-# FF up to 45.3 ps optimistic against flat timing (run r23).
+# Block views
+# Each block is read as a pair, the late view for setup and the early one
+# for hold. One view alone left hold at SS up to 64.5 ps optimistic against
+# flat timing (run r23).
 foreach {side views} [list max $late_views min $early_views] {
     foreach view $views {
         if {![file exists $view]} {

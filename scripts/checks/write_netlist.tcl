@@ -1,4 +1,4 @@
-# Verilog netlist of a database without its physical-only cells, for a level that signoff has not laid out yet
+# Netlist without physical-only cells, for a level that signoff has not laid out
 
 foreach name {NETLIST_DB NETLIST_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
