@@ -3,7 +3,7 @@
 FLOW := flow
 THREADS ?= 4
 
-# The top runs at a fixed thread count of its own, so that its runs repeat
+# The top runs at a fixed thread count, so that its runs repeat
 TOP_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 

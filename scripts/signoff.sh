@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run of both levels with the sign-off command and our own checks
+# Release run of both levels with the sign-off command and the project's checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ out=build/release
 mkdir -p "$out"
 rm -f "$out"/*.result
 
-# Each step leaves its verdict in a file of its own, so that steps can run
+# Each step leaves its verdict in a separate file, so that steps can run
 # side by side. The summary lists them in this order.
 order=(slice_flow slice_signoff slice_rules top_flow top_signoff top_rules handoff handoff_cases
        gates targets targets_cases rules_cases proofs)

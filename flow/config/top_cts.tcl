@@ -24,7 +24,7 @@ set gate_cluster_size 10
 set gate_cluster_diameter 50
 
 # Far registers
-# A register this far from its leaf buffer gets a buffer of its own, because
+# A register this far from its leaf buffer gets a separate buffer, because
 # some gated leaves span the north port row and the spine.
 set leaf_reach 40
 set far_sink_buffer BUFx8_ASAP7_75t_SL

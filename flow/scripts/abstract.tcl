@@ -13,7 +13,7 @@ set corner $::env(ABSTRACT_CORNER)
 # Early and late views
 # A view of the pair keeps only the early (min) or late (max) clock-to-output
 # arcs, for a reader that loads both with read_liberty -min and -max. It is
-# written on the SPEF of the corner's own view.
+# written on the SPEF of the corner's single view.
 set arrival [expr {[info exists ::env(ABSTRACT_ARRIVAL)] ? $::env(ABSTRACT_ARRIVAL) : ""}]
 set view_name ${design}_[string tolower $corner]
 if {$arrival ne ""} {
@@ -76,7 +76,7 @@ set library $build_dir/$view_name.lib
 write_timing_model -library_name $view_name -cell_name $design $library
 
 # Cell power for the top's IR estimate
-# The macros are counted there by their own figures.
+# The macros are counted there by fixed figures.
 if {$corner eq "TT" && $arrival eq ""} {
     set scene [sta::cmd_scene]
     set total [lindex [sta::design_power $scene] 3]

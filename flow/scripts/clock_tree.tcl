@@ -40,7 +40,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -apply_ndr none -repair_clock_nets
 
 # SRAM clock buffers
-# Each SRAM's clock pins get a buffer of their own, a sibling of the nearest
+# Each SRAM's clock pins get a separate buffer, a sibling of the nearest
 # ungated leaf buffer.
 proc ungated_leaves {net} {
     set leaves {}

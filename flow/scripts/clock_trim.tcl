@@ -170,10 +170,9 @@ proc trim_round {clock prefix} {
     set late 0
     set dbu [$block getDefUnits]
 
-    # A clock gate whose leaves all come early is padded at its own clock
-    # input, and its leaves wait for the next round. Padding below the gate
-    # left its enable check early, and req5_valid missed it by 86.4 ps at SS
-    # (run r19).
+    # A clock gate whose leaves all come early is padded at its clock input,
+    # and its leaves wait for the next round. Padding below the gate left its
+    # enable check early, and req5_valid missed it by 86.4 ps at SS (run r19).
     set gate_short {}
     foreach leaf $leaves mean $leaf_means {
         set gate [trim_gate_of [[lindex $leaf 1] getInst]]

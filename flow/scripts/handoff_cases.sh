@@ -67,8 +67,8 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice_func_ss.lib") / 2)) \
     "$handoff/swz_slice/swz_slice_func_ss.lib" > "$file"
 expect_rejected $liberty readback $liberty liberty
 
-# Pair halves swapped at SS, so the late half no longer equals the corner's
-# own view
+# Pair halves swapped at SS, after which the late half differs from the
+# corner's view
 pair=pair_halves_swapped
 prepare $pair
 rm "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"

@@ -10,7 +10,7 @@ for arrival in min max; do
         "$FLOW_DIR/scripts/handoff_timing.tcl"
 done
 
-# The half on the corner's own side must equal the corner's view
+# The half on the corner's side must equal the corner's view
 case $suffix in
     ff) half=early ;;
     *) half=late ;;

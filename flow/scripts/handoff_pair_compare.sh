@@ -1,5 +1,5 @@
 #!/bin/bash
-# Half of a view pair against the corner's own view
+# Half of a view pair against the corner's view
 # Usage: handoff_pair_compare.sh VIEW HALF
 set -euo pipefail
 

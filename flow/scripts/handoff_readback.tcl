@@ -67,7 +67,7 @@ if {$view eq "netlist"} {
     set figures [dict merge [boundary_figures] [annotation_figures]]
     set failures [compare_figures $readback/${design}_${mode}_full_reference.txt $figures 0.01 {} $report]
 
-    # The other corners' parasitics annotate exactly the nets that SS does
+    # The other corners' parasitics annotate the same nets as SS
     set fh [open $report a]
     foreach corner {tt ff} {
         checked {} read_spef $views/${design}_$corner.spef

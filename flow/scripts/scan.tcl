@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
     foreach {pin net} $nets {
         [$inst findITerm $pin] connect $net
     }
-    # Until the chains are stitched, each scan input takes its own flop's
-    # output, so that every input is driven and timed.
+    # Until the chains are stitched, each scan input takes its flop's output
+    # to keep every input driven and timed.
     [$inst findITerm SE] connect $enable
     [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
     if {$status ne "NONE"} {

@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Macro straps
-# Each macro gets dense M5 straps of its own over its M4 pin bars, because
-# the core straps alone leave a narrow SRAM with one VDD strap.
+# Each macro gets dense M5 straps over its M4 pin bars, because the core
+# straps alone leave a narrow SRAM with one VDD strap.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue

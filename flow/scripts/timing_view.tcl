@@ -16,8 +16,8 @@ set view_input_slews {0 25 50 100 200 300 450 600}
 set view_output_arrival {SS max TT max FF min}
 
 # Slew limit on every input pin (ps), the kit cells' default
-# write_timing_model gives the pins none, so the top's repairs never saw a
-# slice pin. Run r25 reached u_slice3/scan_in[0] with 618.6 ps.
+# write_timing_model gives the pins none, and the top's repairs then ignored
+# the slice pins. Run r25 reached u_slice3/scan_in[0] with 618.6 ps.
 set view_input_max_transition 320
 
 # Completes a view that write_timing_model wrote. It changes the session's

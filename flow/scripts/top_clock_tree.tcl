@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 puts "slice clock pins off the tree: [llength $slice_pins]"
 
 # Tie cells
-# Each load of a tie cell gets a tie cell of its own beside it. One tie cell
+# Each load of a tie cell gets a separate tie cell beside it. One tie cell
 # in the spine fed all 116 constant output ports' buffers, at a slew of
 # 1.89 ns at SS (run r16).
 foreach {cell port} [concat $tie_low $tie_high] {
@@ -97,10 +97,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -apply_ndr none -repair_clock_nets
 
 # Far registers
-# Registers far from their leaf buffer move to a buffer of their own on the
-# same net, in groups within half the reach. One buffer for all of a leaf's
-# far registers gave clock-pin slews of 125.6 ps at TT against the kit's
-# 60 ps (run r17).
+# Registers far from their leaf buffer move to a separate buffer on the same
+# net, in groups within half the reach. One buffer for all of a leaf's far
+# registers gave clock-pin slews of 125.6 ps at TT against the kit's 60 ps
+# (run r17).
 set reach [expr {$leaf_reach * $dbu}]
 set clock_nets {}
 foreach net [$block getNets] {
@@ -141,11 +141,10 @@ foreach net $clock_nets {
     if {[llength $groups] == 0} {
         continue
     }
-    # The far buffers hang on a feed net of their own, driven by a buffer
-    # beside the leaf's driver, to keep their wire off the leaf net. With
-    # both on one net the late clock took the port registers' hold far
-    # negative, and the repair put 4,042 hold buffers into the crossbar
-    # (run r26).
+    # The far buffers hang on a separate feed net, driven by a buffer beside
+    # the leaf's driver, to keep their wire off the leaf net. With both on one
+    # net the late clock took the port registers' hold far negative, and the
+    # repair put 4,042 hold buffers into the crossbar (run r26).
     set feed_net [odb::dbNet_create $block [$net getName]_far_feed]
     $feed_net setSigType CLOCK
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster $far_sink_buffer] \

@@ -91,9 +91,9 @@ proc report_round {lines} {
 
 # Setup passes
 # These run in fresh sessions, which read the extracted wire as the routed
-# top does. The session that adds a buffer keeps its own estimate of the
-# nets, and in run r21 it read a clock gate path at +5.1 ps that the routed
-# top read at -15.8 ps. The first setup pass also repairs func hold, and the
+# top does. The session that adds a buffer keeps its estimate of the nets,
+# and in run r21 it read a clock gate path at +5.1 ps that the routed top
+# read at -15.8 ps. The first setup pass also repairs func hold, and the
 # second sizes for setup only.
 if {$pass eq "setup"} {
     set step $::env(ECO_STEP)
@@ -255,6 +255,7 @@ foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
 }
+
 # The router follows the database only from its start. A net that an
 # earlier pass made got no route if its pins stayed in their routing cells
 # (40 nets open in run r21). Every pin of a new or reshaped cell, and of a

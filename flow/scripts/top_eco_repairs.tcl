@@ -298,7 +298,7 @@ proc far_clock_loads {net reach} {
     return $far
 }
 
-# Far buffers moved behind a buffer of their own
+# Far buffers moved behind a new buffer
 proc split_far_clock_loads {net buffer_cell reach} {
     set block [ord::get_db_block]
     set far [far_clock_loads $net $reach]

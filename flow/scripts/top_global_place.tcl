@@ -55,6 +55,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
 # Port rows above the north slices
 # The captures are spread along the rows in order of x, because held on top
 # of each other they stopped global placement from converging.

@@ -9,8 +9,8 @@ source $flow_dir/config/trunk_repair.tcl
 source $flow_dir/scripts/trunk_route.tcl
 
 # Trunk nets
-# These are traced as in the rules check, which keeps its own copy so that
-# it shares no code with the flow.
+# These are traced as in the rules check, which keeps a separate copy so
+# that it shares no code with the flow.
 proc clock_trunk_nets {block} {
     set pending {}
     foreach bterm [$block getBTerms] {

@@ -104,12 +104,12 @@ set_false_path -hold -from [get_clocks sclk] -to $bridge_syncs
 # request has passed both synchronizer stages, at least two sclk periods later,
 # so a 1 ns bound settles them with a cycle to spare.
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks sclk]
-# Held data does not change while sclk reads it, so it has no hold requirement.
+# Held data needs no hold check, because it is stable while sclk reads it.
 set_false_path -hold -from $held_request -to [get_clocks sclk]
 
 # Read data is loaded at the sclk edge that raises the acknowledge and holds
 # until the next access. hclk loads it after the acknowledge has passed both
 # synchronizer stages, at least two hclk periods later, so a 1 ns bound is ample.
 set_max_delay 1000 -ignore_clock_latency -from $held_read_data -to [get_clocks hclk]
-# Held data does not change while hclk reads it, so it has no hold requirement.
+# Held data needs no hold check, because it is stable while hclk reads it.
 set_false_path -hold -from $held_read_data -to [get_clocks hclk]

@@ -12,7 +12,7 @@ CHECK_TOP_DB ?= $(BUILD)/swz_top/final.odb
 CHECK_SLICE_NETLIST ?= $(BUILD)/signoff/swz_slice/layout/final.v
 CHECK_TOP_NETLIST ?= $(BUILD)/signoff/swz_top/layout/final.v
 # Folders with SS.spef, TT.spef and FF.spef. The top's may be "none" before
-# it is routed: its wires then count as zero and the flat checks fail.
+# it is routed, and its wires then count as zero and the flat checks fail.
 CHECK_SLICE_PARASITICS ?= $(BUILD)/signoff/swz_slice/parasitics
 CHECK_TOP_PARASITICS ?= $(BUILD)/signoff/swz_top/parasitics
 # Placed top, for a netlist before signoff has laid it out (check-top-netlist)

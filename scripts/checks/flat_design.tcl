@@ -141,7 +141,7 @@ foreach macro $macro_names {
 puts "constraints read ([elapsed])"
 
 # Parasitic annotation across the hierarchy
-# The level's own nets are left out when it has no parasitics yet.
+# The level's nets are left out when it has no parasitics yet.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
