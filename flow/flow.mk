@@ -12,7 +12,7 @@ TOP_BUILD := $(BUILD)/swz_top
 STAGE := bash $(FLOW)/scripts/run_stage.sh
 OPENROAD_STAGE := bash $(FLOW)/scripts/openroad_stage.sh
 
-# RTL file lists, from each level's design description or its RTL folders
+# RTL file lists
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(fallback_files_$(1)))
 fallback_files_swz_slice := $(wildcard rtl/common/*.v rtl/slice/*.v)
@@ -73,7 +73,7 @@ slice-place: slice-gpl
 		$(SESSION) $(FLOW)/scripts/detail_place.tcl $(FLOW)/config/place.tcl $(SLICE_SDC) \
 		$(SLICE_BUILD)/6_gpl.odb
 
-# Scan chains, clock tree and repair at both corners
+# Scan chains and clock tree
 slice-cts: slice-place
 	$(slice_env) $(STAGE) 8_scan_stitch $(SLICE_BUILD)/8_scan_stitch.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/scan_stitch.tcl 8_scan_stitch -- \
@@ -210,7 +210,7 @@ top-sources: top-floorplan
 		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/bump_sources.tcl -- \
 		$(SESSION) $(FLOW)/scripts/bump_sources.tcl $(TOP_BUILD)/3_pdn.odb
 
-# Top scan chains, clock trees and repair
+# Top scan chains and clock trees
 TOP_TIMING := $(SLICE_BUILD)/swz_slice_ss.lib $(SLICE_BUILD)/swz_slice_ff.lib
 top-cts: top-place
 	$(top_env) $(STAGE) 8_scan_stitch $(TOP_BUILD)/8_scan_stitch.odb \
@@ -224,7 +224,7 @@ top-cts: top-place
 		$(TOP_BUILD)/8_scan_stitch.odb
 	@cat $(TOP_BUILD)/reports/9_cts.clock.txt
 
-# Top routing, timing ECO and timing
+# Top routing, ECO and timing
 top-route: top-cts
 	$(top_env) $(STAGE) 10_grt $(TOP_BUILD)/10_grt.odb \
 		$(OPENROAD_STAGE) $(FLOW)/scripts/top_global_route.tcl 10_grt -- \

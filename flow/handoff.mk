@@ -1,4 +1,4 @@
-# Hand-off views of both levels for chip integration, and their read-back
+# Hand-off views and their read-back
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_RUN := $(HANDOFF)/run
@@ -32,7 +32,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-layout-$(level) handoff-suppl
 		grep -h -E '^tolerance|read-back of ' $$report; \
 	done
 
-# Abstract, netlists, parasitics, GDS and the rules-check report
+# Abstract, netlists, parasitics and GDS
 define handoff_views
 .PHONY: handoff-views-$(1)
 handoff-views-$(1): $(HANDOFF_FLOW)
@@ -68,7 +68,7 @@ handoff-supplies-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-pair-s
 		$(HANDOFF)/swz_slice/swz_slice_func_ss_early.lib)
 endef
 
-# Timing view of one mode at one corner, and at SS the mode's SDC
+# Timing view and SDC
 define handoff_timing
 .PHONY: handoff-timing-$(1)-$(2)-$(3)
 handoff-timing-$(1)-$(2)-$(3): handoff-views-$(1) $(call handoff_top,$(1),handoff-timing-swz_slice-$(2)-$(3))

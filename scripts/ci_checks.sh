@@ -26,10 +26,10 @@ step() {
     fi
 }
 
-# Slice through global placement, and its floorplan and scan targets
+# Slice flow and floorplan targets
 step slice_flow make ci-flow THREADS=4
 
-# Early slice views and the view writer's cases
+# Early slice views
 step slice_abstract make slice-abstract-early THREADS=4
 step timing_view_case make timing-view-case
 step trunk_splice_case make trunk-splice-case
@@ -38,7 +38,7 @@ step trunk_splice_case make trunk-splice-case
 step top_function signoff run signoff/swz_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_design signoff run signoff/swz_slice.toml --only lock,design --out "$out/slice_design"
 
-# Proofs behind the mutants that the bench cannot kill
+# Mutant proofs
 step mutant_proofs make mutant-proofs
 
 # RTL coverage

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run of both levels with the sign-off command and the project's checks
+# Release run
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,7 +32,7 @@ verdict() {
     grep -E '^SIGNOFF ' "$out/$1.log" | tail -n 1
 }
 
-# Slice to GDS and its views, then its sign-off beside the top's flow
+# Slice flow and sign-off
 step slice_flow make slice-gds slice-abstract slice-view-pair THREADS="$threads"
 ( step slice_signoff signoff run signoff/swz_slice.toml --record
   step slice_rules make slice-rules THREADS="$threads" ) &

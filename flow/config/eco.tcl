@@ -7,5 +7,5 @@ set eco_setup_margin 5.0
 # in the top, and the top's later setup sizing.
 set eco_hold_margin 10.0
 
-# Slew margin in percent of the limit
+# Slew margin (percent)
 set eco_slew_margin 10.0

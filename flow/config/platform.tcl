@@ -1,4 +1,4 @@
-# ASAP7 kit views, read in place from the installed platform
+# ASAP7 kit views
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM

@@ -80,5 +80,5 @@ if {$design eq "swz_slice"} {
     set ir_voltage 0.70
 }
 
-# Macro power for IR analysis (mW)
+# Macro power for IR (mW)
 set macro_power {fakeram_256x64 5.0 fakeregfile_64x64 3.0 fakeram_32x46 1.5}

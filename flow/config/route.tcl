@@ -24,5 +24,5 @@ foreach vt {L R SL} {
 # Extraction rules
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# Cut resistances (ohm) from the platform's setRC.tcl
+# Cut resistances (ohm)
 set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}

@@ -1,4 +1,4 @@
-# Manufacturability rules, applied at build time
+# Manufacturability rules
 
 # Endpoints allowed unconstrained
 # At the top the slices' scan outputs are tied low until their chains are

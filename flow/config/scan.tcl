@@ -21,7 +21,7 @@ if {$design eq "swz_slice"} {
         slice3 sclk scan_in[3] scan_out[3]
     }
 } else {
-    # Bits 0 to 31 are the slices' chains
+    # Slice chains on bits 0 to 31
     set scan_chains {
         top_sclk0 sclk scan_in[32] scan_out[32]
         top_sclk1 sclk scan_in[33] scan_out[33]

@@ -7,7 +7,7 @@ set abc_delay_target 1000
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
-# Macro models, read as Liberty instead
+# Macro models left to Liberty
 set synth_skip_files {rtl/macros/*}
 
 # Slice black box at the top

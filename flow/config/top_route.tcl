@@ -16,7 +16,7 @@ set cap_margin 20
 set congestion_iterations 30
 set detail_route_iterations 64
 
-# Trunk routing window, as in the slice
+# Trunk routing window
 set trunk_window 0.27
 set trunk_window_strip 0.036
 set trunk_route_iterations 3
@@ -27,7 +27,7 @@ set trunk_route_iterations 3
 set trunk_strap_clearance 0.2
 set trunk_move_sites 40
 
-# Filler cells, as in the slice
+# Filler cells
 set fill_cells {}
 foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -55,6 +55,6 @@ set eco_split_buffer BUFx6f_ASAP7_75t_SL
 set eco_clock_slew_limit 55.0
 set eco_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Slew buffer distance from a slice and reach out of its halo (um)
+# Slew buffer placement (um)
 set eco_split_halo 1.1
 set eco_split_reach 4.0

@@ -1,4 +1,4 @@
-# Slice abstract for the top, one corner per session
+# Slice abstract at one corner
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 if {[info exists ::env(FLOORPLAN_SETTINGS)]} {

@@ -1,4 +1,4 @@
-# Manufacturability rules check of a routed database
+# Manufacturability rules check
 
 proc fail {message} {
     puts "rules check: FAIL ($message)"
@@ -308,7 +308,7 @@ for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserv
 }
 set die [$block getDieArea]
 
-# One shape against nearby reserved tracks
+# Shape against nearby tracks
 proc check_track_shape {kind owner x0 y0 x1 y1} {
     global layer horizontal width reserved die
     incr ::track_shapes

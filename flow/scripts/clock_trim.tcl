@@ -1,4 +1,4 @@
-# Leaf trimming of the top's sclk tree
+# Top sclk leaf trimming
 
 # Register clock pins of a net
 proc trim_register_pins {net} {
@@ -23,7 +23,7 @@ proc trim_arrival {pin corner} {
     return [dict get $arrivals $corner]
 }
 
-# Leaf nets of a clock, as {net driver pins}
+# Leaf nets of a clock
 proc trim_leaves {clock} {
     set leaves {}
     set block [ord::get_db_block]
@@ -63,7 +63,7 @@ proc trim_clock_input {inst} {
     utl::error FLW 85 "leaf driver [$inst getName] has no clock input"
 }
 
-# Nets from a net down through buffers only
+# Ungated nets below a net
 proc trim_ungated_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -78,7 +78,7 @@ proc trim_ungated_nets {net} {
     return $nets
 }
 
-# Head net of a leaf buffer's subtree
+# Head net of a subtree
 proc trim_root_net {inst} {
     set net [[trim_clock_input $inst] getNet]
     while {1} {
@@ -112,7 +112,7 @@ proc trim_subtree_candidates {root} {
     return $candidates
 }
 
-# Clock gate above a leaf driver, empty when ungated
+# Clock gate above a leaf
 proc trim_gate_of {inst} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         return $inst
@@ -203,7 +203,7 @@ proc trim_round {clock prefix} {
             continue
         }
         if {$mean < $target - $::trim_window} {
-            # Early leaf, padded with delay buffers
+            # Early leaf, padded
             set count [expr {int(($target - $mean) / $::trim_buffer_delay)}]
             if {$count < 1} {
                 continue

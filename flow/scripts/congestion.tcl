@@ -1,4 +1,4 @@
-# Early global routing congestion of the top
+# Early top congestion
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Congested cells, in all and in the spine
+# Congested cells
 set total 0
 set spine 0
 set markers {}

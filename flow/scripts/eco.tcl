@@ -1,4 +1,4 @@
-# Slice timing ECO on the routed database
+# Slice timing ECO
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/cts.tcl

@@ -1,4 +1,4 @@
-# Slew repair on a routed database, by sizing only
+# Slew repair by sizing
 
 # The driver of a pin near its limit is sized up in its family, or swapped
 # to SLVT where the family has no stronger cell (OAI21 stops at x1). We do

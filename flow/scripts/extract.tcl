@@ -1,4 +1,4 @@
-# Extraction of a routed database to SPEF
+# Extraction to SPEF
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/route.tcl

@@ -1,6 +1,6 @@
-# Boundary figures of the hand-off read-back, in openroad and in sta
+# Boundary figures of the read-back
 
-# Command that fails on any warning not allowed
+# Command checked for warnings
 proc checked {allowed args} {
     if {[info commands utl::teeStringBegin] ne ""} {
         utl::teeStringBegin
@@ -36,7 +36,7 @@ proc checked {allowed args} {
     return $log
 }
 
-# Port group of a port (req3_data gives req)
+# Port group of a port
 proc port_group {name} {
     regsub {\[.*$} $name {} base
     set first [lindex [split $base _] 0]
@@ -58,7 +58,7 @@ proc worst_slack {side args} {
     return [format %.2f $worst]
 }
 
-# Worst slacks per clock and port group (ps)
+# Worst slacks per group (ps)
 proc boundary_figures {} {
     set figures {}
     foreach clock [all_clocks] {
@@ -82,7 +82,7 @@ proc boundary_figures {} {
     return $figures
 }
 
-# Drivers whose nets the parasitics leave out, wholly or in part
+# Unannotated driver counts
 proc annotation_figures {} {
     set log [checked {} report_parasitic_annotation]
     if {![regexp {Found (\d+) unannotated drivers} $log -> whole]

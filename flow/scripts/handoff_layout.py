@@ -1,4 +1,4 @@
-# Read-back of one level's hand-off LEF and GDS, run by klayout -b
+# Hand-off LEF and GDS read-back
 import re
 import sys
 import pya
@@ -21,7 +21,7 @@ def finish():
     sys.exit(1 if errors else 0)
 
 
-# Netlist ports with supplies, bit by bit
+# Netlist ports, bit by bit
 ports = set()
 blocks = 0
 with open(f"{views}/{design}.pg.v") as netlist:

@@ -1,4 +1,4 @@
-# Read-back of one level's hand-off views by OpenSTA at SS
+# Hand-off view read-back at SS
 
 set design $::env(DESIGN)
 set flow_dir $::env(FLOW_DIR)
@@ -34,7 +34,7 @@ if {[llength $names] == 0} {
     error "$views/$design.v declares no ports of $design"
 }
 
-# Wrapper with the same ports around one instance of the level
+# Wrapper around the level
 set wrapper $readback/${design}_${mode}_$view.v
 if {$view in {wrapper liberty pair}} {
     set fh [open $wrapper w]
@@ -82,7 +82,7 @@ if {$view eq "netlist"} {
         }
     }
 
-    # Every corner's timing view holds all of the level's ports
+    # Ports of every corner's view
     foreach corner {ss tt ff} {
         checked {} read_liberty $views/${design}_${mode}_$corner.lib
         set pins [llength [get_lib_pins ${design}_${mode}_$corner/$design/*]]

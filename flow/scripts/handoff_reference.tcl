@@ -1,4 +1,4 @@
-# Boundary figures of one level's final database, for the read-back
+# Reference figures for the read-back
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/scripts/handoff_figures.tcl
@@ -22,7 +22,7 @@ if {$design eq "swz_top"} {
 }
 read_db $::env(HANDOFF_DB)
 
-# The hand-off SDC as written, or its port part for the timing view
+# Hand-off or boundary SDC
 set sdc $views/${design}_$mode.sdc
 if {$constraints eq "boundary"} {
     set sdc $readback/${design}_${mode}_boundary.sdc

@@ -1,4 +1,4 @@
-# Supply pins of the top for its hand-off views
+# Top supply pins for hand-off
 
 # The top's database has no supply terminals, because bumps feed its M9
 # straps. VDD and VSS get pins on those straps in the session that writes the

@@ -1,4 +1,4 @@
-# Hand-off timing model of one level in one mode and corner, and its SDC
+# Hand-off timing model and SDC
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl

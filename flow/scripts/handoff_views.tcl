@@ -1,4 +1,4 @@
-# Hand-off abstract, netlists and parasitics of one level
+# Hand-off abstract, netlists and parasitics
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl

@@ -1,4 +1,4 @@
-# Pin, bump and grid figures of the routed top for the integration notes
+# Figures for the integration notes
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -16,7 +16,7 @@ proc bits {bus first last} {
     return "$bus\[$first..$last\]"
 }
 
-# Bus bits in a row run together (req0_data[0..95])
+# Bus bits as runs
 proc name_runs {names} {
     set runs {}
     set base ""
@@ -43,7 +43,7 @@ proc name_runs {names} {
     return [join $runs " "]
 }
 
-# Sorted values as "first to last every step (count)" when evenly spaced
+# Evenly spaced values as a series
 proc series {values} {
     set values [lsort -real -unique $values]
     set count [llength $values]
@@ -123,7 +123,7 @@ foreach edge {north south west east} {
     }
 }
 
-# Pin groups as in the integration notes
+# Pin groups
 set groups {}
 for {set column 0} {$column < 4} {incr column} {
     lappend groups north "column $column" [list req${column}_* req[expr {$column + 4}]_*]
@@ -199,7 +199,7 @@ if {[llength $loose] > 0} {
     lappend problems "[llength $loose] pins are in no group: [join [lrange $loose 0 4] {, }]"
 }
 
-# Bump sites and the M9 straps under them
+# Bump sites and M9 straps
 set nets {VDD VSS}
 set tech [$database getTech]
 foreach net_name $nets {
@@ -260,7 +260,7 @@ foreach net_name $nets {
     puts "bumps $net_name M9 straps under each column [join [lsort -integer -unique $under] ,]"
 }
 
-# Grid shapes by layer and net, vias left out
+# Grid shapes by layer and net
 set layers [expr {[info exists ::env(INTEGRATION_GRID_LAYERS)] ? $::env(INTEGRATION_GRID_LAYERS) : "M9 M8 M7 M6"}]
 foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]

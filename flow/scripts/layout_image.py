@@ -1,4 +1,4 @@
-# Layout picture of a DEF checkpoint, run by klayout -zz
+# Checkpoint picture (klayout -zz)
 import re
 import pya
 

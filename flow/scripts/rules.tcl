@@ -39,7 +39,7 @@ for {set i $reserved_phase} {$i < [llength $tracks]} {incr i $reserved_every} {
     lappend reserved_high $high
 }
 
-# Supply shapes clear of the reserved tracks
+# Supply shapes near reserved tracks
 proc required_spacing {layer shape_width} {
     if {$shape_width > [$layer getWidth]} {
         return [expr {round(0.072 * [[ord::get_db_block] getDefUnits])}]
@@ -89,7 +89,7 @@ if {$clashes > 0} {
     utl::error FLW 40 "$clashes supply shapes are too close to reserved $reserved_layer tracks"
 }
 
-# Clock trunk rule for the tree stage
+# Clock trunk rule
 set spacing {}
 set widths {}
 foreach {name value} $clock_rule_spacing {

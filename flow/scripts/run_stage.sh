@@ -14,7 +14,7 @@ done
 shift
 inputs=("$@")
 
-# Hash of the command, its settings and every input file
+# Input hash
 stamp_dir=$BUILD_DIR/stamps
 log_dir=$BUILD_DIR/logs
 mkdir -p "$stamp_dir" "$log_dir" "$BUILD_DIR/reports"

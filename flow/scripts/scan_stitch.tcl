@@ -1,4 +1,4 @@
-# Scan chain stitching and scan enable tree
+# Scan stitching and enable tree
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/scan.tcl
@@ -109,7 +109,7 @@ dict for {chain item} $chains {
     }
 }
 
-# Tie cells left without a load
+# Unloaded tie cells
 foreach net [lsort -unique $ties] {
     set loads 0
     set tie ""

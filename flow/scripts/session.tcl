@@ -1,4 +1,4 @@
-# Session setup shared by the OpenROAD stages
+# Shared OpenROAD session setup
 
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
@@ -229,7 +229,7 @@ proc report_placement {stage} {
     close $fh
 }
 
-# Instance count, SLVT share and utilization
+# Instance count and utilization
 proc design_size {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]

@@ -1,4 +1,4 @@
-# Final GDS from the routed DEF, run by klayout -zz
+# Final GDS (klayout -zz)
 import re
 import sys
 import pya

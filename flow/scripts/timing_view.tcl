@@ -1,4 +1,4 @@
-# Liberty timing view of a hardened level
+# Timing view of a hardened level
 
 # Check tables
 # write_timing_model gives each input one scalar setup and hold value,
@@ -87,7 +87,7 @@ proc finish_timing_view {path corner} {
     close $fh
 }
 
-# Input slacks by clock, pin, side, edge and slew
+# Input slacks
 proc view_input_slacks {clocks inputs slews} {
     set slacks {}
     foreach clock $clocks {
@@ -112,7 +112,7 @@ proc view_input_slacks {clocks inputs slews} {
     return $slacks
 }
 
-# A finite figure, or "" for a pin that no path reaches
+# Finite figure or empty
 proc view_number {value} {
     if {![string is double -strict $value] || abs($value) > 1e20} {
         return ""

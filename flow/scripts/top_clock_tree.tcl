@@ -1,4 +1,4 @@
-# Top clock trees of sclk and hclk
+# Top clock trees
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
@@ -184,7 +184,7 @@ puts "far register groups: $far_groups"
 puts "leaf nets split for far registers: $split"
 detailed_placement
 
-# Ungated sclk tree nets, through buffers only
+# Ungated sclk tree nets
 proc ungated_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -199,7 +199,7 @@ proc ungated_nets {net} {
     return $nets
 }
 
-# Register clock pins below a net, through buffers and clock gates
+# Register clock pins below a net
 proc registers_below {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -220,7 +220,7 @@ proc registers_below {net} {
     return $pins
 }
 
-# Late arrival at SS of an instance pin
+# Late arrival at SS
 proc arrival {iterm} {
     set arrivals [clock_arrivals [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     if {![dict exists $arrivals slow]} {
@@ -237,7 +237,7 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# Candidate feeds of a slice's clock buffer
+# Slice buffer feed candidates
 proc feed_candidates {nets} {
     set candidates {}
     foreach net $nets {
@@ -251,7 +251,7 @@ proc feed_candidates {nets} {
     return $candidates
 }
 
-# Feed candidate that lands nearest the target
+# Nearest feed to the target
 proc best_feed {candidates x y target buffer_delay} {
     set dbu [[ord::get_db_block] getDefUnits]
     set best {}
@@ -300,7 +300,7 @@ foreach iterm $slice_pins {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
 
-    # The buffer sits in the spine, just off the slice's pin edge
+    # Buffer just off the pin edge
     set box [$inst getBBox]
     set width [[$buffer getMaster] getWidth]
     set height [[$buffer getMaster] getHeight]
@@ -337,7 +337,7 @@ proc port_register_pins {clock_pins} {
     return $pins
 }
 
-# Buffer nets above a far buffer, up to a clock gate
+# Nets above a far buffer
 proc nets_above {net} {
     set nets {}
     while {$net ne "NULL"} {

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top timing ECO in two rounds
+# Top timing ECO
 set -euo pipefail
 
 rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
@@ -54,8 +54,8 @@ for round in 1 2; do
     fi
 done
 
-# Trunk nets that the ECO's routing left below their layers
+# Trunk repair
 bash "$FLOW_DIR/scripts/trunk_repair.sh" final "$BUILD_DIR/reports/12_trunk.txt"
 
-# The shift passes' figures, as the stage's report has them
+# Shift pass figures
 grep -h '^shift' "$BUILD_DIR"/reports/12_eco_round_*.txt > "$BUILD_DIR/reports/12_eco_hold_shift.txt"

@@ -1,4 +1,4 @@
-# One session of the top's timing ECO, chosen by ECO_PASS
+# Top timing ECO pass
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
@@ -27,7 +27,7 @@ proc add_input_hold_margin {} {
     set_min_delay $::eco_input_hold_extra -from [all_inputs -no_clocks]
 }
 
-# Driver for a leaf clock net's far buffers
+# Far clock load driver
 set eco_clock_far_buffer BUFx12f_ASAP7_75t_SL
 
 # Pass and inputs
@@ -144,7 +144,7 @@ if {$pass eq "hold"} {
 }
 
 if {$pass eq "func"} {
-    # Cells as routed, for the route pass
+    # Cells as routed
     write_cells $cells_file
 
     # Incremental routing is started only so that the router can follow the
@@ -187,7 +187,7 @@ if {$pass eq "func"} {
     exit 0
 }
 
-# Same cell outline and pin shapes, as in a threshold swap
+# Threshold swap test
 proc same_footprint {a b} {
     if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
         return 0
@@ -225,7 +225,7 @@ foreach line [split [string trim [read $fh]] "\n"] {
 close $fh
 set lines {}
 
-# Far clock loads that the func pass named
+# Far clock loads
 set far_file $build_dir/12_eco_clock_far_$round.txt
 if {![file exists $far_file]} {
     utl::error FLW 113 "no $far_file from the func pass"
@@ -243,7 +243,7 @@ foreach name [split [string trim [read $fh]]] {
 }
 close $fh
 
-# Reserved tracks off while the router plans, as at global routing
+# Reserved tracks off
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,6 +1,6 @@
-# Top ECO repairs other than sizing
+# Top ECO repairs
 
-# Pins near their slew limit, as {pin limit slew}
+# Pins near their slew limit
 proc slew_pins {share} {
     utl::teeStringBegin
     report_check_types -max_slew -max_count 500 -digits 4
@@ -17,7 +17,7 @@ proc slew_pins {share} {
     return $pins
 }
 
-# Split point halfway along the route
+# Net split point
 proc split_point {net driver_xy sink_xy blocked} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -112,7 +112,7 @@ proc nearest_box {centres xy} {
     return $best
 }
 
-# Distances along touching guide boxes (Dijkstra)
+# Guide distances (Dijkstra)
 proc guide_distances {boxes centres origin} {
     set count [llength $boxes]
     set distances [lrepeat $count -1]
@@ -298,7 +298,7 @@ proc far_clock_loads {net reach} {
     return $far
 }
 
-# Far buffers moved behind a new buffer
+# Far buffer split
 proc split_far_clock_loads {net buffer_cell reach} {
     set block [ord::get_db_block]
     set far [far_clock_loads $net $reach]

@@ -41,7 +41,7 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Slices, 0 to 3 north and 4 to 7 south
+# Slice placement
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_master} {
@@ -126,7 +126,7 @@ set die_centre [expr {$die_width / 2.0}]
 lappend spans north [place_row [list $clock_pin] $die_centre north $north_layer]
 lappend spans south [place_row [matching_ports $south_centre_pins] $die_centre south $south_layer]
 
-# West pins, up from the spine
+# West pins
 set m4_offset 0.012
 set m4_pitch 0.048
 set west_track [expr {round(($south_y + $slice_height + 2.0 - $m4_offset) / $m4_pitch)}]

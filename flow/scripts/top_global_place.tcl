@@ -76,7 +76,7 @@ set port_rows [lsort -integer -decreasing -index 0 $port_rows]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 
-# Cells held in rows near their target x
+# Cells held in rows
 proc hold_in_rows {block items rows site_width what} {
     set cursors {}
     foreach row $rows {
@@ -123,7 +123,7 @@ dict for {name sum} $sums {
 set held [hold_in_rows $block $order $port_rows $site_width "port row"]
 puts "port row: [llength $held] registers and clock gates held in [llength $port_rows] rows"
 
-# First placement, with the port row held
+# First placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # X2 stages in the spine

@@ -64,14 +64,14 @@ if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_m
     utl::warn FLW 75 "hold repair after global routing stopped: $message"
 }
 detailed_placement
-# No optimize_mirroring, as at the clock tree stage
+# No optimize_mirroring
 move_trunk_cells_off_straps $trunk_nets M5 $trunk_strap_clearance $trunk_move_sites \
     $report_dir/10_trunk_cells.txt
 check_placement -verbose -report_file_name $report_dir/10_check_placement.txt
 global_connect
 check_supply_pins
 
-# Second routing, from scratch, on the repaired placement
+# Second routing
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $report_dir/10_congestion_markers.rpt

@@ -1,4 +1,4 @@
-# Early static IR drop of the top placement
+# Early top IR drop
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl
@@ -10,7 +10,7 @@ estimate_parasitics -placement
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0.15
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0.15
 
-# Slice power, with its macros counted by fixed figures
+# Slice power
 set fh [open $::env(SLICE_DIR)/swz_slice_power.txt]
 set slice_power [read $fh]
 close $fh

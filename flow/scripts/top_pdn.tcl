@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Net shapes on a layer, slice pins included
+# Net shapes on a layer
 proc net_shapes {net layer} {
     set shapes {}
     foreach swire [$net getSWires] {
@@ -106,7 +106,7 @@ proc drop_vias {swire via lower upper pitch} {
     return $count
 }
 
-# Spans of a horizontal line at y outside the keepouts
+# Line spans outside keep-outs
 proc free_spans {y half x0 x1} {
     set cuts {}
     foreach box $::keepouts {
@@ -145,7 +145,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
 
-    # M6 lines where the M5 straps meet them
+    # M6 lines
     set straps [net_shapes $net $m5]
     set lines {}
     set half [um [expr {$m6_width / 2}]]
@@ -206,7 +206,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
     }
     set m78 [drop_vias $swire [$tech findVia VIA78] $m7_lines $m8_straps $m78_cut_pitch]
 
-    # M9 straps under this net's bump columns
+    # M9 straps and bumps
     set m9_straps {}
     set bumps {}
     set half [um [expr {$m9_width / 2}]]

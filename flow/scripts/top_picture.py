@@ -1,4 +1,4 @@
-# Picture of the routed top from its merged GDS, run by klayout -zz or python
+# Routed top picture
 import os
 import re
 import struct
@@ -8,7 +8,7 @@ import zlib
 import numpy
 import pya
 
-# Settings from klayout -rd NAME=VALUE, or NAME=VALUE arguments under python
+# Script settings
 settings = dict(arg.split("=", 1) for arg in sys.argv[1:] if re.match(r"^\w+=", arg))
 for name in ("gds", "png", "spine_png", "width", "spine_width"):
     if name in globals():
@@ -58,7 +58,7 @@ for instance in blocks:
             macro_boxes.append(size.transformed(instance.cplx_trans * parent.child_inst().cplx_trans))
 
 
-# Shapes of one layer, either the top's own or those inside the blocks
+# Shapes of one layer
 def shapes(name, part, skip=()):
     index = layout.layer(*layer_map[name])
     region = pya.Region()
@@ -110,7 +110,7 @@ for part in ("top", "slices"):
     layers[part, "M6"] = m6 - m6_supply
     layers[part, "M6 supply"] = m6_supply
 
-# The top's landing pads on the slices' M6 supply pins
+# Top landing pads
 layers["top", "M6"] -= layers["slices", "M6 supply"]
 
 m7 = shapes("M7", "top")
@@ -165,7 +165,7 @@ def write_png(path, image):
                   + chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)) + chunk(b"IEND", b""))
 
 
-# Each layer darkens the picture by its share of each pixel's area
+# Layer rendering
 def render(window, columns, path, zoom):
     pixel = -(-window.width() // columns)
     rows = -(-window.height() // pixel)
@@ -182,7 +182,7 @@ def render(window, columns, path, zoom):
         alpha = numpy.clip(coverage(layers[key]) * gain, 0, limit)[..., None]
         image = image * (1 - alpha) + numpy.array(colour) * alpha
 
-    # Outlines of the die, the slices and their SRAMs
+    # Die and slice outlines
     for boxes, colour in ((macro_boxes, (0.25, 0.35, 0.55)), (block_boxes, (0.30, 0.30, 0.30)),
                           ([die], (0.0, 0.0, 0.0))):
         alpha = numpy.clip(coverage(frame(boxes, pixel)), 0, 1)[..., None]
@@ -193,7 +193,7 @@ def render(window, columns, path, zoom):
 
 render(die, image_width, settings["png"], False)
 
-# The middle 100 um of the spine, with the slices' pin edges on both sides
+# Spine picture
 if "spine_png" in settings:
     north = min(box.bottom for box in block_boxes if box.center().y > die.center().y)
     south = max(box.top for box in block_boxes if box.center().y < die.center().y)

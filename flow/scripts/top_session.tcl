@@ -1,4 +1,4 @@
-# Top session setup from the clock tree on
+# Top session setup
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 
@@ -23,7 +23,7 @@ proc slice_clock_pins {} {
     return $pins
 }
 
-# Clock report with the slices' pins and registers
+# Top clock report
 proc report_top_clock_tree {stage} {
     report_clock_tree $stage
     set lines {}
@@ -50,7 +50,7 @@ proc report_top_clock_tree {stage} {
     puts [join $lines "\n"]
 }
 
-# Clock latency inside the slice, from its view
+# Slice clock latency
 proc slice_latency {corner} {
     set kit_corner [dict get $::timing_corners $corner]
     set fh [open $::env(SLICE_DIR)/swz_slice_[string tolower $kit_corner].lib]

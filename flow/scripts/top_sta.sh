@@ -1,5 +1,5 @@
 #!/bin/bash
-# Routed top timing, one session per mode and corner
+# Routed top timing
 set -euo pipefail
 
 rm -f "$BUILD_DIR/reports/12_sta.txt"

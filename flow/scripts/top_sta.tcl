@@ -1,4 +1,4 @@
-# Routed top timing at one corner in one mode
+# Routed top timing
 
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl

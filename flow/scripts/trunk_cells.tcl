@@ -158,7 +158,7 @@ proc move_trunk_cells_off_straps {trunk_nets strap_layer clearance max_sites rep
     puts [join $lines "\n"]
 }
 
-# Whether pin boxes shifted along x keep the clearance from every strap
+# Pins clear of the straps
 proc trunk_pins_clear {pins shift straps clearance} {
     foreach pin $pins {
         lassign $pin px0 py0 px1 py1

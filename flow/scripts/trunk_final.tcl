@@ -1,4 +1,4 @@
-# Level database read back from the spliced DEF
+# Spliced DEF read back
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 

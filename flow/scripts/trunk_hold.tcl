@@ -1,4 +1,4 @@
-# Trunk nets routed again alone, with every other net held
+# Trunk nets routed again
 
 # The detailed router crashed on nets held as special nets in a session read
 # from the database (run r19), so this scratch session reads the DEF.
@@ -52,7 +52,7 @@ proc clock_trunk_nets {block} {
     return $trunk_nets
 }
 
-# Trunk wire below the trunk layers, beyond a pin's reach (dbu)
+# Trunk wire below its layers
 proc trunk_wire_below {net bottom reach} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -106,7 +106,7 @@ read_def $input
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Design counts for the splice check
+# Design counts
 set connected 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -1,4 +1,4 @@
-# Clock trunk routing ahead of the other nets
+# Clock trunk routing
 
 # The detailed router treats guides only as a soft cost, so with every net
 # at once it links a trunk to nearby pins on the layers below the trunk's.
@@ -114,7 +114,7 @@ proc route_trunk_in_detail {trunk_nets bottom_layer trunk_layer window strip ite
     }
 }
 
-# Die area outside the windows, in horizontal bands
+# Die outside the windows
 proc outside_windows {block windows} {
     set die [$block getDieArea]
     set edges [list [$die yMin] [$die yMax]]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Slice view pair, one session per corner and side
+# Slice view pair
 set -euo pipefail
 
 for corner in SS TT FF; do

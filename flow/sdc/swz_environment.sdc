@@ -1,4 +1,4 @@
-# Environment shared by both levels and modes
+# Shared environment
 
 # Propagated clocks after the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -55,7 +55,7 @@ set_input_delay {*}$sclk_outside -min 0 $sclk_scan_in
 set_output_delay {*}$sclk_outside -max 400 $sclk_scan_out
 set_output_delay {*}$sclk_outside -min 0 $sclk_scan_out
 
-# Register slave and interrupt on hclk
+# AHB and interrupt on hclk
 set_input_delay {*}$hclk_outside -max 900 [get_ports ahb_* -filter "direction == input"]
 set_input_delay {*}$hclk_outside -min 0 [get_ports ahb_* -filter "direction == input"]
 set_output_delay {*}$hclk_outside -max 900 [get_ports {ahb_* irq} -filter "direction == output"]

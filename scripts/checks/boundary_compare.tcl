@@ -1,4 +1,4 @@
-# Block-view against flat slacks across block pins (tclsh)
+# Boundary slack comparison (tclsh)
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -20,7 +20,7 @@ if {$list_count eq ""} {
     set list_count 10
 }
 
-# Endpoint, setup and hold slack in ps, "-" where the session found no path
+# Slack files
 proc read_slacks {path} {
     if {![file isfile $path]} {
         fail "no slack file $path"
@@ -57,7 +57,7 @@ set view [read_slacks $view_file]
 set flat [read_slacks $flat_file]
 set problems {}
 
-# Endpoints that only one session reaches across a block pin
+# One-sided endpoints
 set one_side {}
 foreach endpoint [lsort -unique [concat [dict keys $view] [dict keys $flat]]] {
     foreach index {0 1} check {setup hold} {
@@ -73,7 +73,7 @@ if {$one_side ne ""} {
     lappend problems "$label: [llength $one_side] paths across block pins found in one session only"
 }
 
-# Differences, views minus flat, so a positive one is optimistic
+# Differences, views minus flat
 set compared 0
 foreach index {0 1} check {setup hold} {
     set differences {}
@@ -122,7 +122,7 @@ foreach index {0 1} check {setup hold} {
             $label $check [llength $over] $tolerance $worst $endpoint]
     }
 
-    # Failing flat and passing on the views, which signoff would let through
+    # Optimistic misses
     foreach item [lsort -real -index 0 $misses] {
         lassign $item flat_listed name view_listed
         puts [format "%s %-5s fails flat and passes on the views: %s, flat %.1f ps, views %.1f ps" \

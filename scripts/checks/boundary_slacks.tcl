@@ -1,4 +1,4 @@
-# Slacks of the paths across block pins, flat or on block views
+# Slacks across block pins
 
 # Reference registers
 # The port budgets count from the register nearest the mean clock arrival.
@@ -168,7 +168,7 @@ foreach side {max min} {
     puts "$side: [llength $ends] paths across block pins ([elapsed])"
 }
 
-# Endpoint, setup and hold slack in ps, "-" for no path
+# Slack file
 set handle [open $output w]
 foreach key [lsort [dict keys $slacks]] {
     set line $key

@@ -1,4 +1,4 @@
-# Project checks of the targets that signoff does not measure
+# Project target checks
 
 CHECKS := scripts/checks
 CHECKS_BUILD := $(BUILD)/checks
@@ -80,7 +80,7 @@ define expect_failure
 	fi
 endef
 
-# Instance counts, SLVT share, utilization, outline and channels
+# Size targets
 size_env = SLICE_FLOORPLAN_DB=$(CHECK_SLICE_FLOORPLAN_DB) BLOCK_MASTER=swz_slice BLOCK_COUNT=8 \
 	SLICE_INSTANCES=$(LIMIT_SLICE_INSTANCES) TOP_INSTANCES=$(LIMIT_TOP_INSTANCES) \
 	TOTAL_INSTANCES=$(LIMIT_TOTAL_INSTANCES) INSTANCES_TOLERANCE_PCT=$(LIMIT_INSTANCES_TOLERANCE_PCT) \
@@ -108,7 +108,7 @@ check-sizes-case:
 		$(size_env) SLICE_DB=$(CHECKS_BUILD)/cases/slice_cells_removed.odb TOP_DB=$(CHECK_TOP_DB) \
 		$(CHECK_OPENROAD) $(CHECKS)/size_targets.tcl)
 
-# Hit latency from the bench's latency run on the RTL
+# Hit latency
 check-latency:
 	@mkdir -p $(CHECKS_BUILD)/bench
 	rm -f $(CHECKS_BUILD)/bench/latency.log
@@ -138,7 +138,7 @@ top_flat_env = FLAT_DESIGN=swz_top FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK
 stitch = python3 $(CHECKS)/stitch_spef.py --block $(CHECK_SLICE_PARASITICS)/$$corner.spef \
 	$(if $(filter none,$(CHECK_TOP_PARASITICS)),,--top $(CHECK_TOP_PARASITICS)/$$corner.spef) \
 	--instances $(SLICE_INSTANCES) --out $(CHECKS_BUILD)/parasitics/$$corner
-# Runs one flat session, keeps its log and leaves out the kit's Liberty warnings
+# Flat session with its log
 flat_session = $(CHECK_STA) $(1) 2>&1 | tee $(2) | grep -v '^Warning 1212'; [ $${PIPESTATUS[0]} -eq 0 ]
 
 check-clock: check-clock-slice check-clock-top
@@ -182,7 +182,7 @@ check-clock-cases:
 		FLAT_PARASITICS=$(CHECK_SLICE_PARASITICS)/SS.spef INSERTION_LIMIT_PS=$(LIMIT_SLICE_TREE_PS) \
 		$(CHECK_STA) $(CHECKS)/clock_insertion.tcl)
 
-# Setup and hold of the whole block, flat, with the paths across slice pins apart
+# Flat setup and hold
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/timing
 	@failed=0; for corner in $(CHECK_TIMING_CORNERS); do \
@@ -195,7 +195,7 @@ check-flat-timing:
 		|| failed=1; \
 	done; done; exit $$failed
 
-# Forty buffers between the slice's out_valid driver and its pin
+# Forty buffers on out_valid
 check-flat-timing-case:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	python3 tests/cases/insert_buffers.py $(CHECK_SLICE_NETLIST) $(CHECKS_BUILD)/cases/slow_slice_output.v \

@@ -1,6 +1,6 @@
-# Flat clock insertion delay and clock-tree slew at one corner
+# Flat clock insertion and slew
 
-# Clock-path slew limits as the SDC sets them (set_max_transition -clock_path)
+# Clock-path slew limits
 set clock_slew_limits {}
 rename sta::set_slew_limit_clk sta::set_slew_limit_clk_kit
 proc sta::set_slew_limit_clk {clock transition path min_max slew} {
@@ -33,7 +33,7 @@ if {[llength $sources] != 1} {
 set source [lindex $sources 0]
 sta::worst_slack_cmd max
 
-# Late rising arrival at a pin (ps)
+# Late rising arrival (ps)
 proc late_arrival {pin clock} {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -53,7 +53,7 @@ proc late_arrival {pin clock} {
     return $latest
 }
 
-# Clocks whose edges reach a pin
+# Clocks at a pin
 proc clocks_at {pin} {
     set found {}
     foreach transition {rise fall} {
@@ -84,7 +84,7 @@ if {$origin eq ""} {
     fail "no arrival of $clock_name at its source pin [get_full_name $source]"
 }
 
-# Flop and SRAM clock pins reached by the clock
+# Clock sinks
 set unclocked {}
 set inverted {}
 set sink_count 0
@@ -123,7 +123,7 @@ if {[llength $inverted] > 0} {
 puts [format "clock %s from %s: %d sinks, of which %d SRAM clock pins" $clock_name [get_full_name $source] \
     $sink_count $sram_count]
 
-# Pin to sink, over the whole level
+# Pin to sink
 set all {}
 dict for {part entries} $figures {
     lappend all {*}$entries
@@ -193,7 +193,7 @@ if {$blocks ne ""} {
     }
 }
 
-# Slew at every pin of the clock network (buffers, gates, muxes and clock pins)
+# Clock network slew
 set worst_slew 0.0
 set worst_slew_pin ""
 set slew_over 0

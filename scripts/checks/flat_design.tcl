@@ -1,4 +1,4 @@
-# Flat session of one level and its hardened blocks
+# Flat level and blocks
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -83,7 +83,7 @@ foreach block $blocks {
     }
 }
 
-# Parasitics, stitched for a level with blocks or one SPEF file without
+# Parasitics of the level
 set top_parasitics 1
 if {[file isdirectory $parasitics]} {
     if {$blocks eq ""} {

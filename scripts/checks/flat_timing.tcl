@@ -1,4 +1,4 @@
-# Setup and hold, flat across the hierarchy, at one corner and in one mode
+# Flat setup and hold
 
 source [file join [file dirname [info script]] flat_design.tcl]
 

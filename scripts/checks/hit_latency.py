@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hit latency, port to port, from the log of the testbench's latency run
+# Hit latency from the bench log
 
 import argparse
 import re

@@ -1,4 +1,4 @@
-# Size targets read from the databases
+# Size targets
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -43,7 +43,7 @@ proc box_area {block box} {
     return [expr {[microns $block [$box dx]] * [microns $block [$box dy]]}]
 }
 
-# Instance census of a level, with hardened blocks counted apart
+# Instance census
 proc census {block block_master} {
     set counts [dict create placed 0 cells 0 taps 0 macros 0 blocks 0 fill 0 slvt 0 unplaced 0]
     foreach inst [$block getInsts] {
@@ -123,7 +123,7 @@ set slice_placed [dict get $slice_counts placed]
 set top_placed [dict get $top_counts placed]
 set total [expr {$block_count * $slice_placed + $top_placed}]
 
-# Each level and the total against the plan, with the first estimate shown
+# Counts against the plan
 foreach {level estimate plan placed} [list [$slice getName] $slice_estimate $slice_plan $slice_placed \
         [$top getName] $top_estimate $top_plan $top_placed total $total_estimate $total_plan $total] {
     set deviation [expr {100.0 * ($placed - $plan) / $plan}]
@@ -136,7 +136,7 @@ foreach {level estimate plan placed} [list [$slice getName] $slice_estimate $sli
 }
 puts [format "instances  total is %d x %d + %d" $block_count $slice_placed $top_placed]
 
-# SLVT share of the standard cells of each level, taps and fill left out
+# SLVT share
 foreach {level counts} [list [$slice getName] $slice_counts [$top getName] $top_counts] {
     set share [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]
     puts [format "SLVT       %s: %d of %d cells, %.1f%%, limit %s%%" $level [dict get $counts slvt] \
@@ -146,7 +146,7 @@ foreach {level counts} [list [$slice getName] $slice_counts [$top getName] $top_
     }
 }
 
-# Slice utilization, at the floorplan and routed
+# Slice utilization
 proc utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -176,7 +176,7 @@ if {abs($aspect - $aspect_target) > $aspect_target * $aspect_tolerance / 100.0} 
     lappend problems [format "top aspect %.2f is not within %s%% of %s" $aspect $aspect_tolerance $aspect_target]
 }
 
-# Channels between the slices of each row and at the core edges
+# Channel widths
 set rows {}
 foreach inst [$top getInsts] {
     if {[[$inst getMaster] getName] eq $block_master} {

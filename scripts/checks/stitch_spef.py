@@ -145,7 +145,7 @@ def main():
     top = Spef(arguments.top) if arguments.top else None
     instances = set(arguments.instances)
 
-    # Block nets on a port go to the boundary, the rest are written back as read
+    # Block nets
     block_inner = []
     block_ports = []
     for text in block.blocks:
@@ -160,7 +160,7 @@ def main():
         for text in block_inner:
             handle.write("*D_NET " + text.rstrip("\n") + "\n\n")
 
-    # Top nets on a block pin go to the boundary too
+    # Top nets on block pins
     top_boundary = []
     top_inner_path = os.path.join(arguments.out, "top_inner.spef")
     if not top and os.path.exists(top_inner_path):
@@ -182,7 +182,7 @@ def main():
             for text in top_inner:
                 handle.write("*D_NET " + text.rstrip("\n") + "\n\n")
 
-    # Top and block nets joined through block pins
+    # Joined net groups
     groups = []
     pin_group = {}
     for text in top_boundary:
@@ -217,7 +217,7 @@ def main():
                     if value is other:
                         pin_group[key] = main_group
 
-    # One D_NET per joined group, under its top net
+    # One D_NET per group
     written = 0
     undriven = 0
     with open(os.path.join(arguments.out, "boundary.spef"), "w") as handle:

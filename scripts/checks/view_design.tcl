@@ -1,4 +1,4 @@
-# Session of one level with its hardened blocks as Liberty views
+# Level on block views
 
 proc require {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -80,7 +80,7 @@ foreach {side views} [list max $late_views min $early_views] {
     }
 }
 
-# Netlist and parasitics of the level alone
+# Level netlist and parasitics
 if {![file exists $netlist]} {
     fail "no netlist $netlist"
 }
@@ -124,7 +124,7 @@ foreach sdc $sdc_files {
 }
 puts "constraints read ([elapsed])"
 
-# Parasitics of every driver with a wire load
+# Parasitic annotation
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]

@@ -1,4 +1,4 @@
-# Netlist without physical-only cells, for a level that signoff has not laid out
+# Netlist without physical cells
 
 foreach name {NETLIST_DB NETLIST_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
