@@ -21,8 +21,7 @@ top-rules:
 check-rules:
 	DESIGN=$(RULES_DESIGN) FLOW_DIR=$(FLOW) CHECK_DB=$(RULES_DB) $(RULES_CHECK)
 
-# Bad rules cases, each of which must fail the check with the violations
-# that it adds
+# Bad rules cases
 check-rules-cases:
 	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 		bash tests/cases/rules_routed_bad/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)

@@ -113,8 +113,6 @@ slice-gds: slice-route
 		$(FLOW)/scripts/stream_gds.sh $(FLOW)/scripts/stream_gds.py $(SLICE_BUILD)/final.def
 
 # Slice abstract for the top
-# The early views come from the placed slice with ideal clocks, for the
-# top's checks in CI.
 slice-abstract: slice-route
 	$(slice_env) $(STAGE) abstract $(SLICE_BUILD)/swz_slice_ff.lib \
 		bash $(FLOW)/scripts/abstract.sh final -- \
@@ -131,6 +129,7 @@ slice-view-pair: slice-abstract
 		$(FLOW)/config/route.tcl $(SLICE_SDC) $(SLICE_BUILD)/final.odb \
 		$(foreach corner,ss tt ff,$(SLICE_BUILD)/swz_slice_abstract_$(corner).spef)
 
+# Early views from the placed slice, for CI
 slice-abstract-early: slice-place
 	$(slice_env) $(STAGE) abstract_early $(SLICE_BUILD)/swz_slice_ff.lib \
 		bash $(FLOW)/scripts/abstract.sh 7_dpl -- \

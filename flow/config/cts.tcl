@@ -8,8 +8,7 @@ set timing_corners {slow SS fast FF}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 
-# Clock gates are sized up before the tree, because the ICGx1 from synthesis
-# puts a slow edge at the head of every gated branch.
+# Clock gate size
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 
 # The SRAM clock pins (25 fF each) get a buffer beside them, fed from the

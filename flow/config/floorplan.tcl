@@ -58,8 +58,6 @@ if {$design eq "swz_slice"} {
 } else {
 
     # Top outline
-    # From north to south the core holds the port row, slices 0 to 3 mirrored
-    # to face the spine, the spine, slices 4 to 7 and the south port row.
     set north_row 10.0
     set spine_height 60.0
     set south_row 12.0

@@ -36,8 +36,6 @@ if {$design eq "swz_slice"} {
 } else {
 
     # Bumps and M9 straps
-    # Bump columns alternate between VDD and VSS, which gives each net a bump
-    # every 40 um both ways.
     set bump_column_pitch 20.0
     set bump_row_pitch 40.0
     set bump_size 16.0

@@ -34,8 +34,7 @@ if {$design eq "swz_slice"} {
     }
 }
 
-# Each chain runs down the west half of its strip and back up the east half
-# in bands of this height, so that both ends are at the north edge.
+# Stitch band height
 set stitch_band_height 1.620
 
 # Scan enable tree

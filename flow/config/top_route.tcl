@@ -46,8 +46,7 @@ set cut_resistance_script $platform_dir/setRC.tcl
 # turned +3.0 ps into -86.4 ps once routed (run r19).
 set eco_hold_setup_margin 25.0
 
-# A net still near its slew limit after sizing gets this buffer halfway
-# along its global route.
+# Slew split buffer
 set eco_split_buffer BUFx6f_ASAP7_75t_SL
 
 # Clock pins over this slew at SS get their leaf driver sized up. Two pins

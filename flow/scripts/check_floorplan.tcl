@@ -65,6 +65,8 @@ foreach {master index orient} $expected {
         miss "$name is $actual, planned $orient"
     }
 }
+
+# Keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -108,6 +110,8 @@ proc pin_layer {term} {
         }
     }
 }
+
+# Planned side of each pin
 set sides {}
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} {

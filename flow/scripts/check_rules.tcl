@@ -71,6 +71,8 @@ foreach name $clock_layers {
         set trunk_bottom $layer
     }
 }
+
+# Trace from the clock ports
 set pending {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -124,6 +126,8 @@ if {$gcell_grid eq "NULL"} {
 set grid_x [$gcell_grid getGridX]
 set grid_y [$gcell_grid getGridY]
 set reach [expr {max([lindex $grid_x 1] - [lindex $grid_x 0], [lindex $grid_y 1] - [lindex $grid_y 0])}]
+
+# Segments below the trunk layers
 set below_segments 0
 set below_length 0
 set access_segments 0
@@ -177,6 +181,8 @@ foreach net $trunk_nets {
         }
     }
 }
+
+# Trunk summary
 set lines {}
 lappend lines "clock trunk on [join $clock_layers -]: [llength $trunk_nets] of the [dict size $traced] clock nets\
 traced from [join $clock_ports {, }]"
@@ -201,6 +207,8 @@ foreach lib [[ord::get_db] getLibs] {
         dict set signal_pins $master $count
     }
 }
+
+# Row spans and cells
 set row_spans {}
 set site_width 0
 foreach row [$block getRows] {
@@ -225,6 +233,8 @@ foreach inst [$block getInsts] {
     dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {[$master getType] eq "CORE_SPACER"}]]
     set widest [expr {max($widest, [$box xMax] - [$box xMin])}]
 }
+
+# Sites beside padded cells
 set padded 0
 set filler_sites 0
 dict for {y cells} $row_cells {

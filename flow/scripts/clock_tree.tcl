@@ -40,8 +40,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -apply_ndr none -repair_clock_nets
 
 # SRAM clock buffers
-# Each SRAM's clock pins get a separate buffer, a sibling of the nearest
-# ungated leaf buffer.
 proc ungated_leaves {net} {
     set leaves {}
     set flops 0
@@ -62,6 +60,8 @@ proc ungated_leaves {net} {
     }
     return $leaves
 }
+
+# Buffer beside each SRAM
 set leaves [ungated_leaves $clock_net]
 set macros {}
 foreach iterm $macro_clock_pins {

@@ -46,6 +46,8 @@ proc required_spacing {layer shape_width} {
     }
     return [$layer getSpacing]
 }
+
+# Clash count
 set clashes 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {

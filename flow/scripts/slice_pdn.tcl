@@ -152,10 +152,13 @@ set line_step [expr {round($m6_pitch / $track_pitch)}]
 set half_width [expr {round($m6_width * $dbu / 2)}]
 set cut_offset [expr {round(0.029 * $dbu)}]
 
+# First VDD track
 set first_track [expr {int(ceil(([$core yMin] / double($dbu) - $track_offset) / $track_pitch))}]
 while {($first_track - $m6_power_phase) % $reserved_every != 0} {
     incr first_track
 }
+
+# Lines with their vias and pins
 set line_count 0
 foreach net_name [list $power_net $ground_net] shift {0 1} {
     set net [$block findNet $net_name]

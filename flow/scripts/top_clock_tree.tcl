@@ -108,6 +108,8 @@ foreach net [$block getNets] {
         lappend clock_nets $net
     }
 }
+
+# Far groups of each leaf net
 set split 0
 set far_groups 0
 foreach net $clock_nets {

@@ -419,6 +419,7 @@ if {[info exists ::env(ECO_CLEAR_NETS)]} {
         lappend lines "ECO round $round: $name cleared before routing (DRT-1231 in an earlier session)"
     }
 }
+
 # After a stop on DRT-1231 every signal net loses its wires and keeps its
 # guides, because clearing only the stopped nets did not converge (run r26).
 if {[info exists ::env(ECO_CLEAR_ALL)] && $::env(ECO_CLEAR_ALL) eq "1"} {
@@ -434,6 +435,8 @@ if {[info exists ::env(ECO_CLEAR_ALL)] && $::env(ECO_CLEAR_ALL) eq "1"} {
     }
     lappend lines "ECO round $round: wires of $cleared signal nets cleared before routing, guides kept (DRT-1231 in an earlier session)"
 }
+
+# Detailed route run
 file delete -force $report_dir/12_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $report_dir/12_drc.rpt \
@@ -460,6 +463,8 @@ if {$failed} {
     close $fh
     utl::error FLW 109 "detailed routing stopped on DRT-1231; the nets are in $access_file for a new session"
 }
+
+# Strips off and violation count
 foreach strip $strips {
     odb::dbObstruction_destroy $strip
 }

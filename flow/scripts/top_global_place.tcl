@@ -142,6 +142,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Spine rows
 set spine_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -152,6 +154,7 @@ foreach row [$block getRows] {
 }
 set spine_rows [lsort -integer -increasing -index 0 $spine_rows]
 
+# Driver x of a register's data
 proc data_driver_x {inst} {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -166,6 +169,7 @@ proc data_driver_x {inst} {
     return {}
 }
 
+# X2 cells by lane
 set spine_items {}
 for {set lane 0} {$lane < $spine_hold_lanes} {incr lane} {
     set names {}

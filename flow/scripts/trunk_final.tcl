@@ -36,6 +36,8 @@ foreach name [split [read $fh] "\n"] {
     }
 }
 close $fh
+
+# Box round the named nets
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -59,6 +61,8 @@ foreach name [dict keys $names] {
         }
     }
 }
+
+# Design rule check in the box
 drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $::env(TRUNK_CHECK_REPORT) -marker_name trunk
 set fh [open $::env(TRUNK_CHECK_REPORT)]
 set text [read $fh]

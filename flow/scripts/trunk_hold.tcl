@@ -126,6 +126,8 @@ set gcell_grid [$block getGCellGrid]
 set grid_x [$gcell_grid getGridX]
 set grid_y [$gcell_grid getGridY]
 set reach [expr {max([lindex $grid_x 1] - [lindex $grid_x 0], [lindex $grid_y 1] - [lindex $grid_y 0])}]
+
+# Nets kept from earlier passes
 set kept {}
 if {[file exists $::env(TRUNK_KEPT)]} {
     set fh [open $::env(TRUNK_KEPT)]
@@ -136,6 +138,8 @@ if {[file exists $::env(TRUNK_KEPT)]} {
     }
     close $fh
 }
+
+# Nets with wire below
 set rerouted {}
 foreach net $trunk_nets {
     if {[trunk_wire_below $net $trunk_bottom $reach] > 0 && ![dict exists $kept [$net getName]]} {

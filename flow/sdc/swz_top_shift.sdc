@@ -55,30 +55,33 @@ set bridge_syncs [get_pins -of_objects [get_cells -hierarchical *u_ahb_bridge*sy
 set held_request [get_cells {bridge_address* bridge_write* bridge_wdata*}]
 set held_read_data [get_cells bridge_rdata*]
 
-# The bridge request enters sclk through a two-flop synchronizer. Its wire is
-# bounded to 1 ns, one functional sclk period, and not timed against hclk edges.
+# Bridge request into sclk
+# The request enters sclk through a two-flop synchronizer. Its wire is
+# bounded to 1 ns, one functional sclk period, and not timed against hclk
+# edges. The first stage has no hold requirement on a foreign clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
-# A synchronizer's first stage has no hold requirement on a foreign clock.
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
+# Synchronized signals into hclk
 # The acknowledge, the sclk reset state and the interrupt level enter hclk
 # through two-flop synchronizers. Their wires are bounded to 1 ns, half a
 # functional hclk period, so the latencies stay at two to three hclk cycles.
+# The first stages have no hold requirement on a foreign clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks sclk] -to $bridge_syncs
-# A synchronizer's first stage has no hold requirement on a foreign clock.
 set_false_path -hold -from [get_clocks sclk] -to $bridge_syncs
 
-# Address, direction and write data are loaded at the hclk edge that raises the
-# request and hold until the acknowledge is seen. sclk uses them only after the
-# request has passed both synchronizer stages, at least two sclk periods later,
-# so a 1 ns bound settles them with a cycle to spare.
+# Held request fields
+# Address, direction and write data are loaded at the hclk edge that raises
+# the request and hold until the acknowledge is seen. sclk uses them at least
+# two sclk periods later, after both synchronizer stages, so a 1 ns bound
+# settles them with a cycle to spare and they need no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks sclk]
-# Held data needs no hold check, because it is stable while sclk reads it.
 set_false_path -hold -from $held_request -to [get_clocks sclk]
 
+# Held read data
 # Read data is loaded at the sclk edge that raises the acknowledge and holds
-# until the next access. hclk loads it after the acknowledge has passed both
-# synchronizer stages, at least two hclk periods later, so a 1 ns bound is ample.
+# until the next access. hclk loads it at least two hclk periods later, after
+# both synchronizer stages, so a 1 ns bound is ample and it needs no hold
+# check.
 set_max_delay 1000 -ignore_clock_latency -from $held_read_data -to [get_clocks hclk]
-# Held data needs no hold check, because it is stable while hclk reads it.
 set_false_path -hold -from $held_read_data -to [get_clocks hclk]

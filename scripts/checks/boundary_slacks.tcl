@@ -13,6 +13,7 @@ if {$references_file eq ""} {
     exit 1
 }
 
+# Reference register per clock
 proc boundary_reference {clock} {
     set name [get_name [get_clocks $clock]]
     if {![dict exists $::boundary_references $name]} {
@@ -27,6 +28,7 @@ proc boundary_reference {clock} {
     return [list -clock $name -reference_pin $pin]
 }
 
+# Reference registers after sdc.tcl
 proc boundary_after_source {command code result op} {
     if {[file tail [lindex $command end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
         rename ::at_mean_arrival {}
@@ -35,6 +37,7 @@ proc boundary_after_source {command code result op} {
     }
 }
 
+# Flat or view session
 if {$session eq "flat"} {
     if {![file exists $references_file]} {
         puts "FAIL: no reference registers from the view session in $references_file"
@@ -85,6 +88,7 @@ if {$session eq "flat"} {
     exit 1
 }
 
+# Session inputs and timing
 set output [require BOUNDARY_SLACKS]
 set block_clock_pin [require BLOCK_CLOCK_PIN]
 set path_cap [expr {[optional BOUNDARY_PATH_CAP] eq "" ? 200000 : [optional BOUNDARY_PATH_CAP]}]

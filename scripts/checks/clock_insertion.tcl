@@ -184,6 +184,8 @@ foreach block $blocks {
         lappend problems [format "tree of %s is %.1f ps, over %s ps" $block $tree_longest $tree_limit]
     }
 }
+
+# Top-level sinks
 if {$blocks ne ""} {
     set own [dict get $figures top]
     if {$own ne ""} {
