@@ -94,8 +94,7 @@ handoff-pair-$(1)-$(2)-$(3): handoff-timing-$(1)-$(2)-$(3) $(call handoff_top,$(
 		$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3)_late.lib)
 endef
 
-# Read-back against the database's own figures. The top reads its slices'
-# SS pair.
+# Read-back against the database
 slice_ss_pair = $(HANDOFF)/swz_slice/swz_slice_$(2)_ss_late.lib $(HANDOFF)/swz_slice/swz_slice_$(2)_ss_early.lib
 define handoff_readback
 .PHONY: handoff-reference-$(1)-$(2) handoff-readback-$(1)-$(2)
@@ -161,8 +160,7 @@ handoff-wrapper-case:
 		echo "wrapper read-back rejected tests/cases/wrapper_spef_without_ports, as it must: $$(head -n 1 $$log)"; \
 	fi
 
-# Pin, bump-site and top-grid figures of the integration notes, read from the
-# top's final database as it stands
+# Figures for the integration notes
 INTEGRATION_DB ?= $(BUILD)/swz_top/final.odb
 INTEGRATION_BUMPS ?= $(dir $(INTEGRATION_DB))
 INTEGRATION_FIGURES ?= $(BUILD)/integration/figures.txt

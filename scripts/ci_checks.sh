@@ -49,7 +49,7 @@ step slice_early signoff run signoff/swz_slice.toml --early build/swz_slice/6_gp
 step top_synth make top-synth THREADS=4
 step top_early signoff run signoff/swz_top.toml --early build/swz_top/1_synth.v --out "$out/top_early"
 
-# Summary
+# Step summary
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

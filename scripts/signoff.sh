@@ -55,7 +55,7 @@ wait "$slice_checks"
   step proofs make mutant-proofs ) &
 wait
 
-# Summary
+# Step summary
 echo
 failed=0
 for name in "${order[@]}"; do

@@ -29,8 +29,7 @@ if {$design eq "swz_slice"} {
     set m6_width 0.032
     set m6_pitch 5.120
 
-    # M6 track (modulo four) of the VDD line. VSS takes the next one, and
-    # track 0 is reserved.
+    # VDD track phase (modulo four)
     set m6_power_phase 1
 
 } else {

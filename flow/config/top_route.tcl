@@ -33,7 +33,7 @@ foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Extraction
+# Extraction settings
 # The platform gives the cut resistances only as set_layer_rc values in its
 # setRC.tcl, which extraction does not read. They are copied from there onto
 # the technology's cut layers.

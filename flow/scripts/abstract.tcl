@@ -35,8 +35,7 @@ if {$source eq "final"} {
     set ::clock_tree_built 1
     read_constraints
 
-    # Cut resistances go on the tech layers, because the platform gives them
-    # only as set_layer_rc values.
+    # Extraction with the platform's cut resistances
     if {$arrival eq ""} {
         foreach {cut ohms} $via_resistances {
             [[ord::get_db_tech] findLayer $cut] setResistance $ohms

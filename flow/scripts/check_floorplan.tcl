@@ -66,7 +66,7 @@ foreach {master index orient} $expected {
     }
 }
 
-# Keep-outs
+# Macro keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {

@@ -191,7 +191,7 @@ $access_segments within [um $reach] um of a pin (pin access)"
 lappend lines "  trunk nets without the flow's $clock_rule rule: $unruled"
 lappend lines "  violations: [dict get $violations trunk] segments, [um $counted_length] um"
 
-# Padding
+# Cell padding
 # The sites beside a cell with padding_min_pins or more signal pins must be
 # inside a row and hold nothing but fillers, which carry only the rails and
 # implant layers.
@@ -449,7 +449,7 @@ lappend lines "reserved tracks: [llength $reserved] on $reserved_layer, every $r
 $track_shapes shapes on the layer"
 lappend lines "  violations: [dict get $violations track]"
 
-# Report
+# Check report
 puts [join $lines "\n"]
 if {[llength $examples] > 0} {
     puts "first violations:"

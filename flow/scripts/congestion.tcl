@@ -48,7 +48,7 @@ foreach line [split $markers "\n"] {
     }
 }
 
-# Report
+# Congestion report
 set lines [list [format "spine from y = %.1f to %.1f um" [expr {$spine_y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]] \
     "congested global-route cells: $total, of which in the spine: $spine"]
 set table 0

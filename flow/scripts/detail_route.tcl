@@ -25,7 +25,7 @@ if {[file exists $report_dir/11_drc.rpt]} {
 # Routed checkpoint, so that a later failure costs no routing
 write_db $build_dir/11_drt.odb
 
-# Fillers
+# Filler cells
 filler_placement $fill_cells
 global_connect
 check_supply_pins

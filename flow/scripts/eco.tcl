@@ -88,7 +88,7 @@ if {[file exists $report_dir/12_drc.rpt]} {
     close $fh
 }
 
-# Fillers
+# Filler cells
 filler_placement $fill_cells
 global_connect
 check_supply_pins

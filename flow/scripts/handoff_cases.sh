@@ -67,8 +67,7 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice_func_ss.lib") / 2)) \
     "$handoff/swz_slice/swz_slice_func_ss.lib" > "$file"
 expect_rejected $liberty readback $liberty liberty
 
-# Pair halves swapped at SS, after which the late half differs from the
-# corner's view
+# Pair halves swapped at SS
 pair=pair_halves_swapped
 prepare $pair
 rm "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
@@ -77,8 +76,7 @@ sed '1s/swz_slice_func_ss_early/swz_slice_func_ss_late/' "$handoff/swz_slice/swz
 expect_rejected $pair bash "$FLOW_DIR/scripts/handoff_pair_compare.sh" \
     "$cases/$pair/swz_slice/swz_slice_func_ss.lib" "$cases/$pair/swz_slice/swz_slice_func_ss_late.lib"
 
-# Early half at SS replaced by the late one, so hold at the outputs reads
-# optimistic
+# Early half at SS made late
 early=pair_early_half_late
 prepare $early
 rm "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
@@ -86,7 +84,7 @@ sed '1s/swz_slice_func_ss_late/swz_slice_func_ss_early/' "$handoff/swz_slice/swz
     > "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
 expect_rejected $early readback $early pair
 
-# Verdict
+# Overall verdict
 if [ "$accepted" -gt 0 ]; then
     echo "handoff read-back accepted $accepted bad cases"
     exit 1

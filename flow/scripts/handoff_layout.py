@@ -43,7 +43,7 @@ if not ports:
     fail(f"{design}.pg.v declares no ports")
     finish()
 
-# Abstract
+# Abstract LEF
 abstract = pya.Layout()
 abstract.read(f"{views}/{design}.lef")
 macro = abstract.cell(design)
@@ -75,7 +75,7 @@ if pins != ports:
 if not obstruction_layers:
     fail("LEF has no obstructions")
 
-# Layout
+# GDS layout
 layout = pya.Layout()
 layout.read(f"{views}/{design}.gds")
 tops = [cell.name for cell in layout.top_cells()]

@@ -45,7 +45,7 @@ if {$view in {wrapper liberty pair}} {
     close $fh
 }
 
-# Libraries
+# Cell and slice libraries
 suppress_msg 1212
 foreach lib [concat [kit_libs SS $place_vts] $macro_libs] {
     checked {} read_liberty $lib

@@ -11,10 +11,10 @@ read_db $::env(HANDOFF_DB)
 
 add_supply_pins
 
-# Abstract
+# Abstract LEF
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
-# Netlists
+# Verilog netlists
 # Taps and fillers have no signal pin and no timing view, so both netlists
 # leave them out.
 set physical {}
@@ -34,7 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/$design.v
 write_verilog -include_pwr_gnd -remove_cells $physical $out/$design.pg.v
 
-# Parasitics
+# Extracted parasitics
 foreach {cut ohms} $via_resistances {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }

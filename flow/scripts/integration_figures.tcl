@@ -292,7 +292,7 @@ foreach layer_name $layers {
     }
 }
 
-# Verdict
+# Overall verdict
 foreach problem $problems {
     puts "FAIL: $problem"
 }

@@ -84,7 +84,7 @@ dict for {clock plan} $clocks {
     }
 }
 
-# Stitching
+# Chain stitching
 # The scan flops have QN only, so every flop inverts the shifted data.
 set ties {}
 dict for {chain item} $chains {

@@ -274,6 +274,8 @@ proc clock_arrivals {pin} {
 # Clock tree report
 proc report_clock_tree {stage} {
     sta::worst_slack_cmd max
+
+    # Clock pins by group
     set groups {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -283,6 +285,8 @@ proc report_clock_tree {stage} {
             dict lappend groups flop $pin
         }
     }
+
+    # Insertion delay by corner
     set lines {}
     set slew 0.0
     set slew_pin ""
@@ -304,6 +308,8 @@ proc report_clock_tree {stage} {
         lappend lines [format "%-5s insertion delay flops and SRAMs: spread %.1f ps (budget %s ps at SS)" $corner \
             [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $::insertion_budget]
     }
+
+    # Worst clock-pin slew
     dict for {group pins} $groups {
         foreach pin $pins {
             set value [get_property $pin slew_max]
@@ -314,6 +320,8 @@ proc report_clock_tree {stage} {
         }
     }
     lappend lines [format "clock-pin slew, worst corner: %.1f ps at %s" $slew $slew_pin]
+
+    # Slack by corner
     foreach corner [dict keys $::timing_corners] {
         set scene [sta::find_scene $corner]
         lappend lines [format "%-5s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
@@ -323,6 +331,7 @@ proc report_clock_tree {stage} {
             [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
     }
 
+    # Report files
     lappend lines [design_size]
     set base $::report_dir/$stage
     set fh [open $base.clock.txt w]

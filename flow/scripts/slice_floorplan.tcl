@@ -128,6 +128,8 @@ foreach inst $macros {
 if {$pin_side ne "north"} {
     utl::error FLW 14 "slice pins are placed on the north edge, not $pin_side"
 }
+
+# M5 pin tracks
 set track_offset 0.012
 set track_pitch 0.048
 set centre_track [expr {round(($die_width / 2.0 - $track_offset) / $track_pitch)}]
@@ -135,6 +137,7 @@ set pin_step [expr {round($pin_pitch / $track_pitch)}]
 set gap_step [expr {round($pin_group_gap / $track_pitch)}]
 set pin_length 0.192
 
+# Ports of a pin group
 proc group_pins {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -150,6 +153,7 @@ proc group_pins {patterns} {
     return $names
 }
 
+# One pin on the north edge
 proc place_edge_pin {name track} {
     set x [expr {$::track_offset + $track * $::track_pitch}]
     place_pin -pin_name $name -layer $::pin_layer \
@@ -157,6 +161,7 @@ proc place_edge_pin {name track} {
         -pin_size [list 0.024 $::pin_length] -placed_status
 }
 
+# Clock, then groups outwards
 place_edge_pin $clock_pin $centre_track
 set track [expr {$centre_track - $gap_step}]
 foreach group $pin_groups_west {
@@ -189,7 +194,7 @@ foreach term [$block getBTerms] {
 
 check_macros
 
-# Report
+# Floorplan report
 set fh [open $report_dir/2_floorplan.txt w]
 puts $fh [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $fh [format "cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" \

@@ -25,7 +25,7 @@ if {[file exists $report_dir/11_drc.rpt]} {
 # Routed checkpoint, so that a later failure costs no routing
 write_db $build_dir/11_drt.odb
 
-# Fillers
+# Filler cells
 filler_placement $fill_cells
 global_connect
 check_supply_pins
@@ -35,7 +35,7 @@ check_placement -verbose -report_file_name $report_dir/11_check_placement.txt
 # drops the router's patches.
 save_checkpoint final
 
-# Report
+# Stage report
 set fh [open $report_dir/11_drt.txt w]
 puts $fh "detailed routing violations: $violations"
 puts $fh [design_size]

@@ -97,7 +97,7 @@ proc report_round {lines} {
 # second sizes for setup only.
 if {$pass eq "setup"} {
     set step $::env(ECO_STEP)
-    # The router follows the swaps, as in the func pass
+    # Router follows the swaps
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -298,8 +298,7 @@ dict for {iterm net} $rejoin {
 }
 puts "ECO: [dict size $rejoin] pins joined again for the router"
 
-# Only new cells and cells of another outline move. A threshold swap keeps
-# its place and its wires.
+# Only new or reshaped cells move
 set changed {}
 set swapped 0
 foreach inst [$block getInsts] {
@@ -486,14 +485,14 @@ if {!$last_round} {
     exit 0
 }
 
-# Fillers
+# Filler cells
 filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $report_dir/12_check_placement_filled.txt
 save_checkpoint final
 
-# Report
+# Stage report
 set fh [open $report_dir/12_eco.txt w]
 for {set earlier 1} {$earlier <= $round} {incr earlier} {
     set in [open $report_dir/12_eco_round_$earlier.txt]

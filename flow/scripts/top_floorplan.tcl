@@ -163,7 +163,7 @@ foreach term [$block getBTerms] {
 
 check_macros
 
-# Report
+# Floorplan report
 set fh [open $report_dir/2_floorplan.txt w]
 puts $fh [format "die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
 puts $fh [format "channels %.3f um, spine %.3f um, north row %.3f um, south row %.3f um" \

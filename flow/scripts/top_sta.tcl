@@ -23,7 +23,7 @@ if {$mode eq "func"} {
     report_top_clock_tree 12_sta_[string tolower $corner]
 }
 
-# Reports
+# Report files
 set base $report_dir/12_sta.${mode}_[string tolower $corner]
 report_checks -path_delay max -format end -group_path_count 200 > $base.setup_ends.txt
 report_checks -path_delay min -format end -group_path_count 200 > $base.hold_ends.txt

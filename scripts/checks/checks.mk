@@ -5,7 +5,7 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECK_STA := sta -no_splash -threads $(THREADS) -exit
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Inputs
+# Check inputs
 CHECK_SLICE_DB ?= $(BUILD)/swz_slice/final.odb
 CHECK_SLICE_FLOORPLAN_DB ?= $(BUILD)/swz_slice/2_floorplan.odb
 CHECK_TOP_DB ?= $(BUILD)/swz_top/final.odb
@@ -28,7 +28,7 @@ CHECK_BOUNDARY_CORNERS ?= SS FF
 CHECK_BOUNDARY_MODES ?= func shift
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 
-# Targets
+# Target limits
 # The instance counts and the outline are given only roughly, so we hold
 # each level's count and the total within 10%, the aspect within 20% of 2:1
 # and the starting utilization within one point. The counts are the plan's

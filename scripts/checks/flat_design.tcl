@@ -35,7 +35,7 @@ set blocks [optional FLAT_BLOCKS]
 require FLOW_HOME
 puts "flat $design, corner $corner, mode $mode"
 
-# Views
+# Kit views
 if {$corner ni {SS TT FF}} {
     fail "corner $corner is none of SS, TT, FF"
 }
