@@ -56,6 +56,7 @@ proc series {values} {
     return "[join [lmap value $values {format %.3f $value}] {, }] ($count)"
 }
 
+# Routed top database
 foreach name {INTEGRATION_DB INTEGRATION_BUMPS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
@@ -106,6 +107,7 @@ foreach term [$block getBTerms] {
         [format "%.3f x %.3f" [microns [$box getDX]] [microns [$box getDY]]]]
 }
 
+# Pin counts and shapes
 set edge_counts [dict create north 0 south 0 west 0 east 0]
 set shapes {}
 dict for {name pin} $pins {
@@ -136,6 +138,7 @@ lappend groups west AHB {ahb_*}
 lappend groups west interrupt {irq}
 lappend groups west test {scan_*}
 
+# Group members and positions
 set grouped {}
 set group_lines {}
 foreach {edge group patterns} $groups {

@@ -15,6 +15,7 @@ proc sta::set_slew_limit_clk {clock transition path min_max slew} {
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# Clock and limits
 set clock_name [require FLAT_CLOCK]
 set insertion_limit [require INSERTION_LIMIT_PS]
 if {$blocks ne ""} {
@@ -222,6 +223,8 @@ foreach pin [get_pins -hierarchical *] {
         }
     }
 }
+
+# Slew against the limits
 if {$tree_pins == 0} {
     fail "no clock network pins found"
 }
@@ -237,6 +240,7 @@ if {[dict size $clock_slew_limits] == 0} {
     }
 }
 
+# Overall verdict
 puts "measured ([elapsed])"
 foreach problem $problems {
     puts "FAIL: $problem"

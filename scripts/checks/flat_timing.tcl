@@ -65,6 +65,7 @@ proc crossing_failures {side} {
     return [list $total [dict size $worst] [expr {[llength $ends] >= $::crossing_cap}]]
 }
 
+# Worst paths by check
 foreach {side check} {max setup min hold} {
     report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
         -fields {slew cap input_pins} -digits 1 > $base.$check.rpt
@@ -85,6 +86,7 @@ foreach {side check} {max setup min hold} {
         lappend problems [format "%s WNS %.1f ps at %s in %s" $check $worst $corner $mode]
     }
 
+    # Paths across block pins
     if {$crossing_pins ne ""} {
         report_checks -path_delay $side -through $crossing_pins -group_path_count $path_count \
             -endpoint_path_count 1 -fields {slew cap input_pins} -digits 1 > $base.${check}_crossing.rpt
@@ -100,6 +102,8 @@ foreach {side check} {max setup min hold} {
 }
 puts "reports in $base.*.rpt ([elapsed])"
 
+
+# Overall verdict
 foreach problem $problems {
     puts "FAIL: $problem"
 }

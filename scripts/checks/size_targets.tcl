@@ -75,6 +75,7 @@ proc census {block block_master} {
     return $counts
 }
 
+# Limits from make
 set slice_db [require SLICE_DB]
 set slice_floorplan_db [require SLICE_FLOORPLAN_DB]
 set top_db [require TOP_DB]
@@ -95,6 +96,7 @@ set aspect_tolerance [require_number ASPECT_TOLERANCE_PCT]
 set channel_limit [require_number CHANNEL_LIMIT_UM]
 set problems {}
 
+# Level databases
 set slice [open_block $slice_db]
 set top [open_block $top_db]
 set floorplan [open_block $slice_floorplan_db]
