@@ -9,7 +9,6 @@ source $flow_dir/scripts/eco_slew.tcl
 set ::clock_tree_built 1
 read_corner_views
 read_db $build_dir/11_drt.odb
-read_constraints
 apply_rules
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
@@ -17,7 +16,13 @@ set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
 set block [ord::get_db_block]
 
 # Parasitics come from a separate session, because extraction drops the
-# router's patches from the database that it reads.
+# router's patches from the database that it reads. The SDC is read between
+# two reads of them, so that the port budgets take their reference register
+# on the routed clock tree, as signoff does.
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $build_dir/12_eco_before.spef
+}
+read_constraints
 foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $build_dir/12_eco_before.spef
 }

@@ -50,15 +50,24 @@ if {$pass eq "setup" && $::env(ECO_STEP) eq "check"} {
 }
 read_top_corner_views
 read_db $build_dir/$::env(ECO_INPUT).odb
+
+# Parasitics before and after the SDC, as in top_sta.tcl, so that the port
+# budgets take signoff's reference register
+proc read_eco_spef {} {
+    foreach corner [dict keys $::timing_corners] {
+        read_spef -corner $corner $::build_dir/$::spef
+    }
+}
+if {$pass ne "route"} {
+    read_eco_spef
+}
 read_constraints
+if {$pass ne "route"} {
+    read_eco_spef
+}
 apply_rules
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]
-if {$pass ne "route"} {
-    foreach corner [dict keys $timing_corners] {
-        read_spef -corner $corner $build_dir/$spef
-    }
-}
 
 set block [ord::get_db_block]
 

@@ -16,6 +16,13 @@ set scene [lindex [dict keys $timing_corners] 0]
 set ::clock_tree_built 1
 read_top_corner_views
 read_db $build_dir/final.odb
+
+# Parasitics before the SDC, which picks the port budgets' reference register
+# (at_mean_arrival) on the clock arrivals at hand. With the SDC first, run
+# r27's top took a register 32 ps after signoff's and read -15.1 ps at SS on
+# scan_in[28], where signoff reads +17.3 ps. The SPEF is read again after the
+# SDC, which reduced the first copy with its output loads.
+read_spef $build_dir/$design.spef
 read_constraints
 read_spef $build_dir/$design.spef
 
