@@ -223,9 +223,12 @@ run record that answers the finding, and whether the finding is closed.
        15 ps margin, and 15 ps more on paths from input ports, whose
        budgets follow one reference register while the trunk repair moves
        the capture clocks. In r27 the flow's final report and signoff both
-       read +12.3 ps at FF.
-     - signoff slack at FF in both modes, the hold record of r19 and the
-       record of r27.
+       read +12.3 ps at FF. The flow's sessions now read the parasitics
+       before the SDC, so the port budgets take signoff's reference
+       register, and on r27's top the two agree at every corner in func.
+     - signoff slack at FF in both modes, the hold record of r19, the
+       record of r27 and the record of the port budgets' reference
+       register (s14).
    * - F4
      - 293 pins over slew at SS after routing, worst 534 ps.
      - medium

@@ -691,13 +691,12 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-Run r27 (runs/r27_release.rst) rebuilt both levels from an empty build
-folder. The slice passes the sign-off command. The top meets setup and hold
-at every corner in both modes (setup +17.3 ps at SS, hold +12.3 ps at FF)
-and fails only port skew, by 28.7 ps at SS on four port registers. The
-hand-off step of r27 stopped on a script fault that has since been fixed,
-so r27 built no views, and the views above were last built and read back
-in r25. The block is not signed off, and release 1.0 has not been
+Run r28 (runs/r28_release.rst) rebuilt both levels from an empty build
+folder. The slice passes the sign-off command and its release bars. The
+top meets setup and hold at every corner in both modes (setup +17.8 ps at
+SS, hold +13.3 ps at FF) and fails only port skew at SS, by 1.0 ps on
+eight port registers. The hand-off step of r28 built and read back every
+view above. The block is not signed off, and release 1.0 has not been
 declared. The README's table holds the measured results against the
 targets, and each open item stands in ``signoff/pending`` with its figure.
 These open items matter to the chip:
@@ -706,16 +705,15 @@ These open items matter to the chip:
    :header-rows: 1
 
    * - Item
-     - Run r27
+     - Run r28
    * - port skew
-     - 78.7 ps at SS on ``u_fill_return.beat_id[0]``'s register (limit
-       50 ps), 66.0 ps at TT and 58.7 ps at FF. The capture registers of
-       ``axi_rid[0]`` and ``axi_rid[1]`` and the launch registers of two
-       ``axi_araddr`` bits take their clock up to 28.7 ps later than the
-       port budgets allow, which the chip sees as less hold margin at
-       those inputs and less output budget at those outputs.
+     - 51.0 ps at SS on ``l24_data[18]``'s register (limit 50 ps); TT and
+       FF pass. The launch registers of lane 4's L2 data outputs
+       (``l24_data[*]``) take their clock up to 1.0 ps later than the port
+       budgets allow, which the chip sees as that much less output budget
+       at those outputs at SS.
    * - clock trunk below the trunk layers
-     - After the trunk repair, 27 segments (10.4 um) lie below M6 in the
+     - After the trunk repair, 28 segments (22.1 um) lie below M6 in the
        top and 4 (2.7 um) below M5 in the slice. The reserved tracks and the
        padding are clean.
    * - slice timing views against flat timing

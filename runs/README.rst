@@ -283,6 +283,36 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean, at both levels
      - slice 23,039; top 47,886 instances
      - f59b780
+   * - r28
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at 4a7b2c8), with every step of scripts/signoff.sh (runs/r28_release.rst)
+     - GDS, sign-off, own checks, hand-off
+     - slice +6.7; top +17.8 at SS (signoff), +14.9 in the flow's final timing
+     - 0 (signoff)
+     - slice +2.9 ps, top +13.3 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, at both levels
+     - slice 23,039; top 47,966 instances
+     - 4a7b2c8
+   * - s14a
+     - r27's routed top, the ECO again with the parasitics read before the SDC (runs/s14_port_reference.rst)
+     - GDS, flow timing, signoff timing checks
+     - +16.0 at SS (flow and signoff)
+     - 0
+     - +10.7 ps at FF (flow and signoff)
+     - 0
+     - 0 after the ECO
+     - 38,722 logic cells
+     - f59b780 with the fix
+   * - s14c
+     - r28's routed slice, the ECO again with the parasitics read before the SDC (runs/s14_port_reference.rst)
+     - ECO, views
+     - +6.7 (the ECO's own figure)
+     - 0
+     - +3.1 ps at FF (the ECO's own figure)
+     - 0
+     - 0; the final database is r28's
+     - 23,039
+     - 4a7b2c8 with the fix
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -318,4 +348,6 @@ setup miss (s11_r25_top_setup.rst); session s12 put the fixes into the
 flow, started run r26 and finished its top's preview
 (s12_top_rebuild.rst); session s13 held the lanes' X2 stage in the spine
 and gave it a later clock (s13_spine_x2.rst, trials s13b and s13c), and
-built run r27 (r27_release.rst).
+built run r27 (r27_release.rst); session s14 built run r28 (r28_release.rst) and
+made the flow's sessions take signoff's port-budget reference register
+(s14_port_reference.rst, trials s14a and s14c).
