@@ -1,13 +1,13 @@
-# Shared environment
+# Outside drivers and loads, and on-chip variation, for both levels and modes
 
-# Propagated clocks after the tree
+# Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
 # Drivers and loads
-# A timing view leaves its clock pins undriven, because write_timing_model
-# would add the driver's delay to every arc.
+# A timing view is written with timing_view set to 1. Its clock pins then get no
+# driving cell, because write_timing_model would add the driver's delay to every arc.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

@@ -6,13 +6,14 @@ set_clock_uncertainty -setup 30 [get_clocks sclk]
 set_clock_uncertainty -hold 8 [get_clocks sclk]
 
 # Test pins
+# scan_en high shifts every chain, and forces every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] swz_environment.sdc]
 
 # Typical-only macro views
-# The SRAMs have only a typical Liberty view. Their delays are derated 10%
-# both ways and their setup checks 10% more to stand in for the other corners.
+# The way, descriptor and replay queue macros have only a typical Liberty view, so
+# their delays take 10% both ways and their setup checks 10% more at every corner.
 foreach macro {fakeram_256x64 fakeram_32x46 fakeregfile_64x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
@@ -23,8 +24,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival sclk]
 
 # Port budgets
-# Every slice port gets 4.5 ns outside. That is the tester's 4 ns at the
-# top's pins plus about 300 ps for up to 460 um of top wire, rounded up.
+# The tester gives the top's pins 4 ns on each side, and a scan chain crosses at most
+# 460 um of the top between its pin and a slice, about 300 ps. We round that up to
+# 4.5 ns for every slice port, which leaves 5.5 ns inside the slice.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4500 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -13,6 +13,7 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan_mode high bypasses both reset synchronizers, so the reset pins drive the
 # resets directly and are timed like any other input.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en high shifts every chain, and forces every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] swz_environment.sdc]
@@ -21,7 +22,7 @@ source /opt/signoff/sdc.tcl
 set sclk_outside [at_mean_arrival sclk]
 set hclk_outside [at_mean_arrival hclk]
 
-# Scan ports by clock
+# Scan chains 0 to 38 shift on sclk and chain 39 on hclk
 set sclk_scan_in {}
 set sclk_scan_out {}
 for {set bit 0} {$bit < 39} {incr bit} {
@@ -31,7 +32,8 @@ for {set bit 0} {$bit < 39} {incr bit} {
 set hclk_scan_in [get_ports {scan_in[39]}]
 set hclk_scan_out [get_ports {scan_out[39]}]
 
-# sclk ports, 4 ns from the tester
+# The tester gives every pin 4 ns on each side of its clock
+# sclk: requests, L2 lanes, page-table master, reset, test pins and chains 0 to 38
 set sclk_inputs [concat [get_ports {req* l2* axi_*} -filter "direction == input"] [get_ports {srst_n scan_en scan_mode}] $sclk_scan_in]
 set sclk_outputs [concat [get_ports {req* l2* axi_*} -filter "direction == output"] $sclk_scan_out]
 set_input_delay {*}$sclk_outside -max 4000 $sclk_inputs
@@ -39,7 +41,7 @@ set_input_delay {*}$sclk_outside -min 0 $sclk_inputs
 set_output_delay {*}$sclk_outside -max 4000 $sclk_outputs
 set_output_delay {*}$sclk_outside -min 0 $sclk_outputs
 
-# hclk ports
+# hclk: register slave, interrupt, reset and chain 39
 set hclk_inputs [concat [get_ports ahb_* -filter "direction == input"] [get_ports hrst_n] $hclk_scan_in]
 set hclk_outputs [concat [get_ports {ahb_* irq} -filter "direction == output"] $hclk_scan_out]
 set_input_delay {*}$hclk_outside -max 4000 $hclk_inputs
@@ -55,33 +57,30 @@ set bridge_syncs [get_pins -of_objects [get_cells -hierarchical *u_ahb_bridge*sy
 set held_request [get_cells {bridge_address* bridge_write* bridge_wdata*}]
 set held_read_data [get_cells bridge_rdata*]
 
-# Bridge request into sclk
-# The request enters sclk through a two-flop synchronizer. Its wire is
-# bounded to 1 ns, one functional sclk period, and not timed against hclk
-# edges. The first stage has no hold requirement on a foreign clock.
+# The bridge request enters sclk through a two-flop synchronizer. Its wire is
+# bounded to 1 ns, one functional sclk period, and not timed against hclk edges.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+# A synchronizer's first stage has no hold requirement on a foreign clock.
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
-# Synchronized signals into hclk
 # The acknowledge, the sclk reset state and the interrupt level enter hclk
 # through two-flop synchronizers. Their wires are bounded to 1 ns, half a
 # functional hclk period, so the latencies stay at two to three hclk cycles.
-# The first stages have no hold requirement on a foreign clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks sclk] -to $bridge_syncs
+# A synchronizer's first stage has no hold requirement on a foreign clock.
 set_false_path -hold -from [get_clocks sclk] -to $bridge_syncs
 
-# Held request fields
-# Address, direction and write data are loaded at the hclk edge that raises
-# the request and hold until the acknowledge is seen. sclk uses them at least
-# two sclk periods later, after both synchronizer stages, so a 1 ns bound
-# settles them with a cycle to spare and they need no hold check.
+# Address, direction and write data are loaded at the hclk edge that raises the
+# request and hold until the acknowledge is seen. sclk uses them only after the
+# request has passed both synchronizer stages, at least two sclk periods later,
+# so a 1 ns bound settles them with a cycle to spare.
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks sclk]
+# Held data does not change while sclk reads it, so it has no hold requirement.
 set_false_path -hold -from $held_request -to [get_clocks sclk]
 
-# Held read data
 # Read data is loaded at the sclk edge that raises the acknowledge and holds
-# until the next access. hclk loads it at least two hclk periods later, after
-# both synchronizer stages, so a 1 ns bound is ample and it needs no hold
-# check.
+# until the next access. hclk loads it after the acknowledge has passed both
+# synchronizer stages, at least two hclk periods later, so a 1 ns bound is ample.
 set_max_delay 1000 -ignore_clock_latency -from $held_read_data -to [get_clocks hclk]
+# Held data does not change while hclk reads it, so it has no hold requirement.
 set_false_path -hold -from $held_read_data -to [get_clocks hclk]
