@@ -138,3 +138,63 @@ slice. The ECO made the same 11 cell changes as r28's, and its final
 database is byte for byte r28's (``cmp``), so the slice's GDS and views
 stayed up to date. The ECO's own fast setup figure moved from +293.0 ps
 to +295.4 ps, next to signoff's +295.5 ps; every other figure is equal.
+
+Trial s14b, late port registers off their trim buffer
+-----------------------------------------------------
+
+Run r28 missed port skew by 1.0 ps at SS on lane 4's L2 data registers,
+whose clock passes a trim buffer of the clock tree stage
+(runs/r28_release.rst). The top ECO's first round now measures the port
+registers' late clock arrivals at SS and takes out every trim buffer on
+the clock path of a port register more than 40 ps after their mean. The
+buffer's loads join its input net, and the route pass routes those nets
+again (``bypass_late_trims`` in ``top_eco_repairs.tcl``). The second
+round then extracts and repairs timing on the new clock.
+
+The trial ran at 4a7b2c8 with this change and the reference fix, in a
+clone whose build folder is a copy of r28's, pinned to 7 cores at 8
+threads. The ECO's first round took out six trim buffers:
+
+.. code-block:: text
+
+   ECO: trim buffer clock_9_cts_trim_3_124_buffer taken out, 1 loads on clock_9_cts_trim_1_4
+   ECO: trim buffer clock_9_cts_trim_1_4_buffer taken out, 2 loads on clknet_leaf_13_sclk
+   ECO: trim buffer clock_9_cts_trim_1_3_buffer taken out, 1 loads on clknet_leaf_13_sclk
+   ECO: port registers 1977, mean clock arrival at SS 380.6 ps; trim buffers taken out: 6
+
+(the other three were on ``u_miss_arbiter.u_port.main_clock``). Its route
+pass then stopped on FLW-0115, because one trim buffer hung below another
+and its moved pin no longer existed. The list now keeps only the pins of
+cells that remain. The trial went on by hand from that route pass with
+the fixed list, through both rounds, the trunk repair (10 nets spliced,
+no violation) and the final timing. Its stage stamps are not a ``make``
+run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r28
+     - s14b
+   * - Port skew at SS (ps, limit 50)
+     - 51.0 (fail)
+     - 47.0 (pass)
+   * - Setup, func, SS / TT / FF (ps)
+     - +17.8 / +144.1 / +195.8
+     - +16.0 / +139.5 / +202.2
+   * - Hold, func and shift, SS / TT / FF (ps)
+     - +33.6 / +22.3 / +13.3
+     - +33.9 / +21.4 / +13.7
+   * - Setup, shift, SS (ps)
+     - +219.7
+     - +225.4
+   * - Logic cells after the ECO
+     - 38,347
+     - 38,747
+
+The figures are the sign-off command's timing checks (``signoff run
+signoff/swz_top.toml --only timing``, its own folder), in which slack,
+clocks, corners, electrical, parasitics, constrained, exceptions and sdc
+pass. The flow's final timing on s14b reads the same func figures. The
+other sign-off checks (routing, DRC, LVS, IR and the rest) were not run
+on s14b, and no ``make signoff`` has run with the change yet.

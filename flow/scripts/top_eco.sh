@@ -2,7 +2,7 @@
 # Top timing ECO
 set -euo pipefail
 
-rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
+rm -f "$BUILD_DIR"/12_eco_access_nets_*.txt "$BUILD_DIR"/12_eco_clock_far_*.txt "$BUILD_DIR"/12_eco_clock_bypass_*.txt "$BUILD_DIR"/12_eco_*.odb "$BUILD_DIR"/12_eco_*.spef "$BUILD_DIR"/12_eco_cells_*.txt \
     "$BUILD_DIR"/reports/12_eco_round_*.txt "$BUILD_DIR"/reports/12_eco_before_*.clock.txt
 
 # Route pass, run again in a new session after a stop on DRT-1231

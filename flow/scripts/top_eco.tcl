@@ -30,6 +30,11 @@ proc add_input_hold_margin {} {
 # Far clock load driver
 set eco_clock_far_buffer BUFx12f_ASAP7_75t_SL
 
+# Port registers this much after their mean late arrival at SS (ps) lose the
+# trim buffer on their clock path. Signoff's port skew counts from the
+# midpoint of early and late arrival, about 0.7 of this.
+set eco_port_trim_window 40.0
+
 # Pass and inputs
 set pass $::env(ECO_PASS)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "12_eco_before.spef"}]
@@ -181,6 +186,19 @@ if {$pass eq "func"} {
     set fh [open $build_dir/12_eco_clock_far_$round.txt w]
     puts $fh [join $::eco_clock_far_nets "\n"]
     close $fh
+
+    # Late port registers off their trim buffer
+    # The clock tree stage's trim buffers delay a leaf towards the mean on
+    # placement parasitics. In run r28 routing had already made one such leaf
+    # late, and lane 4's L2 data registers behind it missed port skew by
+    # 1.0 ps at SS. The first round takes the buffer out, so that the second
+    # round times the new clock.
+    set bypass_file $build_dir/12_eco_clock_bypass_$round.txt
+    if {$round == 1} {
+        bypass_late_trims $eco_port_trim_window $bypass_file
+    } else {
+        close [open $bypass_file w]
+    }
     # Split buffers keep 2 um more than the halo to leave their pins room.
     # One at 1.1 um from u_slice6 drew an M2 wire into the slice's edge that
     # the router could not clear (run r21).
@@ -298,6 +316,26 @@ foreach net [$block getNets] {
         }
     }
 }
+# Clock pins moved off a trim buffer
+set bypass_file $build_dir/12_eco_clock_bypass_$round.txt
+if {![file exists $bypass_file]} {
+    utl::error FLW 115 "no $bypass_file from the func pass"
+}
+set fh [open $bypass_file]
+foreach line [split [string trim [read $fh]] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name pin
+    set inst [$block findInst $name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 115 "no connected pin $name/$pin from $bypass_file"
+    }
+    dict set rejoin $iterm [$iterm getNet]
+}
+close $fh
+
 dict for {iterm net} $rejoin {
     $iterm disconnect
 }

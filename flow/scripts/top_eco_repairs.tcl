@@ -327,3 +327,109 @@ proc split_far_clock_loads {net buffer_cell reach} {
     puts [format "ECO: %d far buffers of clock net %s moved to %s" [llength $far] [$net getName] $name]
     return [llength $far]
 }
+
+# Clock pins of the port registers, the registers next to a port
+proc port_register_clock_pins {} {
+    set cells {}
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            dict set cells [string range $name 0 [expr {$slash - 1}]] 1
+        }
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![dict exists $cells [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            lappend pins $clock
+        }
+    }
+    return $pins
+}
+
+# Trim buffer on a clock pin's path, through buffers and clock gates
+proc trim_buffer_above {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *_trim_*_buffer [$inst getName]] && [string match BUF* $master]} {
+            return $inst
+        }
+        if {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Port registers late at SS lose the trim buffer on their clock path. Its
+# loads join its input net, and the pins are listed for the route pass.
+proc bypass_late_trims {window path} {
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach iterm [port_register_clock_pins] {
+        set times [clock_arrivals [get_pins "[[$iterm getInst] getName]/CLK"]]
+        if {[dict exists $times slow]} {
+            dict set arrivals $iterm [dict get $times slow]
+        }
+    }
+    if {![dict size $arrivals]} {
+        utl::error FLW 114 "no port register has a clock arrival at SS"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set trims {}
+    dict for {iterm arrival} $arrivals {
+        if {$arrival <= $mean + $window} {
+            continue
+        }
+        set trim [trim_buffer_above $iterm]
+        if {$trim ne ""} {
+            dict set trims [$trim getName] $trim
+        }
+    }
+    set moved {}
+    dict for {name trim} $trims {
+        set input [[$trim findITerm A] getNet]
+        set output [[$trim findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $trim} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $input
+            lappend moved "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+            incr loads
+        }
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $output
+        puts [format "ECO: trim buffer %s taken out, %d loads on %s" $name $loads [$input getName]]
+    }
+    # A trim buffer below another one was moved, then taken out
+    set kept {}
+    foreach entry $moved {
+        if {[$block findInst [lindex $entry 0]] ne "NULL"} {
+            lappend kept $entry
+        }
+    }
+    set fh [open $path w]
+    puts $fh [join $kept "\n"]
+    close $fh
+    puts [format "ECO: port registers %d, mean clock arrival at SS %.1f ps; trim buffers taken out: %d" \
+        [dict size $arrivals] $mean [dict size $trims]]
+    return [dict size $trims]
+}
