@@ -313,6 +313,16 @@ records beside this file give the reports and what followed.
      - 0; the final database is r28's
      - 23,039
      - 4a7b2c8 with the fix
+   * - s14b
+     - r28's routed top, the ECO again with the fix and with late port registers' trim buffers taken out (runs/s14_port_reference.rst), resumed by hand after FLW-0115
+     - final route, trunk repair, flow timing, signoff timing checks
+     - +16.0 at SS (flow and signoff); port skew 47.0 ps
+     - 0
+     - +13.7 ps at FF (flow and signoff)
+     - 0
+     - 0 after the ECO; trunk repair without violation
+     - 38,747 logic cells
+     - 4a7b2c8 with both changes
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -350,4 +360,5 @@ flow, started run r26 and finished its top's preview
 and gave it a later clock (s13_spine_x2.rst, trials s13b and s13c), and
 built run r27 (r27_release.rst); session s14 built run r28 (r28_release.rst) and
 made the flow's sessions take signoff's port-budget reference register
-(s14_port_reference.rst, trials s14a and s14c).
+(s14_port_reference.rst, trials s14a and s14c), and took the trim
+buffer off late port registers' clock paths in the top ECO (trial s14b).
