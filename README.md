@@ -49,7 +49,7 @@ Closed:
 
 Open:
 
-- **Port skew at the top** (runs/r28_release.rst, `signoff/pending`): 51.0 ps at SS against 50 ps. The clock tree stage's feed of late far buffers from higher in their tree took it from 78.7 ps (r27) to 51.0 ps. The eight registers over are lane 4's L2 data registers, whose clock passes a trim buffer that the clock tree stage placed to delay their leaf on placement parasitics, where routing had already made the leaf late.
+- **Port skew at the top** (runs/r28_release.rst, `signoff/pending`): 51.0 ps at SS against 50 ps. The clock tree stage's feed of late far buffers from higher in their tree took it from 78.7 ps (r27) to 51.0 ps. The eight registers over are lane 4's L2 data registers, whose clock passes a trim buffer that the clock tree stage placed to delay their leaf on placement parasitics, where routing had already made the leaf late. The top ECO's first round now takes such trim buffers off late port registers' clock paths (6fe47a9). Trial s14b ran it on r28's routed top, and there the sign-off command's timing checks pass, with port skew at 47.0 ps, setup +16.0 ps at SS and hold +13.7 ps at FF (runs/s14_port_reference.rst). It has not run in a full `make signoff`, which is the next step.
 - **Flow against signoff in shift mode** (runs/s14_port_reference.rst): the flow's shift session reads setup +812 ps and hold +37.0 ps at SS on r27's top, where the sign-off command reads +212.0 ps and +29.6 ps (its worst shift paths are the func ones). The cause was not found.
 - **Rules check** (runs/r19_trunk_rules.rst to runs/s12_top_rebuild.rst): 28 trunk segments below M6 at the top after the ECO and the trunk repair (r27: 27), 4 below M5 in the slice. Both rows stay in `signoff/pending`.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s14) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
@@ -84,7 +84,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of 91641c3 passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 11 minutes on seven cores beside a build); the later commits change records and documents only.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of 2622676 passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 19 minutes on eight cores beside a trial).
 
 ## Layout of the repository
 
