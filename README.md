@@ -84,7 +84,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of 2622676 passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 19 minutes on eight cores beside a trial).
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of b6f505e passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 12 minutes on eight cores); the later commit changes this line only.
 
 ## Layout of the repository
 
