@@ -249,7 +249,7 @@ top-route: top-cts
 	@cat $(TOP_BUILD)/reports/12_eco_hold_*.txt $(TOP_BUILD)/reports/12_eco.txt $(TOP_BUILD)/reports/12_trunk.txt
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
 		bash $(FLOW)/scripts/top_sta.sh -- \
-		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
 		$(FLOW)/scripts/extract.tcl $(FLOW)/config/route.tcl \
 		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(TOP_SDC) $(FLOW)/sdc/swz_top_shift.sdc \
 		$(TOP_TIMING) $(TOP_BUILD)/final.odb

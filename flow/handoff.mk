@@ -62,7 +62,7 @@ handoff-supplies-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-pair-s
 	mkdir -p $(READBACK)
 	$(call handoff_env,$(1)) HANDOFF_MODE=func HANDOFF_VIEW=supplies $(STAGE) supplies \
 		$(READBACK)/$(1)_func_supplies.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
-		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v \
 		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_func_ss_late.lib \
 		$(HANDOFF)/swz_slice/swz_slice_func_ss_early.lib)
@@ -75,7 +75,7 @@ handoff-timing-$(1)-$(2)-$(3): handoff-views-$(1) $(call handoff_top,$(1),handof
 	$(call handoff_env,$(1)) SDC_FILE=$(FLOW)/sdc/$(1)_$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 		$(STAGE) timing_$(2)_$(3) $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib \
 		$(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_timing.tcl -- \
-		$(SESSION) $(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
+		$(SESSION) $(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
 		$(FLOW)/sdc/swz_environment.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
 		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3).lib)
 
@@ -87,7 +87,7 @@ handoff-pair-$(1)-$(2)-$(3): handoff-timing-$(1)-$(2)-$(3) $(call handoff_top,$(
 		$(STAGE) pair_$(2)_$(3) $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_late.lib \
 		bash $(FLOW)/scripts/handoff_pair.sh -- \
 		$(SESSION) $(FLOW)/scripts/handoff_pair.sh $(FLOW)/scripts/handoff_pair_compare.sh \
-		$(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
+		$(FLOW)/scripts/handoff_timing.tcl $(FLOW)/scripts/timing_view.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/sdc/$(1)_$(2).sdc \
 		$(FLOW)/sdc/swz_environment.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
 		$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib \
 		$(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice_$(2)_$(3)_early.lib \
@@ -102,36 +102,37 @@ handoff-reference-$(1)-$(2): handoff-timing-$(1)-$(2)-ss $(call handoff_top,$(1)
 	mkdir -p $(READBACK)
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=full $(STAGE) reference_$(2)_full \
 		$(READBACK)/$(1)_$(2)_full_reference.txt $(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_reference.tcl -- \
-		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl \
+		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
 		$(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
 		$(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=boundary $(STAGE) reference_$(2)_boundary \
 		$(READBACK)/$(1)_$(2)_boundary_reference.txt $(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_reference.tcl -- \
-		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl \
+		$(SESSION) $(FLOW)/scripts/handoff_reference.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
 		$(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
 		$(call handoff_top,$(1),$(slice_ss_pair))
 
 handoff-readback-$(1)-$(2): handoff-reference-$(1)-$(2) handoff-timing-$(1)-$(2)-tt handoff-timing-$(1)-$(2)-ff \
-		handoff-pair-$(1)-$(2)-ss
+		handoff-pair-$(1)-$(2)-ss handoff-timing-$(1)-func-ss
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=netlist $(STAGE) readback_$(2)_netlist \
 		$(READBACK)/$(1)_$(2)_netlist.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
-		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(2)_$(corner).lib) \
+		$(HANDOFF)/$(1)/$(1)_func_ss.lib \
 		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=wrapper $(STAGE) readback_$(2)_wrapper \
 		$(READBACK)/$(1)_$(2)_wrapper.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
-		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_ss.spef \
 		$(READBACK)/$(1)_$(2)_full_reference.txt $(call handoff_top,$(1),$(slice_ss_pair))
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=liberty $(STAGE) readback_$(2)_liberty \
 		$(READBACK)/$(1)_$(2)_liberty.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
-		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2)_ss.lib $(READBACK)/$(1)_$(2)_boundary.sdc \
 		$(READBACK)/$(1)_$(2)_boundary_reference.txt
 	$(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_VIEW=pair $(STAGE) readback_$(2)_pair \
 		$(READBACK)/$(1)_$(2)_pair.txt $(HANDOFF_STA) $(FLOW)/scripts/handoff_readback.tcl -- \
-		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/config/platform.tcl \
+		$(FLOW)/scripts/handoff_readback.tcl $(FLOW)/scripts/handoff_figures.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/platform.tcl \
 		$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(2)_ss_late.lib $(HANDOFF)/$(1)/$(1)_$(2)_ss_early.lib \
 		$(READBACK)/$(1)_$(2)_boundary.sdc $(READBACK)/$(1)_$(2)_boundary_reference.txt
 endef

@@ -30,7 +30,7 @@ expect_rejected() {
 
 readback() {
     DESIGN=swz_slice HANDOFF_DIR=$cases/$1/swz_slice SLICE_DIR=$cases/$1/swz_slice \
-        READBACK_DIR=$cases/$1/readback HANDOFF_MODE=func HANDOFF_VIEW=$2 \
+        READBACK_DIR=$cases/$1/readback HANDOFF_MODE=${3:-func} HANDOFF_VIEW=$2 \
         sta -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/handoff_readback.tcl"
 }
 
@@ -83,6 +83,17 @@ rm "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
 sed '1s/swz_slice_func_ss_late/swz_slice_func_ss_early/' "$handoff/swz_slice/swz_slice_func_ss_late.lib" \
     > "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
 expect_rejected $early readback $early pair
+
+# Shift view without its timing arcs, as run r28's views were for the pins
+# of gated registers
+arcs=shift_view_without_arcs
+prepare $arcs
+file=$cases/$arcs/swz_slice/swz_slice_shift_ss.lib
+rm "$file"
+awk 'skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
+    /^[ \t]*timing[ \t]*\([ \t]*\)[ \t]*[{]/ { skip = 1; depth = gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
+    { print }' "$handoff/swz_slice/swz_slice_shift_ss.lib" > "$file"
+expect_rejected $arcs readback $arcs netlist shift
 
 # Overall verdict
 if [ "$accepted" -gt 0 ]; then

@@ -228,3 +228,16 @@ proc wrapper_parasitics {source target design instance} {
         error "$source has no design line or no name map"
     }
 }
+
+# Pins of a library cell that begin or end a timing arc
+proc pins_with_arcs {lib_cell} {
+    set pins [dict create]
+    foreach arc_set [[get_lib_cells $lib_cell] timing_arc_sets] {
+        foreach port [list [$arc_set from] [$arc_set to]] {
+            if {$port ne "NULL"} {
+                dict set pins [$port bus_name] 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}

@@ -8,6 +8,7 @@ set view $::env(HANDOFF_VIEW)
 set readback $::env(READBACK_DIR)
 source $flow_dir/config/platform.tcl
 source $flow_dir/scripts/handoff_figures.tcl
+source $flow_dir/scripts/shift_clock_gates.tcl
 
 # Ports, from the netlist's declarations
 set fh [open $views/$design.v]
@@ -60,6 +61,7 @@ if {$view eq "netlist"} {
     checked {} read_verilog $views/$design.v
     checked {} link_design $design
     checked {} read_sdc $views/${design}_$mode.sdc
+    time_gated_registers_in_shift
     checked {} read_spef $views/${design}_ss.spef
 
     # The same tool on the same parasitics and constraints, so the figures
@@ -94,6 +96,25 @@ if {$view eq "netlist"} {
             puts $fh "${design}_${mode}_$corner.lib: cell $design with $pins pins, as in the netlist"
         }
     }
+
+    # Arcs in shift
+    # A pin with an arc in the functional view keeps one in shift, where the
+    # clock gates are open. Run r28's shift views had lost 1,360 of the
+    # top's 1,418 such pins, because the gated registers went untimed.
+    if {$mode eq "shift"} {
+        checked {{Warning 1111: cell .* not found in cell}} read_liberty $views/${design}_func_ss.lib
+        set functional [pins_with_arcs ${design}_func_ss/$design]
+        set shift [pins_with_arcs ${design}_shift_ss/$design]
+        set lost [lmap pin $functional {expr {$pin in $shift ? [continue] : $pin}}]
+        if {[llength $lost] > 0} {
+            incr failures
+            puts $fh "FAIL ${design}_shift_ss.lib: [llength $lost] of the [llength $functional] pins with\
+an arc in ${design}_func_ss.lib have none, first [lindex $lost 0]"
+        } else {
+            puts $fh "${design}_shift_ss.lib: every one of the [llength $functional] pins with an arc in\
+${design}_func_ss.lib has an arc"
+        }
+    }
     close $fh
 } elseif {$view eq "wrapper"} {
     checked {} read_verilog $views/$design.v
@@ -104,6 +125,7 @@ if {$view eq "netlist"} {
     # OpenSTA does not accept below the top and says so.
     current_instance u_block
     checked {{Warning 347: .*current_design for other than top cell}} read_sdc $views/${design}_$mode.sdc
+    time_gated_registers_in_shift
     current_instance
 
     # The SPEF goes to the wrapper's level first. Read under the instance, a
@@ -128,6 +150,7 @@ if {$view eq "netlist"} {
     checked {} read_verilog $wrapper
     checked {} link_design ${design}_wrapper
     checked {} read_sdc $readback/${design}_${mode}_boundary.sdc
+    time_gated_registers_in_shift
 
     # write_timing_model fits each output's delay to the load from its last
     # driver, which the comparison allows for with 1 ps

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/scripts/handoff_figures.tcl
+source $flow_dir/scripts/shift_clock_gates.tcl
 
 set views $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
@@ -29,6 +30,7 @@ if {$constraints eq "boundary"} {
     write_boundary_constraints $views/${design}_$mode.sdc $sdc
 }
 checked {} read_sdc $sdc
+time_gated_registers_in_shift
 checked {} read_spef $views/${design}_ss.spef
 
 write_figures [dict merge [boundary_figures] [annotation_figures]] \

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/power.tcl
 source $flow_dir/scripts/handoff_supply.tcl
 source $flow_dir/scripts/timing_view.tcl
+source $flow_dir/scripts/shift_clock_gates.tcl
 
 set out $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
@@ -54,12 +55,15 @@ read_constraints
 # parasitics that it reduced with the SDC's output loads, and
 # write_timing_model would count those loads twice.
 read_spef $out/${design}_$suffix.spef
-
-set library $out/$view_name.lib
-write_timing_model -library_name $view_name -cell_name $design $library
 if {$corner eq "SS" && $arrival eq ""} {
     write_sdc -no_timestamp $out/${design}_$mode.sdc
 }
+
+# Gated registers in shift, after the hand-off SDC is written
+time_gated_registers_in_shift
+
+set library $out/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $design $library
 finish_timing_view $library $corner
 
 # Supply pins

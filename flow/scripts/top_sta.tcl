@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/scripts/top_session.tcl
 source $flow_dir/config/top_cts.tcl
 source $flow_dir/config/top_route.tcl
+source $flow_dir/scripts/shift_clock_gates.tcl
 
 # One corner per session, as signoff times it. With SS and FF loaded
 # together, the port budgets' reference register is chosen for both corners
@@ -24,6 +25,7 @@ read_db $build_dir/final.odb
 # SDC, which reduced the first copy with its output loads.
 read_spef $build_dir/$design.spef
 read_constraints
+time_gated_registers_in_shift
 read_spef $build_dir/$design.spef
 
 if {$mode eq "func"} {
