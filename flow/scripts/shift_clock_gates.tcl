@@ -10,8 +10,7 @@ proc time_gated_registers_in_shift {} {
     if {$port eq ""} {
         return
     }
-    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-    if {$value ni {0 1}} {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "1"} {
         return
     }
     set net [get_nets -quiet scan_en]
@@ -22,7 +21,7 @@ proc time_gated_registers_in_shift {} {
     # Loads through the buffer tree, with their values
     set held [dict create 0 {} 1 {}]
     set gate_pins {}
-    set queue [list [list $net $value]]
+    set queue [list [list $net 1]]
     while {[llength $queue] > 0} {
         lassign [lindex $queue 0] net value
         set queue [lrange $queue 1 end]
