@@ -84,16 +84,26 @@ sed '1s/swz_slice_func_ss_late/swz_slice_func_ss_early/' "$handoff/swz_slice/swz
     > "$cases/$early/swz_slice/swz_slice_func_ss_early.lib"
 expect_rejected $early readback $early pair
 
-# Shift view without its timing arcs, as run r28's views were for the pins
-# of gated registers
+# Shift views without their timing arcs, as run r28's were for the pins of
+# gated registers. All three corners lose them, or the read of the first
+# view that still has them would stop the read-back first.
 arcs=shift_view_without_arcs
 prepare $arcs
-file=$cases/$arcs/swz_slice/swz_slice_shift_ss.lib
-rm "$file"
-awk 'skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
-    /^[ \t]*timing[ \t]*\([ \t]*\)[ \t]*[{]/ { skip = 1; depth = gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
-    { print }' "$handoff/swz_slice/swz_slice_shift_ss.lib" > "$file"
+for corner in ss tt ff; do
+    file=$cases/$arcs/swz_slice/swz_slice_shift_$corner.lib
+    rm "$file"
+    awk 'skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
+        /^[ \t]*timing[ \t]*\([ \t]*\)[ \t]*[{]/ { skip = 1; depth = gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth <= 0) skip = 0; next }
+        { print }' "$handoff/swz_slice/swz_slice_shift_$corner.lib" > "$file"
+done
 expect_rejected $arcs readback $arcs netlist shift
+report=$cases/$arcs/readback/swz_slice_shift_netlist.txt
+if grep -q '^FAIL .* pins with an arc in' "$report" 2> /dev/null; then
+    grep -h '^FAIL .* pins with an arc in' "$report" | sed 's/^/    /'
+else
+    echo "handoff read-back did not reject $arcs on its arcs"
+    accepted=$((accepted + 1))
+fi
 
 # Overall verdict
 if [ "$accepted" -gt 0 ]; then
