@@ -531,12 +531,27 @@ The views are built and never committed. In the table, ``LEVEL`` is
        exceptions, and no ``set_driving_cell``. Each port budget counts from
        the clock pin of one register of the block (``-reference_pin``), the
        one nearest the mean clock arrival, so this SDC applies to the
-       netlist and not to the timing model.
+       netlist and not to the timing model. See the note on shift mode
+       below before timing the netlist in shift.
    * - rules check
      - ``LEVEL_rules_check.txt``
      - The report of ``make slice-rules`` or ``make top-rules``. It is
        taken only if it names this level's database and is not older than
        it.
+
+In shift mode the SDC holds ``scan_en`` at 1 by case analysis on the
+port, and ``scan_en`` drives the test enable of every clock gate. OpenSTA
+then disables the kit gate's unconditional CLK to GCLK arc in favour of
+its falling-only arc under ``ENA + !ENA * SE``, so no rising edge reaches
+the registers behind a gate, and they go untimed without a warning. The
+shift models are written with the case value moved from the port to the
+loads behind ``scan_en``'s buffers (the flops' SE pins and, at the top,
+the slices' ``scan_en`` pins), and with the gates' SE pins left out of
+timing, as ``flow/scripts/shift_clock_gates.tcl`` does. The hand-off SDC
+keeps the case on the port. A chip-level OpenSTA run on the netlist in
+shift mode needs the same step. Without it, the top's worst shift setup
+at SS reads +812.3 ps instead of +219.7 ps (run r28), and the registers
+behind the gates are not checked at all.
 
 The manifest gives each file's size and SHA-256, the commit of the checkout
 that built it (with ``+changes`` when the work tree differs from it), and
@@ -561,8 +576,9 @@ second run with nothing changed took 7 s.
 
 ``make handoff-cases`` makes bad copies of the slice's views (a LEF cut
 short, a SPEF left out, a SPEF without one net, a timing model cut short,
-the SS pair's halves swapped, and its early half replaced by the late one),
-and each must be rejected by the read-back. ``make signoff`` runs it after
+the SS pair's halves swapped, its early half replaced by the late one, and
+shift models without their timing arcs), and each must be rejected by the
+read-back. ``make signoff`` runs it after
 ``make handoff``.
 
 Read-back
@@ -615,6 +631,10 @@ the netlist read-backs both take the slices' SS pair (late half by
    * - TT and FF timing models
      - OpenSTA
      - The level's cell with every port of the netlist.
+     - exact
+   * - SS timing model in shift
+     - OpenSTA
+     - An arc on every pin that has one in the SS model in func.
      - exact
    * - each half of the pair on the corner's own side
      - ``diff``
