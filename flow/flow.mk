@@ -31,7 +31,8 @@ top_env = DESIGN=swz_top BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(FLOW) THREADS=$(TOP_T
 	SDC_FILE=$(FLOW)/sdc/swz_top_func.sdc SLICE_DIR=$(SLICE_BUILD) \
 	BLOCK_LEFS=$(SLICE_BUILD)/swz_slice.lef
 TRUNK_REPAIR := $(FLOW)/scripts/trunk_repair.sh $(FLOW)/scripts/trunk_hold.tcl $(FLOW)/scripts/trunk_route.tcl \
-	$(FLOW)/scripts/trunk_splice.py $(FLOW)/scripts/trunk_final.tcl $(FLOW)/config/trunk_repair.tcl
+	$(FLOW)/scripts/trunk_splice.py $(FLOW)/scripts/trunk_final.tcl $(FLOW)/scripts/trunk_guides.tcl \
+	$(FLOW)/scripts/trunk_neighbours.tcl $(FLOW)/config/trunk_repair.tcl
 SLICE_SDC := $(FLOW)/sdc/swz_slice_func.sdc $(FLOW)/sdc/swz_environment.sdc
 TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 

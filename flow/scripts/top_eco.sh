@@ -55,7 +55,7 @@ for round in 1 2; do
 done
 
 # Trunk repair
-bash "$FLOW_DIR/scripts/trunk_repair.sh" final "$BUILD_DIR/reports/12_trunk.txt"
+bash "$FLOW_DIR/scripts/trunk_repair.sh" final "$BUILD_DIR/reports/12_trunk.txt" 12_eco_routed
 
 # Shift pass figures
 grep -h '^shift' "$BUILD_DIR"/reports/12_eco_round_*.txt > "$BUILD_DIR/reports/12_eco_hold_shift.txt"

@@ -121,6 +121,11 @@ close $fh
 
 # Trunk nets to route again
 set trunk_nets [clock_trunk_nets $block]
+set fh [open $::env(TRUNK_ALL_NETS) w]
+foreach net $trunk_nets {
+    puts $fh [$net getName]
+}
+close $fh
 set trunk_bottom [$tech findLayer [lindex $clock_layers 0]]
 set gcell_grid [$block getGCellGrid]
 set grid_x [$gcell_grid getGridX]
