@@ -243,7 +243,7 @@ top-route: top-cts
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_eco $(TOP_BUILD)/reports/12_eco.txt \
 		bash $(FLOW)/scripts/top_eco.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_eco.sh $(FLOW)/scripts/extract.tcl \
-		$(FLOW)/scripts/top_eco.tcl $(FLOW)/scripts/eco_slew.tcl $(FLOW)/scripts/top_eco_repairs.tcl $(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
+		$(FLOW)/scripts/top_eco.tcl $(FLOW)/scripts/eco_slew.tcl $(FLOW)/scripts/top_eco_repairs.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl \
 		$(TRUNK_REPAIR) \
 		$(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl $(TOP_SDC) $(FLOW)/sdc/swz_top_shift.sdc \
 		$(TOP_TIMING) $(TOP_BUILD)/11_drt.odb

@@ -6,6 +6,7 @@ source $flow_dir/config/top_route.tcl
 source $flow_dir/config/eco.tcl
 source $flow_dir/scripts/eco_slew.tcl
 source $flow_dir/scripts/top_eco_repairs.tcl
+source $flow_dir/scripts/shift_clock_gates.tcl
 
 # The top sizes for setup with a larger margin than the slice, because its
 # ECO routing redoes every net. A lane port register went from +5.1 ps
@@ -67,6 +68,7 @@ if {$pass ne "route"} {
     read_eco_spef
 }
 read_constraints
+time_gated_registers_in_shift
 if {$pass ne "route"} {
     read_eco_spef
 }
