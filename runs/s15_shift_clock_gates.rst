@@ -112,7 +112,8 @@ check:
 Not done
 --------
 
-The top ECO's shift hold pass still reads the SDC as before. Its change
-(the same call after ``read_constraints`` in ``top_eco.tcl``) alters the
-routed top, so it waits for the next full build. The slice's flow times
-func only, and signoff reads its shift slack at +4,934.8 ps.
+The top ECO's passes call the same step since 276bb3d, so that its shift
+hold pass sees the gated registers. That changes the routed top, and it
+has not run in a full build. Run r29 was built before it, and its own
+``12_sta.txt`` still reads shift setup +811.1 ps at SS. The slice's flow
+times func only, and signoff reads its shift slack at +4,934.8 ps.
