@@ -226,9 +226,13 @@ run record that answers the finding, and whether the finding is closed.
        read +12.3 ps at FF. The flow's sessions now read the parasitics
        before the SDC, so the port budgets take signoff's reference
        register, and on r27's top the two agree at every corner in func.
+       In shift the flow's sessions move scan_en's case past its buffer
+       tree, because the kit's clock gate passes no rising edge in OpenSTA
+       with SE held at 1. On r29's top the flow's shift figures then equal
+       signoff's at SS.
      - signoff slack at FF in both modes, the hold record of r19, the
-       record of r27 and the record of the port budgets' reference
-       register (s14).
+       record of r27, the record of the port budgets' reference register
+       (s14) and the record of the gated registers in shift (s15).
    * - F4
      - 293 pins over slew at SS after routing, worst 534 ps.
      - medium

@@ -711,31 +711,31 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-Run r28 (runs/r28_release.rst) rebuilt both levels from an empty build
-folder. The slice passes the sign-off command and its release bars. The
-top meets setup and hold at every corner in both modes (setup +17.8 ps at
-SS, hold +13.3 ps at FF) and fails only port skew at SS, by 1.0 ps on
-eight port registers. The hand-off step of r28 built and read back every
-view above. The block is not signed off, and release 1.0 has not been
-declared. The README's table holds the measured results against the
-targets, and each open item stands in ``signoff/pending`` with its figure.
-These open items matter to the chip:
+Release 1.0 is run r29 (runs/r29_release.rst), which rebuilt both levels
+from an empty build folder at 172a4e0. Both levels pass the sign-off
+command and its release bars. The top meets setup and hold at every
+corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its
+port skew is 47.0 ps at SS. The hand-off of the release was built from
+r29's final databases at 6ff642a, and every view above was read back. The
+block is not signed off, because the rules check fails at both levels. The
+README's table holds the measured results against the targets, and each
+open item stands in ``signoff/pending`` with its figure. These open items
+matter to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run r28
-   * - port skew
-     - 51.0 ps at SS on ``l24_data[18]``'s register (limit 50 ps); TT and
-       FF pass. The launch registers of lane 4's L2 data outputs
-       (``l24_data[*]``) take their clock up to 1.0 ps later than the port
-       budgets allow, which the chip sees as that much less output budget
-       at those outputs at SS.
+     - Run r29
    * - clock trunk below the trunk layers
-     - After the trunk repair, 28 segments (22.1 um) lie below M6 in the
+     - After the trunk repair, 24 segments (17.1 um) lie below M6 in the
        top and 4 (2.7 um) below M5 in the slice. The reserved tracks and the
        padding are clean.
+   * - shift models before 6ff642a
+     - The hand-off that ``make signoff`` built inside r29 (at 172a4e0) has
+       shift models without the arcs of registers behind clock gates (see
+       the note on shift mode above). Use the release's hand-off, whose
+       manifest is runs/r29_release/handoff_manifest.tsv.
    * - slice timing views against flat timing
      - Closed. With the pair, every endpoint across slice pins agrees
        within 6.8 ps at SS and FF. A single view per corner, as the sign-off

@@ -323,6 +323,36 @@ records beside this file give the reports and what followed.
      - 0 after the ECO; trunk repair without violation
      - 38,747 logic cells
      - 4a7b2c8 with both changes
+   * - r29
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at 172a4e0), with every step of scripts/signoff.sh; the top's sign-off and release bars again at 91bab4a on the same databases (runs/r29_release.rst)
+     - GDS, sign-off, own checks, hand-off, release bars
+     - slice +6.7; top +16.0 at SS (signoff and flow); port skew 47.0 ps
+     - 0 (signoff)
+     - slice +2.9 ps, top +13.7 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean, at both levels
+     - slice 23,039; top 48,366 instances
+     - 172a4e0
+   * - s15h
+     - r28's final databases, the hand-off again with scan_en's case moved past its buffer tree in shift (runs/s15_shift_clock_gates.rst)
+     - hand-off and its bad cases
+     - top shift setup +219.7 at SS in the flow's session (signoff +219.7; before the fix +812.3)
+     - 0
+     - top shift hold +33.6 ps at SS (signoff +33.6)
+     - not run
+     - not run
+     - r28's
+     - e846444
+   * - s15t, s15n
+     - r28's routed top and slice, the trunk repair with the neighbours routed again, by hand (s15t) and as the flow's step outside make (s15n) (runs/s15_trunk_neighbours.rst)
+     - trunk repair, rules check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - top 28 -> 4 (s15t) and 8 (s15n) trunk segments; slice 4 -> 2 (s15n)
+     - r28's
+     - 6ff642a with the step
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -361,4 +391,9 @@ and gave it a later clock (s13_spine_x2.rst, trials s13b and s13c), and
 built run r27 (r27_release.rst); session s14 built run r28 (r28_release.rst) and
 made the flow's sessions take signoff's port-budget reference register
 (s14_port_reference.rst, trials s14a and s14c), and took the trim
-buffer off late port registers' clock paths in the top ECO (trial s14b).
+buffer off late port registers' clock paths in the top ECO (trial s14b);
+session s15 built run r29 and release 1.0 (r29_release.rst), found why the
+flow's shift sessions left gated registers untimed and built the hand-off
+again with the fix (s15_shift_clock_gates.rst, trial s15h), and routed the
+trunk repair's signal neighbours again (s15_trunk_neighbours.rst, trials
+s15t and s15n).

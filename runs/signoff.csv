@@ -35,16 +35,16 @@ swz_top,bench_random_read_errors,50
 swz_top,bench_random_translated,5762
 swz_top,bench_stall_e_words_per_32,31
 swz_top,bench_throughput_gbps,512
-swz_top,cell_area_um2,5307.92
+swz_top,cell_area_um2,5336.73
 swz_top,core_area_um2,112175
 swz_top,die_area_um2,114171
 swz_top,excepted_endpoints,924
 swz_top,exceptions,22
-swz_top,hold_slack_ns,0.013317
+swz_top,hold_slack_ns,0.013667
 swz_top,max_delays_ns,1
 swz_top,period_ns,1
-swz_top,power_mw,308.611
-swz_top,setup_slack_ns,0.017788
+swz_top,power_mw,308.622
+swz_top,setup_slack_ns,0.016039
 swz_top,synth_cells,20933
 swz_top,timed_endpoints,27144
-swz_top,wire_length_um,705142
+swz_top,wire_length_um,706551

@@ -2,36 +2,37 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r28 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r29 from its GDS">
 
-The top of run r28 (4a7b2c8) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r29 (172a4e0) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** run r28 (runs/r28_release.rst), `make signoff THREADS=8` from an empty build folder at 4a7b2c8. `swz_slice` is SIGNOFF PASS (28 checks, and 29 under the release bars). **`swz_top` is SIGNOFF FAIL on one item, port skew at SS**: 51.0 ps against 50 ps, on lane 4's L2 data registers behind a trim buffer of the clock tree stage. Port skew passes at TT and FF, and the top meets setup and hold at every corner in both modes (setup +17.8 ps at SS, hold +13.3 ps at FF). Every other step of the run passes, the hand-off included, except the rules check at both levels. **The design is not signed off and release 1.0 has not been declared.** The misses are listed in `signoff/pending`.
+**Status:** run r29 (runs/r29_release.rst), `make signoff THREADS=8` from an empty build folder at 172a4e0, is release 1.0. Both levels pass the sign-off command and its release bars: `swz_slice` with 28 checks (29 under the release bars), and `swz_top` with 30 checks (31 under the release bars) on r29's databases once the stale port-skew row had left `signoff/pending` (91bab4a). The top meets setup and hold at every corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its port skew is 47.0 ps. Our own checks pass, except the rules check. **The design is not signed off, because the rules check fails at both levels**: 24 trunk segments (17.1 um) below M6 at the top and 4 (2.7 um) below M5 in the slice, as listed in `signoff/pending`. The hand-off of release 1.0 was built from r29's final databases at 6ff642a, after this session's fix to the shift models (runs/s15_shift_clock_gates.rst).
 
 ## Targets and results
 
-Figures of run r28 at 4a7b2c8 (runs/r28_release.rst): `signoff run signoff/NAME.toml --record` (runs/excerpts/swz_slice_r28_signoff.txt, runs/excerpts/swz_top_r28_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r28_flow.txt) and our own checks (runs/excerpts/swz_r28_own_checks.txt). The slice's figures equal those of r23 to r27.
+Figures of run r29 at 172a4e0 (runs/r29_release.rst): `signoff run signoff/NAME.toml --record` (runs/excerpts/swz_slice_r29_signoff.txt, and for the top its run again at 91bab4a on r29's databases, runs/excerpts/swz_top_r29_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r29_flow.txt) and our own checks (runs/excerpts/swz_r29_own_checks.txt). The slice's figures equal those of r23 to r28.
 
-| Target | Required | swz_slice (r28) | swz_top (r28) | Check |
+| Target | Required | swz_slice (r29) | swz_top (r29) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29) | **FAIL** on clocks (port skew at SS), 29 other checks pass; release bars fail on clocks only (30 pass) | signoff |
-| Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +295.5 FF | +17.8 ps SS, +144.1 TT, +195.8 FF | signoff slack |
-| Hold WNS, func and shift | 0 or better | +25.5 ps SS, +13.7 TT, +2.9 FF | +33.6 ps SS, +22.3 TT, +13.3 FF | signoff slack |
-| Port-register skew | 50 ps | 12.1 ps at SS | **51.0 ps at SS** (8 of 1,855 port registers over); TT and FF pass | signoff clocks |
-| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes: setup +9.7 ps at SS, hold +3.9 ps at FF; across slice pins setup +27.3 ps at SS and hold +15.7 ps at FF | `make check-flat-timing` |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29) | PASS, 30 checks, on r29's databases at 91bab4a (inside `make signoff` at 172a4e0 it failed only on the stale port-skew row of `signoff/pending`); release bars pass (31) | signoff |
+| Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +295.5 FF | +16.0 ps SS, +139.5 TT, +202.2 FF | signoff slack |
+| Setup WNS, shift | 0 or better | +4,934.8 ps SS | +225.4 ps SS | signoff slack |
+| Hold WNS, func and shift | 0 or better | +25.5 ps SS, +13.7 TT, +2.9 FF | +33.9 ps SS, +21.4 TT, +13.7 FF | signoff slack |
+| Port-register skew | 50 ps | 12.1 ps at SS | 47.0 ps at SS | signoff clocks |
+| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes: setup +9.7 ps at SS, hold +3.9 ps at FF; across slice pins setup +27.5 ps at SS and hold +15.6 ps at FF | `make check-flat-timing` |
 | Slice views against flat timing | within 10 ps | | pass at SS and FF in both modes: all 3,293 endpoints, worst 5.9 ps | `make check-boundary` |
 | Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
 | Slew, capacitance | none over | 0 pins over | 0 pins over | signoff electrical |
-| Clock-pin slew | 60 ps at TT | 28.9 ps | 44.5 ps | signoff clocks |
+| Clock-pin slew | 60 ps at TT | 28.9 ps | 44.0 ps | signoff clocks |
 | Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.6 mV) | 1.78% (12.4 mV) | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | passes at SS, TT and FF in both modes | passes at SS, TT and FF in both modes | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,039, +0.2% | 47,966 (38,462 cells, 9,504 taps), +5.2%; 232,278 in all, +1.0% | `make check-sizes` |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | passes at SS, TT and FF in both modes (172.5 to 211.6 ps at SS) | passes at SS, TT and FF in both modes (340.2 to 451.0 ps at SS) | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,039, +0.2% | 48,366, +6.1%; 232,678 in all, +1.2% | `make check-sizes` |
 | Outline | slice 8,300 um2, top 115,000 um2 | 97.6 x 84.5 um (8,251 um2) | 448.4 x 254.6 um (114,171 um2), channels 11.23 um | signoff goals, `make check-sizes` |
 | Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | fails: 4 trunk segments (2.7 um) below M5; padding 0; tracks 0 | fails: 28 trunk segments (22.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Rules check | zero trunk, padding and reserved-track violations | **fails**: 4 trunk segments (2.7 um) below M5; padding 0; tracks 0 | **fails**: 24 trunk segments (17.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | 9 of 9 | | `make mutant-proofs` |
-| Hand-off views | built and read back | pass | pass; 100 files in the manifest (runs/r28_release/handoff_manifest.tsv) | `make handoff` |
+| Hand-off views | built and read back | pass | pass; 100 files in the manifest (runs/r29_release/handoff_manifest.tsv), built at 6ff642a | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -39,20 +40,20 @@ Throughput (512.0 GB/s all-hit), random lanes, coverage and mutants are judged b
 
 Closed:
 
-- **Top setup and hold** (runs/s13_spine_x2.rst, runs/r27_release.rst, runs/r28_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 and r28 meet setup and hold at every corner in both modes in the sign-off command and in our flat timing at SS and FF.
-- **Flow against signoff** (runs/s14_port_reference.rst): the flow's sessions on routed databases read the SDC before the parasitics, so the port budgets took a reference register 32 ps later than signoff's. They now read the parasitics first. On r27's top the flow's final timing then equals the sign-off command's in func at every corner (setup +17.3 ps at SS, where it read -15.1 ps). The fix came after r28, which still read +14.9 ps against signoff's +17.8 ps.
-- **Top instance count**: 47,966 placed instances in r28, +5.2% from the plan.
-- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair, within 5.9 ps on every endpoint in r28.
-- **The slice** passes the sign-off command in r23 and r25 to r28 with the same figures.
-- **Hand-off** in a full build: r28 built and read back every view of both levels.
+- **Top setup and hold** (runs/s13_spine_x2.rst, runs/r27_release.rst to runs/r29_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29 meet setup and hold at every corner in both modes in the sign-off command and in our flat timing at SS and FF.
+- **Port skew at the top** (runs/s14_port_reference.rst, runs/r29_release.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of port registers more than 40 ps after their mean arrival at SS. In r28 one such buffer had made lane 4's L2 data registers late (51.0 ps). r29 reads 47.0 ps.
+- **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, so the port budgets take signoff's reference register, and r29's final timing equals the sign-off command's in func at every corner. In shift the kit's clock gate passed no rising edge in OpenSTA once scan_en held its SE pin at 1, so the registers behind gates went untimed in the flow's sessions and in the hand-off's shift models. scan_en's case now moves past its buffer tree in those sessions. On r29's top the hand-off's reference then reads +225.4 ps of shift setup and +33.9 ps of hold at SS, as signoff does. r29's own final report was built before the fix and reads +811.1 ps.
+- **Top instance count**: 48,366 placed instances, +6.1% from the plan, in r29.
+- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair, within 5.9 ps on every endpoint in r29.
+- **The slice** passes the sign-off command in r23 and r25 to r29 with the same figures.
+- **Hand-off** of release 1.0: built from r29's final databases at 6ff642a and read back, with an arc on every shift-model pin that has one in func (the run's own hand-off at 172a4e0 had shift models without the gated registers' arcs).
 - **Integration figures**, **top ECO**, **mutant proofs** as before.
 
 Open:
 
-- **Port skew at the top** (runs/r28_release.rst, `signoff/pending`): 51.0 ps at SS against 50 ps. The clock tree stage's feed of late far buffers from higher in their tree took it from 78.7 ps (r27) to 51.0 ps. The eight registers over are lane 4's L2 data registers, whose clock passes a trim buffer that the clock tree stage placed to delay their leaf on placement parasitics, where routing had already made the leaf late. The top ECO's first round now takes such trim buffers off late port registers' clock paths (6fe47a9). Trial s14b ran it on r28's routed top, and there the sign-off command's timing checks pass, with port skew at 47.0 ps, setup +16.0 ps at SS and hold +13.7 ps at FF (runs/s14_port_reference.rst). It has not run in a full `make signoff`, which is the next step.
-- **Flow against signoff in shift mode** (runs/s14_port_reference.rst): the flow's shift session reads setup +812 ps and hold +37.0 ps at SS on r27's top, where the sign-off command reads +212.0 ps and +29.6 ps (its worst shift paths are the func ones). The cause was not found.
-- **Rules check** (runs/r19_trunk_rules.rst to runs/s12_top_rebuild.rst): 28 trunk segments below M6 at the top after the ECO and the trunk repair (r27: 27), 4 below M5 in the slice. Both rows stay in `signoff/pending`.
-- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s14) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **Rules check** (runs/r19_trunk_rules.rst to runs/s15_trunk_neighbours.rst, `signoff/pending`): 24 trunk segments below M6 at the top after the ECO and the trunk repair (r28: 28), 4 below M5 in the slice. A fifth attempt is in the flow since 0a8f406 and has not run in a full build: the trunk repair routes the signal neighbours of a rerouted trunk net again instead of sending the trunk net back, which left 8 segments at the top and 2 in the slice in trial s15n on r28's data.
+- **Flow changes after r29**: the trunk repair above (0a8f406) and the top ECO's shift hold pass on the gated registers (276bb3d) change the routed databases and wait for the next `make signoff`.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s15) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
@@ -84,7 +85,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of b6f505e passed it with an empty HOME (`ci: 11 passed, 0 failed`, about 12 minutes on eight cores); the later commit changes this line only.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of b3f7d5f passed it with an empty HOME (`ci: 11 passed, 0 failed`, 16 minutes on eight cores shared with a sign-off run); the later commits change only records and documents.
 
 ## Layout of the repository
 
