@@ -167,7 +167,7 @@ Hand-off
 --------
 
 The run's own hand-off step (at 172a4e0) built and read back every view.
-This session found that its shift models carry no arcs for the pins of
+Session s15 found that its shift models carry no arcs for the pins of
 registers behind clock gates (runs/s15_shift_clock_gates.rst), which the
 read-back of that commit could not see. The hand-off was therefore built
 again from r29's final databases at 6ff642a, with the fix and its new

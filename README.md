@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r29 (172a4e0) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** run r29 (runs/r29_release.rst), `make signoff THREADS=8` from an empty build folder at 172a4e0, is release 1.0. Both levels pass the sign-off command and its release bars: `swz_slice` with 28 checks (29 under the release bars), and `swz_top` with 30 checks (31 under the release bars) on r29's databases once the stale port-skew row had left `signoff/pending` (91bab4a). The top meets setup and hold at every corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its port skew is 47.0 ps. Our own checks pass, except the rules check. **The design is not signed off, because the rules check fails at both levels**: 24 trunk segments (17.1 um) below M6 at the top and 4 (2.7 um) below M5 in the slice, as listed in `signoff/pending`. The hand-off of release 1.0 was built from r29's final databases at 6ff642a, after this session's fix to the shift models (runs/s15_shift_clock_gates.rst).
+**Status:** run r29 (runs/r29_release.rst), `make signoff THREADS=8` from an empty build folder at 172a4e0, is release 1.0. Both levels pass the sign-off command and its release bars: `swz_slice` with 28 checks (29 under the release bars), and `swz_top` with 30 checks (31 under the release bars) on r29's databases once the stale port-skew row had left `signoff/pending` (91bab4a). The top meets setup and hold at every corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its port skew is 47.0 ps. Our own checks pass, except the rules check. **The design is not signed off, because the rules check fails at both levels**: 24 trunk segments (17.1 um) below M6 at the top and 4 (2.7 um) below M5 in the slice, as listed in `signoff/pending`. The hand-off of release 1.0 was built from r29's final databases at 6ff642a, after the fix to its shift models in session s15 (runs/s15_shift_clock_gates.rst).
 
 ## Targets and results
 
