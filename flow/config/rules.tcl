@@ -2,14 +2,12 @@
 
 # Endpoints allowed unconstrained
 # At the top the slices' scan outputs are tied low until their chains are
-# stitched. With eight miss slots miss_mshr[3] is a constant, so its arbiter
-# register has no path.
+# stitched.
 if {$design eq "swz_slice"} {
     set unconstrained_allowed {}
 } else {
     set unconstrained_allowed {
         {^scan_out\[([0-9]|[12][0-9]|3[01])\]$}
-        {^u_miss_arbiter\.g_hold\[[0-7]\]\.mshr\[3\]_reg/D$}
     }
 }
 

@@ -1,8 +1,11 @@
 // Replay queue: a two-entry flop head stage in front of the 64-entry register file.
 // New entries go straight to the head stage while the register-file part is
-// empty, else to the register file. The register file is read one cycle ahead
-// and its read data register holds the next entry until the head stage has
-// room. The slice keeps the occupancy count, at most 64 entries in all.
+// empty, or beside the read data register's entry when that entry is the only
+// one in the register-file part and the head stage empties; else they go to
+// the register file. The register file is read one cycle ahead and its read
+// data register holds the next entry until the head stage has room. So the
+// head stage holds an entry in every cycle in which the queue holds one. The
+// slice keeps the occupancy count, at most 64 entries in all.
 module swz_replay_queue (
     input clk,
     input rst,
@@ -29,7 +32,8 @@ module swz_replay_queue (
     wire [1:0] head_after = head_count - {1'b0, release_head};
     wire head_room = (head_after != 2'd2);
     wire write_head = write & file_part_empty & head_room;
-    wire write_file = write & ~write_head;
+    wire write_pair = write & read_valid & (file_count == 7'd0) & (head_after == 2'd0);
+    wire write_file = write & ~write_head & ~write_pair;
     wire read_to_head = read_valid & head_room;
     wire incoming_valid = write_head | read_to_head;
     wire [63:0] incoming = read_valid ? read_entry : write_entry;
@@ -48,7 +52,7 @@ module swz_replay_queue (
     // Head stage
     wire shift = release_head & (head_count == 2'd2);
     wire head0_load = shift | (incoming_valid & (head_after == 2'd0));
-    wire head1_load = incoming_valid & (head_after == 2'd1);
+    wire head1_load = (incoming_valid & (head_after == 2'd1)) | write_pair;
     wire head0_clock;
     wire head1_clock;
 
@@ -71,7 +75,7 @@ module swz_replay_queue (
     end
 
     always @(posedge head1_clock) begin
-        head1 <= incoming;
+        head1 <= write_pair ? write_entry : incoming;
     end
 
     // Pointers and counts
@@ -83,7 +87,7 @@ module swz_replay_queue (
             write_pointer <= 6'd0;
             file_count <= 7'd0;
         end else begin
-            head_count <= head_after + {1'b0, incoming_valid};
+            head_count <= head_after + {1'b0, incoming_valid} + {1'b0, write_pair};
             read_valid <= read_file | (read_valid & ~read_to_head);
             read_pointer <= read_pointer + {5'd0, read_file};
             write_pointer <= write_pointer + {5'd0, write_file};

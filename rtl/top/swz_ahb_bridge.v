@@ -30,18 +30,21 @@ module swz_ahb_bridge (
     // it crosses to sclk by a four-phase request and acknowledge. A new
     // request is raised only while the synchronized acknowledge is low, and
     // that is also the only time the crossing flops are loaded. A non-word
-    // access, or any access while the sclk domain shows reset, ends with the
-    // two-cycle ERROR response and raises no request.
+    // access, an access while either domain shows reset, and an access in
+    // its wait states when either domain enters reset end with the two-cycle
+    // ERROR response. The error flop has no reset and is not held by one, so
+    // that every access the bus hands over is answered, in reset as well;
+    // it follows the state register within a cycle of its reset. Outside a
+    // data phase of the bridge, ahb_hreadyout is high, in reset as well.
 
-    localparam [2:0] STATE_IDLE = 3'd0;
-    localparam [2:0] STATE_WAIT = 3'd1;
-    localparam [2:0] STATE_REQUEST = 3'd2;
-    localparam [2:0] STATE_ERROR_FIRST = 3'd3;
-    localparam [2:0] STATE_ERROR_LAST = 3'd4;
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_WAIT = 2'd1;
+    localparam [1:0] STATE_REQUEST = 2'd2;
 
-    reg [2:0] state;
-    reg [2:0] state_next;
+    reg [1:0] state;
+    reg [1:0] state_next;
     reg request;
+    reg error_first;
     reg hreadyout_q;
     reg hresp_q;
     reg [31:0] hrdata_q;
@@ -58,6 +61,10 @@ module swz_ahb_bridge (
     wire sclk_reset_seen;
     wire response_phase;
     wire take;
+    wire refuse;
+    wire abort;
+    wire open_next;
+    wire error_start;
     wire start;
     wire done;
 
@@ -82,8 +89,10 @@ module swz_ahb_bridge (
     );
 
     // Address phase
-    assign response_phase = (state == STATE_IDLE) | (state == STATE_ERROR_LAST);
-    assign take = response_phase & ~port_force & ahb_hsel & ahb_hready & ahb_htrans[1];
+    assign response_phase = (state == STATE_IDLE) & ~error_first;
+    assign take = response_phase & ahb_hsel & ahb_hready & ahb_htrans[1];
+    assign abort = port_force | sclk_reset_seen;
+    assign refuse = abort | (ahb_hsize != 3'b010);
 
     swz_clock_gate u_phase_gate (
         .clk(hclk),
@@ -98,45 +107,37 @@ module swz_ahb_bridge (
     end
 
     // Data phase
-    assign start = (state == STATE_WAIT) & ~sclk_reset_seen & ~ack_seen;
-    assign done = (state == STATE_REQUEST) & ~sclk_reset_seen & ack_seen;
+    assign start = (state == STATE_WAIT) & ~abort & ~ack_seen;
+    assign done = (state == STATE_REQUEST) & ~abort & ack_seen;
+    assign error_start = (take & refuse) | (((state == STATE_WAIT) | (state == STATE_REQUEST)) & abort);
 
     always @(*) begin
         state_next = state;
         case (state)
-            STATE_IDLE, STATE_ERROR_LAST: begin
-                if (take) begin
-                    if ((ahb_hsize != 3'b010) | sclk_reset_seen) begin
-                        state_next = STATE_ERROR_FIRST;
-                    end else begin
-                        state_next = STATE_WAIT;
-                    end
-                end else begin
-                    state_next = STATE_IDLE;
+            STATE_IDLE: begin
+                if (take & ~refuse) begin
+                    state_next = STATE_WAIT;
                 end
             end
             STATE_WAIT: begin
-                if (sclk_reset_seen) begin
-                    state_next = STATE_ERROR_FIRST;
+                if (abort) begin
+                    state_next = STATE_IDLE;
                 end else if (~ack_seen) begin
                     state_next = STATE_REQUEST;
                 end
             end
             STATE_REQUEST: begin
-                if (sclk_reset_seen) begin
-                    state_next = STATE_ERROR_FIRST;
-                end else if (ack_seen) begin
+                if (abort | ack_seen) begin
                     state_next = STATE_IDLE;
                 end
-            end
-            STATE_ERROR_FIRST: begin
-                state_next = STATE_ERROR_LAST;
             end
             default: begin
                 state_next = STATE_IDLE;
             end
         endcase
     end
+
+    assign open_next = ~bridge_clear & ((state_next == STATE_WAIT) | (state_next == STATE_REQUEST));
 
     always @(posedge hclk) begin
         if (bridge_clear) begin
@@ -146,6 +147,10 @@ module swz_ahb_bridge (
             state <= state_next;
             request <= (state_next == STATE_REQUEST);
         end
+    end
+
+    always @(posedge hclk) begin
+        error_first <= error_start;
     end
 
     // Crossing flops, without reset so that an hclk reset cannot change a
@@ -163,15 +168,11 @@ module swz_ahb_bridge (
         cross_wdata <= ahb_hwdata;
     end
 
-    // Response
+    // Response: low ready in wait states and in the first ERROR cycle, and
+    // the ERROR response in both of its cycles
     always @(posedge hclk) begin
-        if (port_force) begin
-            hreadyout_q <= 1'b0;
-            hresp_q <= 1'b0;
-        end else begin
-            hreadyout_q <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR_LAST);
-            hresp_q <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_LAST);
-        end
+        hreadyout_q <= ~open_next & ~error_start;
+        hresp_q <= error_start | error_first;
     end
 
     swz_clock_gate u_read_gate (
