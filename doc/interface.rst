@@ -26,13 +26,16 @@ Clocks and resets
      - 2.0 ns (10 ns in shift mode), asynchronous to ``sclk``
      - the AHB half of the bridge, the interrupt flop
 
+Either clock may run slower than its rated period, in any ratio to the other.
+
 ``srst_n`` resets the ``sclk`` domain and ``hrst_n`` the ``hclk`` domain. Both
 are active low and asynchronous at the pins. Each goes through a two-flop
 synchronizer clocked by its domain, for assertion and for release, so that
 each internal reset edge is a timed flop output. In shift mode
 (``scan_mode`` = 1) the synchronizers are bypassed and the pin drives the
-internal reset directly. Ports and ``irq`` then go quiet from the third edge
-after the pin falls, two edges earlier than in functional mode.
+internal reset directly. Valid and ready outputs and ``irq`` are low at every
+edge from the fifth after the pin falls in functional mode, and from the third
+in shift mode.
 
 The synchronized reset reaches the design in two steps. On assertion the
 first flop after the synchronizer (the port reset) forces every valid and
@@ -43,8 +46,10 @@ The logic behind the ports, the registered reset of the slices included,
 leaves reset first, and the port reset falls only after that. The first cycle
 in which a port can raise ready or valid is therefore one in which everything
 behind it is running, and no port can complete a handshake at an edge at
-which any part of the logic behind it is in reset. Output edges all
-come from flops, which keeps their timing inside the port budgets.
+which any part of the logic behind it is in reset. After ``srst_n`` rises,
+the first edge at which a port can complete a handshake is the eighth
+``sclk`` edge. Output edges all come from flops, which keeps their timing
+inside the port budgets.
 
 Both clocks must run during a reset. The minimum lengths are:
 
@@ -75,7 +80,11 @@ A reset of one domain alone has these effects:
   master. Cache contents are lost because every valid flop is cleared. The
   descriptor SRAMs keep their words and must be rewritten before use. The
   ``hclk`` half of the bridge sees the reset through its synchronizer and
-  answers every AHB access with ERROR until the release has reached it. An AHB
+  answers every AHB access with ERROR until the release has reached it.
+  Every access whose address phase is at least 4 ``sclk`` and 4 ``hclk``
+  cycles after ``srst_n`` falls, until it rises, gets ERROR, and every access
+  whose address phase is 7 ``sclk`` and 4 ``hclk`` cycles or more after it
+  rises gets OKAY. An AHB
   access that is in the handshake when ``srst_n`` falls ends with either OKAY
   or ERROR, and the registers are reset in either case.
 * ``hrst_n`` alone returns the bridge's ``hclk`` half to idle and takes
@@ -695,7 +704,10 @@ follows:
 * An MSHR allocated at S7 in the invalidate cycle is not marked stale.
 * Stalls A and C hold S1 to S5 together without closing bubbles. Stalls B and
   E only stop S1 from accepting. A request held in S1 across a descriptor
-  write reads its descriptor again and sees all of the new one.
+  write reads its descriptor again and sees all of the new one. At the slice
+  ports every request accepted after the edge at which ``cfg_desc_we`` is
+  high sees the new descriptor, and of those accepted at or before it only
+  the last two can.
 * The lowest-numbered free MSHR is allocated, and a slice's waiting MSHRs may
   go out on the miss port in any order.
 
@@ -734,8 +746,17 @@ Where requests meet on one resource the outcome is:
        collide on the shared bus
    * - a fault record when the fault queue is full
      - dropped, the overflow bit set and the dropped count incremented
+   * - a fault record at a full queue in the cycle of a ``FAULT_POP``
+     - dropped
+   * - a ``FAULT_DROP`` clear in the cycle of a drop
+     - that drop is counted after the clear (overflow set, count 1)
+   * - a ``FAULT_POP`` of an empty queue in the cycle a record arrives
+     - the pop does nothing and the record is queued
    * - AHB write and ``srst_n``
      - the write is done intact or not at all
+
+The ``sclk`` cycle in which an AHB write acts cannot be seen at the ports, so
+either order of the three fault queue meetings above can be seen there.
 
 Slice ports
 -----------
@@ -806,6 +827,7 @@ Register map
 
 Registers are 32 bits, on the ``sclk`` side of the bridge, and only word
 accesses are supported. Unlisted addresses read as zero and ignore writes.
+WO registers read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +867,7 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
    * - 0x024
      - ``DESC_A_HI``
      - RW
-     - [13:0] staged word A [45:32]
+     - [13:0] staged word A [45:32], all 14 bits read back as written
    * - 0x028
      - ``DESC_B_LO``
      - RW
@@ -853,7 +875,7 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
    * - 0x02C
      - ``DESC_B_HI``
      - RW
-     - [13:0] staged word B [45:32]
+     - [13:0] staged word B [45:32], all 14 bits read back as written
    * - 0x030
      - ``DESC_COMMIT``
      - WO
@@ -875,7 +897,7 @@ accesses are supported. Unlisted addresses read as zero and ignore writes.
      - ``FAULT_DROP``
      - RW
      - [31] overflow (sticky), [15:0] dropped records (saturating). A write
-       with bit 31 set clears both.
+       with bit 31 set clears both. Other writes are ignored.
 
 The fault queue holds 16 records. ``irq`` is high while ``CTRL[0]`` is set and
 the queue is not empty or the overflow bit is set. The level is formed by an
