@@ -123,9 +123,9 @@ as follows. The RTL must do the same, or the models must change with it.
    only entry moves to S8 in this cycle is not empty for rule 1, and an MSHR
    freed in this cycle is not free for Stall A.
 #. The register file passes one entry a cycle to the head stage. An entry
-   from S7 goes to the head stage only when the register file was empty at
-   the start of the cycle, even if its last entry moves to the head stage in
-   that cycle.
+   from S7 goes to the head stage when the register file is empty once its
+   entry of the cycle has moved, and the head stage has room, so the head
+   stage takes the register file's last entry and the S7 entry in one cycle.
 #. A slice offers its waiting MSHRs on the miss port in any order.
 
 Counterexample

@@ -104,7 +104,10 @@ Hit throughput does not depend on the count.
 
 The queue has a two-entry flop head stage in front of the register file.
 New entries use it while the register-file part is empty, so the queue path
-costs one register and not two. Stalls A and B hold the front of the
+costs one register and not two. An entry also goes beside the read data
+register's entry when that is the last of the register-file part and the
+head stage empties, so the head stage holds an entry in every cycle in which
+the queue does. Stalls A and B hold the front of the
 pipeline so that a miss always finds an MSHR and every request that reaches
 S7 finds a queue entry. Stall E holds S1 while a backlog with no pending
 entry is larger than the empty stages in S1 to S7, so a backlog drains and

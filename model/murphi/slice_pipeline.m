@@ -423,14 +423,9 @@ do
       end;
       undefine file[FILE_DEPTH - 1];
       file_count := file_count - 1;
-      if to_queue then
-        file[file_count] := entry;
-        file_count := file_count + 1;
-        to_queue := false;
-      end;
     end;
 
-    -- S7 write, into the head stage only while the file is empty
+    -- S7 write, into the head stage once the file is empty
     if to_queue then
       if file_count = 0 & head_count < HEAD_DEPTH then
         head[head_count] := entry;
