@@ -38,6 +38,7 @@ TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
 .PHONY: slice-cts slice-route slice-gds slice-abstract-early slice-view-pair timing-view-case trunk-splice-case
+.PHONY: top-constraints
 .PHONY: top-synth top-floorplan top-place top-ir top-sources ci-flow check-floorplan check-floorplan-cases
 .PHONY: top-cts top-route top-gds
 
@@ -164,6 +165,12 @@ trunk-splice-case:
 	else \
 		echo "trunk splice rejected $$case, as it must: $$(head -n 1 $$log)"; \
 	fi
+
+# Top constraint check on the synthesized netlist, with whatever slice views
+# the build holds (the early ones in CI)
+TOP_CONSTRAINTS := openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/top_constraints.tcl
+top-constraints:
+	$(top_env) THREADS=$(THREADS) CHECK_SETUP_REPORT=$(TOP_BUILD)/reports/synth_check_setup.txt $(TOP_CONSTRAINTS)
 
 # CI checks
 ci-flow: slice-gpl check-floorplan check-floorplan-cases
