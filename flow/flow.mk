@@ -38,7 +38,7 @@ TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-abstract
 .PHONY: slice-cts slice-route slice-gds slice-abstract-early slice-view-pair timing-view-case trunk-splice-case
-.PHONY: top-constraints
+.PHONY: top-constraints constraint-check-case
 .PHONY: top-synth top-floorplan top-place top-ir top-sources ci-flow check-floorplan check-floorplan-cases
 .PHONY: top-cts top-route top-gds
 
@@ -171,6 +171,28 @@ trunk-splice-case:
 TOP_CONSTRAINTS := openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/top_constraints.tcl
 top-constraints:
 	$(top_env) THREADS=$(THREADS) CHECK_SETUP_REPORT=$(TOP_BUILD)/reports/synth_check_setup.txt $(TOP_CONSTRAINTS)
+
+# A slice view without the miss_mshr[3] arc leaves the miss arbiter's eight
+# mshr[3] registers unconstrained, and the top's constraint check must name
+# exactly those
+constraint-check-case:
+	@case=$(BUILD)/cases/slice_view_lost_arc; log=$$case.log; report=$$case/check_setup.txt; \
+	mkdir -p $$case; rm -f $$report; \
+	ln -sfn $(abspath $(SLICE_BUILD)/swz_slice.lef) $$case/swz_slice.lef; \
+	tclsh tests/cases/slice_view_lost_arc/remove_arcs.tcl $(SLICE_BUILD)/swz_slice_ss.lib \
+		$$case/swz_slice_ss.lib 'miss_mshr[3]' || exit 1; \
+	if $(top_env) THREADS=$(THREADS) SLICE_DIR=$$case CHECK_SETUP_REPORT=$$report $(TOP_CONSTRAINTS) > $$log 2>&1; then \
+		echo "top constraint check accepted tests/cases/slice_view_lost_arc, see $$log"; exit 1; \
+	fi; \
+	named=0; \
+	for slice in 0 1 2 3 4 5 6 7; do \
+		grep -qsxF "  u_miss_arbiter.g_hold[$$slice].mshr[3]_reg/D" $$report && named=$$((named + 1)); \
+	done; \
+	if ! grep -q "FLW-0003.*(8 items)" $$log || [ $$named -ne 8 ]; then \
+		echo "top constraint check failed on tests/cases/slice_view_lost_arc for another reason, see $$log"; exit 1; \
+	else \
+		echo "top constraint check rejected tests/cases/slice_view_lost_arc, as it must: $$(grep -m1 FLW-0003 $$log)"; \
+	fi
 
 # CI checks
 ci-flow: slice-gpl check-floorplan check-floorplan-cases
