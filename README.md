@@ -85,7 +85,7 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; and the mutant proofs. A clean clone of b3f7d5f passed it with an empty HOME (`ci: 11 passed, 0 failed`, 16 minutes on eight cores shared with a sign-off run); the later commits change only records and documents.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of b3f7d5f passed it with an empty HOME (`ci: 11 passed, 0 failed`, 16 minutes on eight cores shared with a sign-off run); the later commits change only records and documents.
 
 ## Layout of the repository
 
