@@ -35,8 +35,13 @@ foreach inst [$block getInsts] {
 }
 
 # Timing and slew repair
+# Setup is repaired by sizing and threshold swaps only, as in the top's ECO.
+# A buffer needs a tree from the global routes, and on run r30's slice that
+# tree missed two of a net's three loads (RSZ-0074), after a fresh global
+# route as well as from the routed database's guides.
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -max_buffer_percent $max_buffer_percent
 
