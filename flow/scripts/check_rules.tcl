@@ -13,6 +13,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
 }
 set design $::env(DESIGN)
 source $::env(FLOW_DIR)/config/rules.tcl
+source $::env(FLOW_DIR)/scripts/reserved_tracks.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -38,18 +39,6 @@ proc um {value} {
 }
 proc box_text {x0 y0 x1 y1} {
     return "([um $x0] [um $y0]) to ([um $x1] [um $y1]) um"
-}
-
-# Via shapes on one layer
-proc via_boxes {via x y layer} {
-    set boxes {}
-    foreach box [$via getBoxes] {
-        if {[$box getTechLayer] eq $layer} {
-            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-    }
-    return $boxes
 }
 
 set wire_paths [odb::dbWirePathItr]
@@ -302,20 +291,11 @@ set layer [$tech findLayer $reserved_layer]
 if {$layer eq "NULL"} {
     fail "no reserved layer $reserved_layer"
 }
-set grid [$block findTrackGrid $layer]
-if {$grid eq "NULL"} {
-    fail "no track grid on $reserved_layer"
+if {[catch {reserved_track_centres $block $layer $reserved_every $reserved_phase} reserved]} {
+    fail $reserved
 }
 set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-if {[llength $tracks] <= $reserved_phase || $reserved_every < 1} {
-    fail "no reserved tracks on $reserved_layer"
-}
 set width [$layer getWidth]
-set reserved {}
-for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserved_every} {
-    lappend reserved [lindex $tracks $index]
-}
 set die [$block getDieArea]
 
 # Shape against nearby tracks
@@ -348,102 +328,13 @@ track at [um $centre] um, gap [um $gap] um, spacing [um $space] um"
     }
 }
 
-# Routed shapes, pins and fill
+# Every shape on the layer
 set track_shapes 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $wire_paths begin $wire
-        while {[$wire_paths getNextPath $wire_path]} {
-            while {[$wire_paths getNextShape $wire_shape]} {
-                set shape [$wire_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    foreach box [via_boxes $via {*}[$shape getViaXY] $layer] {
-                        check_track_shape "via" [$net getName] {*}$box
-                    }
-                } elseif {[$shape getTechLayer] eq $layer} {
-                    check_track_shape "wire" [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                }
-            }
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                foreach via_box [via_boxes $via {*}[$box getViaXY] $layer] {
-                    check_track_shape "special via" [$net getName] {*}$via_box
-                }
-            } elseif {[$box getTechLayer] eq $layer} {
-                check_track_shape "special wire" [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
+if {[catch {layer_shapes $block $layer} shapes]} {
+    fail $shapes
 }
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] eq $layer} {
-                check_track_shape "pin" [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-}
-foreach fill [$block getFills] {
-    if {[$fill getTechLayer] eq $layer} {
-        set box [$fill getRect]
-        check_track_shape "fill" fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-}
-
-# Instance pins and obstructions
-set master_shapes {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![dict exists $master_shapes $master]} {
-        set boxes {}
-        set geometry {}
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                lappend geometry {*}[$mpin getGeometry]
-            }
-        }
-        lappend geometry {*}[$master getObstructions]
-        foreach box $geometry {
-            if {[$box isVia]} {
-                lappend boxes {*}[via_boxes [$box getTechVia] {*}[$box getViaXY] $layer]
-            } elseif {[$box getTechLayer] eq $layer} {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        dict set master_shapes $master $boxes
-    }
-    set boxes [dict get $master_shapes $master]
-    if {[llength $boxes] == 0} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set master_width [$master getWidth]
-    set master_height [$master getHeight]
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        switch [$inst getOrient] {
-            R0 {set placed [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]}
-            MX {set placed [list [expr {$x + $bx0}] [expr {$y + $master_height - $by1}] [expr {$x + $bx1}] [expr {$y + $master_height - $by0}]]}
-            MY {set placed [list [expr {$x + $master_width - $bx1}] [expr {$y + $by0}] [expr {$x + $master_width - $bx0}] [expr {$y + $by1}]]}
-            R180 {set placed [list [expr {$x + $master_width - $bx1}] [expr {$y + $master_height - $by1}] \
-                      [expr {$x + $master_width - $bx0}] [expr {$y + $master_height - $by0}]]}
-            default {fail "[$inst getName] has orientation [$inst getOrient], which the check does not place"}
-        }
-        check_track_shape "instance shape" [$inst getName] {*}$placed
-    }
+foreach shape $shapes {
+    check_track_shape {*}$shape
 }
 lappend lines "reserved tracks: [llength $reserved] on $reserved_layer, every $reserved_every from index $reserved_phase;\
 $track_shapes shapes on the layer"
