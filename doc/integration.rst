@@ -416,7 +416,8 @@ height is 0.032 um past a multiple of 0.256 um. On M7 the block's supply
 lines take another third of the tracks and its signals the last third, so
 the chip should expect no free M7 track besides the reserved ones. The
 chip may route on the reserved tracks but must not drop vias from them into
-the block.
+the block. The hand-off abstracts leave exactly these tracks open (see
+Hand-off views).
 
 Clock trunks are kept on M6 and M7 in the top and on M5 and M6 in the
 slices. The rules check of run r23 found no wire on a reserved track at
@@ -485,11 +486,21 @@ The views are built and never committed. In the table, ``LEVEL`` is
        are empty.
    * - abstract
      - ``LEVEL.lef``
-     - Every pin, ``VDD`` and ``VSS``, and obstructions over each layer
-       that the block uses (``write_abstract_lef -bloat_occupied_layers``).
-       The slice's supply pins are its M6 lines. The top's database has no
-       supply pins, so its abstract marks its M9 straps as ``VDD`` and
-       ``VSS``, 44 straps each, under the bump columns given in Power.
+     - Every pin, ``VDD`` and ``VSS``, and an obstruction over the block
+       on each layer that it uses (``write_abstract_lef
+       -bloat_occupied_layers``), except on the tracks kept for chip
+       routing (see Routing over the block). Each of those tracks is left
+       open for a minimum-width wire at minimum spacing (0.096 um), and the
+       obstruction on its layer carries a design rule width of 0.032 um, so
+       that a router spaces its wire from the obstruction as from the
+       minimum-width lines under it and not as from one wide shape. The
+       top's abstract opens the M7 tracks across the block and the M6
+       tracks over each slice, and the slice's abstract its M6 tracks. The
+       views stop with an error if any shape of the layout, the slices'
+       own shapes included, lies in an opening. The slice's supply pins are
+       its M6 lines. The top's database has no supply pins, so its abstract
+       marks its M9 straps as ``VDD`` and ``VSS``, 44 straps each, under
+       the bump columns given in Power.
    * - timing
      - ``LEVEL_MODE_CORNER.lib``
      - A timing model (``write_timing_model``) of each mode at each corner,

@@ -18,7 +18,7 @@ endif
 
 handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_RUN)/$(1) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 	SLICE_DIR=$(HANDOFF)/swz_slice HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_DB=$(BUILD)/$(1)/final.odb \
-	READBACK_DIR=$(READBACK)
+	SLICE_DB=$(BUILD)/swz_slice/final.odb READBACK_DIR=$(READBACK)
 handoff_top = $(if $(filter swz_top,$(1)),$(2))
 
 .PHONY: handoff handoff-cases
@@ -38,8 +38,9 @@ define handoff_views
 handoff-views-$(1): $(HANDOFF_FLOW)
 	$(call handoff_env,$(1)) $(STAGE) views $(HANDOFF)/$(1)/$(1)_ff.spef \
 		$(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_views.tcl -- \
-		$(SESSION) $(FLOW)/scripts/handoff_views.tcl $(FLOW)/config/power.tcl $(FLOW)/config/route.tcl \
-		$(BUILD)/$(1)/final.odb
+		$(SESSION) $(FLOW)/scripts/handoff_views.tcl $(FLOW)/scripts/handoff_abstract.tcl \
+		$(FLOW)/scripts/reserved_tracks.tcl $(FLOW)/config/power.tcl $(FLOW)/config/route.tcl \
+		$(BUILD)/$(1)/final.odb $(call handoff_top,$(1),$(BUILD)/swz_slice/final.odb)
 	$(call handoff_env,$(1)) $(STAGE) gds $(HANDOFF)/$(1)/$(1).gds \
 		cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds -- $(BUILD)/$(1)/final.gds
 	$(call handoff_env,$(1)) $(STAGE) rules $(HANDOFF)/$(1)/$(1)_rules_check.txt \

@@ -12,7 +12,7 @@ read_db $::env(HANDOFF_DB)
 add_supply_pins
 
 # Abstract LEF
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+source $flow_dir/scripts/handoff_abstract.tcl
 
 # Verilog netlists
 # Taps and fillers have no signal pin and no timing view, so both netlists
