@@ -586,10 +586,12 @@ second run with nothing changed took 7 s.
    make handoff-cases
 
 ``make handoff-cases`` makes bad copies of the slice's views (a LEF cut
-short, a SPEF left out, a SPEF without one net, a timing model cut short,
-the SS pair's halves swapped, its early half replaced by the late one, and
-shift models without their timing arcs), and each must be rejected by the
-read-back. ``make signoff`` runs it after
+short, a LEF whose M6 obstruction covers the whole outline as
+``write_abstract_lef`` writes it, one whose M6 obstruction comes 2 nm into
+the spacing of a reserved track, one without its M6 obstruction, a SPEF
+left out, a SPEF without one net, a timing model cut short, the SS pair's
+halves swapped, its early half replaced by the late one, and shift models
+without their timing arcs), and each must be rejected by the read-back. ``make signoff`` runs it after
 ``make handoff``.
 
 Read-back
@@ -618,6 +620,14 @@ the netlist read-backs both take the slices' SS pair (late half by
        ``VSS`` and obstructions present, and the GDS with one top cell of
        the LEF's outline. In the top's GDS, eight ``swz_slice`` instances
        and a slice cell equal to the slice's own GDS.
+     - exact
+   * - LEF
+     - OpenROAD, with the level's database
+     - No obstruction or pin closer to a minimum-width wire on a reserved
+       track than the spacing table allows, an obstruction counting at its
+       design rule width, and every shape of the layout on the reserved
+       layers under the abstract's obstructions. At the top the
+       slices' tracks and shapes are taken from the slice's database.
      - exact
    * - netlist, SS SPEF, SDC
      - OpenSTA, the netlist on its own

@@ -58,6 +58,10 @@ handoff-layout-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-views-sw
 		-rd report=$(READBACK)/$(1)_layout.txt -- \
 		$(FLOW)/scripts/handoff_layout.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds \
 		$(HANDOFF)/$(1)/$(1).pg.v $(call handoff_top,$(1),$(HANDOFF)/swz_slice/swz_slice.gds)
+	$(call handoff_env,$(1)) $(STAGE) tracks $(READBACK)/$(1)_tracks.txt \
+		$(HANDOFF_OPENROAD) $(FLOW)/scripts/handoff_tracks.tcl -- \
+		$(FLOW)/scripts/handoff_tracks.tcl $(FLOW)/scripts/reserved_tracks.tcl $(FLOW)/config/rules.tcl \
+		$(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/final.odb $(call handoff_top,$(1),$(BUILD)/swz_slice/final.odb)
 
 handoff-supplies-$(1): handoff-views-$(1) $(call handoff_top,$(1),handoff-pair-swz_slice-func-ss)
 	mkdir -p $(READBACK)
@@ -146,7 +150,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 
 # Bad copies of the slice's views, each of which the read-back must reject
 handoff-cases: handoff-wrapper-case timing-view-case
-	FLOW_DIR=$(FLOW) THREADS=$(THREADS) bash $(FLOW)/scripts/handoff_cases.sh $(HANDOFF) $(HANDOFF_CASES)
+	FLOW_DIR=$(FLOW) THREADS=$(THREADS) HANDOFF_DB=$(BUILD)/swz_slice/final.odb \
+		bash $(FLOW)/scripts/handoff_cases.sh $(HANDOFF) $(HANDOFF_CASES)
 
 # A block SPEF without its port section, which the wrapper read-back's
 # rewrite must reject

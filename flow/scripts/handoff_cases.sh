@@ -43,6 +43,65 @@ head -c $(($(stat -c %s "$handoff/swz_slice/swz_slice.lef") / 2)) "$handoff/swz_
 expect_rejected $lef klayout -b -r "$FLOW_DIR/scripts/handoff_layout.py" -rd design=swz_slice \
     -rd views="$cases/$lef/swz_slice" -rd block= -rd block_views= -rd report="$cases/$lef/readback/layout.txt"
 
+# Reserved M6 tracks in the LEF
+tracks() {
+    DESIGN=swz_slice HANDOFF_DIR=$cases/$1/swz_slice READBACK_DIR=$cases/$1/readback \
+        openroad -no_init -no_splash -threads "$THREADS" -exit "$FLOW_DIR/scripts/handoff_tracks.tcl"
+}
+
+# The case stands only if its copy differs from the good LEF and the
+# read-back names the fault in its own words.
+expect_tracks_rejected() {
+    local name=$1 reason=$2
+    if cmp -s "$handoff/swz_slice/swz_slice.lef" "$cases/$name/swz_slice/swz_slice.lef"; then
+        echo "case $name could not be made, the LEF has no M6 obstruction with a design rule width"
+        accepted=$((accepted + 1))
+        return
+    fi
+    expect_rejected $name tracks $name
+    if ! grep -q -E "^FAIL M6 .*$reason" "$cases/$name.log"; then
+        echo "handoff read-back did not reject $name on the reserved tracks"
+        accepted=$((accepted + 1))
+    fi
+}
+
+# The M6 obstruction over the whole outline, as write_abstract_lef gives it
+closed=lef_reserved_tracks_covered
+prepare $closed
+file=$cases/$closed/swz_slice/swz_slice.lef
+rm "$file"
+read -r width height < <(awk '/^ *SIZE / { print $2, $4; exit }' "$handoff/swz_slice/swz_slice.lef")
+awk -v width="$width" -v height="$height" '
+    m6 && /^ *RECT / { next }
+    { m6 = 0 }
+    /^ *LAYER M6 DESIGNRULEWIDTH / { print "    LAYER M6 ;"; print "     RECT  0 0 " width " " height " ;"; m6 = 1; next }
+    { print }' "$handoff/swz_slice/swz_slice.lef" > "$file"
+expect_tracks_rejected $closed "covers the reserved track"
+
+# One M6 obstruction 2 nm into the spacing of the tracks beside it
+narrow=lef_reserved_spacing_short
+prepare $narrow
+file=$cases/$narrow/swz_slice/swz_slice.lef
+rm "$file"
+awk '
+    m6 && /^ *RECT / && !grown { printf "     RECT  %s %.3f %s %.3f ;\n", $2, $3 - 0.002, $4, $5 + 0.002; grown = 1; next }
+    m6 && !/^ *RECT / { m6 = 0 }
+    /^ *LAYER M6 DESIGNRULEWIDTH / { m6 = 1 }
+    { print }' "$handoff/swz_slice/swz_slice.lef" > "$file"
+expect_tracks_rejected $narrow "leaves 0.030 um to the reserved track"
+
+# M6 obstruction left out, which opens every track and the shapes between
+opened=lef_reserved_layer_open
+prepare $opened
+file=$cases/$opened/swz_slice/swz_slice.lef
+rm "$file"
+awk '
+    m6 && /^ *RECT / { next }
+    { m6 = 0 }
+    /^ *LAYER M6 DESIGNRULEWIDTH / { m6 = 1; next }
+    { print }' "$handoff/swz_slice/swz_slice.lef" > "$file"
+expect_tracks_rejected $opened "is not under the obstructions"
+
 # TT SPEF left out
 spef=spef_left_out
 prepare $spef
