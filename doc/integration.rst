@@ -490,10 +490,11 @@ The views are built and never committed. In the table, ``LEVEL`` is
        on each layer that it uses (``write_abstract_lef
        -bloat_occupied_layers``), except on the tracks kept for chip
        routing (see Routing over the block). Each of those tracks is left
-       open for a minimum-width wire at minimum spacing (0.096 um), and the
-       obstruction on its layer carries a design rule width of 0.032 um, so
-       that a router spaces its wire from the obstruction as from the
-       minimum-width lines under it and not as from one wide shape. The
+       open over 0.096 um, which takes a minimum-width wire on the track at
+       minimum spacing, and the obstruction on its layer carries a design
+       rule width of 0.032 um, so that a router spaces its wire from the
+       obstruction as from the minimum-width lines under it and not as from
+       one wide shape. The
        top's abstract opens the M7 tracks across the block and the M6
        tracks over each slice, and the slice's abstract its M6 tracks. The
        views stop with an error if any shape of the layout, the slices'
@@ -591,8 +592,8 @@ short, a LEF whose M6 obstruction covers the whole outline as
 the spacing of a reserved track, one without its M6 obstruction, a SPEF
 left out, a SPEF without one net, a timing model cut short, the SS pair's
 halves swapped, its early half replaced by the late one, and shift models
-without their timing arcs), and each must be rejected by the read-back. ``make signoff`` runs it after
-``make handoff``.
+without their timing arcs), and each must be rejected by the read-back.
+``make signoff`` runs it after ``make handoff``.
 
 Read-back
 ~~~~~~~~~
