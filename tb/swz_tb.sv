@@ -11,6 +11,18 @@ module swz_tb;
   localparam int SRST_HCLK_CYCLES = 6;
   localparam int HRST_HCLK_CYCLES = 6;
 
+  // The bridge answers ERROR to every address phase up to the sixth hclk edge
+  // after hrst_n rises, and an access in its wait states when hrst_n falls
+  // has ended by the sixth hclk edge after the fall
+  localparam int HRST_REFUSE_EDGES = 6;
+  localparam int HRST_ANSWER_EDGES = 6;
+
+  // At the functional clocks the synchronized sclk reset refuses every
+  // address phase up to the fourth hclk edge after srst_n rises, and the
+  // bridge serves every one from the sixth
+  localparam int SRST_REFUSE_EDGES = 4;
+  localparam int SRST_SERVE_EDGE = 6;
+
   // Two synchronizer stages, the port reset flop and the cycle it forces the
   // outputs low in: from the fifth edge after a reset pin falls no port may
   // complete a transfer and irq is low. On release the two stages and the
@@ -101,8 +113,20 @@ module swz_tb;
   logic [39:0] scan_in;
   logic [39:0] scan_out;
 
-  // The design is the only slave on its AHB segment
-  assign ahb_hready = ahb_hreadyout;
+  // AHB segment. By default the design is its only slave, so hready is the
+  // bridge's hreadyout. With bus_multiplexed set, hready comes from the slave
+  // of the data phase, as in the usual AHB-Lite multiplexor: the bridge after
+  // a cycle that selected it, else a default slave that is always ready.
+  bit bus_multiplexed = 0;
+  logic bridge_selected = 1'b0;
+
+  always @(posedge hclk) begin
+    if (ahb_hready) begin
+      bridge_selected <= ahb_hsel;
+    end
+  end
+
+  assign ahb_hready = (bus_multiplexed && !bridge_selected) ? 1'b1 : ahb_hreadyout;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -631,8 +655,33 @@ module swz_tb;
     reset_step();
   end
 
-  // hclk reset tracking and the interrupt during hrst_n
+  // Outside a data phase of the bridge, ahb_hreadyout is high and ahb_hresp
+  // low at every hclk edge, in either reset too. The check starts once the
+  // first reset has lasted its minimum length, which clears any start state.
+  bit bridge_data_phase = 0;
+  int hclk_edges = 0;
+
+  function automatic string hrst_edge_name();
+    return hrst_n ? $sformatf("hclk edge %0d after hrst_n rose", hrst_high_edges + 1)
+                  : $sformatf("hclk edge %0d after hrst_n fell", hrst_low_edges + 1);
+  endfunction
+
+  // hclk reset tracking, the interrupt during hrst_n and the bridge's response
   always @(posedge hclk) begin
+    if (hclk_edges >= HRST_HCLK_CYCLES && !bridge_data_phase && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b outside a data phase of the bridge at %s",
+                     ahb_hreadyout, ahb_hresp, hrst_edge_name()));
+    end
+    if (ahb_hreadyout) begin
+      bridge_data_phase = 0;
+    end
+    if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
+      bridge_data_phase = 1;
+    end
+    if (hclk_edges < 1000000) begin
+      hclk_edges++;
+    end
+
     if (!hrst_n) begin
       if (hrst_low_edges >= QUIET_AFTER_EDGES && irq) begin
         fail($sformatf("irq high at hclk edge %0d after hrst_n fell", hrst_low_edges + 1));
@@ -670,6 +719,7 @@ module swz_tb;
 
   // AHB-Lite master, word accesses, no pipelining. Its outputs change 100 ps after
   // an hclk edge, because nonblocking assignments in a task are not scheduled as such.
+  // hrst_n does not reset the master, so every access runs on to its response.
   localparam real AHB_DRIVE_DELAY = 0.1;
 
   task automatic ahb_idle();
@@ -688,7 +738,7 @@ module swz_tb;
   bit agent_immediate;
   logic [31:0] agent_rdata;
   bit agent_error;
-  bit agent_aborted;
+  realtime agent_end_time;
 
   task automatic agent_transfer();
     int waits;
@@ -705,7 +755,6 @@ module swz_tb;
     data = agent_data;
     size = agent_size;
     immediate = agent_immediate;
-    agent_aborted = 0;
     agent_error = 0;
     agent_rdata = '0;
 
@@ -728,12 +777,7 @@ module swz_tb;
     waits = 0;
     forever begin
       @(posedge hclk);
-      if (!hrst_n) begin
-        ahb_idle();
-        agent_aborted = 1;
-        return;
-      end
-      if (ahb_hreadyout) begin
+      if (ahb_hready) begin
         break;
       end
       waits++;
@@ -751,11 +795,8 @@ module swz_tb;
     waits = 0;
     forever begin
       @(posedge hclk);
-      if (!hrst_n) begin
-        agent_aborted = 1;
-        return;
-      end
-      if (ahb_hreadyout) begin
+      if (ahb_hready) begin
+        agent_end_time = $realtime;
         agent_error = ahb_hresp;
         agent_rdata = ahb_hrdata;
         if (agent_error != (last_resp && !last_ready)) begin
@@ -767,7 +808,7 @@ module swz_tb;
         fail("AHB ERROR first cycle not followed by its second");
       end
       last_resp = ahb_hresp;
-      last_ready = ahb_hreadyout;
+      last_ready = ahb_hready;
       waits++;
       if (waits > 400) begin
         fail($sformatf("AHB access to %h did not complete in 400 hclk cycles", address));
@@ -785,7 +826,7 @@ module swz_tb;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input bit immediate,
-                              output logic [31:0] rdata, output bit error, output bit aborted);
+                              output logic [31:0] rdata, output bit error);
     agent_write = write;
     agent_address = address;
     agent_data = data;
@@ -795,15 +836,13 @@ module swz_tb;
     wait (!agent_request);
     rdata = agent_rdata;
     error = agent_error;
-    aborted = agent_aborted;
   endtask
 
   task automatic ahb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] rdata;
     bit error;
-    bit aborted;
-    ahb_transfer(1'b1, address, data, 3'b010, 1'b0, rdata, error, aborted);
-    if (error || aborted) begin
+    ahb_transfer(1'b1, address, data, 3'b010, 1'b0, rdata, error);
+    if (error) begin
       fail($sformatf("AHB write of %h to %h gave ERROR", data, address));
     end
     if (address == REG_CTRL) begin
@@ -813,9 +852,8 @@ module swz_tb;
 
   task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
     bit error;
-    bit aborted;
-    ahb_transfer(1'b0, address, '0, 3'b010, 1'b0, data, error, aborted);
-    if (error || aborted) begin
+    ahb_transfer(1'b0, address, '0, 3'b010, 1'b0, data, error);
+    if (error) begin
       fail($sformatf("AHB read of %h gave ERROR", address));
     end
   endtask
@@ -828,14 +866,13 @@ module swz_tb;
     end
   endtask
 
-  // Retries reads of ID until the bridge answers OKAY after an sclk reset
+  // Retries reads of ID until the bridge answers OKAY after a reset
   task automatic ahb_wait_ready(int limit);
     logic [31:0] data;
     bit error;
-    bit aborted;
     for (int i = 0; i < limit; i++) begin
-      ahb_transfer(1'b0, REG_ID, '0, 3'b010, 1'b0, data, error, aborted);
-      if (!error && !aborted) begin
+      ahb_transfer(1'b0, REG_ID, '0, 3'b010, 1'b0, data, error);
+      if (!error) begin
         if (data !== ID_VALUE) begin
           fail($sformatf("ID reads %h", data));
         end
@@ -844,6 +881,21 @@ module swz_tb;
     end
     fail("the AHB bridge still answers ERROR after the reset ended");
   endtask
+
+  // Message words
+  function automatic string access_name(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
 
   // Pipelined word accesses, as an AHB-Lite master may issue them: each address
   // phase is driven during the data phase of the access before it, so it is taken
@@ -870,7 +922,7 @@ module swz_tb;
     waits = 0;
     forever begin
       @(posedge hclk);
-      if (!ahb_hreadyout) begin
+      if (!ahb_hready) begin
         waits++;
         if (waits > 400) begin
           fail("pipelined AHB access did not complete in 400 hclk cycles");
@@ -1507,7 +1559,6 @@ module swz_tb;
   task automatic ahb_during_srst(int start_offset);
     logic [31:0] data;
     bit error;
-    bit aborted;
     real fall_time;
     bit write;
     // A longer reset than the minimum, so that accesses start in several of its cycles
@@ -1519,7 +1570,7 @@ module swz_tb;
         wait_hclk(start_offset);
         while (!srst_n) begin
           write = random32() % 2;
-          ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'hFFFF_F000, 3'b010, 1'b0, data, error, aborted);
+          ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'hFFFF_F000, 3'b010, 1'b0, data, error);
           if (!error && $realtime - fall_time < srst_minimum() + 20.0) begin
             fail("an AHB access during srst_n alone did not get ERROR");
           end
@@ -1528,7 +1579,7 @@ module swz_tb;
     join
 
     // First hclk cycle after the release, then until the bridge answers OKAY
-    ahb_transfer(1'b0, REG_ID, '0, 3'b010, 1'b0, data, error, aborted);
+    ahb_transfer(1'b0, REG_ID, '0, 3'b010, 1'b0, data, error);
     if (!error && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h in the first cycle after srst_n", data));
     end
@@ -1546,7 +1597,6 @@ module swz_tb;
   task automatic srst_before_address(real lead_ns, bit write);
     logic [31:0] data;
     bit error;
-    bit aborted;
     @(posedge hclk);
     fork
       begin
@@ -1556,12 +1606,9 @@ module swz_tb;
       begin
         wait_hclk(7);
         #(AHB_DRIVE_DELAY);
-        ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'hBEEF_0000, 3'b010, 1'b1, data, error, aborted);
+        ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'hBEEF_0000, 3'b010, 1'b1, data, error);
       end
     join
-    if (aborted) begin
-      fail("an AHB access around srst_n alone was abandoned");
-    end
     if (!write && !error && data !== ID_VALUE) begin
       fail($sformatf("ID reads %h with srst_n falling %0.1f ns before the address phase", data, lead_ns));
     end
@@ -1569,10 +1616,37 @@ module swz_tb;
     ahb_expect(REG_PT_BASE_LO, 32'h0);
   endtask
 
+  // An access whose address phase is at hclk edge edge_number after srst_n
+  // rises lead_ns after an hclk edge. A refused write leaves its register at
+  // the reset value.
+  task automatic access_after_srst(real lead_ns, int edge_number, bit write);
+    logic [31:0] data;
+    bit error;
+    @(posedge hclk);
+    #(lead_ns);
+    pulse_srst();
+    if (edge_number > 1) begin
+      wait_hclk(edge_number - 1);
+      #(AHB_DRIVE_DELAY);
+    end
+    ahb_transfer(write, write ? REG_PT_BASE_LO : REG_ID, 32'h5A5A_5000, 3'b010, 1'b1, data, error);
+    if ((edge_number <= SRST_REFUSE_EDGES && !error) || (edge_number >= SRST_SERVE_EDGE && error)) begin
+      fail($sformatf("an AHB %s with its address phase at hclk edge %0d after srst_n rose got %s",
+                     access_name(write), edge_number, response_name(error)));
+    end
+    if (!write && !error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h at hclk edge %0d after srst_n rose", data, edge_number));
+    end
+    ahb_wait_ready(20);
+    ahb_expect(REG_PT_BASE_LO, (write && !error) ? 32'h5A5A_5000 : 32'h0);
+    if (write && !error) begin
+      ahb_write(REG_PT_BASE_LO, 32'h0);
+    end
+  endtask
+
   task automatic test_reset_sclk();
     logic [31:0] data;
     bit error;
-    bit aborted;
     setup_standard();
     traffic_setup_mixed();
     build_pool(512, 256);
@@ -1607,7 +1681,7 @@ module swz_tb;
     for (int offset = 0; offset < 12; offset++) begin
       fork
         begin
-          ahb_transfer(1'b1, REG_PT_BASE_LO, 32'hCAFE_B000, 3'b010, 1'b0, data, error, aborted);
+          ahb_transfer(1'b1, REG_PT_BASE_LO, 32'hCAFE_B000, 3'b010, 1'b0, data, error);
         end
         begin
           @(ahb_address_taken);
@@ -1631,11 +1705,67 @@ module swz_tb;
       srst_before_address(16.0 - 0.5 * step, 1'b0);
     end
 
+    // Address phases at each hclk edge after srst_n rises, with the release
+    // in each quarter of an hclk cycle
+    for (int step = 0; step < 8; step++) begin
+      for (int edge_number = 1; edge_number <= SRST_SERVE_EDGE + 1; edge_number++) begin
+        access_after_srst(0.05 + 0.25 * step, edge_number, edge_number % 2);
+        access_after_srst(0.05 + 0.25 * step, edge_number, !(edge_number % 2));
+      end
+    end
+
     // Traffic with the reset values: page table at zero
     random_traffic(80, 80);
     wait_cycles(300);
     calm_traffic();
     wait_drain(20000);
+  endtask
+
+  // hrst_n at its minimum length with the bus idle. The response check in
+  // the hclk process judges every edge.
+  task automatic hrst_idle_bus(bit select);
+    @(posedge hclk);
+    #(AHB_DRIVE_DELAY);
+    ahb_hsel = select;
+    ahb_htrans = 2'b00;
+    #0.2;
+    pulse_hrst();
+    wait_hclk(HRST_REFUSE_EDGES + 2);
+    ahb_idle();
+  endtask
+
+  // An access whose address phase is at hclk edge edge_number after hrst_n
+  // rises, on the multiplexed bus so that the address phase completes
+  // whatever the bridge drives. Up to HRST_REFUSE_EDGES it must end with
+  // ERROR and write nothing, and from the edge after it is served.
+  task automatic access_after_hrst(int edge_number, bit write, logic [11:0] address,
+                                   logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] data;
+    bit error;
+    ahb_write(address, old_value);
+    bus_multiplexed = 1;
+    @(posedge hclk);
+    #0.3;
+    pulse_hrst();
+    if (edge_number > 1) begin
+      wait_hclk(edge_number - 1);
+      #(AHB_DRIVE_DELAY);
+    end
+    if (hrst_high_edges != edge_number - 1) begin
+      fail($sformatf("bench: address phase at hclk edge %0d after hrst_n rose, not %0d",
+                     hrst_high_edges + 1, edge_number));
+    end
+    ahb_transfer(write, write ? address : REG_ID, new_value, 3'b010, 1'b1, data, error);
+    if (error != (edge_number <= HRST_REFUSE_EDGES)) begin
+      fail($sformatf("an AHB %s with its address phase at hclk edge %0d after hrst_n rose got %s",
+                     access_name(write), edge_number, response_name(error)));
+    end
+    if (!write && !error && data !== ID_VALUE) begin
+      fail($sformatf("ID reads %h at hclk edge %0d after hrst_n rose", data, edge_number));
+    end
+    bus_multiplexed = 0;
+    ahb_wait_ready(20);
+    ahb_expect(address, (write && !error) ? new_value : old_value);
   endtask
 
   task automatic test_reset_hclk();
@@ -1644,7 +1774,10 @@ module swz_tb;
     logic [31:0] new_value;
     logic [11:0] address;
     bit error;
-    bit aborted;
+    bit write_error;
+    realtime fall_time;
+    int open_at_fall;
+    int error_at_fall;
     logic [31:0] fault_vpn;
     setup_standard();
     build_pool(512, 256);
@@ -1662,6 +1795,14 @@ module swz_tb;
       stream_gap_percent[s] = 10;
     end
 
+    // The bus idle through hrst_n, with ahb_hsel low and with it high
+    hrst_idle_bus(1'b0);
+    hrst_idle_bus(1'b1);
+
+    // A write in each hclk cycle of its handshake when hrst_n falls, then a
+    // read in the first cycle after the release
+    open_at_fall = 0;
+    error_at_fall = 0;
     for (int offset = 0; offset < 14; offset++) begin
       for (int which = 0; which < 2; which++) begin
         address = which ? REG_DESC_A_LO : REG_PT_BASE_LO;
@@ -1670,30 +1811,51 @@ module swz_tb;
         ahb_write(address, old_value);
         fork
           begin
-            ahb_transfer(1'b1, address, new_value, 3'b010, 1'b0, data, error, aborted);
+            ahb_transfer(1'b1, address, new_value, 3'b010, 1'b0, data, write_error);
           end
           begin
             @(ahb_address_taken);
             wait_hclk(offset);
             #0.3;
+            fall_time = $realtime;
             pulse_hrst();
           end
         join
-        if (!aborted && error) begin
-          fail("a write during hrst_n got ERROR");
+        if (agent_end_time > fall_time) begin
+          open_at_fall++;
+          error_at_fall += write_error;
+          if (agent_end_time > fall_time + HRST_ANSWER_EDGES * HCLK_PERIOD) begin
+            fail($sformatf("a write open when hrst_n fell ended %0.1f ns after the fall", agent_end_time - fall_time));
+          end
         end
 
-        // First cycle after the release
-        ahb_transfer(1'b0, address, '0, 3'b010, 1'b1, data, error, aborted);
-        if (error || aborted) begin
-          fail("the first AHB access after hrst_n failed");
+        ahb_transfer(1'b0, address, '0, 3'b010, 1'b1, data, error);
+        if (!error) begin
+          fail("an AHB read in the first cycle after hrst_n got OKAY");
         end
-        if (data !== old_value && data !== new_value) begin
-          fail($sformatf("register %h reads %h after hrst_n, neither %h nor %h", address, data, old_value, new_value));
+        ahb_wait_ready(20);
+        ahb_read(address, data);
+        if (write_error ? (data !== old_value && data !== new_value) : (data !== new_value)) begin
+          fail($sformatf("register %h reads %h after hrst_n and a write of %h with %s", address, data, new_value,
+                         response_name(write_error)));
         end
         expect_irq(1'b1);
       end
     end
+    if (error_at_fall == 0 || error_at_fall == open_at_fall) begin
+      fail($sformatf("bench: %0d of %0d writes open when hrst_n fell got ERROR", error_at_fall, open_at_fall));
+    end
+
+    // Address phases at each hclk edge after the release, on the multiplexed
+    // bus, the first of them the write of CTRL that a bus tied to the
+    // bridge's hreadyout would have held back
+    access_after_hrst(1, 1'b1, REG_CTRL, 32'h0, 32'h1);
+    ahb_write(REG_CTRL, 32'h1);
+    for (int edge_number = 1; edge_number <= HRST_REFUSE_EDGES + 2; edge_number++) begin
+      access_after_hrst(edge_number, 1'b1, REG_DESC_A_LO, random32(), random32());
+      access_after_hrst(edge_number, 1'b0, REG_DESC_A_LO, random32(), '0);
+    end
+    expect_irq(1'b1);
 
     ahb_expect(REG_CTRL, 32'h1);
     set_pt_base(PT_BASE);
@@ -1703,8 +1865,9 @@ module swz_tb;
 
   task automatic test_reset_both();
     logic [31:0] data;
+    logic [31:0] staged;
     bit error;
-    bit aborted;
+    string reset_name;
     setup_standard();
     traffic_setup_mixed();
     range_error_percent = 5;
@@ -1715,33 +1878,48 @@ module swz_tb;
       for (int i = 0; i < 20; i++) begin
         map_page(32'h0002_0000 + random_below(200), random_below(4) != 0, random32(), random_below(8) == 0);
       end
+      staged = random32();
       fork
         wait_cycles(200 + random_below(200));
         begin
-          ahb_write(REG_DESC_B_LO, random32());
+          ahb_write(REG_DESC_B_LO, staged);
           ahb_write(REG_CTRL, 32'h1);
         end
       join
       @(negedge sclk);
       #0.1;
       case (kind)
-        0: pulse_srst();
-        1: pulse_hrst();
-        default: pulse_both();
+        0: begin
+          reset_name = "srst_n";
+          pulse_srst();
+        end
+        1: begin
+          reset_name = "hrst_n";
+          pulse_hrst();
+        end
+        default: begin
+          reset_name = "both resets";
+          pulse_both();
+        end
       endcase
+
+      // First cycle after the release, while the port reset or the
+      // synchronized sclk reset still refuses
+      ahb_transfer(1'b1, REG_DESC_B_LO, ~staged, 3'b010, 1'b1, data, error);
+      if (!error) begin
+        fail($sformatf("an AHB write in the first cycle after %s got OKAY", reset_name));
+      end
       if (kind != 1) begin
         after_srst_checks();
         set_pt_base(PT_BASE);
         ahb_write(REG_CTRL, 32'h1);
       end else begin
-        ahb_transfer(1'b0, REG_ID, '0, 3'b010, 1'b1, data, error, aborted);
-        if (error || aborted || data !== ID_VALUE) begin
-          fail("the first AHB access after hrst_n failed");
-        end
+        ahb_wait_ready(20);
         calm_traffic();
         wait_drain(20000);
         ahb_expect(REG_CTRL, 32'h1);
         ahb_expect(REG_PT_BASE_LO, {PT_BASE[31:12], 12'h000});
+        ahb_expect(REG_DESC_B_LO, error ? staged : ~staged);
       end
       check_fault_queue();
     end
@@ -1750,7 +1928,7 @@ module swz_tb;
     for (int offset = 0; offset < 12; offset++) begin
       fork
         begin
-          ahb_transfer(1'b1, REG_DESC_B_LO, 32'h1357_9BDF, 3'b010, 1'b0, data, error, aborted);
+          ahb_transfer(1'b1, REG_DESC_B_LO, 32'h1357_9BDF, 3'b010, 1'b0, data, error);
         end
         begin
           @(ahb_address_taken);
@@ -1803,14 +1981,13 @@ module swz_tb;
     hrst_n = 1'b0;
     for (int edge_index = 0; edge_index < HRST_HCLK_CYCLES; edge_index++) begin
       @(posedge hclk);
-      if (edge_index >= SHIFT_QUIET_AFTER_EDGES && (ahb_hreadyout || irq)) begin
-        fail($sformatf("hreadyout %b irq %b at hclk edge %0d after hrst_n fell in shift mode",
-                       ahb_hreadyout, irq, edge_index + 1));
+      if (edge_index >= SHIFT_QUIET_AFTER_EDGES && irq) begin
+        fail($sformatf("irq high at hclk edge %0d after hrst_n fell in shift mode", edge_index + 1));
       end
     end
     #0.3;
     hrst_n = 1'b1;
-    ahb_expect(REG_ID, ID_VALUE);
+    ahb_wait_ready(20);
     expect_irq(1'b1);
 
     // srst_n alone
@@ -2851,7 +3028,6 @@ module swz_tb;
     int unsigned seed;
     logic [31:0] data;
     bit error;
-    bit aborted;
     descriptor_t d;
     int unsigned index;
     longint unsigned end_cycle;
@@ -2878,11 +3054,11 @@ module swz_tb;
         1: invalidate_all();
         2: map_page(32'h0002_0000 + random_below(400), random_below(4) != 0, random32(), random_below(10) == 0);
         3: begin
-          ahb_transfer(1'b1, REG_PT_BASE_LO, 32'h0, 3'b000, 1'b0, data, error, aborted);
+          ahb_transfer(1'b1, REG_PT_BASE_LO, 32'h0, 3'b000, 1'b0, data, error);
           if (!error) begin
             fail("a byte write did not get ERROR");
           end
-          ahb_transfer(1'b0, REG_ID, 32'h0, 3'b001, 1'b0, data, error, aborted);
+          ahb_transfer(1'b0, REG_ID, 32'h0, 3'b001, 1'b0, data, error);
           if (!error) begin
             fail("a halfword read did not get ERROR");
           end
