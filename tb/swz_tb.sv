@@ -17,6 +17,10 @@ module swz_tb;
   localparam int HRST_REFUSE_EDGES = 6;
   localparam int HRST_ANSWER_EDGES = 6;
 
+  // The port reset is set from the third hclk edge after hrst_n falls, so an
+  // address phase from the fourth edge is refused and raises no request
+  localparam int HRST_FORCE_EDGES = 3;
+
   // At the functional clocks the synchronized sclk reset refuses every
   // address phase up to the fourth hclk edge after srst_n rises, and the
   // bridge serves every one from the sixth
@@ -1768,6 +1772,41 @@ module swz_tb;
     ahb_expect(address, (write && !error) ? new_value : old_value);
   endtask
 
+  // An access whose address phase is at hclk edge edge_number after hrst_n
+  // falls. It ends with ERROR. Taken before the port reset is set, a write
+  // may still reach the sclk half, and after that it writes nothing.
+  task automatic access_during_hrst(int edge_number, bit write);
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit error;
+    old_value = random32();
+    new_value = ~old_value;
+    ahb_write(REG_DESC_A_LO, old_value);
+    @(posedge hclk);
+    #0.3;
+    fork
+      pulse_hrst();
+      begin
+        if (edge_number > 1) begin
+          wait_hclk(edge_number - 1);
+          #(AHB_DRIVE_DELAY);
+        end
+        ahb_transfer(write, write ? REG_DESC_A_LO : REG_ID, new_value, 3'b010, 1'b1, data, error);
+      end
+    join
+    if (!error) begin
+      fail($sformatf("an AHB %s with its address phase at hclk edge %0d after hrst_n fell got OKAY",
+                     access_name(write), edge_number));
+    end
+    ahb_wait_ready(20);
+    ahb_read(REG_DESC_A_LO, data);
+    if (data !== old_value && (data !== new_value || !write || edge_number > HRST_FORCE_EDGES)) begin
+      fail($sformatf("register %h reads %h after an AHB %s at hclk edge %0d after hrst_n fell",
+                     REG_DESC_A_LO, data, access_name(write), edge_number));
+    end
+  endtask
+
   task automatic test_reset_hclk();
     logic [31:0] data;
     logic [31:0] old_value;
@@ -1844,6 +1883,12 @@ module swz_tb;
     end
     if (error_at_fall == 0 || error_at_fall == open_at_fall) begin
       fail($sformatf("bench: %0d of %0d writes open when hrst_n fell got ERROR", error_at_fall, open_at_fall));
+    end
+
+    // Address phases at each hclk edge of hrst_n
+    for (int edge_number = 1; edge_number <= HRST_HCLK_CYCLES; edge_number++) begin
+      access_during_hrst(edge_number, 1'b1);
+      access_during_hrst(edge_number, 1'b0);
     end
 
     // Address phases at each hclk edge after the release, on the multiplexed
