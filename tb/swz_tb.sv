@@ -12,10 +12,12 @@ module swz_tb;
   localparam int HRST_HCLK_CYCLES = 6;
 
   // The bridge answers ERROR to every address phase up to the sixth hclk edge
-  // after hrst_n rises, and an access in its wait states when hrst_n falls
-  // has ended by the sixth hclk edge after the fall
+  // after hrst_n rises. An access in its wait states when hrst_n falls ends
+  // with OKAY by the fourth hclk edge after the fall, or with an ERROR that
+  // ends at the sixth.
   localparam int HRST_REFUSE_EDGES = 6;
-  localparam int HRST_ANSWER_EDGES = 6;
+  localparam int HRST_OKAY_EDGES = 4;
+  localparam int HRST_ERROR_EDGE = 6;
 
   // The port reset is set from the third hclk edge after hrst_n falls, so an
   // address phase from the fourth edge is refused and raises no request
@@ -1814,7 +1816,8 @@ module swz_tb;
     logic [11:0] address;
     bit error;
     bit write_error;
-    realtime fall_time;
+    realtime fall_edge_time;
+    int end_edge;
     int open_at_fall;
     int error_at_fall;
     logic [31:0] fault_vpn;
@@ -1855,16 +1858,18 @@ module swz_tb;
           begin
             @(ahb_address_taken);
             wait_hclk(offset);
+            fall_edge_time = $realtime;
             #0.3;
-            fall_time = $realtime;
             pulse_hrst();
           end
         join
-        if (agent_end_time > fall_time) begin
+        end_edge = $rtoi((agent_end_time - fall_edge_time) / HCLK_PERIOD + 0.5);
+        if (end_edge > 0) begin
           open_at_fall++;
           error_at_fall += write_error;
-          if (agent_end_time > fall_time + HRST_ANSWER_EDGES * HCLK_PERIOD) begin
-            fail($sformatf("a write open when hrst_n fell ended %0.1f ns after the fall", agent_end_time - fall_time));
+          if (write_error ? (end_edge != HRST_ERROR_EDGE) : (end_edge > HRST_OKAY_EDGES)) begin
+            fail($sformatf("a write open when hrst_n fell ended with %s at hclk edge %0d after the fall",
+                           response_name(write_error), end_edge));
           end
         end
 
