@@ -289,8 +289,12 @@ the ports leaves reset first and the ports a cycle after it, so no port
 completes a handshake while anything behind it is in reset. ``srst_n`` is
 also the ARESETn of the AXI master, so a reset of the ``sclk`` domain
 leaves no page-table read in flight, and the interconnect on that port must
-be reset with it. While the ``sclk`` domain is in reset the bridge answers
-every AHB access with ERROR. What a reset of one domain alone does to the
+be reset with it. The bridge ends with ERROR every AHB access that starts
+while either domain is in reset or before the release has reached the
+bridge, which for ``hrst_n`` takes until the sixth ``hclk`` edge after it
+rises. It never holds the bus, because ``ahb_hreadyout`` is high outside
+the data phase of an access to the bridge, in reset as well. What a reset
+of one domain alone does to the
 other, cycle by cycle, is stated in the interface specification, section
 Clocks and resets.
 

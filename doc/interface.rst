@@ -75,20 +75,29 @@ A reset of one domain alone has these effects:
   master. Cache contents are lost because every valid flop is cleared. The
   descriptor SRAMs keep their words and must be rewritten before use. The
   ``hclk`` half of the bridge sees the reset through its synchronizer and
-  answers every AHB access with ERROR until the release has reached it. An AHB
-  access that is in the handshake when ``srst_n`` falls ends with either OKAY
-  or ERROR, and the registers are reset in either case.
+  answers every address phase with ERROR until the release has reached it.
+  At the functional clocks an address phase at any of the first four
+  ``hclk`` edges after ``srst_n`` rises gets ERROR, and one from the sixth
+  edge on is served. An AHB access that is in the handshake when ``srst_n``
+  falls ends with either OKAY or ERROR, and the registers are reset in
+  either case.
 * ``hrst_n`` alone returns the bridge's ``hclk`` half to idle and takes
-  ``irq`` low. The bridge holds ``ahb_hreadyout`` low while it is in reset
-  and for three ``hclk`` cycles after, so an access in those cycles waits
-  where ``ahb_hready`` follows ``ahb_hreadyout``. On a bus whose ``hready``
-  comes from another slave, the master must leave the bridge idle for eight
-  ``hclk`` cycles after ``hrst_n`` rises. An AHB access in the data phase is
-  abandoned. A register write that has already been seen by the ``sclk`` half
-  completes intact, because the address, data and direction flops of the
-  bridge have no reset and change only when a new access is loaded. After
-  the release the bridge waits for the ``sclk`` acknowledge to be low before
-  it raises a new request.
+  ``irq`` low. Outside the data phase of an access to the bridge,
+  ``ahb_hreadyout`` is high and ``ahb_hresp`` low at every ``hclk`` edge,
+  through the reset as well, so IDLE transfers get a zero-wait OKAY and the
+  bus is never held. After power-up this holds once the first reset has
+  lasted its minimum length. An access whose address phase comes while
+  ``hrst_n`` is low or at one of the first six ``hclk`` edges after it
+  rises ends with ERROR, so the first access served is one whose address
+  phase is at the seventh edge or later. From the fourth edge after the
+  fall, such an access raises no request. An access in its wait states when
+  ``hrst_n`` falls ends with OKAY by the fourth ``hclk`` edge after the
+  fall, or else with the two-cycle ERROR at the fifth and sixth. A register
+  write that has already been seen by the ``sclk`` half completes intact
+  even when its access ends with ERROR, because the address, data and
+  direction flops of the bridge have no reset and change only when a new
+  access is loaded. After the release the bridge waits for the ``sclk``
+  acknowledge to be low before it raises a new request.
 
 Ports of swz_top
 ----------------
@@ -734,8 +743,9 @@ Where requests meet on one resource the outcome is:
        collide on the shared bus
    * - a fault record when the fault queue is full
      - dropped, the overflow bit set and the dropped count incremented
-   * - AHB write and ``srst_n``
-     - the write is done intact or not at all
+   * - AHB write and ``srst_n`` or ``hrst_n``
+     - the write is done intact or not at all, and ends with OKAY only when
+       done
 
 Slice ports
 -----------
@@ -904,8 +914,10 @@ one is low. An access takes about ten ``hclk`` cycles.
 
 The bridge answers with the two-cycle ERROR response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high) when the access is not a word access,
-or when the ``sclk`` reset state, brought to ``hclk`` by a two-flop
-synchronizer, shows reset. In that case it raises no request.
+or when the ``hclk`` port reset or the ``sclk`` reset state, brought to
+``hclk`` by a two-flop synchronizer, shows reset. In that case it raises no
+request. An access in its wait states when either of them starts to show
+reset also ends with ERROR (see Clocks and resets).
 
 Fills and page-table reads
 --------------------------
