@@ -631,6 +631,21 @@ module swz_tb;
     reset_step();
   end
 
+  // Ready edges and words of each L2 lane
+  longint unsigned l2_ready_edges [0:7];
+  longint unsigned l2_words [0:7];
+
+  always @(posedge sclk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (l2_ready[l]) begin
+        l2_ready_edges[l]++;
+      end
+      if (l2_valid[l] && l2_ready[l]) begin
+        l2_words[l]++;
+      end
+    end
+  end
+
   // hclk reset tracking and the interrupt during hrst_n
   always @(posedge hclk) begin
     if (!hrst_n) begin
@@ -1296,6 +1311,7 @@ module swz_tb;
     if (gbps < 280.0 || gbps > 380.0) begin
       fail($sformatf("random lanes moved %0.1f GB/s, outside 280 to 380 around the specification's 317", gbps));
     end
+    random_then_fixed();
   endtask
 
   task automatic check_latency_returns(int unsigned source_mask, longint unsigned after, int minimum, string what);
@@ -1393,6 +1409,129 @@ module swz_tb;
     end
   endtask
 
+  // Lane REFUSAL_LANE refuses ready edges, every second one or at random,
+  // while its slice sends hits to it at full rate. A refused edge costs one
+  // slot and no more, so the lane has a word at every edge at which it is
+  // ready. Once it is ready throughout, the backlog drains within
+  // REFUSAL_DRAIN_LIMIT cycles, and from then on the lane moves a word every
+  // cycle and every hit takes 12 cycles.
+  localparam int REFUSAL_LANE = 3;
+  localparam int REFUSAL_ALTERNATE_CYCLES = 600;
+  localparam int REFUSAL_RANDOM_CYCLES = 1500;
+  localparam int REFUSAL_READY_PERCENT = 70;
+  localparam int REFUSAL_SETTLE = 100;
+  localparam int REFUSAL_DRAIN_LIMIT = 40;
+  localparam int REFUSAL_WINDOW = 300;
+
+  task automatic refusal_backlog(bit alternate, string what, int refusal_cycles);
+    longint unsigned edges_start;
+    longint unsigned words_start;
+    longint unsigned idle_edges;
+    longint unsigned release_cycle;
+    longint unsigned window_words;
+    longint unsigned recovery;
+
+    delivery_log.delete();
+    for (int s = 0; s < 8; s++) begin
+      stream_mode[s] = STREAM_FIXED_LANE;
+    end
+    wait_cycles(100);
+
+    // Refused edges
+    if (!alternate) begin
+      l2_ready_percent[REFUSAL_LANE] = REFUSAL_READY_PERCENT;
+    end
+    edges_start = 0;
+    words_start = 0;
+    for (int i = 0; i < refusal_cycles; i++) begin
+      if (i == REFUSAL_SETTLE) begin
+        edges_start = l2_ready_edges[REFUSAL_LANE];
+        words_start = l2_words[REFUSAL_LANE];
+      end
+      if (alternate) begin
+        l2_hold[REFUSAL_LANE] = (i % 2 == 0);
+      end
+      wait_cycles(1);
+    end
+    idle_edges = (l2_ready_edges[REFUSAL_LANE] - edges_start) - (l2_words[REFUSAL_LANE] - words_start);
+    l2_hold[REFUSAL_LANE] = 0;
+    l2_ready_percent[REFUSAL_LANE] = 100;
+
+    // Ready throughout
+    release_cycle = cycle;
+    wait_cycles(REFUSAL_DRAIN_LIMIT);
+    words_start = l2_words[REFUSAL_LANE];
+    wait_cycles(REFUSAL_WINDOW);
+    window_words = l2_words[REFUSAL_LANE] - words_start;
+    stop_streams();
+    wait_drain(5000);
+
+    recovery = last_slow_accept(8'hFF) > release_cycle ? last_slow_accept(8'hFF) - release_cycle : 0;
+    $display("FIGURE refusal_%s_idle_edges %0d", what, idle_edges);
+    $display("FIGURE refusal_%s_recovery_cycles %0d", what, recovery);
+    if (idle_edges != 0) begin
+      fail($sformatf("lane %0d had no word at %0d of its ready edges while refusing %s edges, expected none",
+                     REFUSAL_LANE, idle_edges, what));
+    end
+    if (window_words != REFUSAL_WINDOW) begin
+      fail($sformatf("lane %0d moved %0d words in %0d cycles from %0d cycles after %s refusals ended, expected one a cycle",
+                     REFUSAL_LANE, window_words, REFUSAL_WINDOW, REFUSAL_DRAIN_LIMIT, what));
+    end
+    check_latency_returns(8'hFF, release_cycle + REFUSAL_DRAIN_LIMIT, 8 * REFUSAL_WINDOW,
+                          $sformatf("after %s refusals", what));
+  endtask
+
+  // Random lanes, then a lane of its own for every slice. Contention leaves a
+  // longer backlog than a refused edge does, so the drain limit is wider.
+  localparam int LANE_ROUNDS = 2;
+  localparam int LANE_ROUND_CYCLES = 600;
+  localparam int LANE_DRAIN_LIMIT = 60;
+
+  task automatic random_then_fixed();
+    longint unsigned switch_cycle;
+    longint unsigned words_start [0:7];
+    longint unsigned window_words;
+    longint unsigned recovery;
+    longint unsigned worst;
+
+    worst = 0;
+    log_deliveries = 1;
+    for (int round = 0; round < LANE_ROUNDS; round++) begin
+      delivery_log.delete();
+      for (int s = 0; s < 8; s++) begin
+        stream_mode[s] = STREAM_RANDOM_LANE;
+      end
+      wait_cycles(LANE_ROUND_CYCLES);
+
+      // A lane of its own
+      for (int s = 0; s < 8; s++) begin
+        stream_mode[s] = STREAM_FIXED_LANE;
+      end
+      switch_cycle = cycle;
+      wait_cycles(LANE_DRAIN_LIMIT);
+      for (int l = 0; l < 8; l++) begin
+        words_start[l] = l2_words[l];
+      end
+      wait_cycles(REFUSAL_WINDOW);
+      for (int l = 0; l < 8; l++) begin
+        window_words = l2_words[l] - words_start[l];
+        if (window_words != REFUSAL_WINDOW) begin
+          fail($sformatf("lane %0d moved %0d words in %0d cycles from %0d cycles after random lanes ended, expected one a cycle",
+                         l, window_words, REFUSAL_WINDOW, LANE_DRAIN_LIMIT));
+        end
+      end
+      stop_streams();
+      wait_drain(5000);
+      check_latency_returns(8'hFF, switch_cycle + LANE_DRAIN_LIMIT, 8 * REFUSAL_WINDOW, "after random lanes");
+      recovery = last_slow_accept(8'hFF) > switch_cycle ? last_slow_accept(8'hFF) - switch_cycle : 0;
+      if (recovery > worst) begin
+        worst = recovery;
+      end
+    end
+    log_deliveries = 0;
+    $display("FIGURE random_lanes_recovery_cycles %0d", worst);
+  endtask
+
   task automatic test_latency();
     longint unsigned event_cycle;
     logic [95:0] cold;
@@ -1459,6 +1598,10 @@ module swz_tb;
 
     // One refused L2 edge in every 32 cycles
     stall_e_throughput();
+
+    // A backlog built by refused L2 edges
+    refusal_backlog(1, "alternate", REFUSAL_ALTERNATE_CYCLES);
+    refusal_backlog(0, "random", REFUSAL_RANDOM_CYCLES);
     log_deliveries = 0;
   endtask
 
