@@ -1,7 +1,9 @@
 // Smoke testbench of swz_slice
 `timescale 1ns/1ps
 
-module swz_slice_tb;
+module swz_slice_tb #(
+    parameter MISS_SLOTS = 12
+);
 
     // Clock and reset
     logic sclk = 1'b0;
@@ -35,7 +37,9 @@ module swz_slice_tb;
     logic flt_error;
     logic [3:0] scan_out;
 
-    swz_slice dut (
+    swz_slice #(
+        .MISS_SLOTS(MISS_SLOTS)
+    ) dut (
         .sclk(sclk),
         .srst_n(srst_n),
         .req_valid(req_valid),
@@ -218,10 +222,19 @@ module swz_slice_tb;
     end
 
     // Output checker
+    localparam int SLICE_LATENCY = 8;
+
     bit out_stall_random = 1'b1;
+    bit out_alternate = 1'b0;
+    int check_latency_from = -1;
+    int slow_hits = 0;
 
     always @(negedge sclk) begin
-        out_ready <= out_stall_random ? ($urandom_range(0, 9) < 8) : 1'b1;
+        if (out_alternate) begin
+            out_ready <= ~out_ready;
+        end else begin
+            out_ready <= out_stall_random ? ($urandom_range(0, 9) < 8) : 1'b1;
+        end
     end
 
     always @(posedge sclk) begin
@@ -229,7 +242,12 @@ module swz_slice_tb;
             delivered++;
             if (accept_cycle.size() > 0) begin
                 int latency;
-                latency = int'($time) - accept_cycle.pop_front();
+                int accepted_at;
+                accepted_at = accept_cycle.pop_front();
+                latency = int'($time) - accepted_at;
+                if (check_latency_from >= 0 && accepted_at >= check_latency_from && latency != SLICE_LATENCY) begin
+                    slow_hits++;
+                end
                 if (latency_window && latency > latency_max) begin
                     latency_max = latency;
                 end
@@ -263,6 +281,7 @@ module swz_slice_tb;
     int cycle = 0;
     bit fill_pause = 1'b0;
     int misses_seen = 0;
+    int highest_mshr = 0;
     logic [32:0] fault_expected [$];
     int faults_seen = 0;
 
@@ -270,6 +289,13 @@ module swz_slice_tb;
         cycle++;
         if (miss_valid && miss_ready) begin
             miss_t m;
+            if (miss_mshr >= MISS_SLOTS) begin
+                $display("page request from MSHR %0d with %0d miss slots", miss_mshr, MISS_SLOTS);
+                errors++;
+            end
+            if (miss_mshr > highest_mshr) begin
+                highest_mshr = miss_mshr;
+            end
             m.mshr = miss_mshr;
             m.vpn = miss_vpn;
             m.version = version_of(miss_vpn);
@@ -360,7 +386,15 @@ module swz_slice_tb;
         send_queue.push_back(r);
     endtask
 
+    localparam int INVALIDATE_PAGES = (MISS_SLOTS < 6) ? MISS_SLOTS : 6;
+    localparam int ALTERNATE_CYCLES = 1000;
+    localparam int DRAIN_LIMIT = 40;
+    localparam int DRAIN_WINDOW = 300;
+
     int hits_before;
+    logic [72:0] hit_pool [$];
+    int delivered_before;
+    int window_words;
 
     initial begin
         for (int i = 0; i < 32; i++) begin
@@ -416,23 +450,25 @@ module swz_slice_tb;
         join
         $display("random traffic done, %0d words, %0d page requests", delivered, misses_seen);
 
-        // Invalidate with misses outstanding, then remap the pages
+        // Invalidate with misses outstanding, then remap the pages. A miss
+        // beyond the MSHR count would wait at S5 past the invalidate and read
+        // the remapped page, so the case takes at most one page per MSHR.
         set_descriptor(5'd6, word_a(32'h0080_0000, 3'd2, 4'd9, 4'd9), word_b(11'd0, 4'd9, 4'd3, 20'd0));
         fill_pause = 1'b1;
         hits_before = misses_seen;
-        for (int n = 0; n < 6; n++) begin
+        for (int n = 0; n < INVALIDATE_PAGES; n++) begin
             send_queue.push_back(request(5'd6, 11'd0, 4'd0, 16'((n % 4) * 128), 16'((n / 4) * 128)));
         end
         repeat (300) @(posedge sclk);
-        if (misses_seen != hits_before + 6) begin
-            $display("expected six page requests before the invalidate, saw %0d", misses_seen - hits_before);
+        if (misses_seen != hits_before + INVALIDATE_PAGES) begin
+            $display("expected %0d page requests before the invalidate, saw %0d", INVALIDATE_PAGES, misses_seen - hits_before);
             errors++;
         end
         @(negedge sclk);
         cfg_inval <= 1'b1;
         @(negedge sclk);
         cfg_inval <= 1'b0;
-        for (int n = 0; n < 6; n++) begin
+        for (int n = 0; n < INVALIDATE_PAGES; n++) begin
             bit range_error;
             logic [31:0] vpn;
             logic [15:0] offset;
@@ -440,17 +476,17 @@ module swz_slice_tb;
             page_version[vpn] = 1;
         end
         repeat (4) @(posedge sclk);
-        for (int n = 0; n < 6; n++) begin
+        for (int n = 0; n < INVALIDATE_PAGES; n++) begin
             send_queue.push_back(request(5'd6, 11'd0, 4'd0, 16'((n % 4) * 128 + 1), 16'((n / 4) * 128 + 1)));
         end
         repeat (100) @(posedge sclk);
         fill_pause = 1'b0;
         wait_idle(5000);
-        if (misses_seen != hits_before + 12) begin
-            $display("expected twelve page requests around the invalidate, saw %0d", misses_seen - hits_before);
+        if (misses_seen != hits_before + 2 * INVALIDATE_PAGES) begin
+            $display("expected %0d page requests around the invalidate, saw %0d", 2 * INVALIDATE_PAGES, misses_seen - hits_before);
             errors++;
         end
-        for (int n = 0; n < 6; n++) begin
+        for (int n = 0; n < INVALIDATE_PAGES; n++) begin
             send_queue.push_back(request(5'd6, 11'd0, 4'd0, 16'((n % 4) * 128 + 2), 16'((n / 4) * 128 + 2)));
         end
         hits_before = misses_seen;
@@ -481,11 +517,58 @@ module swz_slice_tb;
             errors++;
         end
 
+        // Full-rate hits to 64 pages, one per set, while out_ready is low at
+        // every second edge, then high. The backlog must drain within tens of
+        // cycles, after which the slice moves a word every cycle and every hit
+        // takes 8 cycles. Pages whose read fails are left out, because they
+        // are never cached.
+        hit_pool.delete();
+        for (int page = 0; page < 64; page++) begin
+            logic [72:0] r;
+            bit range_error;
+            logic [31:0] vpn;
+            logic [15:0] offset;
+            r = request(5'd0, 11'(page / 16), 4'd0, 16'((page % 4) * 128), 16'((page / 4 % 4) * 128));
+            generate_address(r, range_error, vpn, offset);
+            if (!page_error(vpn)) begin
+                hit_pool.push_back(r);
+                send_queue.push_back(r);
+            end
+        end
+        wait_idle(5000);
+        hits_before = misses_seen;
+        for (int n = 0; n < ALTERNATE_CYCLES + 2 * DRAIN_LIMIT + 2 * DRAIN_WINDOW; n++) begin
+            logic [72:0] r;
+            r = hit_pool[$urandom_range(0, hit_pool.size() - 1)];
+            r[15:0] = r[15:0] + 16'($urandom_range(0, 127));
+            r[31:16] = r[31:16] + 16'($urandom_range(0, 127));
+            r[72:52] = 21'($urandom);
+            send_queue.push_back(r);
+        end
+        @(negedge sclk);
+        out_alternate = 1'b1;
+        repeat (ALTERNATE_CYCLES) @(negedge sclk);
+        out_alternate = 1'b0;
+        check_latency_from = int'($time) + DRAIN_LIMIT;
+        repeat (DRAIN_LIMIT) @(negedge sclk);
+        delivered_before = delivered;
+        repeat (DRAIN_WINDOW) @(negedge sclk);
+        window_words = delivered - delivered_before;
+        wait_idle(5000);
+        check_latency_from = -1;
+        $display("after alternate refusals: %0d words in %0d cycles, %0d hits off %0d cycles, %0d page requests",
+                 window_words, DRAIN_WINDOW, slow_hits, SLICE_LATENCY, misses_seen - hits_before);
+        if (window_words != DRAIN_WINDOW || slow_hits != 0 || misses_seen != hits_before) begin
+            $display("the backlog of the alternate refusals did not drain in %0d cycles", DRAIN_LIMIT);
+            errors++;
+        end
+
         if (fault_expected.size() != 0) begin
             $display("%0d fault records missing", fault_expected.size());
             errors++;
         end
-        $display("accepted %0d delivered %0d page requests %0d fault records %0d", accepted, delivered, misses_seen, faults_seen);
+        $display("accepted %0d delivered %0d page requests %0d fault records %0d, MSHRs 0 to %0d of %0d used",
+                 accepted, delivered, misses_seen, faults_seen, highest_mshr, MISS_SLOTS);
         if (errors == 0 && accepted == delivered && accepted > 3000) begin
             $display("BENCH PASS");
         end else begin
