@@ -609,6 +609,21 @@ module swz_tb;
     end
   endtask
 
+  // Ready edges and words of each L2 lane
+  longint unsigned l2_ready_edges [0:7];
+  longint unsigned l2_words [0:7];
+
+  always @(posedge sclk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (l2_ready[l]) begin
+        l2_ready_edges[l]++;
+      end
+      if (l2_valid[l] && l2_ready[l]) begin
+        l2_words[l]++;
+      end
+    end
+  end
+
   task automatic progress_step();
     if (reference.outstanding_count() == 0 || !srst_n) begin
       last_progress_cycle = cycle;
@@ -629,21 +644,6 @@ module swz_tb;
     sinks_step();
     progress_step();
     reset_step();
-  end
-
-  // Ready edges and words of each L2 lane
-  longint unsigned l2_ready_edges [0:7];
-  longint unsigned l2_words [0:7];
-
-  always @(posedge sclk) begin
-    for (int l = 0; l < 8; l++) begin
-      if (l2_ready[l]) begin
-        l2_ready_edges[l]++;
-      end
-      if (l2_valid[l] && l2_ready[l]) begin
-        l2_words[l]++;
-      end
-    end
   end
 
   // hclk reset tracking and the interrupt during hrst_n
