@@ -51,9 +51,11 @@ models that ``make model`` runs.
        entries and never empties, so every later hit takes about 70 cycles.
        A queue in the register file alone also costs two registers.
      - high
-     - A two-entry flop head stage in front of the register file, and
-       Stall E, which lets a backlog drain.
-     - ``latency``
+     - A two-entry flop head stage in front of the register file, which
+       takes an S7 entry beside the register file's last one, and Stall E,
+       which lets a backlog drain.
+     - ``latency``, ``random_lanes``, and the slice smoke testbench at 12
+       and 4 miss slots
    * - R5
      - A translated queue entry needs 43 bits for kind, status, page and
        offset, which leaves 21 of its 64 bits for the rest of the L2 word.

@@ -34,6 +34,9 @@ step slice_abstract make slice-abstract-early THREADS=4
 step timing_view_case make timing-view-case
 step trunk_splice_case make trunk-splice-case
 
+# Slice smoke testbench at 12 and 4 miss slots
+step slice_bench sh tests/slice/run.sh
+
 # Function, with mutants
 step top_function signoff run signoff/swz_top.toml --only lock,design,bench,mutants --out "$out/top_function"
 step slice_design signoff run signoff/swz_slice.toml --only lock,design --out "$out/slice_design"
