@@ -1650,10 +1650,91 @@ module swz_tb;
     end
   endtask
 
+  // Page-table base and descriptor 0 written again after srst_n
+  task automatic reprogram_after_srst();
+    ahb_wait_ready(20);
+    set_pt_base(PT_BASE);
+    commit_descriptor(0, reference.current_descriptor(0));
+  endtask
+
+  // srst_n clears every slice's valid flops, MSHRs and replay queue. A page
+  // cached before the reset and remapped after it must be read again and leave
+  // with its new physical page. A miss whose read is held at the reset, with a
+  // second request queued behind it, is lost, and the next request to that
+  // page takes a new MSHR and reads the page again.
+  task automatic srst_clears_slices();
+    logic [95:0] cached_word;
+    logic [95:0] held_word;
+    logic [31:0] cached_vpn;
+    logic [31:0] held_vpn;
+    logic [17:0] tag;
+
+    cached_word = make_request(0, 0, 0, 128 * 5 + 7, 128 * 4 + 3);
+    held_word = make_request(0, 0, 0, 128 * 6 + 1, 128 * 5 + 2);
+    cached_vpn = request_vpn(cached_word);
+    held_vpn = request_vpn(held_word);
+
+    // A miss and then a hit on the cached page in every slice
+    map_page(cached_vpn, 1, 24'hA0_0A0A, 0);
+    for (int s = 0; s < 8; s++) begin
+      tag = send(s, cached_word);
+      expect_result(s, tag, STATUS_TRANSLATED, 24'hA0_0A0A);
+    end
+    wait_drain(2000);
+    for (int s = 0; s < 8; s++) begin
+      tag = send(s, cached_word);
+      expect_result(s, tag, STATUS_TRANSLATED, 24'hA0_0A0A);
+    end
+    wait_drain(2000);
+    for (int s = 0; s < 8; s++) begin
+      expect_ars(s, cached_vpn, 1);
+    end
+
+    pulse_srst();
+    reprogram_after_srst();
+    map_page(cached_vpn, 1, 24'h5F_F5F5, 0);
+    for (int s = 0; s < 8; s++) begin
+      tag = send(s, cached_word);
+      expect_result(s, tag, STATUS_TRANSLATED, 24'h5F_F5F5);
+    end
+    wait_drain(2000);
+    for (int s = 0; s < 8; s++) begin
+      expect_ars(s, cached_vpn, 2);
+    end
+
+    // Held miss and a queued request behind it in every slice
+    axi_hold[held_vpn] = 1;
+    for (int s = 0; s < 8; s++) begin
+      void'(send(s, held_word));
+      void'(send(s, held_word));
+    end
+    for (int s = 0; s < 8; s++) begin
+      wait_ars(s, held_vpn, 1, 200);
+    end
+    wait_cycles(20);
+
+    pulse_srst();
+    axi_hold.delete(held_vpn);
+    reprogram_after_srst();
+    map_page(held_vpn, 1, 24'h3C_C3C3, 0);
+    for (int s = 0; s < 8; s++) begin
+      tag = send(s, held_word);
+      expect_result(s, tag, STATUS_TRANSLATED, 24'h3C_C3C3);
+    end
+    for (int s = 0; s < 8; s++) begin
+      wait_ars(s, held_vpn, 2, 200);
+    end
+    wait_drain(2000);
+    for (int s = 0; s < 8; s++) begin
+      expect_ars(s, held_vpn, 2);
+    end
+  endtask
+
   task automatic test_reset_sclk();
     logic [31:0] data;
     bit error;
     setup_standard();
+    srst_clears_slices();
     traffic_setup_mixed();
     build_pool(512, 256);
     warm_pool();
