@@ -58,7 +58,7 @@ Open:
 
 ## RTL freeze
 
-The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's port gates take the flop `ports_enabled` (d1939ea), called for by the boundary view record of r19 (design review finding F1). Its reset behaviour is unchanged, and the testbench's reset runs pass.
+The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's port gates take the flop `ports_enabled` (d1939ea), called for by the boundary view record of r19 (design review finding F1). In e6276ee (runs/s16_repairs.rst) the slice's replay queue lets an S7 entry into its head stage beside the last entry of its register file, so that it releases one entry a cycle whenever it holds one (interface specification, Stalls, bypasses and ordering, rule 8), and the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers with ERROR every access that it takes while either domain shows reset (interface specification, Clocks and resets). The testbench's runs pass on both.
 
 ## Required tools
 
@@ -83,9 +83,30 @@ The RTL was frozen at 6b08276 (runs/r14). One change came after it: the slice's 
 | `make mutant-proofs` | the SBY proofs behind the slice mutants that the testbench cannot kill, and the mutated copies that must fail |
 | `make coverage` | signoff's line and branch coverage of the RTL |
 | `sh tb/run.sh [tests]` | the twelve testbench runs on the RTL without signoff |
+| `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of b3f7d5f passed it with an empty HOME (`ci: 11 passed, 0 failed`, 16 minutes on eight cores shared with a sign-off run); the later commits change only records and documents.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 56100f8 passed it with an empty HOME (`ci: 14 passed, 0 failed`, 21 minutes on four cores beside run r32).
+
+## Scripts of earlier runs
+
+The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and run r32's layout uses none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
+
+| Files | What they do | Commit |
+|---|---|---|
+| `runs/r17_rename_trim.tcl` | renames the clock trim buffers and nets of r17's routed top to Verilog names | c95e599 |
+| `runs/r21_predict.tcl` | slew, capacitance and register arrival spread of a routed top at one corner | 36566bf |
+| `runs/r27_release/far_arrivals.tcl` | clock arrivals of the registers behind far buffers | f8cd17e |
+| `runs/r28_release/clock_path.tcl`, `excerpts.sh` | one capture clock path; excerpts of r28 | df99f96 |
+| `runs/r29_release/excerpts.sh` | report excerpts of a `make signoff` run (also those of r32) | 9f484d4 |
+| `runs/s10_boundary_pair/` | slice view pair by hand on r23; `view_design.diff` patches the boundary check | b971515 |
+| `runs/s10_held_route/` | the trunk held through the top's detailed routing on r23's global route | dd4f32d |
+| `runs/s11_r25_top_setup/` | queries and what-if repairs on copies of r25's top | 254238a |
+| `runs/s11_trunk_drops/` | trunk cells off the M5 straps and dense M7 strips cut back; `flow.diff` applies to d114fa6 | 0d6b5eb |
+| `runs/s12_top_rebuild/` | the top ECO's route pass with every signal net cleared, and the rest of r26's preview | scripts of 599c9b5, added in 7006cf0 |
+| `runs/s13_spine_x2/` | place and slack queries of the lanes' X2 stage | 913f370 |
+| `runs/s14_port_reference/` | the port budgets' reference registers on a routed top | 1c41d82 |
+| `runs/s15_shift_clock_gates/` | shift timing of a routed top before and after the gated-register fix | 497437d |
 
 ## Layout of the repository
 
