@@ -353,6 +353,36 @@ records beside this file give the reports and what followed.
      - top 28 -> 4 (s15t) and 8 (s15n) trunk segments; slice 4 -> 2 (s15n)
      - r28's
      - 6ff642a with the step
+   * - r30
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at e6276ee), after the four repairs of session s16 (runs/s16_repairs.rst, runs/r32_release.rst)
+     - the slice's ECO, stopped there: setup repair failed on RSZ-0074 on a register's QN net
+     - slice +1.4 before the ECO
+     - 0
+     - slice +0.6 ps at FF before the ECO
+     - 0
+     - not run
+     - slice only
+     - e6276ee
+   * - s16e
+     - r30's slice up to its ECO, the ECO again with setup repair that only resizes (runs/r32_release.rst)
+     - the slice's ECO, fill and GDS
+     - slice +1.4 -> +9.4 in the ECO's own timing
+     - 0
+     - slice +0.6 -> +10.2 ps at FF, 8 hold buffers
+     - 0
+     - not recorded
+     - slice only
+     - 6f93567
+   * - r31
+     - make signoff THREADS=8 at a6ccebc on a copy of r30's and s16e's slice stages; the slice's sign-off again at cc317e2; lost in the top's ECO when the machine was shut down (runs/r32_release.rst)
+     - slice GDS and sign-off; top through the ECO's second routing round
+     - slice +10.0 (signoff); top -70.9 at global routing, +18.1 before the ECO's second round
+     - 0 (slice, signoff)
+     - slice +9.9 ps at FF (signoff); top +12.9 ps at FF before the ECO's second round
+     - 0
+     - slice: 0 router violations, deck clean; top: ECO routing rounds without violation
+     - slice as r30
+     - a6ccebc, slice sign-off at cc317e2
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -396,4 +426,5 @@ session s15 built run r29 and release 1.0 (r29_release.rst), found why the
 flow's shift sessions left gated registers untimed and built the hand-off
 again with the fix (s15_shift_clock_gates.rst, trial s15h), and routed the
 trunk repair's signal neighbours again (s15_trunk_neighbours.rst, trials
-s15t and s15n).
+s15t and s15n); session s16 mended four faults (s16_repairs.rst), and
+runs r30 and r31 and trial s16e led to run r32 (r32_release.rst).
