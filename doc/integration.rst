@@ -737,13 +737,14 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-Release 1.0 is run r29 (runs/r29_release.rst), which rebuilt both levels
-from an empty build folder at 172a4e0. Both levels pass the sign-off
-command and its release bars. The top meets setup and hold at every
-corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its
-port skew is 47.0 ps at SS. The hand-off of the release was built from
-r29's final databases at 6ff642a, and every view above was read back. The
-block is not signed off, because the rules check fails at both levels. The
+Run r32 (runs/r32_release.rst) rebuilt both levels from an empty build
+folder at cc317e2, with the replay queue and AHB bridge of e6276ee and
+the hand-off abstracts with open reserved tracks. The slice passes the
+sign-off command, its release bars and the rules check. The top meets setup and
+hold, but fails the sign-off command on slew at 68 scan-enable pins, on
+IR drop (2.17%) and on a stale bump-source file.
+The block is not signed off, because the top fails the sign-off command
+and its rules check. The
 README's table holds the measured results against the targets, and each
 open item stands in ``signoff/pending`` with its figure. These open items
 matter to the chip:
@@ -752,16 +753,16 @@ matter to the chip:
    :header-rows: 1
 
    * - Item
-     - Run r29
+     - Run r32
    * - clock trunk below the trunk layers
-     - After the trunk repair, 24 segments (17.1 um) lie below M6 in the
-       top and 4 (2.7 um) below M5 in the slice. The reserved tracks and the
-       padding are clean.
-   * - shift models before 6ff642a
-     - The hand-off that ``make signoff`` built inside r29 (at 172a4e0) has
-       shift models without the arcs of registers behind clock gates (see
-       the note on shift mode above). Use the release's hand-off, whose
-       manifest is runs/r29_release/handoff_manifest.tsv.
+     - After the trunk repair, 66 segments (121.9 um) lie below M6 in the
+       top, and none below M5 in the slice. The reserved tracks and the
+       padding are clean at both levels.
+   * - hand-off of release 1.0
+     - Release 1.0 (run r29) has the replay queue that does not drain its
+       backlog, the bridge that holds ``ahb_hreadyout`` low in reset, and
+       abstracts that cover the reserved tracks. r32's hand-off had not
+       been built to its end when this was written.
    * - slice timing views against flat timing
      - Closed. With the pair, every endpoint across slice pins agrees
        within 6.8 ps at SS and FF. A single view per corner, as the sign-off

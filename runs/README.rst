@@ -383,6 +383,16 @@ records beside this file give the reports and what followed.
      - slice: 0 router violations, deck clean; top: ECO routing rounds without violation
      - slice as r30
      - a6ccebc, slice sign-off at cc317e2
+   * - r32
+     - both levels from RTL in an empty build folder (make signoff THREADS=8 at cc317e2) (runs/r32_release.rst)
+     - GDS and sign-off at both levels; hand-off and own checks not ended when recorded
+     - slice +9.8; top +19.6 at SS (signoff); top port skew 43.3 ps
+     - 0 (signoff)
+     - slice +5.4 ps, top +8.4 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean; slice rules pass, top 66 trunk segments; top fails signoff on slew (68 pins), IR (2.17%) and rebuilt
+     - slice 8,262.5 um2, top 114,370 um2
+     - cc317e2
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run

@@ -30,26 +30,31 @@ swz_slice,timed_endpoints,12664
 swz_slice,wire_length_um,129149
 swz_top,bench_cycles,2000
 swz_top,bench_hit_latency_cycles,12
-swz_top,bench_latency_recovery_cold_cycles,173
+swz_top,bench_latency_recovery_cold_cycles,176
 swz_top,bench_latency_recovery_conflict_cycles,14
 swz_top,bench_latency_recovery_miss_cycles,53
-swz_top,bench_random_lanes_gbps,316.2
-swz_top,bench_random_not_resident,9
-swz_top,bench_random_range_errors,199
-swz_top,bench_random_read_errors,50
-swz_top,bench_random_translated,5762
+swz_top,bench_random_lanes_gbps,317.7
+swz_top,bench_random_lanes_recovery_cycles,34
+swz_top,bench_random_not_resident,22
+swz_top,bench_random_range_errors,234
+swz_top,bench_random_read_errors,168
+swz_top,bench_random_translated,5706
+swz_top,bench_refusal_alternate_idle_edges,0
+swz_top,bench_refusal_alternate_recovery_cycles,3
+swz_top,bench_refusal_random_idle_edges,0
+swz_top,bench_refusal_random_recovery_cycles,0
 swz_top,bench_stall_e_words_per_32,31
 swz_top,bench_throughput_gbps,512
-swz_top,cell_area_um2,5336.73
-swz_top,core_area_um2,112175
-swz_top,die_area_um2,114171
+swz_top,cell_area_um2,5377.05
+swz_top,core_area_um2,112368
+swz_top,die_area_um2,114368
 swz_top,excepted_endpoints,924
 swz_top,exceptions,22
-swz_top,hold_slack_ns,0.013667
+swz_top,hold_slack_ns,0.008429
 swz_top,max_delays_ns,1
 swz_top,period_ns,1
-swz_top,power_mw,308.622
-swz_top,setup_slack_ns,0.016039
-swz_top,synth_cells,20933
-swz_top,timed_endpoints,27144
-swz_top,wire_length_um,706551
+swz_top,power_mw,308.703
+swz_top,setup_slack_ns,0.019559
+swz_top,synth_cells,21085
+swz_top,timed_endpoints,27132
+swz_top,wire_length_um,713682

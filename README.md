@@ -2,58 +2,59 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r29 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r32 from its GDS">
 
-The top of run r29 (172a4e0) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r32 (cc317e2) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** run r29 (runs/r29_release.rst), `make signoff THREADS=8` from an empty build folder at 172a4e0, is release 1.0. Both levels pass the sign-off command and its release bars: `swz_slice` with 28 checks (29 under the release bars), and `swz_top` with 30 checks (31 under the release bars) on r29's databases once the stale port-skew row had left `signoff/pending` (91bab4a). The top meets setup and hold at every corner in both modes (setup +16.0 ps at SS, hold +13.7 ps at FF), and its port skew is 47.0 ps. Our own checks pass, except the rules check. **The design is not signed off, because the rules check fails at both levels**: 24 trunk segments (17.1 um) below M6 at the top and 4 (2.7 um) below M5 in the slice, as listed in `signoff/pending`. The hand-off of release 1.0 was built from r29's final databases at 6ff642a, after the fix to its shift models in session s15 (runs/s15_shift_clock_gates.rst).
+**Status:** run r32 (runs/r32_release.rst), `make signoff THREADS=8` from an empty build folder at cc317e2, rebuilt both levels after the four repairs of session s16 (runs/s16_repairs.rst). `swz_slice` passes the sign-off command with 28 checks, its release bars with 29, and the rules check. `swz_top` meets setup and hold at every corner in both modes in the sign-off command (setup +19.6 ps at SS, hold +8.4 ps at FF) and port skew (43.3 ps), but **fails the sign-off command** inside the run on three checks: `rebuilt` (the committed `signoff/swz_top.sources.toml` differs from the run's bump sources), `electrical` (68 scan-enable pins of `u_miss_arbiter.g_hold[6]` at up to 567 ps of slew, limit 320) and `ir` (2.17% on VDD, 2.09% on VSS, limit 2%). **The design is not signed off, because the top's rules check fails**: 66 trunk segments (121.9 um) below M6, as listed in `signoff/pending` (r29: 24). The top's misses were found at the end of the session and are not mended; the next work is to commit the run's bump sources, mend the scan-enable tree of the miss arbiter and run the top's sign-off again.
 
 ## Targets and results
 
-Figures of run r29 at 172a4e0 (runs/r29_release.rst): `signoff run signoff/NAME.toml --record` (runs/excerpts/swz_slice_r29_signoff.txt, and for the top its run again at 91bab4a on r29's databases, runs/excerpts/swz_top_r29_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r29_flow.txt) and our own checks (runs/excerpts/swz_r29_own_checks.txt). The slice's figures equal those of r23 to r28.
+Figures of run r32 at cc317e2 (runs/r32_release.rst): `signoff run signoff/NAME.toml --record` inside `make signoff` (runs/excerpts/swz_slice_r32_signoff.txt, runs/excerpts/swz_top_r32_make_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r32_flow.txt) and our own checks (runs/excerpts/swz_r32_own_checks.txt). `make check-targets` had not finished when this landed, so the rows of its checks give r29's figures (runs/r29_release.rst), on databases built from the RTL before e6276ee.
 
-| Target | Required | swz_slice (r29) | swz_top (r29) | Check |
+| Target | Required | swz_slice (r32) | swz_top (r32) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29) | PASS, 30 checks, on r29's databases at 91bab4a (inside `make signoff` at 172a4e0 it failed only on the stale port-skew row of `signoff/pending`); release bars pass (31) | signoff |
-| Setup WNS, func | 0 or better | +6.7 ps SS, +239.0 TT, +295.5 FF | +16.0 ps SS, +139.5 TT, +202.2 FF | signoff slack |
-| Setup WNS, shift | 0 or better | +4,934.8 ps SS | +225.4 ps SS | signoff slack |
-| Hold WNS, func and shift | 0 or better | +25.5 ps SS, +13.7 TT, +2.9 FF | +33.9 ps SS, +21.4 TT, +13.7 FF | signoff slack |
-| Port-register skew | 50 ps | 12.1 ps at SS | 47.0 ps at SS | signoff clocks |
-| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes: setup +9.7 ps at SS, hold +3.9 ps at FF; across slice pins setup +27.5 ps at SS and hold +15.6 ps at FF | `make check-flat-timing` |
-| Slice views against flat timing | within 10 ps | | pass at SS and FF in both modes: all 3,293 endpoints, worst 5.9 ps | `make check-boundary` |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29) | **FAIL** inside `make signoff`: rebuilt, electrical and ir (runs/excerpts/swz_top_r32_make_signoff.txt) | signoff |
+| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +19.6 ps SS, +144.2 TT, +200.4 FF | signoff slack |
+| Setup WNS, shift | 0 or better | +4,944.0 ps SS | +219.1 ps SS | signoff slack |
+| Hold WNS, func and shift | 0 or better | +27.6 ps SS, +15.8 TT, +5.4 FF | +19.7 ps SS, +12.5 TT, +8.4 FF | signoff slack |
+| Port-register skew | 50 ps | 15.9 ps at SS | 43.3 ps at SS | signoff clocks |
+| Flat timing across both levels | met at SS and FF | | r29: passes at SS and FF in both modes (setup +9.7 ps at SS, hold +3.9 ps at FF); not finished in r32 | `make check-flat-timing` |
+| Slice views against flat timing | within 10 ps | | r29: all 3,293 endpoints within 5.9 ps; not finished in r32 | `make check-boundary` |
 | Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
-| Slew, capacitance | none over | 0 pins over | 0 pins over | signoff electrical |
-| Clock-pin slew | 60 ps at TT | 28.9 ps | 44.0 ps | signoff clocks |
-| Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.6 mV) | 1.78% (12.4 mV) | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | passes at SS, TT and FF in both modes (172.5 to 211.6 ps at SS) | passes at SS, TT and FF in both modes (340.2 to 451.0 ps at SS) | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,039, +0.2% | 48,366, +6.1%; 232,678 in all, +1.2% | `make check-sizes` |
-| Outline | slice 8,300 um2, top 115,000 um2 | 97.6 x 84.5 um (8,251 um2) | 448.4 x 254.6 um (114,171 um2), channels 11.23 um | signoff goals, `make check-sizes` |
-| Hit latency | at most 13 cycles | 12 cycles | | `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | **fails**: 4 trunk segments (2.7 um) below M5; padding 0; tracks 0 | **fails**: 24 trunk segments (17.1 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Slew, capacitance | none over | 0 pins over | **68 pins over** in slew (scan-enable pins, up to 567 ps); capacitance 0 over | signoff electrical |
+| Clock-pin slew | 60 ps at TT | 27.3 ps | 36.8 ps | signoff clocks |
+| Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.7 mV) | **2.17% VDD (15.2 mV), 2.09% VSS**, over the limit | signoff ir |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | r29: passes in both modes; not finished in r32 | r29: passes in both modes (340.2 to 451.0 ps at SS); not finished in r32 | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | r29: 23,039, +0.2%; not finished in r32 | r29: 48,366, +6.1%; not finished in r32 (the flow counts 38,777 logic cells at the top, r29 38,747) | `make check-sizes` |
+| Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,370 um2 (signoff) | signoff goals, `make check-sizes` |
+| Hit latency | at most 13 cycles | 12 cycles (signoff bench) | | signoff bench, `make check-latency` |
+| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 66 trunk segments (121.9 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
-| Mutant proofs | every survivor argued by a proof | 9 of 9 | | `make mutant-proofs` |
-| Hand-off views | built and read back | pass | pass; 100 files in the manifest (runs/r29_release/handoff_manifest.tsv), built at 6ff642a | `make handoff` |
+| Mutant proofs | every survivor argued by a proof | pass | | `make mutant-proofs` |
+| Hand-off views | built and read back | not ended when this landed; the tracks read-back passed on both levels' new abstracts | not ended when this landed; the tracks read-back passed on both levels' new abstracts | `make handoff` |
 
-Throughput (512.0 GB/s all-hit), random lanes, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
+Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused edges, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
 ## What is closed and what is open
 
 Closed:
 
-- **Top setup and hold** (runs/s13_spine_x2.rst, runs/r27_release.rst to runs/r29_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29 meet setup and hold at every corner in both modes in the sign-off command and in our flat timing at SS and FF.
-- **Port skew at the top** (runs/s14_port_reference.rst, runs/r29_release.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of port registers more than 40 ps after their mean arrival at SS. In r28 one such buffer had made lane 4's L2 data registers late (51.0 ps). r29 reads 47.0 ps.
-- **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, so the port budgets take signoff's reference register, and r29's final timing equals the sign-off command's in func at every corner. In shift the kit's clock gate passed no rising edge in OpenSTA once scan_en held its SE pin at 1, so the registers behind gates went untimed in the flow's sessions and in the hand-off's shift models. scan_en's case now moves past its buffer tree in those sessions. On r29's top the hand-off's reference then reads +225.4 ps of shift setup and +33.9 ps of hold at SS, as signoff does. r29's own final report was built before the fix and reads +811.1 ps.
-- **Top instance count**: 48,366 placed instances, +6.1% from the plan, in r29.
-- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair, within 5.9 ps on every endpoint in r29.
-- **The slice** passes the sign-off command in r23 and r25 to r29 with the same figures.
-- **Hand-off** of release 1.0: built from r29's final databases at 6ff642a and read back, with an arc on every shift-model pin that has one in func (the run's own hand-off at 172a4e0 had shift models without the gated registers' arcs).
+- **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle, so a backlog drains after refused edges; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers every access that it takes during reset with ERROR; the hand-off abstracts leave the reserved M6 tracks over the slice and M7 tracks over the top open, and the read-back fails on an obstruction over one; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers. Each has a test that fails before the mend, and r32 is built from them.
+- **The slice's rules check** (runs/r32_release.rst): the trunk repair's fifth attempt (0a8f406), in its first full build, leaves no trunk segment below M5 in the slice.
+- **Top setup and hold** (runs/s13_spine_x2.rst to runs/r32_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29 and r32 meet setup and hold at every corner in both modes in the flow's final timing and in the sign-off command.
+- **Port skew at the top** (runs/s14_port_reference.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of port registers more than 40 ps after their mean arrival at SS.
+- **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, and scan_en's case moves past its buffer tree in shift, so that the registers behind clock gates are timed there and in the hand-off's shift models.
+- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair (r29: within 5.9 ps on every endpoint).
 - **Integration figures**, **top ECO**, **mutant proofs** as before.
 
 Open:
 
-- **Rules check** (runs/r19_trunk_rules.rst to runs/s15_trunk_neighbours.rst, `signoff/pending`): 24 trunk segments below M6 at the top after the ECO and the trunk repair (r28: 28), 4 below M5 in the slice. A fifth attempt is in the flow since 0a8f406 and has not run in a full build: the trunk repair routes the signal neighbours of a rerouted trunk net again instead of sending the trunk net back, which left 8 segments at the top and 2 in the slice in trial s15n on r28's data.
-- **Flow changes after r29**: the trunk repair above (0a8f406) and the top ECO's shift hold pass on the gated registers (276bb3d) change the routed databases and wait for the next `make signoff`.
-- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s15) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **Top rules check** (runs/r19_trunk_rules.rst to runs/r32_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top; the cause at the top has not been traced.
+- **Top sign-off in r32** (runs/r32_release.rst): fails on `rebuilt`, `electrical` (68 scan-enable pins over the slew limit) and `ir` (2.17%). Not mended.
+- **Own checks not finished in r32**: `make check-targets`, its bad cases, the hand-off and its bad cases had not ended when this landed, and the top's release bars had not ended either.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s16: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
