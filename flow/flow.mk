@@ -277,6 +277,13 @@ top-route: top-cts
 		$(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl $(TOP_SDC) $(FLOW)/sdc/swz_top_shift.sdc \
 		$(TOP_TIMING) $(TOP_BUILD)/11_drt.odb
 	@cat $(TOP_BUILD)/reports/12_eco_hold_*.txt $(TOP_BUILD)/reports/12_eco.txt $(TOP_BUILD)/reports/12_trunk.txt
+	$(top_env) $(STAGE) 12_slew $(TOP_BUILD)/12_slew.odb \
+		bash $(FLOW)/scripts/top_slew.sh -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_slew.sh $(FLOW)/scripts/top_slew.tcl \
+		$(FLOW)/scripts/extract.tcl $(FLOW)/scripts/top_eco_repairs.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
+		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(FLOW)/config/route.tcl \
+		$(TOP_SDC) $(TOP_TIMING) $(TOP_BUILD)/stamps/12_eco.sha256
+	@cat $(TOP_BUILD)/reports/12_slew.txt
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
 		bash $(FLOW)/scripts/top_sta.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
