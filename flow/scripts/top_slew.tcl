@@ -90,10 +90,12 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 set lines [list [over_limit_line "before the slew ECO, 12_eco's final database" $over]]
-set nets {}
-set seen {}
 set moved 0
 set unresolved 0
+
+# The nets of the pins over the limit, taken before any pin moves, so that a
+# net that only receives loads is not judged again
+set over_nets {}
 foreach item $over {
     lassign $item pin limit slew
     set sta_pin [get_pins -quiet $pin]
@@ -104,10 +106,13 @@ foreach item $over {
         continue
     }
     set net [$sink getNet]
-    if {[dict exists $seen [$net getName]]} {
-        continue
+    if {![dict exists $over_nets [$net getName]]} {
+        dict set over_nets [$net getName] [list $net $pin]
     }
-    dict set seen [$net getName] 1
+}
+set nets {}
+dict for {name item} $over_nets {
+    lassign $item net pin
     set driver [$net getFirstOutput]
     set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     if {$buffer eq "NULL" || ![string match BUFx* [[$buffer getMaster] getName]]} {
