@@ -231,13 +231,15 @@ top-place: top-floorplan
 		$(SESSION) $(FLOW)/scripts/detail_place.tcl $(FLOW)/config/place.tcl $(TOP_SDC) \
 		$(TOP_BUILD)/6_gpl.odb
 
-# IR sources under the bumps
+# IR sources under the bumps of the final grid (stage 12_bumps)
 # These are committed as signoff/swz_top.sources.toml, and signoff compares
 # them with this build.
-top-sources: top-floorplan
-	$(top_env) SOURCES_FILE=$(TOP_BUILD)/bump_sources.toml $(STAGE) sources $(TOP_BUILD)/bump_sources.toml \
+top-sources: top-route
+	$(top_env) SOURCES_FILE=$(TOP_BUILD)/bump_sources.toml SOURCES_DB=$(TOP_BUILD)/12_bumps.odb \
+		SOURCES_BUMPS=$(TOP_BUILD)/bumps $(STAGE) sources $(TOP_BUILD)/bump_sources.toml \
 		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/bump_sources.tcl -- \
-		$(SESSION) $(FLOW)/scripts/bump_sources.tcl $(TOP_BUILD)/3_pdn.odb
+		$(SESSION) $(FLOW)/scripts/bump_sources.tcl $(TOP_BUILD)/12_bumps.odb \
+		$(TOP_BUILD)/bumps/bumps_VDD.loc $(TOP_BUILD)/bumps/bumps_VSS.loc
 
 # Top scan chains and clock trees
 TOP_TIMING := $(SLICE_BUILD)/swz_slice_ss.lib $(SLICE_BUILD)/swz_slice_ff.lib
@@ -284,6 +286,11 @@ top-route: top-cts
 		$(FLOW)/config/top_cts.tcl $(FLOW)/config/top_route.tcl $(FLOW)/config/route.tcl \
 		$(TOP_SDC) $(TOP_TIMING) $(TOP_BUILD)/stamps/12_eco.sha256
 	@cat $(TOP_BUILD)/reports/12_slew.txt
+	$(top_env) $(STAGE) 12_bumps $(TOP_BUILD)/12_bumps.odb \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/scripts/top_bumps.tcl -- \
+		$(SESSION) $(FLOW)/scripts/top_bumps.tcl $(FLOW)/scripts/bump_columns.tcl $(FLOW)/config/power.tcl \
+		$(TOP_BUILD)/12_slew.odb
+	@cat $(TOP_BUILD)/reports/12_bumps.txt
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
 		bash $(FLOW)/scripts/top_sta.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl $(FLOW)/scripts/shift_clock_gates.tcl \

@@ -169,7 +169,7 @@ handoff-wrapper-case:
 
 # Figures for the integration notes
 INTEGRATION_DB ?= $(BUILD)/swz_top/final.odb
-INTEGRATION_BUMPS ?= $(dir $(INTEGRATION_DB))
+INTEGRATION_BUMPS ?= $(dir $(INTEGRATION_DB))bumps
 INTEGRATION_FIGURES ?= $(BUILD)/integration/figures.txt
 integration_figures = INTEGRATION_DB=$(1) INTEGRATION_BUMPS=$(2) \
 	$(HANDOFF_OPENROAD) $(FLOW)/scripts/integration_figures.tcl

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 
-read_db $build_dir/3_pdn.odb
+read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set output $::env(SOURCES_FILE)
@@ -23,7 +23,7 @@ foreach net_name {VDD VSS} {
     }
     set points {}
     set bumps 0
-    set fh [open $build_dir/bumps_$net_name.loc]
+    set fh [open $::env(SOURCES_BUMPS)/bumps_$net_name.loc]
     foreach line [split [read $fh] "\n"] {
         if {[string trim $line] eq ""} {
             continue
@@ -52,7 +52,7 @@ foreach net_name {VDD VSS} {
     }
     close $fh
     if {$bumps == 0} {
-        utl::error FLW 91 "no $net_name bumps in $build_dir/bumps_$net_name.loc"
+        utl::error FLW 91 "no $net_name bumps in $::env(SOURCES_BUMPS)/bumps_$net_name.loc"
     }
     lappend lines "sources.$net_name = \["
     foreach point [lsort -unique $points] {
