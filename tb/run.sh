@@ -6,6 +6,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 out=${BENCH_OUT:-build/bench/obj}
+
+# Each build starts in an empty folder: a build that was stopped leaves
+# precompiled headers that the next one finds invalid (cc1plus stopped on
+# Vswz_tb__pch.h.slow in run r33's check-latency)
+rm -rf "$out"
 mkdir -p "$out"
 
 # The clock gate wrapper instantiates a kit cell, simulated from the kit's own model
