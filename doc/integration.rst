@@ -1,8 +1,8 @@
 Melilla-SWZ integration notes
 =============================
 
-``swz_top`` is delivered to the chip as one hard block of 448.416 by
-254.610 um on ASAP7, with eight copies of the hardened slice ``swz_slice``
+``swz_top`` is delivered to the chip as one hard block of 450.144 by
+254.070 um on ASAP7, with eight copies of the hardened slice ``swz_slice``
 inside it. Requests enter on the north edge. The L2 lanes and the AXI
 page-table master leave on the south edge, with AXI at the centre. The AHB
 register port, the interrupt, ``hclk``, both resets and the test ports are
@@ -11,7 +11,7 @@ the centre of the north edge. Every port is registered inside the block.
 The ports, words and registers are defined in the interface specification,
 and the floorplan and clocking in the plan. These notes give what the chip
 needs around them. Pin positions, bump sites and grid counts are those of
-run r23's routed database, as ``make integration-figures``
+run r33's routed database, as ``make integration-figures``
 (``flow/scripts/integration_figures.tcl``) prints them.
 
 Pins
@@ -38,29 +38,29 @@ slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
      - Pins
      - Order
    * - column 0
-     - 42.204
-     - 79.644
+     - 42.396
+     - 79.836
      - 196
      - ``req0_data[0]`` to ``req0_data[95]``, ``req0_ready``,
        ``req0_valid``, then lane 4 in the same order
    * - column 1
-     - 151.068
-     - 188.508
+     - 151.692
+     - 189.132
      - 196
      - lane 1, then lane 5
    * - centre
-     - 224.220
+     - 225.084
      -
      - 1
      - ``sclk``
    * - column 2
-     - 259.932
-     - 297.372
+     - 260.988
+     - 298.428
      - 196
      - lane 2, then lane 6
    * - column 3
-     - 368.796
-     - 406.236
+     - 370.284
+     - 407.724
      - 196
      - lane 3, then lane 7
 
@@ -73,31 +73,31 @@ slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
      - Pins
      - Order
    * - column 0
-     - 45.276
-     - 76.572
+     - 45.468
+     - 76.764
      - 164
      - ``l20_data[0]`` to ``l20_data[79]``, ``l20_ready``, ``l20_valid``,
        then lane 1 in the same order
    * - column 1
-     - 154.140
-     - 185.436
+     - 154.764
+     - 186.060
      - 164
      - lane 2, then lane 3
    * - centre
-     - 206.268
-     - 242.172
+     - 207.132
+     - 243.036
      - 188
      - ``axi_araddr[0..39]``, ``axi_arid[0..6]``, ``axi_arready``,
        ``axi_arvalid``, ``axi_rdata[0..127]``, ``axi_rid[0..6]``,
        ``axi_rready``, ``axi_rresp[0..1]``, ``axi_rvalid``
    * - column 2
-     - 263.004
-     - 294.300
+     - 264.060
+     - 295.356
      - 164
      - lane 4, then lane 5
    * - column 3
-     - 371.868
-     - 403.164
+     - 373.356
+     - 404.652
      - 164
      - lane 6, then lane 7
 
@@ -110,8 +110,8 @@ slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
      - Pins
      - Order
    * - clock and resets
-     - 100.860
-     - 101.244
+     - 100.572
+     - 100.956
      - 3
      - ``hclk``, ``hrst_n``, ``srst_n``
    * - AHB
@@ -122,13 +122,13 @@ slices of that column, and L2 lanes 2c and 2c + 1 sit below it.
        ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
        ``ahb_hwdata``, ``ahb_hwrite``
    * - interrupt
-     - 119.484
+     - 119.196
      -
      - 1
      - ``irq``
    * - test
-     - 120.444
-     - 135.996
+     - 120.156
+     - 135.708
      - 82
      - ``scan_en``, ``scan_mode``, ``scan_in[0..39]``, ``scan_out[0..39]``
 
@@ -144,12 +144,12 @@ Clocks
      - Period in shift mode
      - Reaches
    * - ``sclk``
-     - north edge, x = 224.220 um, M5
+     - north edge, x = 225.084 um, M5
      - 1.0 ns
      - 10 ns
      - everything except the AHB half of the bridge and ``irq``
    * - ``hclk``
-     - west edge, y = 100.860 um, M4
+     - west edge, y = 100.572 um, M4
      - 2.0 ns, asynchronous to ``sclk``
      - 10 ns
      - the AHB half of the bridge and the ``irq`` flop
@@ -302,14 +302,18 @@ Power
 -----
 
 The grid runs from the M1 and M2 rails up to M8 and M9, which carry only
-power, and it is fed from bump sites, one of each net every 40 um in both
-directions. The IR figures assume exactly these sites, with the current
-entering across each bump's width, so the chip's bumps or grid must feed the
-block's M9 straps at these sites. Any drop above them is the chip's. The
-routed database has no supply pins of its own, and the hand-off abstract
-marks the M9 straps as ``VDD`` and ``VSS`` pins (see Hand-off views).
+power, and it is fed from bump sites in columns that alternate between VDD
+and VSS every 18.216 um, the slice pitch over six, so that each net's
+columns stand 36.432 um apart and its rows 40 um apart. The columns stand so
+that each slice's centre line, where the top's analysis feeds the slice's
+current in, lies midway between a VDD and a VSS column. The IR figures
+assume exactly these sites, with the current entering across each bump's
+width, so the chip's bumps or grid must feed the block's M9 straps at these
+sites. Any drop above them is the chip's. The routed database has no supply
+pins of its own, and the hand-off abstract marks the M9 straps as ``VDD``
+and ``VSS`` pins (see Hand-off views).
 
-.. list-table:: Bump sites (run r23, um)
+.. list-table:: Bump sites (run r33, ``make integration-figures``, um)
    :header-rows: 1
 
    * - Net
@@ -317,20 +321,20 @@ marks the M9 straps as ``VDD`` and ``VSS`` pins (see Hand-off views).
      - Rows at y
      - Sites
    * - VDD
-     - 10, 50, 90 and every 40 to 410
+     - 15.588 and every 36.432 to 416.340 (12 columns)
      - 20, 60, 100, 140, 180, 220
-     - 66
+     - 72
    * - VSS
-     - 30, 70, 110 and every 40 to 430
+     - 33.804 and every 36.432 to 434.556 (12 columns)
      - 20, 60, 100, 140, 180, 220
-     - 66
+     - 72
 
 Each site is 16 um wide. Under each bump column lie four M9 straps of
 1.6 um, and the IR analysis places its sources on them, 16 points to a bump
 (``signoff/swz_top.sources.toml``, written by ``make top-sources``). The
 rest of the grid is:
 
-.. list-table:: Top grid (run r23)
+.. list-table:: Top grid (run r33, ``make integration-figures``)
    :header-rows: 1
 
    * - Layer
@@ -339,21 +343,21 @@ rest of the grid is:
      - VSS
    * - M9
      - 1.6 um straps, four under each bump column
-     - 44
-     - 44
+     - 48
+     - 48
    * - M8
      - 0.8 um straps across the die, VDD and VSS alternating 1.25 um apart
-     - 101
+     - 100
      - 100
    * - M7
      - minimum-width lines on free tracks, a VDD and VSS pair every six
        tracks, doubled within 3 um of each slice's centre line
-     - 1,224
-     - 1,226
+     - 1,293
+     - 1,293
    * - M6
      - minimum-width lines in the top's own rows, every 5.12 um
-     - 185
-     - 185
+     - 184
+     - 181
 
 The M7 lines land on each slice's supply pins, which are 15 VDD and 16 VSS
 minimum-width M6 lines across the slice, 5.12 um apart for each net. The
@@ -365,7 +369,7 @@ grid. The top's analysis counts each slice as one load, fed in at the
 middle of its M6 supply pins, and the drop inside a slice is measured only
 in the slice's own analysis.
 
-.. list-table:: Static IR drop at 0.70 V (run r23)
+.. list-table:: Static IR drop at 0.70 V (slice run r32, top run r33)
    :header-rows: 1
 
    * - Level
@@ -374,22 +378,22 @@ in the slice's own analysis.
      - VSS
    * - ``swz_slice``
      - 1.0% (7.0 mV)
-     - 0.95% (6.65 mV)
-     - 0.91% (6.36 mV)
+     - 0.95% (6.6 mV)
+     - 0.95% (6.7 mV)
    * - ``swz_top``, slices as loads
      - 2.0% (14.0 mV)
-     - 1.78% (12.4 mV)
-     - 1.70%
+     - 1.81% (12.7 mV)
+     - 1.61% (11.3 mV)
    * - sum
      - 3%
-     - 2.73%
-     - 2.61%
+     - 2.76%
+     - 2.56%
 
 The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count
 5 mW for each ``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and
-1.5 mW for each ``fakeram_32x46``. The block draws 309.2 mW in the
-testbench's workload (signoff, run r23), in which each slice counts with the
-37.08 mW of its own run.
+1.5 mW for each ``fakeram_32x46``. The block draws 308.7 mW in the
+testbench's workload (signoff, run r33), in which each slice counts with the
+37.05 mW of its own run.
 
 Routing over the block
 ----------------------
@@ -737,14 +741,14 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-Run r32 (runs/r32_release.rst) rebuilt both levels from an empty build
-folder at cc317e2, with the replay queue and AHB bridge of e6276ee and
-the hand-off abstracts with open reserved tracks. The slice passes the
-sign-off command, its release bars and the rules check. The top meets setup and
-hold, but fails the sign-off command on slew at 68 scan-enable pins, on
-IR drop (2.17%) and on a stale bump-source file.
-The block is not signed off, because the top fails the sign-off command
-and its rules check. The
+The slice is run r32's (runs/r32_release.rst), rebuilt from an empty build
+folder at cc317e2 with the replay queue and AHB bridge of e6276ee and the
+hand-off abstracts with open reserved tracks. The top is run r33's
+(runs/r33_release.rst): r32's routed top with the slew ECO of stage
+``12_slew`` and the bump columns of stage ``12_bumps``. Both levels pass
+the sign-off command, and the slice passes its release bars and the rules
+check. The block is not signed off, because the top's rules check fails
+(66 trunk segments below M6). The
 README's table holds the measured results against the targets, and each
 open item stands in ``signoff/pending`` with its figure. These open items
 matter to the chip:
@@ -753,16 +757,17 @@ matter to the chip:
    :header-rows: 1
 
    * - Item
-     - Run r32
+     - Runs r32 and r33
    * - clock trunk below the trunk layers
      - After the trunk repair, 66 segments (121.9 um) lie below M6 in the
        top, and none below M5 in the slice. The reserved tracks and the
        padding are clean at both levels.
    * - hand-off of release 1.0
      - Release 1.0 (run r29) has the replay queue that does not drain its
-       backlog, the bridge that holds ``ahb_hreadyout`` low in reset, and
-       abstracts that cover the reserved tracks. r32's hand-off had not
-       been built to its end when this was written.
+       backlog, the bridge that holds ``ahb_hreadyout`` low in reset,
+       abstracts that cover the reserved tracks, and the bump columns
+       every 20 um. r33's hand-off (102 files, checkout b6af639) has none
+       of these, and every read-back passes on it.
    * - slice timing views against flat timing
      - Closed. With the pair, every endpoint across slice pins agrees
        within 6.8 ps at SS and FF. A single view per corner, as the sign-off

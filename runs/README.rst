@@ -393,6 +393,16 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean; slice rules pass, top 66 trunk segments; top fails signoff on slew (68 pins), IR (2.17%) and rebuilt
      - slice 8,262.5 um2, top 114,370 um2
      - cc317e2
+   * - r33
+     - r32's top with two stages after its ECO, 12_slew and 12_bumps, in r32's build folder; make signoff THREADS=8 at b6af639 (runs/r33_release.rst)
+     - top slew ECO, bump columns, GDS; sign-off at both levels, own checks
+     - top +19.5 at SS (signoff); port skew 43.3 ps
+     - 0 (signoff)
+     - top +8.4 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean; top SIGNOFF PASS (30), release bars (31); IR 1.81% VDD, 1.61% VSS; no pin over slew; top 66 trunk segments
+     - top 114,368 um2
+     - b6af639
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -437,4 +447,6 @@ flow's shift sessions left gated registers untimed and built the hand-off
 again with the fix (s15_shift_clock_gates.rst, trial s15h), and routed the
 trunk repair's signal neighbours again (s15_trunk_neighbours.rst, trials
 s15t and s15n); session s16 mended four faults (s16_repairs.rst), and
-runs r30 and r31 and trial s16e led to run r32 (r32_release.rst).
+runs r30 and r31 and trial s16e led to run r32 (r32_release.rst); session
+s17 mended r32's top by a slew ECO and new bump columns after its timing
+ECO, run r33 (r33_release.rst).

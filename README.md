@@ -2,37 +2,37 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r32 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r33 from its GDS">
 
-The top of run r32 (cc317e2) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r33 (b6af639) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** run r32 (runs/r32_release.rst), `make signoff THREADS=8` from an empty build folder at cc317e2, rebuilt both levels after the four repairs of session s16 (runs/s16_repairs.rst). `swz_slice` passes the sign-off command with 28 checks, its release bars with 29, and the rules check. `swz_top` meets setup and hold at every corner in both modes in the sign-off command (setup +19.6 ps at SS, hold +8.4 ps at FF) and port skew (43.3 ps), but **fails the sign-off command** inside the run on three checks: `rebuilt` (the committed `signoff/swz_top.sources.toml` differs from the run's bump sources), `electrical` (68 scan-enable pins of `u_miss_arbiter.g_hold[6]` at up to 567 ps of slew, limit 320) and `ir` (2.17% on VDD, 2.09% on VSS, limit 2%). **The design is not signed off, because the top's rules check fails**: 66 trunk segments (121.9 um) below M6, as listed in `signoff/pending` (r29: 24). The top's misses were found at the end of the session and are not mended; the next work is to commit the run's bump sources, mend the scan-enable tree of the miss arbiter and run the top's sign-off again.
+**Status:** both levels pass the sign-off command. The slice is run r32's (runs/r32_release.rst: `make signoff THREADS=8` from an empty build folder at cc317e2, after the four repairs of session s16, runs/s16_repairs.rst). It passes the sign-off command with 28 checks (again inside r33's `make signoff`), its release bars with 29 (r32), and the rules check. The top is run r33's (runs/r33_release.rst): r32's routed top with two stages after its timing ECO, `12_slew`, which moves 68 scan-enable loads back from a far slew buffer to their own driver, and `12_bumps`, which moves the M9 straps and bump sites onto columns that put each slice's centre line between a VDD and a VSS column; then `make signoff THREADS=8` at b6af639 in r32's build folder. `swz_top` passes the sign-off command with 30 checks (setup +19.5 ps at SS, hold +8.4 ps at FF, port skew 43.3 ps, IR 1.81% VDD and 1.61% VSS, no pin over slew), and its release bars with 31 (`signoff run signoff/swz_top.toml --release` on the same databases). **The design is not signed off, because the top's rules check fails**: 66 trunk segments (121.9 um) below M6, as listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures of run r32 at cc317e2 (runs/r32_release.rst): `signoff run signoff/NAME.toml --record` inside `make signoff` (runs/excerpts/swz_slice_r32_signoff.txt, runs/excerpts/swz_top_r32_make_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r32_flow.txt) and our own checks (runs/excerpts/swz_r32_own_checks.txt). `make check-targets` had not finished when this landed, so the rows of its checks give r29's figures (runs/r29_release.rst), on databases built from the RTL before e6276ee.
+Figures of the slice of run r32 (runs/r32_release.rst) and the top of run r33 (runs/r33_release.rst), both from `make signoff` at b6af639 in r32's build folder: `signoff run signoff/NAME.toml --record` (runs/excerpts/swz_slice_r33_signoff.txt, runs/excerpts/swz_top_r33_make_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r33_flow.txt, runs/excerpts/swz_top_r32_flow.txt for the stages up to the ECO) and our own checks (runs/excerpts/swz_r33_own_checks.txt).
 
-| Target | Required | swz_slice (r32) | swz_top (r32) | Check |
+| Target | Required | swz_slice (r32) | swz_top (r33) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29) | **FAIL** inside `make signoff`: rebuilt, electrical and ir (runs/excerpts/swz_top_r32_make_signoff.txt) | signoff |
-| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +19.6 ps SS, +144.2 TT, +200.4 FF | signoff slack |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29, r32) | PASS, 30 checks; release bars pass (31) | signoff |
+| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +19.5 ps SS, +143.4 TT, +201.8 FF | signoff slack |
 | Setup WNS, shift | 0 or better | +4,944.0 ps SS | +219.1 ps SS | signoff slack |
 | Hold WNS, func and shift | 0 or better | +27.6 ps SS, +15.8 TT, +5.4 FF | +19.7 ps SS, +12.5 TT, +8.4 FF | signoff slack |
 | Port-register skew | 50 ps | 15.9 ps at SS | 43.3 ps at SS | signoff clocks |
-| Flat timing across both levels | met at SS and FF | | r29: passes at SS and FF in both modes (setup +9.7 ps at SS, hold +3.9 ps at FF); not finished in r32 | `make check-flat-timing` |
-| Slice views against flat timing | within 10 ps | | r29: all 3,293 endpoints within 5.9 ps; not finished in r32 | `make check-boundary` |
+| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +12.8 ps at SS, hold +6.4 ps at FF) | `make check-flat-timing` |
+| Slice views against flat timing | within 10 ps | | all 3,293 endpoints within 6.8 ps | `make check-boundary` |
 | Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
-| Slew, capacitance | none over | 0 pins over | **68 pins over** in slew (scan-enable pins, up to 567 ps); capacitance 0 over | signoff electrical |
+| Slew, capacitance | none over | 0 pins over | 0 pins over (worst slew 287.5 ps at SS) | signoff electrical |
 | Clock-pin slew | 60 ps at TT | 27.3 ps | 36.8 ps | signoff clocks |
-| Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.7 mV) | **2.17% VDD (15.2 mV), 2.09% VSS**, over the limit | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | r29: passes in both modes; not finished in r32 | r29: passes in both modes (340.2 to 451.0 ps at SS); not finished in r32 | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | r29: 23,039, +0.2%; not finished in r32 | r29: 48,366, +6.1%; not finished in r32 (the flow counts 38,777 logic cells at the top, r29 38,747) | `make check-sizes` |
-| Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,370 um2 (signoff) | signoff goals, `make check-sizes` |
-| Hit latency | at most 13 cycles | 12 cycles (signoff bench) | | signoff bench, `make check-latency` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.7 mV) | 1.81% VDD (12.7 mV), 1.61% VSS (11.3 mV) | signoff ir |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | passes in both modes (174.5 to 227.1 ps at SS) | passes in both modes (333.6 to 458.6 ps at SS) | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
+| Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,368 um2 (signoff) | signoff goals, `make check-sizes` |
+| Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port (`make check-latency`, run again, see runs/r33_release.rst) | signoff bench, `make check-latency` |
 | Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 66 trunk segments (121.9 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | pass | | `make mutant-proofs` |
-| Hand-off views | built and read back | not ended when this landed; the tracks read-back passed on both levels' new abstracts | not ended when this landed; the tracks read-back passed on both levels' new abstracts | `make handoff` |
+| Hand-off views | built and read back | pass; the tracks read-back leaves 330 reserved M6 tracks clear | pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused edges, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -41,20 +41,22 @@ Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused e
 Closed:
 
 - **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle, so a backlog drains after refused edges; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers every access that it takes during reset with ERROR; the hand-off abstracts leave the reserved M6 tracks over the slice and M7 tracks over the top open, and the read-back fails on an obstruction over one; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers. Each has a test that fails before the mend, and r32 is built from them.
+- **The top's sign-off** (runs/r33_release.rst): stage `12_slew` moves the loads that the ECO's net split left behind a far slew buffer back to their own driver (68 scan-enable pins, 571.2 ps before, none over after), stage `12_bumps` puts the bump columns every 18.216 um so that each slice's centre line lies between a VDD and a VSS column (IR 2.17% and 2.09% in r32, 1.81% and 1.61% in r33), and the committed IR sources follow the build.
 - **The slice's rules check** (runs/r32_release.rst): the trunk repair's fifth attempt (0a8f406), in its first full build, leaves no trunk segment below M5 in the slice.
-- **Top setup and hold** (runs/s13_spine_x2.rst to runs/r32_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29 and r32 meet setup and hold at every corner in both modes in the flow's final timing and in the sign-off command.
+- **Top setup and hold** (runs/s13_spine_x2.rst to runs/r33_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29, r32 and r33 meet setup and hold at every corner in both modes in the flow's final timing and in the sign-off command.
 - **Port skew at the top** (runs/s14_port_reference.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of port registers more than 40 ps after their mean arrival at SS.
 - **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, and scan_en's case moves past its buffer tree in shift, so that the registers behind clock gates are timed there and in the hand-off's shift models.
-- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair (r29: within 5.9 ps on every endpoint).
+- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair (r33: within 6.8 ps on every endpoint).
 - **Integration figures**, **top ECO**, **mutant proofs** as before.
 
 Open:
 
-- **Top rules check** (runs/r19_trunk_rules.rst to runs/r32_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top; the cause at the top has not been traced.
-- **Top sign-off in r32** (runs/r32_release.rst): fails on `rebuilt`, `electrical` (68 scan-enable pins over the slew limit) and `ir` (2.17%). Not mended.
-- **Own checks not finished in r32**: `make check-targets`, its bad cases, the hand-off and its bad cases had not ended when this landed, and the top's release bars had not ended either.
-- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s16: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **Top rules check** (runs/r19_trunk_rules.rst to runs/r33_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, and the same in r33, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top; the cause at the top has not been traced.
+- **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
+- **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s17: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
 - **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
+- **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved; the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
@@ -74,7 +76,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `make test` | the landing checks that CI runs (`scripts/ci_checks.sh`) |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, then our own checks (`scripts/signoff.sh`; the slice's sign-off runs beside the top's flow, and the checks on the final databases in three chains side by side) |
 | `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, fill and GDS, and its views for the top |
-| `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, and signoff's IR sources under the bumps |
+| `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, then the slew ECO (`12_slew`) and the bump columns (`12_bumps`) on the routed top, and signoff's IR sources under the bumps |
 | `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
 | `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
 | `make check-targets`, `make check-targets-cases` | instance counts, SLVT share, utilization, outline and channels, hit latency, flat insertion delay and clock slew, flat timing, the slice views against flat timing, and their bad inputs |
@@ -87,11 +89,11 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 56100f8 passed it with an empty HOME (`ci: 14 passed, 0 failed`, 21 minutes on four cores beside run r32).
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of b6af639 passed it with an empty HOME (`ci: 14 passed, 0 failed`, 23 minutes on four cores beside run r33's checks).
 
 ## Scripts of earlier runs
 
-The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and run r32's layout uses none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
+The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and runs r32 and r33 use none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
 
 | Files | What they do | Commit |
 |---|---|---|
@@ -100,6 +102,8 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/r27_release/far_arrivals.tcl` | clock arrivals of the registers behind far buffers | f8cd17e |
 | `runs/r28_release/clock_path.tcl`, `excerpts.sh` | one capture clock path; excerpts of r28 | df99f96 |
 | `runs/r29_release/excerpts.sh` | report excerpts of a `make signoff` run (also those of r32) | 9f484d4 |
+| `runs/r32_release/excerpts.sh` | report excerpts of r32's `make signoff` run | 0d01b0b |
+| `runs/r33_release/excerpts.sh` | report excerpts of r33's `make signoff` run, in r33's build folder | b6af639 |
 | `runs/s10_boundary_pair/` | slice view pair by hand on r23; `view_design.diff` patches the boundary check | b971515 |
 | `runs/s10_held_route/` | the trunk held through the top's detailed routing on r23's global route | dd4f32d |
 | `runs/s11_r25_top_setup/` | queries and what-if repairs on copies of r25's top | 254238a |
