@@ -209,3 +209,7 @@ Not done
 - The bump columns are moved after routing, by stage 12_bumps, and the
   grid stage still draws the old ones first. Folding the columns into the
   grid stage reruns every top stage.
+- Both stages repeat code of the stages before them: ``top_bumps.tcl``
+  the grid stage's via rule, and ``top_slew.tcl`` and ``top_slew.sh`` the
+  ECO's router set-up and its new session after DRT-1231. Moving that code
+  into shared files changes those stages' inputs and reruns them.

@@ -53,7 +53,7 @@ Open:
 
 - **Top rules check** (runs/r19_trunk_rules.rst to runs/r33_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, and the same in r33, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top; the cause at the top has not been traced.
 - **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
-- **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage.
+- **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files changes those stages' inputs and reruns them.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s17: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
 - **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
 - **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved; the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
