@@ -49,8 +49,9 @@ leaves reset first, and the port reset falls only after that. The first cycle
 in which a port can raise ready or valid is therefore one in which everything
 behind it is running, and no port can complete a handshake at an edge at
 which any part of the logic behind it is in reset. After ``srst_n`` rises,
-the first edge at which a port can complete a handshake is the eighth
-``sclk`` edge. Output edges all come from flops, which keeps their timing
+a handshake can first complete at the eighth ``sclk`` edge on the AXI R
+channel and at the ninth on the request ports, two edges earlier in shift
+mode. Output edges all come from flops, which keeps their timing
 inside the port budgets.
 
 Both clocks must run during a reset. The minimum lengths are:
