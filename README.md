@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- **Top rules check** (runs/r19_trunk_rules.rst to runs/r33_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, and the same in r33, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top; the cause at the top has not been traced.
+- **Top rules check** (runs/r19_trunk_rules.rst to runs/r33_release.rst, `signoff/pending`): 66 trunk segments below M6 at the top after the ECO and the trunk repair in r32, and the same in r33, against 24 in r29 with the fourth attempt. The fifth attempt cleared the slice but not the top. Cause traced in session s18 (runs/s18_trunk_layers.rst): one M5 run of 92.1 um on net24038, whose global-routing guides lay below M6 and which the detailed routing stage routed again along them, and 65 short runs, most in the fault queue's clock-gate cluster. Trials that routed the low nets again on r33's top took the long run away but left 79 segments; the lift of the trunk guides in the global routing stage (runs/s18_trunk_layers/flow.diff, applies to 442ba5c) has not run.
 - **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
 - **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files changes those stages' inputs and reruns them.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s17: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
@@ -112,6 +112,7 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/s13_spine_x2/` | place and slack queries of the lanes' X2 stage | 913f370 |
 | `runs/s14_port_reference/` | the port budgets' reference registers on a routed top | 1c41d82 |
 | `runs/s15_shift_clock_gates/` | shift timing of a routed top before and after the gated-register fix | 497437d |
+| `runs/s18_trunk_layers/` | trials for the top's trunk segments: `flow.diff` (a stage that routes low trunk nets again, the guide lift in the global routing stage, and a slice case), untested in a full build; rules-check listings of r33 and trial s18a | `flow.diff` applies to 442ba5c |
 
 ## Layout of the repository
 
