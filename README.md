@@ -89,7 +89,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of ccff314 passed it with an empty HOME (`ci: 14 passed, 0 failed`, 27 minutes on four cores), as did one of b6af639 beside run r33's checks (23 minutes).
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of f80a2bf passed it with an empty HOME (`ci: 14 passed, 0 failed`, 17 minutes on four cores).
 
 ## Scripts of earlier runs
 
