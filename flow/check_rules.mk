@@ -21,7 +21,9 @@ top-rules:
 check-rules:
 	DESIGN=$(RULES_DESIGN) FLOW_DIR=$(FLOW) CHECK_DB=$(RULES_DB) $(RULES_CHECK)
 
-# Bad rules cases
+# Bad rules cases, and the trunk layers stage on a trunk net routed below its layers
 check-rules-cases:
 	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 		bash tests/cases/rules_routed_bad/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)
+	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+		bash tests/cases/trunk_layers_low/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)

@@ -33,6 +33,11 @@ top_env = DESIGN=swz_top BUILD_DIR=$(TOP_BUILD) FLOW_DIR=$(FLOW) THREADS=$(TOP_T
 TRUNK_REPAIR := $(FLOW)/scripts/trunk_repair.sh $(FLOW)/scripts/trunk_hold.tcl $(FLOW)/scripts/trunk_route.tcl \
 	$(FLOW)/scripts/trunk_splice.py $(FLOW)/scripts/trunk_final.tcl $(FLOW)/scripts/trunk_guides.tcl \
 	$(FLOW)/scripts/trunk_neighbours.tcl $(FLOW)/config/trunk_repair.tcl
+TRUNK_LAYERS := $(FLOW)/scripts/trunk_layers.sh $(FLOW)/scripts/trunk_layers_hold.tcl \
+	$(FLOW)/scripts/trunk_layer_procs.tcl $(FLOW)/scripts/trunk_layers_markers.py $(FLOW)/scripts/trunk_route.tcl \
+	$(FLOW)/scripts/trunk_splice.py $(FLOW)/scripts/trunk_final.tcl $(FLOW)/scripts/trunk_guides.tcl \
+	$(FLOW)/scripts/trunk_neighbours.tcl $(FLOW)/config/trunk_layers.tcl $(FLOW)/config/top_route.tcl \
+	$(FLOW)/config/route.tcl
 SLICE_SDC := $(FLOW)/sdc/swz_slice_func.sdc $(FLOW)/sdc/swz_environment.sdc
 TOP_SDC := $(FLOW)/sdc/swz_top_func.sdc $(FLOW)/sdc/swz_environment.sdc
 
@@ -291,6 +296,13 @@ top-route: top-cts
 		$(SESSION) $(FLOW)/scripts/top_bumps.tcl $(FLOW)/scripts/bump_columns.tcl $(FLOW)/config/power.tcl \
 		$(TOP_BUILD)/12_slew.odb
 	@cat $(TOP_BUILD)/reports/12_bumps.txt
+	$(top_env) $(STAGE) 12_trunk_layers $(TOP_BUILD)/12_trunk_layers.odb \
+		bash $(FLOW)/scripts/trunk_layers.sh 12_bumps 12_eco_routed -- \
+		$(SESSION) $(TRUNK_LAYERS) $(TOP_BUILD)/12_bumps.odb $(TOP_BUILD)/stamps/12_eco.sha256
+	@cat $(TOP_BUILD)/reports/12_trunk_layers.txt
+	cmp -s $(TOP_BUILD)/12_trunk_layers.odb $(TOP_BUILD)/final.odb || { \
+		cp $(TOP_BUILD)/12_trunk_layers.odb $(TOP_BUILD)/final.odb && \
+		cp $(TOP_BUILD)/12_trunk_layers.def $(TOP_BUILD)/final.def; }
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
 		bash $(FLOW)/scripts/top_sta.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
