@@ -42,7 +42,16 @@ if [ -z "$low_trunk" ] || [ "$status" -eq 0 ] || [ "$low_trunk" -le "$good_trunk
     exit 1
 fi
 
-if ! BUILD_DIR=$cases_dir bash "$FLOW_DIR/scripts/trunk_layers.sh" low low < /dev/null \
+# Guides for the signal nets that the stage may route again: the good
+# database's detailed routing stage, since the trunk repair writes the final
+# database from a DEF, which holds none
+guides=$(dirname "$good")/11_drt.odb
+if [ ! -f "$guides" ]; then
+    echo "trunk layers case: no $guides for the route guides"
+    exit 1
+fi
+ln -sf "$(realpath "$guides")" "$cases_dir/guides.odb"
+if ! BUILD_DIR=$cases_dir bash "$FLOW_DIR/scripts/trunk_layers.sh" low guides < /dev/null \
         > "$cases_dir/trunk_layers.log" 2>&1 || [ ! -f "$cases_dir/12_trunk_layers.odb" ]; then
     echo "trunk layers case: trunk_layers.sh failed or wrote nothing, see $cases_dir/trunk_layers.log"
     exit 1
