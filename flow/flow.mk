@@ -300,9 +300,16 @@ top-route: top-cts
 		bash $(FLOW)/scripts/trunk_layers.sh 12_bumps 12_eco_routed -- \
 		$(SESSION) $(TRUNK_LAYERS) $(TOP_BUILD)/12_bumps.odb $(TOP_BUILD)/stamps/12_eco.sha256
 	@cat $(TOP_BUILD)/reports/12_trunk_layers.txt
-	cmp -s $(TOP_BUILD)/12_trunk_layers.odb $(TOP_BUILD)/final.odb || { \
-		cp $(TOP_BUILD)/12_trunk_layers.odb $(TOP_BUILD)/final.odb && \
-		cp $(TOP_BUILD)/12_trunk_layers.def $(TOP_BUILD)/final.def; }
+	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_hold $(TOP_BUILD)/12_hold.odb \
+		bash $(FLOW)/scripts/top_hold.sh -- \
+		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_hold.sh $(FLOW)/scripts/top_hold_vt.tcl \
+		$(FLOW)/scripts/extract.tcl $(FLOW)/scripts/shift_clock_gates.tcl $(FLOW)/config/top_cts.tcl \
+		$(FLOW)/config/top_route.tcl $(FLOW)/config/route.tcl $(TOP_SDC) $(FLOW)/sdc/swz_top_shift.sdc \
+		$(TOP_TIMING) $(TOP_BUILD)/12_trunk_layers.odb
+	@cat $(TOP_BUILD)/reports/12_hold.txt
+	cmp -s $(TOP_BUILD)/12_hold.odb $(TOP_BUILD)/final.odb || { \
+		cp $(TOP_BUILD)/12_hold.odb $(TOP_BUILD)/final.odb && \
+		cp $(TOP_BUILD)/12_hold.def $(TOP_BUILD)/final.def; }
 	$(top_env) SHIFT_SDC_FILE=$(FLOW)/sdc/swz_top_shift.sdc $(STAGE) 12_sta $(TOP_BUILD)/reports/12_sta.txt \
 		bash $(FLOW)/scripts/top_sta.sh -- \
 		$(SESSION) $(FLOW)/scripts/top_session.tcl $(FLOW)/scripts/top_sta.sh $(FLOW)/scripts/top_sta.tcl $(FLOW)/scripts/shift_clock_gates.tcl \
