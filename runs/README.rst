@@ -403,6 +403,16 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean; top SIGNOFF PASS (30), release bars (31); IR 1.81% VDD, 1.61% VSS; no pin over slew; top 66 trunk segments
      - top 114,368 um2
      - b6af639
+   * - r34
+     - r33's top with two stages after 12_bumps, 12_trunk_layers and 12_hold, in r32's build folder; make top-gds top-sources THREADS=8 at 891a8c7 and 78b331d, signoff run at both levels at 78b331d (runs/r34_trunk_layers.rst)
+     - trunk nets below M6 routed again, hold ECO by threshold swaps, GDS; sign-off at both levels, rules checks
+     - top +3.8 at SS (signoff); port skew 44.1 ps
+     - 0 (signoff)
+     - top +0.1 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean; top SIGNOFF PASS (30), slice SIGNOFF PASS (28); top 24 trunk segments (11.2 um)
+     - top 114,368 um2
+     - 78b331d
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -449,4 +459,7 @@ trunk repair's signal neighbours again (s15_trunk_neighbours.rst, trials
 s15t and s15n); session s16 mended four faults (s16_repairs.rst), and
 runs r30 and r31 and trial s16e led to run r32 (r32_release.rst); session
 s17 mended r32's top by a slew ECO and new bump columns after its timing
-ECO, run r33 (r33_release.rst).
+ECO, run r33 (r33_release.rst); session s18 traced the top's trunk
+segments below M6 (s18_trunk_layers.rst, trials s18a to s18e), and
+session s19 routed them again in a new stage, with a hold ECO after it,
+run r34 (r34_trunk_layers.rst).
