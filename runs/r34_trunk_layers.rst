@@ -187,16 +187,20 @@ minutes.
 Margins: hold at FF is +0.1 ps and setup at SS +3.8 ps, both on paths of
 the one register that 12_hold swapped. In r33 our flat timing check read
 hold at FF 2.0 ps below the sign-off command (+6.4 against +8.4 ps), so a
-flat miss of about 2 ps is to be expected here. ``make -k
-check-targets`` (flat timing among them) was started at 20:13 and had not
-ended when this record was written.
+flat miss of about 2 ps was possible here. ``make -k check-targets`` at
+78b331d (runs/excerpts/swz_r34_targets.txt) read flat timing at +3.8 ps
+setup at SS and +0.1 ps hold at FF on the same top paths, and across
+slice pins +29.9 ps and +12.0 ps: it passes at SS and FF in both modes,
+as do the instance counts (48,375 top, 233,583 in all), the hit latency
+(12 cycles), clock insertion and the boundary check (3,293 endpoints
+within 6.8 ps): every target check passes.
 
 Not done
 --------
 
-- The rest of ``make signoff`` (hand-off, gates, targets, proofs) did not
-  run on r34's layout in this session; r33's results of those steps stand
-  for r33's layout only.
+- The rest of ``make signoff`` (the top's release bars, hand-off, gates,
+  proofs, target cases) did not run on r34's layout in this session; r33's
+  results of those steps stand for r33's layout only.
 - The slice's flow has no separate checkpoint after its ECO (it writes
   ``final.odb`` in place), and its rules check is clean, so the trunk
   layer stage runs at the top only. The scripts take either level's
