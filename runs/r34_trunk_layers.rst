@@ -180,9 +180,9 @@ figures equal to r33's.
 Our checks: ``make top-rules`` fails with 24 segments (above);
 ``make slice-rules`` was not run again (the slice is unchanged, r33: trunk
 0); ``make check-rules-cases`` passes, the new case among them
-(runs/excerpts/swz_r34_rules.txt). CI (``.ci/run`` on a clean clone of
-78b331d, empty HOME, cores 0 to 5): ``ci: 14 passed, 0 failed``, 25
-minutes.
+(runs/excerpts/swz_r34_rules.txt). CI (``.ci/run`` on clean clones with an
+empty HOME): ``ci: 14 passed, 0 failed`` at 78b331d (about 25 minutes on
+six cores beside the top's sign-off) and at 853b4ee (16 minutes on eight).
 
 Margins: hold at FF is +0.1 ps and setup at SS +3.8 ps, both on paths of
 the one register that 12_hold swapped. In r33 our flat timing check read

@@ -92,7 +92,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 78b331d passed it with an empty HOME (`ci: 14 passed, 0 failed`, about 25 minutes on six cores shared with a sign-off run).
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 853b4ee passed it with an empty HOME (`ci: 14 passed, 0 failed`, 16 minutes on eight cores).
 
 ## Scripts of earlier runs
 
@@ -107,7 +107,7 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/r29_release/excerpts.sh` | report excerpts of a `make signoff` run (also those of r32) | 9f484d4 |
 | `runs/r32_release/excerpts.sh` | report excerpts of r32's `make signoff` run | 0d01b0b |
 | `runs/r33_release/excerpts.sh` | report excerpts of r33's `make signoff` run, in r33's build folder | b6af639 |
-| `runs/r34_trunk_layers/excerpts.sh` | report excerpts of r34's stages, sign-off runs and rules checks, in r34's build folder | 78b331d |
+| `runs/r34_trunk_layers/excerpts.sh` | report excerpts of r34's stages, sign-off runs, rules and target checks, in r34's build folder | 78b331d |
 | `runs/s10_boundary_pair/` | slice view pair by hand on r23; `view_design.diff` patches the boundary check | b971515 |
 | `runs/s10_held_route/` | the trunk held through the top's detailed routing on r23's global route | dd4f32d |
 | `runs/s11_r25_top_setup/` | queries and what-if repairs on copies of r25's top | 254238a |
