@@ -1,13 +1,14 @@
-# Two trunk nets routed below their layers along guides below them
+# Ten neighbouring trunk nets routed below their layers along guides below them
 #
-# From the routed GOOD_DB, the trunk net with the longest wire and the trunk
-# net with a pin nearest to one of its pins lose their wire, the design is
-# routed again globally, the two nets' guides on the trunk layers move two
-# layers down, and the detailed router routes them along them, as it did
-# with net24038 at the top in run r32. With two nets whose pins lie close,
-# one pin window can serve the other net's wire below its layers, as in the
-# trunk repair's last pass on r32's top. Writes LOW_DB and LOW_NET (the nets'
-# names).
+# From the routed GOOD_DB, the trunk net with the longest wire and then, one
+# at a time, the trunk net with a pin nearest to a pin of those chosen, ten
+# in all, lose their wire; the design is routed again globally, the nets'
+# guides on the trunk layers move two layers down, and the detailed router
+# routes them along them, as it did with net24038 at the top in run r32.
+# With the nets' pins this close, a routing of all ten at once with the
+# layers below open in every pin window lets a net run below its layers
+# through another net's window, as in the trunk repair's last pass on r32's
+# top. Writes LOW_DB and LOW_NET (the nets' names).
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/route.tcl
@@ -58,7 +59,7 @@ if {$chosen eq ""} {
 }
 puts "trunk layers case: [$chosen getName], [expr {$longest / double([$block getDefUnits])}] um of wire"
 
-# Trunk net with a pin nearest to one of the first net's pins
+# Trunk nets with a pin nearest to a pin of those chosen
 proc box_distance {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -66,27 +67,33 @@ proc box_distance {a b} {
     set dy [expr {max(0, max($by0 - $ay1, $ay0 - $by1))}]
     return [expr {$dx + $dy}]
 }
-set second ""
-set nearest ""
-foreach net [clock_trunk_nets $block] {
-    if {$net eq $chosen || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach pin [net_pin_boxes $net] {
-        foreach own [net_pin_boxes $chosen] {
-            set distance [box_distance $pin $own]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-                set second $net
+set cluster_size 10
+set chosen_nets [list $chosen]
+while {[llength $chosen_nets] < $cluster_size} {
+    set next ""
+    set nearest ""
+    foreach net [clock_trunk_nets $block] {
+        if {$net in $chosen_nets || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach pin [net_pin_boxes $net] {
+            foreach own_net $chosen_nets {
+                foreach own [net_pin_boxes $own_net] {
+                    set distance [box_distance $pin $own]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                        set next $net
+                    }
+                }
             }
         }
     }
+    if {$next eq ""} {
+        utl::error FLW 149 "only [llength $chosen_nets] routed trunk nets in $::env(GOOD_DB)"
+    }
+    puts "trunk layers case: [$next getName], a pin [expr {$nearest / double([$block getDefUnits])}] um from one of those chosen"
+    lappend chosen_nets $next
 }
-if {$second eq ""} {
-    utl::error FLW 149 "no second routed trunk net in $::env(GOOD_DB)"
-}
-puts "trunk layers case: [$second getName], a pin [expr {$nearest / double([$block getDefUnits])}] um from one of the first net's"
-set chosen_nets [list $chosen $second]
 
 set_routing_layers -signal $signal_bottom_layer-[lindex $routing_layers 1] \
     -clock [join $clock_layers -]

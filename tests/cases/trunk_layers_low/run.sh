@@ -1,10 +1,13 @@
 #!/bin/bash
-# The trunk layers stage on a trunk net routed below its layers
+# The trunk layers stage on ten neighbouring trunk nets routed below their layers
 # Usage: run.sh GOOD_DB CASES_DIR, with DESIGN (swz_slice), FLOW_DIR and THREADS set
 #
-# The rules check must fail on the low database, and give the good
-# database's trunk count once the trunk layer stage (trunk_layers.sh) has
-# routed the nets again.
+# The rules check must fail on the low database; it must still fail after
+# the ECO's trunk repair (trunk_repair.sh), the only mend before stage
+# 12_trunk_layers, which routes all the nets at once with the layers below
+# open in every net's pin windows; and it must give the good database's
+# trunk count once the trunk layer stage (trunk_layers.sh) has routed the
+# nets again.
 set -u
 good=$1
 cases_dir=$2/trunk_layers_low
@@ -42,15 +45,44 @@ if [ -z "$low_trunk" ] || [ "$status" -eq 0 ] || [ "$low_trunk" -le "$good_trunk
     exit 1
 fi
 
-# Guides for the signal nets that the stage may route again: the good
-# database's detailed routing stage, since the trunk repair writes the final
-# database from a DEF, which holds none
+# Guides for the signal nets that the repair and the stage may route again:
+# the good database's detailed routing stage, since the trunk repair writes
+# the final database from a DEF, which holds none
 guides=$(dirname "$good")/11_drt.odb
 if [ ! -f "$guides" ]; then
     echo "trunk layers case: no $guides for the route guides"
     exit 1
 fi
 ln -sf "$(realpath "$guides")" "$cases_dir/guides.odb"
+
+# Before the mend: the ECO's trunk repair on the same database, in a folder
+# of its own, since it writes its checkpoint in place
+repair_dir=$cases_dir/trunk_repair
+mkdir -p "$repair_dir"
+cp "$cases_dir/low.odb" "$repair_dir/low.odb"
+ln -sf "$(realpath "$guides")" "$repair_dir/guides.odb"
+cat > "$repair_dir/low_def.tcl" <<'TCL'
+source $::env(FLOW_DIR)/scripts/session.tcl
+read_db $::env(BUILD_DIR)/low.odb
+write_def $::env(BUILD_DIR)/low.def
+TCL
+if ! BUILD_DIR=$repair_dir openroad -no_init -no_splash -threads "$THREADS" -exit "$repair_dir/low_def.tcl" \
+        < /dev/null > "$repair_dir/low_def.log" 2>&1 || [ ! -f "$repair_dir/low.def" ]; then
+    echo "trunk layers case: could not write the low DEF for the trunk repair, see $repair_dir/low_def.log"
+    exit 1
+fi
+if ! BUILD_DIR=$repair_dir bash "$FLOW_DIR/scripts/trunk_repair.sh" low "$repair_dir/trunk_repair.txt" guides \
+        < /dev/null > "$repair_dir/trunk_repair.log" 2>&1; then
+    echo "trunk layers case: trunk_repair.sh failed, see $repair_dir/trunk_repair.log"
+    exit 1
+fi
+check "$repair_dir/low.odb" "$cases_dir/repair.log"
+status=$?
+repair_trunk=$(trunk "$cases_dir/repair.log")
+if [ -z "$repair_trunk" ] || [ "$status" -eq 0 ] || [ "$repair_trunk" -le "$good_trunk" ]; then
+    echo "trunk layers case: the ECO's trunk repair already mends $net (trunk ${repair_trunk:-none}, exit $status), so the case does not show what the trunk layer stage mends, see $cases_dir/repair.log"
+    exit 1
+fi
 if ! BUILD_DIR=$cases_dir bash "$FLOW_DIR/scripts/trunk_layers.sh" low guides < /dev/null \
         > "$cases_dir/trunk_layers.log" 2>&1 || [ ! -f "$cases_dir/12_trunk_layers.odb" ]; then
     echo "trunk layers case: trunk_layers.sh failed or wrote nothing, see $cases_dir/trunk_layers.log"
@@ -65,6 +97,7 @@ if [ "${mended_trunk:-none}" != "$good_trunk" ]; then
     echo "trunk layers case: $net have trunk count ${mended_trunk:-none} after the stage, against $good_trunk in the good database (low $low_trunk), see $cases_dir/mended.log"
     exit 1
 fi
-echo "trunk layers case: $net routed below its layers gave trunk $low_trunk (rules check exit 1); after the trunk layer stage trunk $mended_trunk, as in the good database (exit $status)"
+echo "trunk layers case: $net routed below their layers gave trunk $low_trunk (rules check exit 1); after the ECO's trunk repair trunk $repair_trunk (exit 1); after the trunk layer stage trunk $mended_trunk, as in the good database (exit $status)"
+echo "  trunk repair: $(tail -n 1 "$repair_dir/trunk_repair.txt")"
 echo "  $(head -n 1 "$cases_dir/trunk_layers.txt")"
 echo "  $(tail -n 1 "$cases_dir/trunk_layers.txt")"
