@@ -98,6 +98,6 @@ if [ "${mended_trunk:-none}" != "$good_trunk" ]; then
     exit 1
 fi
 echo "trunk layers case: $net routed below their layers gave trunk $low_trunk (rules check exit 1); after the ECO's trunk repair trunk $repair_trunk (exit 1); after the trunk layer stage trunk $mended_trunk, as in the good database (exit $status)"
-echo "  trunk repair: $(tail -n 1 "$repair_dir/trunk_repair.txt")"
+echo "  $(tail -n 1 "$repair_dir/trunk_repair.txt")"
 echo "  $(head -n 1 "$cases_dir/trunk_layers.txt")"
 echo "  $(tail -n 1 "$cases_dir/trunk_layers.txt")"
