@@ -21,9 +21,12 @@ top-rules:
 check-rules:
 	DESIGN=$(RULES_DESIGN) FLOW_DIR=$(FLOW) CHECK_DB=$(RULES_DB) $(RULES_CHECK)
 
-# Bad rules cases, and the trunk layers stage on a trunk net routed below its layers
+# Bad rules cases, and the trunk layers stage on trunk nets routed below their
+# layers. The router's result depends on its thread count, and the trunk
+# case's outcome before the mend was seen at four threads (run r35), so it
+# runs at four.
 check-rules-cases:
 	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 		bash tests/cases/rules_routed_bad/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)
-	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=4 \
 		bash tests/cases/trunk_layers_low/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)
