@@ -112,6 +112,17 @@ slice-route: slice-cts
 		$(FLOW)/config/cts.tcl $(FLOW)/config/route.tcl $(FLOW)/config/eco.tcl \
 		$(SLICE_SDC) $(SLICE_BUILD)/11_drt.odb
 	@cat $(SLICE_BUILD)/reports/12_eco.txt $(SLICE_BUILD)/reports/12_eco.clock.txt $(SLICE_BUILD)/reports/12_trunk.txt
+# The trunk layer stage, as at the top, on the database that the ECO wrote
+# in place; the guides come from detailed routing, since that database is
+# written from a DEF. With no trunk wire below M5 it writes its input
+# unchanged, and final.odb stays as it is.
+	$(slice_env) $(STAGE) 12_trunk_layers $(SLICE_BUILD)/12_trunk_layers.odb \
+		bash $(FLOW)/scripts/trunk_layers.sh final 11_drt -- \
+		$(SESSION) $(TRUNK_LAYERS) $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/stamps/12_eco.sha256
+	@cat $(SLICE_BUILD)/reports/12_trunk_layers.txt
+	cmp -s $(SLICE_BUILD)/12_trunk_layers.odb $(SLICE_BUILD)/final.odb || { \
+		cp $(SLICE_BUILD)/12_trunk_layers.odb $(SLICE_BUILD)/final.odb && \
+		cp $(SLICE_BUILD)/12_trunk_layers.def $(SLICE_BUILD)/final.def; }
 
 # The SRAM macros have no GDS in the kit, so their cells stay empty
 slice-gds: slice-route
