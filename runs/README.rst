@@ -413,6 +413,16 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean; top SIGNOFF PASS (30), slice SIGNOFF PASS (28); top 24 trunk segments (11.2 um)
      - top 114,368 um2
      - 78b331d
+   * - r35
+     - r34's flow with up to 16 routing rounds and 6 passes in 12_trunk_layers, from r32's 12_bumps in r32's build folder; make top-gds top-sources THREADS=8 at 94ab6e1, signoff run on the top at 94ab6e1 and on the slice at 6df89d0 (runs/r35_trunk_rounds.rst)
+     - trunk nets below M6 routed again with every group, hold ECO, GDS; sign-off at both levels, rules check, target checks, trunk layer case
+     - top +3.8 at SS (signoff); port skew 44.1 ps
+     - 0 (signoff)
+     - top +0.06 ps at FF (signoff)
+     - 0
+     - 0 router violations, deck clean; top SIGNOFF PASS (30), slice SIGNOFF PASS (28); top 13 trunk segments (7.6 um)
+     - top 114,368 um2
+     - 94ab6e1
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -462,4 +472,6 @@ s17 mended r32's top by a slew ECO and new bump columns after its timing
 ECO, run r33 (r33_release.rst); session s18 traced the top's trunk
 segments below M6 (s18_trunk_layers.rst, trials s18a to s18e), and
 session s19 routed them again in a new stage, with a hold ECO after it,
-run r34 (r34_trunk_layers.rst).
+run r34 (r34_trunk_layers.rst); session s20 routed every group of that
+stage and gave its case ten neighbouring nets, run r35
+(r35_trunk_rounds.rst).

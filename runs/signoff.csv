@@ -50,11 +50,11 @@ swz_top,core_area_um2,112368
 swz_top,die_area_um2,114368
 swz_top,excepted_endpoints,924
 swz_top,exceptions,22
-swz_top,hold_slack_ns,0.000122
+swz_top,hold_slack_ns,6.4e-05
 swz_top,max_delays_ns,1
 swz_top,period_ns,1
 swz_top,power_mw,308.713
 swz_top,setup_slack_ns,0.003832
 swz_top,synth_cells,21085
 swz_top,timed_endpoints,27132
-swz_top,wire_length_um,713609
+swz_top,wire_length_um,713608

@@ -2,24 +2,24 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r34 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r35 from its GDS">
 
-The top of run r34 (78b331d) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r35 (94ab6e1) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** both levels pass the sign-off command; the top's rules check does not. The slice is run r32's (runs/r32_release.rst: `make signoff THREADS=8` from an empty build folder at cc317e2, after the four repairs of session s16, runs/s16_repairs.rst). It passes the sign-off command with 28 checks (again in r34), its release bars with 29 (r32), and the rules check. The top is run r34's (runs/r34_trunk_layers.rst): r32's routed top with four stages after its timing ECO, `12_slew` and `12_bumps` of r33 (runs/r33_release.rst), then `12_trunk_layers`, which routes the trunk nets below M6 again, each group of neighbouring nets in a routing of its own, and `12_hold`, which swaps four launch registers from LVT to RVT for hold at FF; then `signoff run` at 78b331d in r32's build folder. `swz_top` passes the sign-off command with 30 checks (setup +3.8 ps at SS, hold +0.1 ps at FF, port skew 44.1 ps, IR 1.81% VDD and 1.62% VSS, no pin over slew). Its release bars, the hand-off, gates and proofs were not run on r34's layout; the rows below say which figures are r33's. **The design is not signed off, because the top's rules check fails**: 24 trunk segments (11.2 um) below M6, as listed in `signoff/pending` with their cause (r33: 66, 121.9 um).
+**Status:** both levels pass the sign-off command; the top's rules check does not. The slice is run r32's (runs/r32_release.rst: `make signoff THREADS=8` from an empty build folder at cc317e2, after the four repairs of session s16, runs/s16_repairs.rst). It passes the sign-off command with 28 checks (again in r35), its release bars with 29 (r32), and the rules check. The top is run r35's (runs/r35_trunk_rounds.rst): r32's routed top with four stages after its timing ECO, `12_slew` and `12_bumps` of r33 (runs/r33_release.rst), then `12_trunk_layers`, which routes the trunk nets below M6 again, each group of neighbouring nets in a routing of its own (up to 16 rounds a pass since r35), and `12_hold`, which swaps four launch registers from LVT to RVT for hold at FF; then `signoff run` at 94ab6e1 in r32's build folder. `swz_top` passes the sign-off command with 30 checks (setup +3.8 ps at SS, hold +0.06 ps at FF, port skew 44.1 ps, IR 1.81% VDD and 1.62% VSS, no pin over slew). Its release bars, the hand-off, gates and proofs were not run on the layouts of r34 or r35; the rows below say which figures are r33's. **The design is not signed off, because the top's rules check fails**: 13 trunk segments (7.6 um) below M6, as listed in `signoff/pending` with their cause (r34: 24, 11.2 um; r33: 66, 121.9 um).
 
 ## Targets and results
 
-Figures of the slice of run r32 (runs/r32_release.rst) and the top of run r34 (runs/r34_trunk_layers.rst): `signoff run signoff/NAME.toml --record` at 78b331d in r32's build folder (runs/excerpts/swz_slice_r34_signoff.txt, runs/excerpts/swz_top_r34_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r34_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r34_rules.txt, runs/excerpts/swz_r34_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on r34's layout.
+Figures of the slice of run r32 (runs/r32_release.rst) and the top of run r35 (runs/r35_trunk_rounds.rst): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
 
-| Target | Required | swz_slice (r32) | swz_top (r34) | Check |
+| Target | Required | swz_slice (r32) | swz_top (r35) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29, r32) | PASS, 30 checks; release bars not run on r34 (r33: pass, 31) | signoff |
-| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +3.8 ps SS, +139.0 TT, +199.0 FF | signoff slack |
-| Setup WNS, shift | 0 or better | +4,944.0 ps SS | +218.9 ps SS | signoff slack |
-| Hold WNS, func and shift | 0 or better | +27.6 ps SS, +15.8 TT, +5.4 FF | +19.9 ps SS, +12.7 TT, +0.1 FF | signoff slack |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29, r32) | PASS, 30 checks; release bars not run on r35 (r33: pass, 31) | signoff |
+| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +3.8 ps SS, +140.5 TT, +199.0 FF | signoff slack |
+| Setup WNS, shift | 0 or better | +4,944.0 ps SS | +219.0 ps SS | signoff slack |
+| Hold WNS, func and shift | 0 or better | +27.6 ps SS, +15.8 TT, +5.4 FF | +19.9 ps SS, +12.7 TT, +0.06 FF | signoff slack |
 | Port-register skew | 50 ps | 15.9 ps at SS | 44.1 ps at SS | signoff clocks |
-| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +3.8 ps at SS, hold +0.1 ps at FF, both on top paths; across slice pins setup +29.9 ps at SS, hold +12.0 ps at FF) | `make check-flat-timing` |
+| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +3.8 ps at SS, hold +0.1 ps at FF, both on top paths; across slice pins setup +29.9 ps at SS, hold +11.9 ps at FF) | `make check-flat-timing` |
 | Slice views against flat timing | within 10 ps | | all 3,293 endpoints within 6.8 ps | `make check-boundary` |
 | Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
 | Slew, capacitance | none over | 0 pins over | 0 pins over (worst slew 287.5 ps at SS) | signoff electrical |
@@ -29,7 +29,7 @@ Figures of the slice of run r32 (runs/r32_release.rst) and the top of run r34 (r
 | Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
 | Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,368 um2 (signoff) | signoff goals, `make check-sizes` |
 | Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port (`make check-latency`) | signoff bench, `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 24 trunk segments (11.2 um) below M6 (r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 13 trunk segments (7.6 um) below M6 (r34: 24, 11.2 um; r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
 | Scan and four-state reset | every chain shifts; outputs known | pass | r33: pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | pass | | `make mutant-proofs` |
 | Hand-off views | built and read back | pass; the tracks read-back leaves 330 reserved M6 tracks clear | r33: pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
@@ -51,13 +51,13 @@ Closed:
 
 Open:
 
-- **Top rules check** (runs/r19_trunk_rules.rst to runs/r34_trunk_layers.rst, `signoff/pending`): 24 trunk segments (11.2 um) below M6 at the top in r34, against 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. What remains: 13 segments on five nets that the stage sent back to their old routing, and 11 on four fault-queue gated clocks whose groups came after the stage's limit of eight routing rounds in its last pass. Raising that limit has not run.
-- **Thin timing margins at the top** (runs/r34_trunk_layers.rst): stage `12_hold` left hold at FF at +0.1 ps and setup at SS at +3.8 ps, both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it reads the same +0.1 ps and +3.8 ps as the sign-off command.
-- **The trunk layer case does not show the fault it mends** (`tests/cases/trunk_layers_low`): two slice trunk nets routed below their layers fail the rules check (127 segments) and the stage brings them back to 0, but the ECO's trunk repair also brings the same database to 0 (run outside the flow in session s19). The window sharing and the send-back cascade show only in the top's own rules check.
-- **Stage `12_trunk_layers` runs at the top only.** The slice's ECO writes its final database in place with no checkpoint after it, and the slice's rules check is clean; the stage's scripts take either level's database, as the case shows. `trunk_layer_procs.tcl` repeats the trunk tracing and wire-below test of `trunk_hold.tcl`, because sharing them reruns both levels' ECO stages.
+- **Top rules check** (runs/r19_trunk_rules.rst to runs/r35_trunk_rounds.rst, `signoff/pending`): 13 trunk segments (7.6 um) below M6 at the top in r35, against 24 (11.2 um) in r34, 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. In r35 it routed every group (up to 16 rounds a pass, against 8 in r34). What remains: 13 segments on five nets that the stage sent back to their old routing and does not route again in a later pass. The case `tests/cases/trunk_layers_low` (in `make check-rules-cases`) routes ten neighbouring slice trunk nets below their layers: the ECO's trunk repair leaves 2 segments there, in other nets' pin windows, and the stage 0 (r35, four threads).
+- **Thin timing margins at the top** (runs/r34_trunk_layers.rst, runs/r35_trunk_rounds.rst): stage `12_hold` left hold at FF at +0.06 ps and setup at SS at +3.8 ps in r35 (r34: +0.1 and +3.8), both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it read the same +0.1 ps and +3.8 ps as the sign-off command.; on r35 it reads +0.1 ps (hold at FF) and +3.8 ps (setup at SS) on the same paths (`make -k check-targets` at 94ab6e1).
+- **The trunk layer case shows window sharing, not the send-back cascade** (`tests/cases/trunk_layers_low`): the ECO's trunk repair leaves 2 segments below M5 in the case, in other nets' pin windows, but no net there is sent back; the cascade shows only in the top's own rules check (r33). The case's outcome was seen at four threads, at which `make check-rules-cases` runs it.
+- **`trunk_layer_procs.tcl` repeats the trunk tracing and wire-below test of `trunk_hold.tcl`**, because sharing them reruns both levels' ECO stages. Stage `12_trunk_layers` runs at both levels since 4893568; on r32's slice it found no trunk wire below M5 and left `final.odb` as it was (run r35).
 - **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
 - **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files changes those stages' inputs and reruns them.
-- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s17: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s20: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
 - **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
 - **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved; the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
@@ -78,7 +78,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 |---|---|
 | `make test` | the landing checks that CI runs (`scripts/ci_checks.sh`) |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on each, then our own checks (`scripts/signoff.sh`; the slice's sign-off runs beside the top's flow, and the checks on the final databases in three chains side by side) |
-| `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, fill and GDS, and its views for the top |
+| `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, the trunk nets below M5 routed again (`12_trunk_layers`), fill and GDS, and its views for the top |
 | `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, then on the routed top the slew ECO (`12_slew`), the bump columns (`12_bumps`), the trunk nets below M6 routed again (`12_trunk_layers`) and the hold ECO by threshold swaps (`12_hold`), and signoff's IR sources under the bumps |
 | `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
 | `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
@@ -92,11 +92,11 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 853b4ee passed it with an empty HOME (`ci: 14 passed, 0 failed`, 16 minutes on eight cores).
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
 
 ## Scripts of earlier runs
 
-The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and runs r32 to r34 use none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
+The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and runs r32 to r35 use none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
 
 | Files | What they do | Commit |
 |---|---|---|
@@ -108,6 +108,7 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/r32_release/excerpts.sh` | report excerpts of r32's `make signoff` run | 0d01b0b |
 | `runs/r33_release/excerpts.sh` | report excerpts of r33's `make signoff` run, in r33's build folder | b6af639 |
 | `runs/r34_trunk_layers/excerpts.sh` | report excerpts of r34's stages, sign-off runs, rules and target checks, in r34's build folder | 78b331d |
+| `runs/r35_trunk_rounds/excerpts.sh` | report excerpts of r35's stages, sign-off runs, rules check, trunk layer case and target checks, in r35's build folder | 94ab6e1 |
 | `runs/s10_boundary_pair/` | slice view pair by hand on r23; `view_design.diff` patches the boundary check | b971515 |
 | `runs/s10_held_route/` | the trunk held through the top's detailed routing on r23's global route | dd4f32d |
 | `runs/s11_r25_top_setup/` | queries and what-if repairs on copies of r25's top | 254238a |
