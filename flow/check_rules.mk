@@ -5,6 +5,7 @@ RULES_GOOD_DB ?= $(SLICE_BUILD)/final.odb
 RULES_CASES_DIR ?= $(SLICE_BUILD)/rules_cases
 
 .PHONY: slice-rules top-rules check-rules check-rules-cases
+.PHONY: slice-feature-length top-feature-length feature-length-case
 
 slice-rules: slice-route
 	mkdir -p $(SLICE_BUILD)/reports
@@ -30,3 +31,22 @@ check-rules-cases:
 		bash tests/cases/rules_routed_bad/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)
 	DESIGN=swz_slice FLOW_DIR=$(FLOW) THREADS=4 \
 		bash tests/cases/trunk_layers_low/run.sh $(RULES_GOOD_DB) $(RULES_CASES_DIR)
+
+# Feature length of M8 and M9 over each level's whole GDS. The sign-off
+# command's deck runs on sampled windows and left the top's steps of a few
+# nanometres at strap ends unreported, so this measures every edge.
+FEATURE_LENGTH = klayout -zz -r $(FLOW)/scripts/check_feature_length.py
+
+slice-feature-length: slice-gds
+	mkdir -p $(SLICE_BUILD)/reports
+	$(FEATURE_LENGTH) -rd gds=$(SLICE_BUILD)/final.gds -rd report=$(SLICE_BUILD)/reports/feature_length.txt
+
+# The top is not rebuilt here, so this checks whatever final.gds holds
+top-feature-length:
+	mkdir -p $(TOP_BUILD)/reports
+	$(FEATURE_LENGTH) -rd gds=$(TOP_BUILD)/final.gds -rd required="M8 M9" \
+		-rd report=$(TOP_BUILD)/reports/feature_length.txt
+
+# A strap end with a via's metal standing past it, which the check must reject
+feature-length-case:
+	bash tests/cases/feature_length_short/run.sh $(BUILD)/cases/feature_length_short

@@ -33,6 +33,7 @@ step slice_flow make ci-flow THREADS=4
 step slice_abstract make slice-abstract-early THREADS=4
 step timing_view_case make timing-view-case
 step trunk_splice_case make trunk-splice-case
+step feature_length_case make feature-length-case
 
 # Slice smoke testbench at 12 and 4 miss slots
 step slice_bench sh tests/slice/run.sh

@@ -10,7 +10,7 @@ rm -f "$out"/*.result
 
 # Each step leaves its verdict in a separate file, so that steps can run
 # side by side. The summary lists them in this order.
-order=(slice_flow slice_signoff slice_rules top_flow top_signoff top_rules handoff handoff_cases
+order=(slice_flow slice_signoff slice_rules slice_length top_flow top_signoff top_rules top_length handoff handoff_cases
        gates targets targets_cases rules_cases proofs)
 
 step() {
@@ -35,7 +35,8 @@ verdict() {
 # Slice flow and sign-off
 step slice_flow make slice-gds slice-abstract slice-view-pair THREADS="$threads"
 ( step slice_signoff signoff run signoff/swz_slice.toml --record
-  step slice_rules make slice-rules THREADS="$threads" ) &
+  step slice_rules make slice-rules THREADS="$threads"
+  step slice_length make slice-feature-length THREADS="$threads" ) &
 slice_checks=$!
 
 # Top to GDS
@@ -50,6 +51,7 @@ wait "$slice_checks"
 ( step handoff make handoff THREADS="$threads"
   step handoff_cases make handoff-cases THREADS="$threads" ) &
 ( step top_rules make top-rules THREADS="$threads"
+  step top_length make top-feature-length
   step gates make gates THREADS="$threads"
   step rules_cases make check-rules-cases THREADS="$threads"
   step proofs make mutant-proofs ) &

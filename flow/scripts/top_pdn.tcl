@@ -196,11 +196,26 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
     set landings [drop_vias $swire [$tech findVia VIA67] $m6_shapes $m7_lines 1.0]
 
     # M8 straps across the core
+    # A VIA78's M8 shape is wider than its M7 line, so on an M7 line within
+    # 27 nm of the core's edge it stood a few nanometres past the strap's
+    # end, and the steps it left broke M8's 40 nm feature length. The straps
+    # therefore reach past the core's edge to the outermost via's M8 shape.
+    set strap_x0 [$core xMin]
+    set strap_x1 [$core xMax]
+    foreach box [[$tech findVia VIA78] getBoxes] {
+        if {[$box getTechLayer] eq $m8} {
+            foreach line $m7_lines {
+                set centre [expr {([lindex $line 0] + [lindex $line 2]) / 2}]
+                set strap_x0 [expr {min($strap_x0, $centre + [$box xMin])}]
+                set strap_x1 [expr {max($strap_x1, $centre + [$box xMax])}]
+            }
+        }
+    }
     set m8_straps {}
     set half [um [expr {$m8_width / 2}]]
     for {set y [expr {[$core yMin] + [um [expr {$m8_pitch / 4 + $shift * $m8_pitch / 2}]]}]} \
         {$y + $half < [$core yMax]} {incr y [um $m8_pitch]} {
-        set strap [list [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]]
+        set strap [list $strap_x0 [expr {$y - $half}] $strap_x1 [expr {$y + $half}]]
         odb::dbSBox_create $swire $m8 {*}$strap STRIPE
         lappend m8_straps $strap
     }
@@ -245,7 +260,7 @@ foreach net_name [list $power_net $ground_net] shift {0 1} {
     }
     close $fh
     lappend report "$net_name: [llength $lines] M6 lines, [llength $m7_lines] M7 lines ($dense_lines of them in the dense strips) with $landings landing vias,\
-[llength $m8_straps] M8 straps with $m78 vias, [llength $m9_straps] M9 straps with $m89 vias, [llength $bumps] bumps"
+[llength $m8_straps] M8 straps from x = [format %.3f [expr {$strap_x0 / double($dbu)}]] to [format %.3f [expr {$strap_x1 / double($dbu)}]] um with $m78 vias, [llength $m9_straps] M9 straps with $m89 vias, [llength $bumps] bumps"
 }
 
 set fh [open $report_dir/3_pdn.txt w]
