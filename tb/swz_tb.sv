@@ -2908,6 +2908,8 @@ module swz_tb;
     end
     wait_drain(10000);
 
+    tall_mips();
+
     // Invalid descriptors and texel sizes
     d = texture(32'h0020_0000, 2, 6, 6, 0);
     d.valid = 0;
@@ -2923,6 +2925,46 @@ module swz_tb;
     if (status_count[STATUS_RANGE_ERROR] < 100) begin
       fail("bench: the tail case made too few range errors");
     end
+  endtask
+
+  // Mips below a mip 0 of 256 or 512 tiles high, one tile across and many.
+  // No texture at 8 bits per texel is that high.
+  task automatic tall_mips();
+    descriptor_t d;
+    int unsigned index;
+    int unsigned shapes [10][3] = '{'{1, 0, 15}, '{1, 12, 15}, '{2, 3, 15}, '{2, 15, 15}, '{3, 5, 14},
+                                    '{3, 10, 15}, '{4, 6, 14}, '{4, 6, 15}, '{4, 11, 14}, '{4, 15, 15}};
+
+    // At 128 bpp, 64 by 16384 texels is 1 by 256 tiles and 64 by 32768 is 1 by 512
+    d = texture(32'h0, 4, 6, 14, 0);
+    if (mip_base(d, 1) != 256 || mip_base(d, 2) != 384) begin
+      fail($sformatf("bench: model gives mips 1 and 2 of 64 x 16384 at pages %0d and %0d",
+                     mip_base(d, 1), mip_base(d, 2)));
+    end
+    d = texture(32'h0, 4, 6, 15, 0);
+    if (mip_base(d, 1) != 512 || mip_base(d, 2) != 768) begin
+      fail($sformatf("bench: model gives mips 1 and 2 of 64 x 32768 at pages %0d and %0d",
+                     mip_base(d, 1), mip_base(d, 2)));
+    end
+
+    foreach (shapes[i]) begin
+      d = texture(32'h0100_0000 + 32'h0020_0000 * i, shapes[i][0], shapes[i][1], shapes[i][2], 1);
+      commit_descriptor(16 + i, d);
+    end
+    wait_cycles(EFFECT_MARGIN);
+
+    foreach (shapes[i]) begin
+      index = 16 + i;
+      d = reference.current_descriptor(index);
+      tail_requests(index, d, i % 8);
+      for (int unsigned m = 1; m < d.tail_mip; m++) begin
+        for (int j = 0; j < 4; j++) begin
+          void'(send(i % 8, make_request(index, 1, m, random_below(1 << mip_width_log2(d, m)),
+                                         random_below(1 << mip_height_log2(d, m)))));
+        end
+      end
+    end
+    wait_drain(20000);
   endtask
 
   // Fresh pages for the race cases: descriptor 15 is 32 by 32 tiles of 128 by 128 texels
