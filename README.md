@@ -6,33 +6,34 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r35 (94ab6e1) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** both levels pass the sign-off command; the top's rules check does not. The slice is run r32's (runs/r32_release.rst: `make signoff THREADS=8` from an empty build folder at cc317e2, after the four repairs of session s16, runs/s16_repairs.rst). It passes the sign-off command with 28 checks (again in r35), its release bars with 29 (r32), and the rules check. The top is run r35's (runs/r35_trunk_rounds.rst): r32's routed top with four stages after its timing ECO, `12_slew` and `12_bumps` of r33 (runs/r33_release.rst), then `12_trunk_layers`, which routes the trunk nets below M6 again, each group of neighbouring nets in a routing of its own (up to 16 rounds a pass since r35), and `12_hold`, which swaps four launch registers from LVT to RVT for hold at FF; then `signoff run` at 94ab6e1 in r32's build folder. `swz_top` passes the sign-off command with 30 checks (setup +3.8 ps at SS, hold +0.06 ps at FF, port skew 44.1 ps, IR 1.81% VDD and 1.62% VSS, no pin over slew). Its release bars, the hand-off, gates and proofs were not run on the layouts of r34 or r35; the rows below say which figures are r33's. **The design is not signed off, because the top's rules check fails**: 13 trunk segments (7.6 um) below M6, as listed in `signoff/pending` with their cause (r34: 24, 11.2 um; r33: 66, 121.9 um).
+**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS breaks the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps, and its rules check fails (13 trunk segments below M6, as listed in `signoff/pending` with their cause). The sign-off command's deck did not report the M8 steps; our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst), which reruns every top stage after it. r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilds both levels. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check (runs/excerpts/swz_slice_r36_signoff.txt). Its top was in the clock tree stage when this was written, and does not reach its GDS and sign-off within this session. The top's figures below are r35's, from a layout that breaks M8.L.1 and no longer exists.
 
 ## Targets and results
 
-Figures of the slice of run r32 (runs/r32_release.rst) and the top of run r35 (runs/r35_trunk_rounds.rst): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
+Figures of the slice of run r36 (runs/s21_feature_length.rst, runs/excerpts/swz_slice_r36_signoff.txt; a figure marked r32 is r32's, runs/r32_release.rst, and was not measured on r36's slice) and the top of run r35 (runs/r35_trunk_rounds.rst): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
 
-| Target | Required | swz_slice (r32) | swz_top (r35) | Check |
+| Target | Required | swz_slice (r36) | swz_top (r35) | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars pass (29, r32) | PASS, 30 checks; release bars not run on r35 (r33: pass, 31) | signoff |
-| Setup WNS, func | 0 or better | +9.8 ps SS, +257.9 TT, +299.6 FF | +3.8 ps SS, +140.5 TT, +199.0 FF | signoff slack |
-| Setup WNS, shift | 0 or better | +4,944.0 ps SS | +219.0 ps SS | signoff slack |
-| Hold WNS, func and shift | 0 or better | +27.6 ps SS, +15.8 TT, +5.4 FF | +19.9 ps SS, +12.7 TT, +0.06 FF | signoff slack |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars not run on r36 (r32: pass, 29) | PASS, 30 checks; release bars not run on r35 (r33: pass, 31) | signoff |
+| Setup WNS, func | 0 or better | +10.0 ps SS, +261.2 TT, +302.1 FF | +3.8 ps SS, +140.5 TT, +199.0 FF | signoff slack |
+| Setup WNS, shift | 0 or better | +4,936.5 ps SS | +219.0 ps SS | signoff slack |
+| Hold WNS, func and shift | 0 or better | +28.5 ps SS, +16.3 TT, +10.0 FF | +19.9 ps SS, +12.7 TT, +0.06 FF | signoff slack |
 | Port-register skew | 50 ps | 15.9 ps at SS | 44.1 ps at SS | signoff clocks |
 | Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +3.8 ps at SS, hold +0.1 ps at FF, both on top paths; across slice pins setup +29.9 ps at SS, hold +11.9 ps at FF) | `make check-flat-timing` |
 | Slice views against flat timing | within 10 ps | | all 3,293 endpoints within 6.8 ps | `make check-boundary` |
 | Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
 | Slew, capacitance | none over | 0 pins over | 0 pins over (worst slew 287.5 ps at SS) | signoff electrical |
-| Clock-pin slew | 60 ps at TT | 27.3 ps | 36.8 ps | signoff clocks |
+| Clock-pin slew | 60 ps at TT | 28.5 ps | 36.8 ps | signoff clocks |
 | Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.7 mV) | 1.81% VDD (12.7 mV), 1.62% VSS (11.3 mV) | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | passes in both modes (174.5 to 227.1 ps at SS) | passes in both modes at SS, TT and FF | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | r32: passes in both modes (174.5 to 227.1 ps at SS) | passes in both modes at SS, TT and FF | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | r32: 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
 | Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,368 um2 (signoff) | signoff goals, `make check-sizes` |
 | Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port (`make check-latency`) | signoff bench, `make check-latency` |
 | Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 13 trunk segments (7.6 um) below M6 (r34: 24, 11.2 um; r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
-| Scan and four-state reset | every chain shifts; outputs known | pass | r33: pass | `make gates` |
-| Mutant proofs | every survivor argued by a proof | pass | | `make mutant-proofs` |
-| Hand-off views | built and read back | pass; the tracks read-back leaves 330 reserved M6 tracks clear | r33: pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
+| M8 and M9 feature length | no edge under 40 nm (M8.L.1, M9.L.1) | passes: no M8 or M9 | **fails** on r35's grid: 800 M8 edges of 3 nm at x = 449.065 um (trial s21, the grid stage at 5c27455); 0 with the mended grid stage (trial s21); not run on a routed top | `make slice-feature-length`, `make top-feature-length` |
+| Scan and four-state reset | every chain shifts; outputs known | r32: pass | r33: pass | `make gates` |
+| Mutant proofs | every survivor argued by a proof | pass (CI at 90f298d) | | `make mutant-proofs` |
+| Hand-off views | built and read back | r32: pass; the tracks read-back leaves 330 reserved M6 tracks clear | r33: pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
 
 Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused edges, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
 
@@ -40,6 +41,7 @@ Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused e
 
 Closed:
 
+- **Tall textures in the testbench** (runs/s21_feature_length.rst): the `miptail` run also sends requests to every mip of ten textures whose mip 0 is 256 or 512 tiles high, so a mip base that loses bit 3 of a mip's height in tiles fails it (seen on a mutated copy of the address generator).
 - **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle, so a backlog drains after refused edges; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers every access that it takes during reset with ERROR; the hand-off abstracts leave the reserved M6 tracks over the slice and M7 tracks over the top open, and the read-back fails on an obstruction over one; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers. Each has a test that fails before the mend, and r32 is built from them.
 - **The top's sign-off** (runs/r33_release.rst): stage `12_slew` moves the loads that the ECO's net split left behind a far slew buffer back to their own driver (68 scan-enable pins, 571.2 ps before, none over after), stage `12_bumps` puts the bump columns every 18.216 um so that each slice's centre line lies between a VDD and a VSS column (IR 2.17% and 2.09% in r32, 1.81% and 1.61% in r33), and the committed IR sources follow the build.
 - **The slice's rules check** (runs/r32_release.rst): the trunk repair's fifth attempt (0a8f406), in its first full build, leaves no trunk segment below M5 in the slice.
@@ -51,6 +53,7 @@ Closed:
 
 Open:
 
+- **M8 feature length at the top** (runs/s21_feature_length.rst, `signoff/pending` row `drc-feature-length`): the grid stage at 5c27455, which built r35, drew 800 M8 edges of 3 nm at the core's east edge (trial s21). The grid stage now runs the M8 straps to the outermost VIA78, and the same trial has none, but no routed top has been built with it yet, so `make top-feature-length` has not run on a top GDS. The sign-off command's deck passed r35 with them.
 - **Top rules check** (runs/r19_trunk_rules.rst to runs/r35_trunk_rounds.rst, `signoff/pending`): 13 trunk segments (7.6 um) below M6 at the top in r35, against 24 (11.2 um) in r34, 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. In r35 it routed every group (up to 16 rounds a pass, against 8 in r34). What remains: 13 segments on five nets that the stage sent back to their old routing and does not route again in a later pass. The case `tests/cases/trunk_layers_low` (in `make check-rules-cases`) routes ten neighbouring slice trunk nets below their layers: the ECO's trunk repair leaves 2 segments there, in other nets' pin windows, and the stage 0 (r35, four threads).
 - **Thin timing margins at the top** (runs/r34_trunk_layers.rst, runs/r35_trunk_rounds.rst): stage `12_hold` left hold at FF at +0.06 ps and setup at SS at +3.8 ps in r35 (r34: +0.1 and +3.8), both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it read the same +0.1 ps and +3.8 ps as the sign-off command.; on r35 it reads +0.1 ps (hold at FF) and +3.8 ps (setup at SS) on the same paths (`make -k check-targets` at 94ab6e1).
 - **The trunk layer case shows window sharing, not the send-back cascade** (`tests/cases/trunk_layers_low`): the ECO's trunk repair leaves 2 segments below M5 in the case, in other nets' pin windows, but no net there is sent back; the cascade shows only in the top's own rules check (r33). The case's outcome was seen at four threads, at which `make check-rules-cases` runs it.
@@ -59,7 +62,7 @@ Open:
 - **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files changes those stages' inputs and reruns them.
 - **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s20: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
 - **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
-- **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved; the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
+- **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved, and so is survivor 5 of the top's draw (`rtl/slice/swz_address_generator.v:275`, `s3_tail_offset_lower[0]` stuck at 0, which every mip tail slot base leaves at 0); the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
 ## RTL freeze
@@ -81,6 +84,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `make slice-gds`, `make slice-abstract` | the slice through scan stitching, clock tree, routing, the timing ECO, the trunk nets below M5 routed again (`12_trunk_layers`), fill and GDS, and its views for the top |
 | `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, then on the routed top the slew ECO (`12_slew`), the bump columns (`12_bumps`), the trunk nets below M6 routed again (`12_trunk_layers`) and the hold ECO by threshold swaps (`12_hold`), and signoff's IR sources under the bumps |
 | `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
+| `make slice-feature-length`, `make top-feature-length`, `make feature-length-case` | every edge of M8 and M9 in each level's GDS against the 40 nm feature length, and a strap end with a via standing past it, which the check must reject |
 | `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
 | `make check-targets`, `make check-targets-cases` | instance counts, SLVT share, utilization, outline and channels, hit latency, flat insertion delay and clock slew, flat timing, the slice views against flat timing, and their bad inputs |
 | `make handoff`, `make handoff-cases` | the hand-off views of both levels in `build/handoff`, with the timing view pair, each read back, with a manifest (doc/integration.rst), and bad copies that the read-back must reject |
@@ -92,7 +96,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the feature length check on a strap end with a via 3 nm past it, which it must reject, and on the same strap with the via inside; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
 
 ## Scripts of earlier runs
 
@@ -118,6 +122,7 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/s14_port_reference/` | the port budgets' reference registers on a routed top | 1c41d82 |
 | `runs/s15_shift_clock_gates/` | shift timing of a routed top before and after the gated-register fix | 497437d |
 | `runs/s18_trunk_layers/` | trials for the top's trunk segments: `flow.diff` (a stage that routes low trunk nets again, the guide lift in the global routing stage, and a slice case), untested in a full build; rules-check listings of r33 and trial s18a | `flow.diff` applies to 442ba5c |
+| `runs/s21_feature_length/pdn_trial.sh` | the top's floorplan and grid stages on the slice's early views, streamed to GDS, and the feature length check (trial s21) | 70c4e03; run in a checkout of 5c27455 with `check_feature_length.py` of 2af175c added, and in one of 2af175c |
 
 ## Layout of the repository
 
