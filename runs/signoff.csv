@@ -16,18 +16,18 @@ swz_slice,bench_refusal_random_idle_edges,0
 swz_slice,bench_refusal_random_recovery_cycles,0
 swz_slice,bench_stall_e_words_per_32,31
 swz_slice,bench_throughput_gbps,512
-swz_slice,cell_area_um2,2887.32
+swz_slice,cell_area_um2,2887.9
 swz_slice,core_area_um2,7768.22
 swz_slice,die_area_um2,8262.48
 swz_slice,excepted_endpoints,0
 swz_slice,exceptions,2
-swz_slice,hold_slack_ns,0.005398
+swz_slice,hold_slack_ns,0.009951
 swz_slice,period_ns,1
-swz_slice,power_mw,37.0468
-swz_slice,setup_slack_ns,0.009768
+swz_slice,power_mw,37.0433
+swz_slice,setup_slack_ns,0.010033
 swz_slice,synth_cells,17971
 swz_slice,timed_endpoints,12664
-swz_slice,wire_length_um,129149
+swz_slice,wire_length_um,127945
 swz_top,bench_cycles,2000
 swz_top,bench_hit_latency_cycles,12
 swz_top,bench_latency_recovery_cold_cycles,176
