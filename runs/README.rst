@@ -423,6 +423,26 @@ records beside this file give the reports and what followed.
      - 0 router violations, deck clean; top SIGNOFF PASS (30), slice SIGNOFF PASS (28); top 13 trunk segments (7.6 um)
      - top 114,368 um2
      - 94ab6e1
+   * - s21
+     - trial: the top's floorplan and grid stages on the slice's early views, streamed to GDS, with the grid stage of 5c27455 and of 2af175c (runs/s21_feature_length.rst)
+     - grid
+     - not run
+     - not run
+     - not run
+     - not run
+     - M8 edges under 40 nm: 800 before, 0 after (our feature length check)
+     - top 114,368 um2
+     - 70c4e03
+   * - r36
+     - make signoff THREADS=8 from an empty build folder at 70c4e03 (the slice's stages built beforehand at 5c27455, equal inputs) (runs/s21_feature_length.rst)
+     - slice: GDS, sign-off, rules and feature length checks; top: not finished in session s21
+     - slice +10.0 at SS (signoff)
+     - 0 (signoff)
+     - slice +10.0 ps at FF (signoff)
+     - slice 0
+     - slice SIGNOFF PASS (28), deck clean
+     - slice 8,262.5 um2
+     - 70c4e03
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,
 r02); First top placement: IR drop and spine congestion (r03); Latency run
@@ -474,4 +494,6 @@ segments below M6 (s18_trunk_layers.rst, trials s18a to s18e), and
 session s19 routed them again in a new stage, with a hold ECO after it,
 run r34 (r34_trunk_layers.rst); session s20 routed every group of that
 stage and gave its case ten neighbouring nets, run r35
-(r35_trunk_rounds.rst).
+(r35_trunk_rounds.rst); session s21 mended the top grid's M8 strap ends
+(trial s21), gave the testbench tall textures, and started run r36
+(s21_feature_length.rst).
