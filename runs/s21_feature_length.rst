@@ -58,7 +58,12 @@ excerpts in ``runs/excerpts/swz_top_s21_grid_feature_length.txt``):
      - PASS
 
 The two grids' DEFs differ only in the 100 VSS M8 straps, and the via
-counts are equal (483,432 VIA78 on VSS). The slice has no M8 or M9, and
+counts are equal (483,432 VIA78 on VSS). The flow's KLayout deck, cut down by hand
+to its M7 to M9 layer inputs and its V7, M8, V8 and M9 rules and run on the
+two trial GDS files in one piece, gave 800 M8.L.1 and 800 M8.W.2 markers on
+the old grid and none on the new one, and the same markers of M8.S.7 (199),
+M8.S.8 (199) and V7.M8.AUX.2 (1) on both, rules that stock blocks break too.
+The cut-down deck is not committed. The slice has no M8 or M9, and
 r36's slice passes the check.
 
 What was not run: the check on a routed top with the mended grid stage.
