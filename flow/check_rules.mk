@@ -5,7 +5,7 @@ RULES_GOOD_DB ?= $(SLICE_BUILD)/final.odb
 RULES_CASES_DIR ?= $(SLICE_BUILD)/rules_cases
 
 .PHONY: slice-rules top-rules check-rules check-rules-cases
-.PHONY: slice-feature-length top-feature-length feature-length-case
+.PHONY: slice-feature-length top-feature-length feature-length-case top-grid-feature-length
 
 slice-rules: slice-route
 	mkdir -p $(SLICE_BUILD)/reports
@@ -50,3 +50,10 @@ top-feature-length:
 # A strap end with a via's metal standing past it, which the check must reject
 feature-length-case:
 	bash tests/cases/feature_length_short/run.sh $(BUILD)/cases/feature_length_short
+
+# The top's grid alone, on whatever slice views the build holds (CI's are the
+# early ones, whose outline and pins are the final ones'), so that CI measures
+# the grid stage's M8 and M9 without a routed top
+top-grid-feature-length:
+	SLICE_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(TOP_BUILD)/1_synth.v THREADS=$(THREADS) \
+		bash $(FLOW)/scripts/top_grid_length.sh $(BUILD)/swz_top_grid

@@ -30,7 +30,12 @@ merges M8 and M9 over the whole GDS and lists every edge under 40 nm.
 ``make top-feature-length`` and ``make slice-feature-length`` run it in the
 release run, and ``make feature-length-case`` (in CI) writes a strap end
 with a via 3 nm past it, which it must reject, and the same strap with the
-via 30 nm further in, which it must accept. The sign-off command's deck is
+via 30 nm further in, which it must accept. CI also runs the top's floorplan and
+grid stages on the slice's early views and the check on that grid's GDS
+(``make top-grid-feature-length``, ``flow/scripts/top_grid_length.sh``),
+so a fault in the grid stage shows without a routed top. With the grid
+stage of 5c27455 put back in a scratch checkout, that target failed with
+the same 800 edges, and at the mended stage it passed. The sign-off command's deck is
 listed as a 'tool:' row in ``signoff/pending`` (``drc-feature-length``).
 
 Trial s21 ran the top's floorplan and grid stages on the slice's early views

@@ -53,6 +53,9 @@ step slice_early signoff run signoff/swz_slice.toml --early build/swz_slice/6_gp
 step top_synth make top-synth THREADS=4
 step top_early signoff run signoff/swz_top.toml --early build/swz_top/1_synth.v --out "$out/top_early"
 
+# The top's grid on the early slice views, and its M8 and M9 feature length
+step top_grid_length make top-grid-feature-length THREADS=4
+
 # Top constraints on the early slice views
 step top_constraints make top-constraints THREADS=4
 step constraint_check_case make constraint-check-case THREADS=4

@@ -85,6 +85,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `make top-gds`, `make top-sources` | the top on the slice's views through the same stages, then on the routed top the slew ECO (`12_slew`), the bump columns (`12_bumps`), the trunk nets below M6 routed again (`12_trunk_layers`) and the hold ECO by threshold swaps (`12_hold`), and signoff's IR sources under the bumps |
 | `make slice-rules`, `make top-rules`, `make check-rules-cases` | the manufacturability rules check on each routed database, and the bad databases it must reject |
 | `make slice-feature-length`, `make top-feature-length`, `make feature-length-case` | every edge of M8 and M9 in each level's GDS against the 40 nm feature length, and a strap end with a via standing past it, which the check must reject |
+| `make top-grid-feature-length` | the top's floorplan and grid stages on the slice views that the build holds, streamed without the slices' layout, and the feature length check on that grid |
 | `make gates` | scan shift through every chain and the four-state reset simulation on the final netlists |
 | `make check-targets`, `make check-targets-cases` | instance counts, SLVT share, utilization, outline and channels, hit latency, flat insertion delay and clock slew, flat timing, the slice views against flat timing, and their bad inputs |
 | `make handoff`, `make handoff-cases` | the hand-off views of both levels in `build/handoff`, with the timing view pair, each read back, with a manifest (doc/integration.rst), and bad copies that the read-back must reject |
@@ -96,7 +97,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the feature length check on a strap end with a via 3 nm past it, which it must reject, and on the same strap with the via inside; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the feature length check on a strap end with a via 3 nm past it, which it must reject, and on the same strap with the via inside; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's floorplan and grid on the slice's early views, with the feature length check on the grid's GDS; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
 
 ## Scripts of earlier runs
 
