@@ -435,13 +435,13 @@ records beside this file give the reports and what followed.
      - 70c4e03
    * - r36
      - make signoff THREADS=8 from an empty build folder at 70c4e03 (the slice's stages built beforehand at 5c27455, equal inputs) (runs/s21_feature_length.rst)
-     - slice: GDS, sign-off, rules and feature length checks; top: not finished in session s21
-     - slice +10.0 at SS (signoff)
-     - 0 (signoff)
-     - slice +10.0 ps at FF (signoff)
-     - slice 0
-     - slice SIGNOFF PASS (28), deck clean
-     - slice 8,262.5 um2
+     - slice: GDS, sign-off, rules and feature length checks; top: GDS, rules and feature length checks, gates; the top's sign-off had not ended in session s21
+     - slice +10.0 at SS (signoff); top +11.7 at SS (flow)
+     - 0
+     - slice +10.0 ps at FF (signoff); top +8.0 ps at FF (flow)
+     - 0
+     - slice SIGNOFF PASS (28), deck clean; top 6 trunk segments (7.4 um), no M8 or M9 edge under 40 nm
+     - slice 8,262.5 um2, top 114,368 um2
      - 70c4e03
 
 Records, one for each row or pair of rows: Slice size and MISS_SLOTS (r01,

@@ -2,15 +2,15 @@
 
 Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GPU. It takes texel requests on eight lanes, swizzles each into a byte address inside its resource's 64 KB tiles, translates the virtual page through a two-way mapping cache, replays translation misses in order from the page table over AXI, and sends physical line requests through an 8x8 crossbar to eight L2 lanes. It is eight copies of a hardened slice (`swz_slice`) under a top (`swz_top`), on ASAP7 at 1.0 GHz.
 
-<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r35 from its GDS">
+<img src="runs/img/top_layout.png" width="560" alt="swz_top of run r36 from its GDS">
 
-The top of run r35 (94ab6e1) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
+The top of run r36 (70c4e03) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS breaks the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps, and its rules check fails (13 trunk segments below M6, as listed in `signoff/pending` with their cause). The sign-off command's deck did not report the M8 steps; our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst), which reruns every top stage after it. r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilds both levels. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check (runs/excerpts/swz_slice_r36_signoff.txt). Its top was in the clock tree stage when this was written, and does not reach its GDS and sign-off within this session. The top's figures below are r35's, from a layout that breaks M8.L.1 and no longer exists.
+**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS broke the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps. The sign-off command's deck did not report those steps. Our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says, and CI runs it on the top's grid stage alone. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst). r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilt both levels with the mended grid. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check. r36's top reached its GDS: the feature length check passes on it (no M8 or M9 edge under 40 nm), the flow's final timing meets setup and hold at every corner (setup +11.7 ps at SS, hold +8.0 ps at FF), `make gates` passes, and the rules check fails with 6 trunk segments (7.4 um) below M6 on four nets, as `signoff/pending` lists. **The sign-off command had not ended on r36's top when this was written**, and the release bars, hand-off, target checks and the other release steps of r36 had not run or not ended. The top's sign-off figures below are r35's, from a layout that broke M8.L.1 and no longer exists.
 
 ## Targets and results
 
-Figures of the slice of run r36 (runs/s21_feature_length.rst, runs/excerpts/swz_slice_r36_signoff.txt; a figure marked r32 is r32's, runs/r32_release.rst, and was not measured on r36's slice) and the top of run r35 (runs/r35_trunk_rounds.rst): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
+Figures of the slice of run r36 (runs/s21_feature_length.rst, runs/excerpts/swz_slice_r36_signoff.txt; a figure marked r32 is r32's, runs/r32_release.rst, and was not measured on r36's slice) and the top of run r35 (runs/r35_trunk_rounds.rst), except the rules check and feature length rows, which are r36's (runs/excerpts/swz_r36_own_checks.txt): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
 
 | Target | Required | swz_slice (r36) | swz_top (r35) | Check |
 |---|---|---|---|---|
@@ -29,8 +29,8 @@ Figures of the slice of run r36 (runs/s21_feature_length.rst, runs/excerpts/swz_
 | Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | r32: 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
 | Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,368 um2 (signoff) | signoff goals, `make check-sizes` |
 | Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port (`make check-latency`) | signoff bench, `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 13 trunk segments (7.6 um) below M6 (r34: 24, 11.2 um; r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
-| M8 and M9 feature length | no edge under 40 nm (M8.L.1, M9.L.1) | passes: no M8 or M9 | **fails** on r35's grid: 800 M8 edges of 3 nm at x = 449.065 um (trial s21, the grid stage at 5c27455); 0 with the mended grid stage (trial s21); not run on a routed top | `make slice-feature-length`, `make top-feature-length` |
+| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | r36: **fails**: 6 trunk segments (7.4 um) below M6 (r35: 13, 7.6 um; r34: 24, 11.2 um; r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| M8 and M9 feature length | no edge under 40 nm (M8.L.1, M9.L.1) | passes: no M8 or M9 | r36: passes, 0 edges under 40 nm (r35's grid stage: 800 M8 edges of 3 nm at x = 449.065 um, trial s21) | `make slice-feature-length`, `make top-feature-length`, and in CI `make top-grid-feature-length` |
 | Scan and four-state reset | every chain shifts; outputs known | r32: pass | r33: pass | `make gates` |
 | Mutant proofs | every survivor argued by a proof | pass (CI at 90f298d) | | `make mutant-proofs` |
 | Hand-off views | built and read back | r32: pass; the tracks read-back leaves 330 reserved M6 tracks clear | r33: pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
@@ -41,6 +41,7 @@ Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused e
 
 Closed:
 
+- **M8 feature length at the top** (runs/s21_feature_length.rst): the grid stage of 5c27455, which built r35, drew 800 M8 edges of 3 nm at the core's east edge (trial s21). The grid stage now runs the M8 straps to the outermost VIA78, and r36's routed top has no M8 or M9 edge under 40 nm. The sign-off command's deck passed r35 with those edges, so the `tool:` row `drc-feature-length` stays in `signoff/pending`.
 - **Tall textures in the testbench** (runs/s21_feature_length.rst): the `miptail` run also sends requests to every mip of ten textures whose mip 0 is 256 or 512 tiles high, so a mip base that loses bit 3 of a mip's height in tiles fails it (seen on a mutated copy of the address generator).
 - **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle, so a backlog drains after refused edges; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers every access that it takes during reset with ERROR; the hand-off abstracts leave the reserved M6 tracks over the slice and M7 tracks over the top open, and the read-back fails on an obstruction over one; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers. Each has a test that fails before the mend, and r32 is built from them.
 - **The top's sign-off** (runs/r33_release.rst): stage `12_slew` moves the loads that the ECO's net split left behind a far slew buffer back to their own driver (68 scan-enable pins, 571.2 ps before, none over after), stage `12_bumps` puts the bump columns every 18.216 um so that each slice's centre line lies between a VDD and a VSS column (IR 2.17% and 2.09% in r32, 1.81% and 1.61% in r33), and the committed IR sources follow the build.
@@ -53,9 +54,8 @@ Closed:
 
 Open:
 
-- **M8 feature length at the top** (runs/s21_feature_length.rst, `signoff/pending` row `drc-feature-length`): the grid stage at 5c27455, which built r35, drew 800 M8 edges of 3 nm at the core's east edge (trial s21). The grid stage now runs the M8 straps to the outermost VIA78, and the same trial has none, but no routed top has been built with it yet, so `make top-feature-length` has not run on a top GDS. The sign-off command's deck passed r35 with them.
-- **Top rules check** (runs/r19_trunk_rules.rst to runs/r35_trunk_rounds.rst, `signoff/pending`): 13 trunk segments (7.6 um) below M6 at the top in r35, against 24 (11.2 um) in r34, 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. In r35 it routed every group (up to 16 rounds a pass, against 8 in r34). What remains: 13 segments on five nets that the stage sent back to their old routing and does not route again in a later pass. The case `tests/cases/trunk_layers_low` (in `make check-rules-cases`) routes ten neighbouring slice trunk nets below their layers: the ECO's trunk repair leaves 2 segments there, in other nets' pin windows, and the stage 0 (r35, four threads).
-- **Thin timing margins at the top** (runs/r34_trunk_layers.rst, runs/r35_trunk_rounds.rst): stage `12_hold` left hold at FF at +0.06 ps and setup at SS at +3.8 ps in r35 (r34: +0.1 and +3.8), both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it read the same +0.1 ps and +3.8 ps as the sign-off command.; on r35 it reads +0.1 ps (hold at FF) and +3.8 ps (setup at SS) on the same paths (`make -k check-targets` at 94ab6e1).
+- **Top rules check** (runs/r19_trunk_rules.rst to runs/s21_feature_length.rst, `signoff/pending`): 6 trunk segments (7.4 um) below M6 at the top in r36, on `clknet_0_u_request7.spare_clock` (2), `clknet_0_u_request6.main_clock` (2), `delaynet_23_sclk` (1) and `clknet_0_u_crossbar.u_x1_4.entry1_clock` (1), against 13 (7.6 um) in r35, 24 (11.2 um) in r34, 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. In r35 it routed every group (up to 16 rounds a pass, against 8 in r34). In r35, 13 segments remained on five nets that the stage sent back to their old routing and does not route again in a later pass. In r36 the stage sent two nets back in its first pass and kept four in its second; whether those are the four nets above was not traced. The case `tests/cases/trunk_layers_low` (in `make check-rules-cases`) routes ten neighbouring slice trunk nets below their layers: the ECO's trunk repair leaves 2 segments there, in other nets' pin windows, and the stage 0 (r35, four threads).
+- **Thin timing margins at the top** (runs/r34_trunk_layers.rst, runs/r35_trunk_rounds.rst): stage `12_hold` left hold at FF at +0.06 ps and setup at SS at +3.8 ps in r35 (r34: +0.1 and +3.8), both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it read the same +0.1 ps and +3.8 ps as the sign-off command.; on r35 it reads +0.1 ps (hold at FF) and +3.8 ps (setup at SS) on the same paths (`make -k check-targets` at 94ab6e1). On r36's top the flow's final timing reads setup +11.7 ps at SS and hold +8.0 ps at FF, and `12_hold` swapped no cell; the sign-off command and the flat timing check had not measured r36's top when this was written.
 - **The trunk layer case shows window sharing, not the send-back cascade** (`tests/cases/trunk_layers_low`): the ECO's trunk repair leaves 2 segments below M5 in the case, in other nets' pin windows, but no net there is sent back; the cascade shows only in the top's own rules check (r33). The case's outcome was seen at four threads, at which `make check-rules-cases` runs it.
 - **`trunk_layer_procs.tcl` repeats the trunk tracing and wire-below test of `trunk_hold.tcl`**, because sharing them reruns both levels' ECO stages. Stage `12_trunk_layers` runs at both levels since 4893568; on r32's slice it found no trunk wire below M5 and left `final.odb` as it was (run r35).
 - **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
@@ -124,6 +124,7 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/s15_shift_clock_gates/` | shift timing of a routed top before and after the gated-register fix | 497437d |
 | `runs/s18_trunk_layers/` | trials for the top's trunk segments: `flow.diff` (a stage that routes low trunk nets again, the guide lift in the global routing stage, and a slice case), untested in a full build; rules-check listings of r33 and trial s18a | `flow.diff` applies to 442ba5c |
 | `runs/s21_feature_length/pdn_trial.sh` | the top's floorplan and grid stages on the slice's early views, streamed to GDS, and the feature length check (trial s21) | 70c4e03; run in a checkout of 5c27455 with `check_feature_length.py` of 2af175c added, and in one of 2af175c |
+| `runs/s21_feature_length/excerpts.sh` | report excerpts of r36's top flow and of the release run's own checks that had ended, in r36's build folder | added with the excerpts of r36 |
 
 ## Layout of the repository
 
