@@ -149,7 +149,11 @@ feature length check passes on its GDS (200 merged M8 shapes and 96 of M9,
 no edge under 40 nm), ``make gates`` passes, and the rules check fails with
 6 trunk segments (7.4 um) below M6 on four nets, against 13 (7.6 um) in
 r35. The bump sources that the run wrote equal the committed
-``signoff/swz_top.sources.toml``. The sign-off command on the top, the
-hand-off, the target checks, the rules cases and the mutant proofs of the
-release run had not ended when this record was written, so r36's top has
+``signoff/swz_top.sources.toml``. The mutant proofs pass. ``make check-rules-cases`` fails on r36's slice:
+the bad rules databases are rejected as they must be, but the trunk layer
+case could not build its low database (FLW-0148: the detailed router kept
+``u_address_generator.s2_clock`` on its layers), so that case did not run;
+it is a listed miss, not traced. The sign-off command on the top, the
+hand-off and the target checks of the release run had not ended when this
+record was written, so r36's top has
 no sign-off verdict yet.

@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r36 (70c4e03) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS broke the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps. The sign-off command's deck did not report those steps. Our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says, and CI runs it on the top's grid stage alone. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst). r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilt both levels with the mended grid. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check. r36's top reached its GDS: the feature length check passes on it (no M8 or M9 edge under 40 nm), the flow's final timing meets setup and hold at every corner (setup +11.7 ps at SS, hold +8.0 ps at FF), `make gates` passes, and the rules check fails with 6 trunk segments (7.4 um) below M6 on four nets, as `signoff/pending` lists. **The sign-off command had not ended on r36's top when this was written**, and the release bars, hand-off, target checks and the other release steps of r36 had not run or not ended. The top's sign-off figures below are r35's, from a layout that broke M8.L.1 and no longer exists.
+**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS broke the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps. The sign-off command's deck did not report those steps. Our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says, and CI runs it on the top's grid stage alone. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst). r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilt both levels with the mended grid. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check. r36's top reached its GDS: the feature length check passes on it (no M8 or M9 edge under 40 nm), the flow's final timing meets setup and hold at every corner (setup +11.7 ps at SS, hold +8.0 ps at FF), `make gates` passes, and the rules check fails with 6 trunk segments (7.4 um) below M6 on four nets, as `signoff/pending` lists. `make check-rules-cases` fails on r36's slice, because its trunk layer case could not build its low database (FLW-0148, not traced). **The sign-off command had not ended on r36's top when this was written**, and the release bars, hand-off, target checks and the other release steps of r36 had not run or not ended. The top's sign-off figures below are r35's, from a layout that broke M8.L.1 and no longer exists.
 
 ## Targets and results
 
