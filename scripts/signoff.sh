@@ -43,6 +43,10 @@ slice_checks=$!
 step top_flow make top-gds top-sources THREADS="$threads"
 wait "$slice_checks"
 
+# The top's rules check writes the report that the hand-off copies, so it
+# ends before the hand-off starts.
+step top_rules make top-rules THREADS="$threads"
+
 # Three chains on the final databases. check-targets reads the sign-off
 # runs' netlists and parasitics, so it follows the top's sign-off.
 ( step top_signoff signoff run signoff/swz_top.toml --record
@@ -50,8 +54,7 @@ wait "$slice_checks"
   step targets_cases make check-targets-cases THREADS="$threads" ) &
 ( step handoff make handoff THREADS="$threads"
   step handoff_cases make handoff-cases THREADS="$threads" ) &
-( step top_rules make top-rules THREADS="$threads"
-  step top_length make top-feature-length
+( step top_length make top-feature-length
   step gates make gates THREADS="$threads"
   step rules_cases make check-rules-cases THREADS="$threads"
   step proofs make mutant-proofs ) &

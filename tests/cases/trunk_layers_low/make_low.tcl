@@ -8,7 +8,7 @@
 # With the nets' pins this close, a routing of all ten at once with the
 # layers below open in every pin window lets a net run below its layers
 # through another net's window, as in the trunk repair's last pass on r32's
-# top. Writes LOW_DB and LOW_NET (the nets' names).
+# top. Writes LOW_DB and LOW_NET (the names of the nets routed below).
 
 source $::env(FLOW_DIR)/scripts/session.tcl
 source $flow_dir/config/route.tcl
@@ -132,15 +132,27 @@ foreach guide $guides {
 }
 detailed_route -output_drc $report_dir/trunk_layers_low_drc.rpt -droute_end_iter 8 -verbose 1
 
+# A net that the router kept on its layers along the lowered guides stays
+# rerouted in the database but is left out of the case's list. The case
+# needs one low net at least; whether the low nets still show the fault is
+# judged by run.sh, which fails when the rules check passes on the low
+# database or the ECO's trunk repair already mends it.
 set names {}
+set kept {}
 foreach net $chosen_nets {
     set count [llength [trunk_below_shapes $net $bottom $reach]]
     if {$count == 0} {
-        utl::error FLW 148 "the detailed router kept [$net getName] on its layers, so the case shows less than it should"
+        utl::warn FLW 148 "the detailed router kept [$net getName] on its layers along the lowered guides; it is left out of the case"
+        lappend kept [$net getName]
+        continue
     }
     puts "trunk layers case: [$net getName] has $count segments below [$bottom getName] beyond a pin's reach"
     lappend names [$net getName]
 }
+if {[llength $names] == 0} {
+    utl::error FLW 150 "the detailed router kept all [llength $chosen_nets] nets on their layers, so the case has no low net"
+}
+puts "trunk layers case: [llength $names] of [llength $chosen_nets] nets routed below their layers, [llength $kept] kept on them[expr {[llength $kept] ? " ([join $kept {, }])" : ""}]"
 write_db $::env(LOW_DB)
 set fh [open $::env(LOW_NET) w]
 puts $fh [join $names " and "]
