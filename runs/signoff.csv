@@ -45,16 +45,16 @@ swz_top,bench_refusal_random_idle_edges,0
 swz_top,bench_refusal_random_recovery_cycles,0
 swz_top,bench_stall_e_words_per_32,31
 swz_top,bench_throughput_gbps,512
-swz_top,cell_area_um2,5377.05
+swz_top,cell_area_um2,5325.29
 swz_top,core_area_um2,112368
 swz_top,die_area_um2,114368
 swz_top,excepted_endpoints,924
 swz_top,exceptions,22
-swz_top,hold_slack_ns,6.4e-05
+swz_top,hold_slack_ns,0.007951
 swz_top,max_delays_ns,1
 swz_top,period_ns,1
-swz_top,power_mw,308.713
-swz_top,setup_slack_ns,0.003832
+swz_top,power_mw,308.466
+swz_top,setup_slack_ns,0.011674
 swz_top,synth_cells,21085
 swz_top,timed_endpoints,27132
-swz_top,wire_length_um,713608
+swz_top,wire_length_um,708557
