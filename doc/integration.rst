@@ -11,7 +11,7 @@ the centre of the north edge. Every port is registered inside the block.
 The ports, words and registers are defined in the interface specification,
 and the floorplan and clocking in the plan. These notes give what the chip
 needs around them. Pin positions, bump sites and grid counts are those of
-run r33's routed database, as ``make integration-figures``
+run r36's routed database, as ``make integration-figures``
 (``flow/scripts/integration_figures.tcl``) prints them.
 
 Pins
@@ -313,7 +313,7 @@ sites. Any drop above them is the chip's. The routed database has no supply
 pins of its own, and the hand-off abstract marks the M9 straps as ``VDD``
 and ``VSS`` pins (see Hand-off views).
 
-.. list-table:: Bump sites (run r33, ``make integration-figures``, um)
+.. list-table:: Bump sites (run r36, ``make integration-figures``, um)
    :header-rows: 1
 
    * - Net
@@ -334,7 +334,7 @@ Each site is 16 um wide. Under each bump column lie four M9 straps of
 (``signoff/swz_top.sources.toml``, written by ``make top-sources``). The
 rest of the grid is:
 
-.. list-table:: Top grid (run r33, ``make integration-figures``)
+.. list-table:: Top grid (run r36, ``make integration-figures``)
    :header-rows: 1
 
    * - Layer
@@ -369,7 +369,7 @@ grid. The top's analysis counts each slice as one load, fed in at the
 middle of its M6 supply pins, and the drop inside a slice is measured only
 in the slice's own analysis.
 
-.. list-table:: Static IR drop at 0.70 V (slice run r32, top run r33)
+.. list-table:: Static IR drop at 0.70 V (run r36)
    :header-rows: 1
 
    * - Level
@@ -383,17 +383,17 @@ in the slice's own analysis.
    * - ``swz_top``, slices as loads
      - 2.0% (14.0 mV)
      - 1.81% (12.7 mV)
-     - 1.61% (11.3 mV)
+     - 1.62% (11.3 mV)
    * - sum
      - 3%
      - 2.76%
-     - 2.56%
+     - 2.57%
 
 The slice's worst point is at the descriptor SRAMs. For IR the SRAMs count
 5 mW for each ``fakeram_256x64``, 3 mW for each ``fakeregfile_64x64`` and
-1.5 mW for each ``fakeram_32x46``. The block draws 308.7 mW in the
-testbench's workload (signoff, run r33), in which each slice counts with the
-37.05 mW of its own run.
+1.5 mW for each ``fakeram_32x46``. The block draws 308.5 mW in the
+testbench's workload (signoff, run r36), in which each slice counts with the
+37.04 mW of its own run.
 
 Routing over the block
 ----------------------
@@ -741,32 +741,29 @@ command does not judge, because stock blocks break them too.
 Status
 ------
 
-The slice is run r32's (runs/r32_release.rst), rebuilt from an empty build
-folder at cc317e2 with the replay queue and AHB bridge of e6276ee and the
-hand-off abstracts with open reserved tracks. The top is run r33's
-(runs/r33_release.rst): r32's routed top with the slew ECO of stage
-``12_slew`` and the bump columns of stage ``12_bumps``. Both levels pass
-the sign-off command, and the slice passes its release bars and the rules
+Both levels are run r36's (runs/s21_feature_length.rst, runs/r36_release.rst),
+laid out from an empty build folder at 70c4e03, with the grid stage that
+runs the top's M8 straps to the outermost VIA78. Both levels pass the
+sign-off command and their release bars, and the slice passes the rules
 check. The block is not signed off, because the top's rules check fails
-(66 trunk segments below M6). The
-README's table holds the measured results against the targets, and each
-open item stands in ``signoff/pending`` with its figure. These open items
-matter to the chip:
+(6 trunk segments below M6). The README's table holds the measured results
+against the targets, and each open item stands in ``signoff/pending`` with
+its figure. These open items matter to the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Runs r32 and r33
+     - Run r36
    * - clock trunk below the trunk layers
-     - After the trunk repair, 66 segments (121.9 um) lie below M6 in the
-       top, and none below M5 in the slice. The reserved tracks and the
-       padding are clean at both levels.
+     - 6 segments (7.4 um) lie below M6 in the top, on four trunk nets, and
+       none below M5 in the slice. The reserved tracks and the padding are
+       clean at both levels.
    * - hand-off of release 1.0
      - Release 1.0 (run r29) has the replay queue that does not drain its
        backlog, the bridge that holds ``ahb_hreadyout`` low in reset,
        abstracts that cover the reserved tracks, and the bump columns
-       every 20 um. r33's hand-off (102 files, checkout b6af639) has none
+       every 20 um. r36's hand-off (102 files, checkout cb4fc3b) has none
        of these, and every read-back passes on it.
    * - slice timing views against flat timing
      - Closed. With the pair, every endpoint across slice pins agrees

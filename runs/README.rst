@@ -434,13 +434,13 @@ records beside this file give the reports and what followed.
      - top 114,368 um2
      - 70c4e03
    * - r36
-     - make signoff THREADS=8 from an empty build folder at 70c4e03 (the slice's stages built beforehand at 5c27455, equal inputs) (runs/s21_feature_length.rst)
-     - slice: GDS, sign-off, rules and feature length checks; top: GDS, rules and feature length checks, gates; the top's sign-off had not ended in session s21
-     - slice +10.0 at SS (signoff); top +11.7 at SS (flow)
+     - make signoff THREADS=8 from an empty build folder at 70c4e03 (the slice's stages built beforehand at 5c27455, equal inputs) (runs/s21_feature_length.rst); its release run, make signoff THREADS=8 in the same build folder at cb4fc3b with every stage up to date, and both levels' release bars (runs/r36_release.rst)
+     - both levels: GDS, sign-off, release bars, rules and feature length checks, gates, hand-off, target checks and the bad cases of our checks
+     - slice +10.0 at SS, top +11.7 at SS (signoff)
      - 0
-     - slice +10.0 ps at FF (signoff); top +8.0 ps at FF (flow)
+     - slice +10.0 ps at FF, top +8.0 ps at FF (signoff)
      - 0
-     - slice SIGNOFF PASS (28), deck clean; top 6 trunk segments (7.4 um), no M8 or M9 edge under 40 nm
+     - slice SIGNOFF PASS (28), release bars PASS (29); top SIGNOFF PASS (30), release bars TOP_RELEASE; top rules check fails, 6 trunk segments (7.4 um); no M8 or M9 edge under 40 nm
      - slice 8,262.5 um2, top 114,368 um2
      - 70c4e03
 
@@ -496,4 +496,6 @@ run r34 (r34_trunk_layers.rst); session s20 routed every group of that
 stage and gave its case ten neighbouring nets, run r35
 (r35_trunk_rounds.rst); session s21 mended the top grid's M8 strap ends
 (trial s21), gave the testbench tall textures, and started run r36
-(s21_feature_length.rst).
+(s21_feature_length.rst); session s22 ran r36's release run and release
+bars on its layout, mended the release run's order and the trunk layer
+case, and traced the top's six trunk segments (r36_release.rst).

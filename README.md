@@ -6,62 +6,65 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r36 (70c4e03) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the design is not signed off. The top of run r35 (runs/r35_trunk_rounds.rst) passed the sign-off command, but its GDS broke the kit's M8.L.1 (minimum feature length of M8, 40 nm) at the core's east edge, where the grid stage let 400 VIA78s stand 3 nm past the ends of the VSS M8 straps. The sign-off command's deck did not report those steps. Our feature length check (`make top-feature-length`) measures every M8 and M9 edge of the GDS and stands in, as the `tool:` row `drc-feature-length` in `signoff/pending` says, and CI runs it on the top's grid stage alone. The grid stage now runs the straps to the outermost via (runs/s21_feature_length.rst). r35's build folder was lost with the machine, so run r36, `make signoff THREADS=8` from an empty build folder at 70c4e03, rebuilt both levels with the mended grid. r36's slice passes the sign-off command (28 checks), its rules check and the feature length check. r36's top reached its GDS: the feature length check passes on it (no M8 or M9 edge under 40 nm), the flow's final timing meets setup and hold at every corner (setup +11.7 ps at SS, hold +8.0 ps at FF), `make gates` passes, and the rules check fails with 6 trunk segments (7.4 um) below M6 on four nets, as `signoff/pending` lists. `make check-rules-cases` fails on r36's slice, because its trunk layer case could not build its low database (FLW-0148, not traced). **The sign-off command had not ended on r36's top when this was written**, and the release bars, hand-off, target checks and the other release steps of r36 had not run or not ended. The top's sign-off figures below are r35's, from a layout that broke M8.L.1 and no longer exists.
+**Status:** the design is not signed off, because the top fails our rules check: 6 trunk segments (7.4 um) below M6 on four nets, listed with their cause in `signoff/pending` (row `top-rules`). Every figure below is of run r36 (runs/r36_release.rst): `make signoff THREADS=8` from an empty build folder at 70c4e03 laid out both levels, and its release run, `make signoff THREADS=8` in the same build folder at cb4fc3b with every flow stage up to date, ran every check on that one layout. Both levels pass the sign-off command (slice 28 checks, top 30) and its release bars (slice 29, top: see the targets table). Of the release run's 15 steps, 14 pass; `make top-rules` fails.
 
 ## Targets and results
 
-Figures of the slice of run r36 (runs/s21_feature_length.rst, runs/excerpts/swz_slice_r36_signoff.txt; a figure marked r32 is r32's, runs/r32_release.rst, and was not measured on r36's slice) and the top of run r35 (runs/r35_trunk_rounds.rst), except the rules check and feature length rows, which are r36's (runs/excerpts/swz_r36_own_checks.txt): `signoff run signoff/NAME.toml --record` in r32's build folder, the top at 94ab6e1 and the slice at 6df89d0 (runs/excerpts/swz_slice_r35_signoff.txt, runs/excerpts/swz_top_r35_signoff.txt), the top's flow reports (runs/excerpts/swz_top_r35_flow.txt for the stages after 12_bumps, runs/excerpts/swz_top_r33_flow.txt and runs/excerpts/swz_top_r32_flow.txt before) and our own checks (runs/excerpts/swz_r35_rules.txt, runs/excerpts/swz_r35_targets.txt). A figure marked r33 is from r33's `make signoff` at b6af639 (runs/excerpts/swz_r33_own_checks.txt) and was not measured again on the layouts of r34 or r35.
+Figures of run r36's release run (runs/r36_release.rst), from the excerpts of `runs/r36_release/excerpts.sh`: the sign-off command's runs (runs/excerpts/swz_slice_r36_signoff.txt, runs/excerpts/swz_top_r36_signoff.txt), its release bars (runs/excerpts/swz_slice_r36_release_bars.txt, runs/excerpts/swz_top_r36_release_bars.txt), the target checks (runs/excerpts/swz_r36_targets.txt), our other checks (runs/excerpts/swz_r36_own_checks.txt) and the release run's output (runs/excerpts/swz_r36_release.txt).
 
-| Target | Required | swz_slice (r36) | swz_top (r35) | Check |
+| Target | Required | swz_slice | swz_top | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars not run on r36 (r32: pass, 29) | PASS, 30 checks; release bars not run on r35 (r33: pass, 31) | signoff |
-| Setup WNS, func | 0 or better | +10.0 ps SS, +261.2 TT, +302.1 FF | +3.8 ps SS, +140.5 TT, +199.0 FF | signoff slack |
-| Setup WNS, shift | 0 or better | +4,936.5 ps SS | +219.0 ps SS | signoff slack |
-| Hold WNS, func and shift | 0 or better | +28.5 ps SS, +16.3 TT, +10.0 FF | +19.9 ps SS, +12.7 TT, +0.06 FF | signoff slack |
-| Port-register skew | 50 ps | 15.9 ps at SS | 44.1 ps at SS | signoff clocks |
-| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +3.8 ps at SS, hold +0.1 ps at FF, both on top paths; across slice pins setup +29.9 ps at SS, hold +11.9 ps at FF) | `make check-flat-timing` |
-| Slice views against flat timing | within 10 ps | | all 3,293 endpoints within 6.8 ps | `make check-boundary` |
-| Router violations, DRC, LVS | none | 0, deck clean, no open | 0, deck clean, no open | signoff routing, drc, lvs |
-| Slew, capacitance | none over | 0 pins over | 0 pins over (worst slew 287.5 ps at SS) | signoff electrical |
-| Clock-pin slew | 60 ps at TT | 28.5 ps | 36.8 ps | signoff clocks |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars PASS, 29 | PASS, 30 checks; release bars TOP_RELEASE | signoff |
+| Setup WNS, func | 0 or better | +10.0 ps SS, +261.2 TT, +302.1 FF | +11.7 ps SS, +144.8 TT, +209.2 FF | signoff slack |
+| Setup WNS, shift | 0 or better | +4,936.5 ps SS | +244.2 ps SS | signoff slack |
+| Hold WNS, func and shift | 0 or better | +28.5 ps SS, +16.3 TT, +10.0 FF | +36.2 ps SS, +19.7 TT, +8.0 FF | signoff slack |
+| Port-register skew | 50 ps (sclk), 100 ps (hclk) | 15.9 ps at SS | 34.8 ps sclk, 46.0 ps hclk at SS | signoff clocks |
+| Flat timing across both levels | met at SS and FF | | passes at SS and FF in both modes (setup +11.7 ps at SS, hold +8.0 ps at FF, both on top paths; across slice pins setup +27.4 ps at SS, hold +15.1 ps at FF) | `make check-flat-timing` |
+| Slice views against flat timing | within 10 ps | | all 3,293 endpoints within 9.0 ps | `make check-boundary` |
+| Router violations, DRC, LVS | none | 0, deck clean on 36 of 90 windows, no open or short | 0, deck clean on 240 of 1,196 windows, no open or short | signoff routing, drc, lvs |
+| Slew, capacitance | none over | 0 pins over | 0 pins over (worst slew 286.5 ps at SS) | signoff electrical |
+| Clock-pin slew | 60 ps at TT | 28.5 ps | 34.4 ps | signoff clocks |
 | Static IR drop | 1.0% slice, 2.0% top | 0.95% (6.7 mV) | 1.81% VDD (12.7 mV), 1.62% VSS (11.3 mV) | signoff ir |
-| Clock insertion | 600 ps in all, 300 top, 250 slice | r32: passes in both modes (174.5 to 227.1 ps at SS) | passes in both modes at SS, TT and FF | `make check-clock` |
-| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | r32: 23,151, +0.7% | 48,375, +6.1%; 233,583 in all, +1.6% | `make check-sizes` |
-| Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 (signoff) | 114,368 um2 (signoff) | signoff goals, `make check-sizes` |
-| Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port (`make check-latency`) | signoff bench, `make check-latency` |
-| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | r36: **fails**: 6 trunk segments (7.4 um) below M6 (r35: 13, 7.6 um; r34: 24, 11.2 um; r33: 66, 121.9 um); padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
-| M8 and M9 feature length | no edge under 40 nm (M8.L.1, M9.L.1) | passes: no M8 or M9 | r36: passes, 0 edges under 40 nm (r35's grid stage: 800 M8 edges of 3 nm at x = 449.065 um, trial s21) | `make slice-feature-length`, `make top-feature-length`, and in CI `make top-grid-feature-length` |
-| Scan and four-state reset | every chain shifts; outputs known | r32: pass | r33: pass | `make gates` |
-| Mutant proofs | every survivor argued by a proof | pass (CI at 90f298d) | | `make mutant-proofs` |
-| Hand-off views | built and read back | r32: pass; the tracks read-back leaves 330 reserved M6 tracks clear | r33: pass, 102 files in the manifest; 2,345 reserved M7 tracks clear | `make handoff` |
+| Clock insertion | 600 ps in all, 300 top, 250 slice | passes in both modes (175.3 to 228.6 ps at SS) | passes in both modes at SS, TT and FF (343.9 to 467.7 ps at SS; slice trunks 192.9 to 220.9 ps) | `make check-clock` |
+| Placed instances | about 23,000 per slice, 45,600 top, 230,000 in all, within 10% (first estimates 22,000, 15,000, 190,000) | 23,154, +0.7% | 47,587, +4.4%; 232,819 in all, +1.2% | `make check-sizes` |
+| Outline | slice 8,300 um2, top 115,000 um2 | 8,262.5 um2 | 114,368 um2 | signoff goals, `make check-sizes` |
+| Hit latency | at most 13 cycles | 12 cycles (signoff bench) | 12 cycles port to port | signoff bench, `make check-latency` |
+| Rules check | zero trunk, padding and reserved-track violations | passes: trunk 0, padding 0, tracks 0 | **fails**: 6 trunk segments (7.4 um) below M6; padding 0; tracks 0 | `make slice-rules`, `make top-rules` |
+| M8 and M9 feature length | no edge under 40 nm (M8.L.1, M9.L.1) | passes: no M8 or M9 | passes: 200 M8 and 96 M9 shapes, no edge under 40 nm | `make slice-feature-length`, `make top-feature-length`, and in CI `make top-grid-feature-length` |
+| Scan and four-state reset | every chain shifts; outputs known | pass: 4 chains | pass: 40 chains | `make gates` |
+| Mutant proofs | every survivor argued by a proof | pass | | `make mutant-proofs` |
+| Hand-off views | built and read back | pass; 330 reserved M6 tracks clear | pass, 102 files in the manifest; 2,640 reserved M6 and 2,345 M7 tracks clear | `make handoff`, `make handoff-cases` |
+| Bad inputs of our checks | each rejected | rules cases pass (trunk layer case: 9 of 10 nets low, trunk 323, 5 after the ECO's trunk repair, 0 after stage `12_trunk_layers`) | target cases pass | `make check-rules-cases`, `make check-targets-cases` |
 
-Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused edges, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes.
+Throughput (512.0 GB/s all-hit), random lanes, the backlog drain after refused edges, coverage and mutants are judged by signoff's bench, coverage and mutants checks. The SRAM timing views are typical-only, so paths through the SRAMs are estimates, as signoff notes. The sign-off command's drc runs the flow's deck on a sample of 10 um windows, as it notes; our feature length check measures M8 and M9 over the whole GDS.
 
 ## What is closed and what is open
 
-Closed:
+Closed, each with its record:
 
-- **M8 feature length at the top** (runs/s21_feature_length.rst): the grid stage of 5c27455, which built r35, drew 800 M8 edges of 3 nm at the core's east edge (trial s21). The grid stage now runs the M8 straps to the outermost VIA78, and r36's routed top has no M8 or M9 edge under 40 nm. The sign-off command's deck passed r35 with those edges, so the `tool:` row `drc-feature-length` stays in `signoff/pending`.
-- **Tall textures in the testbench** (runs/s21_feature_length.rst): the `miptail` run also sends requests to every mip of ten textures whose mip 0 is 256 or 512 tiles high, so a mip base that loses bit 3 of a mip's height in tiles fails it (seen on a mutated copy of the address generator).
-- **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle, so a backlog drains after refused edges; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers every access that it takes during reset with ERROR; the hand-off abstracts leave the reserved M6 tracks over the slice and M7 tracks over the top open, and the read-back fails on an obstruction over one; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers. Each has a test that fails before the mend, and r32 is built from them.
-- **The top's sign-off** (runs/r33_release.rst): stage `12_slew` moves the loads that the ECO's net split left behind a far slew buffer back to their own driver (68 scan-enable pins, 571.2 ps before, none over after), stage `12_bumps` puts the bump columns every 18.216 um so that each slice's centre line lies between a VDD and a VSS column (IR 2.17% and 2.09% in r32, 1.81% and 1.61% in r33), and the committed IR sources follow the build.
-- **The slice's rules check** (runs/r32_release.rst): the trunk repair's fifth attempt (0a8f406), in its first full build, leaves no trunk segment below M5 in the slice.
-- **Top setup and hold** (runs/s13_spine_x2.rst to runs/r33_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports. r27 to r29, r32 and r33 meet setup and hold at every corner in both modes in the flow's final timing and in the sign-off command.
-- **Port skew at the top** (runs/s14_port_reference.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of port registers more than 40 ps after their mean arrival at SS.
-- **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, and scan_en's case moves past its buffer tree in shift, so that the registers behind clock gates are timed there and in the hand-off's shift models.
-- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair (r33: within 6.8 ps on every endpoint).
+- **M8 feature length at the top** (runs/s21_feature_length.rst): the grid stage runs the M8 straps to the outermost VIA78's M8 shape, so no via stands past a strap's end. The feature length check rejects a via 3 nm past a strap's end (`make feature-length-case`), and CI runs it on the top's grid stage alone (`make top-grid-feature-length`).
+- **Tall textures in the testbench** (runs/s21_feature_length.rst): the `miptail` run also sends requests to every mip of ten textures whose mip 0 is 256 or 512 tiles high, so a mip base that loses bit 3 of a mip's height in tiles fails it.
+- **The four repairs of session s16** (runs/s16_repairs.rst): the replay queue releases one entry a cycle; the AHB bridge keeps `ahb_hreadyout` high in reset and outside its data phase and answers an access taken during reset with ERROR; the hand-off abstracts leave the reserved tracks open; the constraint check has no allowance for the miss arbiter's `mshr[3]` registers.
+- **The top's sign-off** (runs/r33_release.rst): stage `12_slew` moves the loads that the ECO's net split left behind a far slew buffer back to their own driver, stage `12_bumps` puts the bump columns so that each slice's centre line lies between a VDD and a VSS column, and the committed IR sources follow the build.
+- **The slice's rules check** (runs/r32_release.rst): the trunk repair leaves no trunk segment below M5 in the slice.
+- **Top setup and hold** (runs/s13_spine_x2.rst to runs/r33_release.rst): each L2 lane's X2 stage is held in the spine under its word select during global placement (design review finding F2), and the ECO keeps 15 ps more hold margin on paths from input ports.
+- **Port skew at the top** (runs/s14_port_reference.rst): the top ECO's first round takes the clock tree stage's trim buffers off the clock paths of late port registers.
+- **Flow against signoff** (runs/s14_port_reference.rst, runs/s15_shift_clock_gates.rst): the flow's sessions read the parasitics before the SDC, and scan_en's case moves past its buffer tree in shift.
+- **Slice views against flat timing** (runs/s11_view_pair.rst): the boundary check reads the slice's early and late view pair; each view is written in a session with one corner loaded.
+- **Release run order** (runs/r36_release.rst): the top's rules check ends before the hand-off copies its report.
+- **Trunk layer case** (runs/r36_release.rst): a net that the router keeps on its layers is named and left out, and the case still fails unless the ECO's trunk repair leaves trunk segments that stage `12_trunk_layers` then mends.
 - **Integration figures**, **top ECO**, **mutant proofs** as before.
 
 Open:
 
-- **Top rules check** (runs/r19_trunk_rules.rst to runs/s21_feature_length.rst, `signoff/pending`): 6 trunk segments (7.4 um) below M6 at the top in r36, on `clknet_0_u_request7.spare_clock` (2), `clknet_0_u_request6.main_clock` (2), `delaynet_23_sclk` (1) and `clknet_0_u_crossbar.u_x1_4.entry1_clock` (1), against 13 (7.6 um) in r35, 24 (11.2 um) in r34, 66 (121.9 um) in r33 and 24 (17.1 um) in r29. Stage `12_trunk_layers` (the sixth attempt) routes the low trunk nets again with the layers below M6 blocked outside their pin windows, then each net left below in a routing of its own group with that group's windows alone, and routes every net again after a check that names one, where the ECO's trunk repair let nets run below M6 through their neighbours' windows and sent 14 nets back one after another, `net24038`'s 92.1 um of M5 among them. In r35 it routed every group (up to 16 rounds a pass, against 8 in r34). In r35, 13 segments remained on five nets that the stage sent back to their old routing and does not route again in a later pass. In r36 the stage sent two nets back in its first pass and kept four in its second; whether those are the four nets above was not traced. The case `tests/cases/trunk_layers_low` (in `make check-rules-cases`) routes ten neighbouring slice trunk nets below their layers: the ECO's trunk repair leaves 2 segments there, in other nets' pin windows, and the stage 0 (r35, four threads).
-- **Thin timing margins at the top** (runs/r34_trunk_layers.rst, runs/r35_trunk_rounds.rst): stage `12_hold` left hold at FF at +0.06 ps and setup at SS at +3.8 ps in r35 (r34: +0.1 and +3.8), both through `u_fill_return.beat_id[5]_reg`, the register it swapped to RVT. The flat timing check has read hold at FF about 2 ps below the sign-off command before (r33: +6.4 against +8.4 ps); on r34 it read the same +0.1 ps and +3.8 ps as the sign-off command.; on r35 it reads +0.1 ps (hold at FF) and +3.8 ps (setup at SS) on the same paths (`make -k check-targets` at 94ab6e1). On r36's top the flow's final timing reads setup +11.7 ps at SS and hold +8.0 ps at FF, and `12_hold` swapped no cell; the sign-off command and the flat timing check had not measured r36's top when this was written.
-- **The trunk layer case shows window sharing, not the send-back cascade** (`tests/cases/trunk_layers_low`): the ECO's trunk repair leaves 2 segments below M5 in the case, in other nets' pin windows, but no net there is sent back; the cascade shows only in the top's own rules check (r33). The case's outcome was seen at four threads, at which `make check-rules-cases` runs it.
-- **`trunk_layer_procs.tcl` repeats the trunk tracing and wire-below test of `trunk_hold.tcl`**, because sharing them reruns both levels' ECO stages. Stage `12_trunk_layers` runs at both levels since 4893568; on r32's slice it found no trunk wire below M5 and left `final.odb` as it was (run r35).
+- **Top rules check** (`signoff/pending`, row `top-rules`; runs/r19_trunk_rules.rst to runs/r36_release.rst): 6 trunk segments (7.4 um) below M6, all on the four trunk nets that stage `12_trunk_layers` kept on their routing from the ECO after its first pass and does not route again. Two of them (`clknet_0_u_request6.main_clock`, `clknet_0_u_request7.spare_clock`) had a router violation in each of their routings where two of their sinks sit either side of an M5 supply strap pair; the check after the splice named the other two (`delaynet_23_sclk`, `clknet_0_u_crossbar.u_x1_4.entry1_clock`). Six attempts were made at this target; r36 has the best figure, and the hand-off and release go on from it.
+- **The trunk layer case shows window sharing, not the send-back cascade** (`tests/cases/trunk_layers_low`): the ECO's trunk repair leaves trunk segments in the case, but no net there is sent back, and no net is kept by stage `12_trunk_layers`, which is what leaves the top's segments. The case's outcome depends on the router's thread count; `make check-rules-cases` runs it at four threads.
+- **`trunk_layer_procs.tcl` repeats the trunk tracing and wire-below test of `trunk_hold.tcl`**, because sharing them reruns both levels' ECO stages.
 - **The ECO's net split** (`split_slew_nets` in `flow/scripts/top_eco_repairs.tcl`) hangs every load of a split net on the new buffer, also those beside the old driver. Stage `12_slew` mends what this leaves over the slew limit; the split itself is not mended, because that reruns the top's ECO.
-- **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Folding the new columns into the grid stage reruns every top stage. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files changes those stages' inputs and reruns them.
-- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d, tried again in session s20: its `[[macro]]` still takes one `lib` per corner) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
-- **The slice does not repeat r30**: r32's slice, built from the same inputs up to its ECO, read +9.1 ps of setup at SS before the ECO where r30's read +1.4 ps. The cause was not traced.
+- **The bump columns are moved after routing**: the grid stage still draws the old columns, and stage `12_bumps` replaces the M9 straps, their vias and the bump sites on the routed top. Both new stages repeat code of the stages before them (the grid stage's via rule in `top_bumps.tcl`, the ECO's router set-up and DRT-1231 retry in `top_slew.tcl` and `top_slew.sh`), because moving it into shared files reruns those stages.
+- **Sign-off command, one view per corner** (`signoff/pending`, row `boundary-views`, reason 'tool:'): the sign-off command (1.6d) times a hardened block by one Liberty view per corner and does not judge flat timing. Our flat timing check and boundary check stand in.
+- **Sign-off command, sampled drc** (`signoff/pending`, row `drc-feature-length`, reason 'tool:'): its drc runs the deck on a sample of windows and passed a GDS whose grid stage drew 800 M8 edges of 3 nm. Our feature length check stands in.
+- **The slice's ECO does not repeat across builds from equal inputs** (runs/r32_release.rst, runs/s21_feature_length.rst): the cause was not traced.
 - **Limits of our own checks:** the top's constraint check reads only the SS view; the backlog test's drain limits were set from measurements of the mended queue; mutant survivor 17 (`rtl/top/swz_top.v:154`) is argued, not proved, and so is survivor 5 of the top's draw (`rtl/slice/swz_address_generator.v:275`, `s3_tail_offset_lower[0]` stuck at 0, which every mip tail slot base leaves at 0); the `srst_n` window figures were checked only at the functional clock periods; the Murphi models are not cycle-accurate on the register file's read latency.
 - **OpenROAD reads a stage script as it runs:** a script edited during a run goes on from the same offset in the new text, so runs must use a checkout that nobody edits.
 
@@ -101,7 +104,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 
 ## Scripts of earlier runs
 
-The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and runs r32 to r35 use none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
+The scripts and patches under `runs/` belong to the runs and trials whose records stand beside them. None is part of the build or of CI, and run r36's layout uses none of them. Each runs on the databases that its record names, with the tree at the commit given here, which is the commit that added it unless the row names another.
 
 | Files | What they do | Commit |
 |---|---|---|
@@ -124,7 +127,8 @@ The scripts and patches under `runs/` belong to the runs and trials whose record
 | `runs/s15_shift_clock_gates/` | shift timing of a routed top before and after the gated-register fix | 497437d |
 | `runs/s18_trunk_layers/` | trials for the top's trunk segments: `flow.diff` (a stage that routes low trunk nets again, the guide lift in the global routing stage, and a slice case), untested in a full build; rules-check listings of r33 and trial s18a | `flow.diff` applies to 442ba5c |
 | `runs/s21_feature_length/pdn_trial.sh` | the top's floorplan and grid stages on the slice's early views, streamed to GDS, and the feature length check (trial s21) | 70c4e03; run in a checkout of 5c27455 with `check_feature_length.py` of 2af175c added, and in one of 2af175c |
-| `runs/s21_feature_length/excerpts.sh` | report excerpts of r36's top flow and of the release run's own checks that had ended, in r36's build folder | added with the excerpts of r36 |
+| `runs/s21_feature_length/excerpts.sh` | report excerpts of r36's top flow and of the own checks that had ended in session s21, in r36's build folder | 26e18fe |
+| `runs/r36_release/excerpts.sh` | report excerpts of r36's release run, its release bars and its target checks, in r36's build folder | added with the excerpts of r36's release run |
 
 ## Layout of the repository
 
