@@ -440,7 +440,7 @@ records beside this file give the reports and what followed.
      - 0
      - slice +10.0 ps at FF, top +8.0 ps at FF (signoff)
      - 0
-     - slice SIGNOFF PASS (28), release bars PASS (29); top SIGNOFF PASS (30), release bars TOP_RELEASE; top rules check fails, 6 trunk segments (7.4 um); no M8 or M9 edge under 40 nm
+     - slice SIGNOFF PASS (28), release bars PASS (29); top SIGNOFF PASS (30), release bars PASS (31); top rules check fails, 6 trunk segments (7.4 um); no M8 or M9 edge under 40 nm
      - slice 8,262.5 um2, top 114,368 um2
      - 70c4e03
 

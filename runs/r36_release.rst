@@ -35,7 +35,7 @@ Runs in the build folder
    * - ``signoff run signoff/swz_top.toml --release --out
        build/signoff/swz_top_release_r36``
      - 4b34588 (runs/signoff.csv with the top's r36 figures)
-     - TOP_RELEASE_OUTCOME
+     - SIGNOFF PASS, 31 checks; ``record`` 32 of 32 items
 
 Excerpts: ``runs/r36_release/excerpts.sh BUILD RELEASE_LOG`` wrote
 runs/excerpts/swz_r36_release.txt (the release run's output),
@@ -100,7 +100,7 @@ Results
      - SIGNOFF PASS, 30 checks (3,020 s)
    * - release bars
      - SIGNOFF PASS, 29 checks
-     - TOP_RELEASE_SHORT
+     - SIGNOFF PASS, 31 checks
    * - setup, func, SS / TT / FF (ps)
      - +10.0 / +261.2 / +302.1
      - +11.7 / +144.8 / +209.2

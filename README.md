@@ -6,7 +6,7 @@ Melilla-SWZ is the sparse-texture swizzle and translation engine of a console GP
 
 The top of run r36 (70c4e03) from its merged GDS, drawn by `flow/scripts/top_picture.py`: the slices in two rows with their cells in grey and their SRAM outlines, the top's own cells in gold in the spine and the port rows, channels, M4 green, M5 teal, M6 red and M7 violet, supply lines faint. `runs/img/top_layout_spine.png` shows the middle of the spine.
 
-**Status:** the design is not signed off, because the top fails our rules check: 6 trunk segments (7.4 um) below M6 on four nets, listed with their cause in `signoff/pending` (row `top-rules`). Every figure below is of run r36 (runs/r36_release.rst): `make signoff THREADS=8` from an empty build folder at 70c4e03 laid out both levels, and its release run, `make signoff THREADS=8` in the same build folder at cb4fc3b with every flow stage up to date, ran every check on that one layout. Both levels pass the sign-off command (slice 28 checks, top 30) and its release bars (slice 29, top: see the targets table). Of the release run's 15 steps, 14 pass; `make top-rules` fails.
+**Status:** the design is not signed off, because the top fails our rules check: 6 trunk segments (7.4 um) below M6 on four nets, listed with their cause in `signoff/pending` (row `top-rules`). Every figure below is of run r36 (runs/r36_release.rst): `make signoff THREADS=8` from an empty build folder at 70c4e03 laid out both levels, and its release run, `make signoff THREADS=8` in the same build folder at cb4fc3b with every flow stage up to date, ran every check on that one layout. Both levels pass the sign-off command (slice 28 checks, top 30) and its release bars (slice 29, top 31). Of the release run's 15 steps, 14 pass; `make top-rules` fails.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures of run r36's release run (runs/r36_release.rst), from the excerpts of `r
 
 | Target | Required | swz_slice | swz_top | Check |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars PASS, 29 | PASS, 30 checks; release bars TOP_RELEASE | signoff |
+| Verdict | SIGNOFF PASS | PASS, 28 checks; release bars PASS, 29 | PASS, 30 checks; release bars PASS, 31 | signoff |
 | Setup WNS, func | 0 or better | +10.0 ps SS, +261.2 TT, +302.1 FF | +11.7 ps SS, +144.8 TT, +209.2 FF | signoff slack |
 | Setup WNS, shift | 0 or better | +4,936.5 ps SS | +244.2 ps SS | signoff slack |
 | Hold WNS, func and shift | 0 or better | +28.5 ps SS, +16.3 TT, +10.0 FF | +36.2 ps SS, +19.7 TT, +8.0 FF | signoff slack |
@@ -100,7 +100,7 @@ The RTL was frozen at 6b08276 (runs/r14). Two changes came after it. The slice's
 | `sh tests/slice/run.sh` | the slice smoke testbench under Verilator at 12 and 4 miss slots, with the backlog drain after `out_ready` refusals |
 | `make model` | the two Murphi protocol models |
 
-`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the feature length check on a strap end with a via 3 nm past it, which it must reject, and on the same strap with the via inside; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's floorplan and grid on the slice's early views, with the feature length check on the grid's GDS; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4893568 passed it with an empty HOME (`ci: 14 passed, 0 failed`, on three cores beside other runs); 6df89d0 passed in 24 minutes on seven.
+`make test` runs: the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan-target check on the placed slice (and its failing case in `tests/cases/`); the slice's early views from its placement; the timing-view writer and the trunk splice on bad inputs that each must reject; the feature length check on a strap end with a via 3 nm past it, which it must reject, and on the same strap with the via inside; the slice smoke testbench at 12 and 4 miss slots; `signoff run --only lock,design,bench,mutants` and `--only coverage` on the top; `--only lock,design` on the slice; `signoff run --early` on the placed slice and on the top's synthesized netlist; the top's floorplan and grid on the slice's early views, with the feature length check on the grid's GDS; the top's constraint check on that netlist with the slice's early views, and on a view without the `miss_mshr[3]` arc, which it must reject; and the mutant proofs. A clean clone of 4b34588 passed it with an empty HOME (`ci: 16 passed, 0 failed`, in 22 minutes on four cores beside the top's release bars).
 
 ## Scripts of earlier runs
 
